@@ -1,0 +1,759 @@
+=======================
+Srirangam-RAS interface
+=======================
+
+1 Overview
+==========
+
+Srirangam-RAS connects the NoC to the 32 pseudo-channel schedulers of one
+HBM3E stack, and is configured over APB. Requests from the NoC become
+scheduler commands, read statuses from the schedulers become NoC completions,
+and a read that returns an uncorrectable error retires its row to a spare. The
+sizes used below (queue depth D, slots, spares) are given in the
+specification, section 2.
+
+Every interface but APB is valid/ready and sampled on the rising edge of
+``core_clk``. A transfer takes place in a cycle in which valid and ready are
+both high. A side that presents valid holds it and its data unchanged until the
+transfer. The block itself withdraws what it presents only when its logic
+enters reset (section 6). Buses are packed per pseudo-channel, with
+pseudo-channel p in bits [W(p+1)-1:Wp] of a bus whose field is W bits wide.
+
+2 Ports
+=======
+
+The ports of ``ras_top`` are listed in the following table.
+
+============================================= ======= ======= ===== ====================================================
+Port                                          Dir     Width   Clock Function
+============================================= ======= ======= ===== ====================================================
+``core_clk``                                  in      1             core clock, 1.2 GHz
+``apb_clk``                                   in      1             APB clock, 100 MHz, asynchronous to ``core_clk``
+``core_rst_n``                                in      1       none  core reset, asynchronous, active low
+``apb_rst_n``                                 in      1       none  APB reset, asynchronous, active low
+``noc_req_valid``                             in      32      core  request valid, one bit per pseudo-channel
+``noc_req_ready``                             out     32      core  request ready
+``noc_req_data``                              in      32 x 80 core  request (section 3.1)
+``noc_cpl_valid``                             out     32      core  completion valid
+``noc_cpl_ready``                             in      32      core  completion ready
+``noc_cpl_data``                              out     32 x 32 core  completion (section 3.2)
+``sch_cmd_valid``                             out     32      core  command valid
+``sch_cmd_ready``                             in      32      core  command ready
+``sch_cmd_data``                              out     32 x 72 core  command (section 3.3)
+``sch_sts_valid``                             in      32      core  read status valid
+``sch_sts_ready``                             out     32      core  read status ready
+``sch_sts_data``                              in      32 x 24 core  read status (section 3.4)
+``apb_psel``, ``apb_penable``, ``apb_pwrite`` in      1 each  APB   APB4 control
+``apb_paddr``                                 in      12      APB   byte address, word aligned (bits [1:0] are ignored)
+``apb_pwdata``, ``apb_pstrb``                 in      32, 4   APB   write data and strobes
+``apb_prdata``                                out     32      APB   read data
+``apb_pready``, ``apb_pslverr``               out     1 each  APB   completion and error
+``ras_irq``                                   out     1       APB   level interrupt, from an ``apb_clk`` register
+``scan_en``, ``test_mode``                    in      1 each  none  scan enable and test mode (specification, section 7)
+``scan_in``, ``scan_out``                     in, out 40 each shift chain i at bit i (specification, section 13)
+============================================= ======= ======= ===== ====================================================
+
+3 Field layouts
+===============
+
+Bit 0 is the least significant bit of every field.
+
+3.1 NoC request
+---------------
+
+The 80-bit request is laid out as follows.
+
+======= ============ =====================================
+Bits    Field        Meaning
+======= ============ =====================================
+[0]     op           0 read, 1 write
+[4:1]   bank         {bank group[1:0], bank[1:0]}
+[19:5]  row          row as the NoC names it, below 0x7FE0
+[25:20] column       passed to the command
+[29:26] length       passed to the command
+[41:30] requester ID returned in the completion
+[57:42] tag          returned in the completion
+[79:58] reserved     must be 0
+======= ============ =====================================
+
+A request passes the format check when its reserved bits are 0 and its row is
+below 0x7FE0, the first spare row.
+
+3.2 NoC completion
+------------------
+
+The 32-bit completion is laid out as follows.
+
+======= ============ ==================================================================
+Bits    Field        Meaning
+======= ============ ==================================================================
+[11:0]  requester ID from the request
+[27:12] tag          from the request
+[28]    poison       the read's current-generation status had the uncorrectable bit set
+[29]    error        the request failed the format check and issued nothing
+[30]    write        the request was a write
+[31]                 0
+======= ============ ==================================================================
+
+3.3 Scheduler command
+---------------------
+
+The 72-bit command is laid out as follows. Bits [65:58] form the command tag,
+{generation, entry}.
+
+======= ============ ==============================================================
+Bits    Field        Meaning
+======= ============ ==============================================================
+[0]     op           0 read, 1 write
+[4:1]   bank         from the request
+[19:5]  physical row the request's row, or its spare row once the row is retired
+[25:20] column       from the request
+[29:26] length       from the request
+[41:30] requester ID from the request
+[57:42] tag          from the request
+[63:58] entry        queue entry, below D
+[65:64] generation   generation of this issue, one more (modulo 4) for each reissue
+[71:66]              0
+======= ============ ==============================================================
+
+3.4 Scheduler read status
+-------------------------
+
+The 24-bit status is laid out as follows. The scheduler returns exactly one
+status for each read command transfer, in any order, and none for writes.
+
+======= ============= ========================================
+Bits    Field         Meaning
+======= ============= ========================================
+[5:0]   entry         entry of the command
+[7:6]   generation    generation of the command
+[8]     uncorrectable the read data has an uncorrectable error
+[9]     correctable   the read was corrected
+[23:10]               ignored
+======= ============= ========================================
+
+4 Ordering and completion
+=========================
+
+4.1 Requests
+------------
+
+``noc_req_ready`` of a pseudo-channel is high only while traffic enable
+(``CTRL[0]``) is set, the core domain is out of reset, and the pseudo-channel
+has a free queue entry and a free completion slot. A pseudo-channel accepts
+one request per cycle while these hold. A request that fails the format check
+is accepted under the same rule, so it needs a free entry as well, takes a
+completion slot, issues no command, and completes in its order with error 1
+and poison 0.
+
+4.2 Commands
+------------
+
+Every accepted request that passes the format check is issued as one command,
+and a read once more for each reissue (section 5). Among the selectable
+entries of a pseudo-channel the oldest is issued. An entry is not selectable
+while its {pseudo-channel, bank, physical row} is held for a retirement, or
+while an older entry of the same pseudo-channel and physical row waits to be
+reissued. Commands of one pseudo-channel therefore leave in acceptance order,
+except for entries of a row under retirement, and commands to one physical row
+always leave in acceptance order, a reissue taking the place of its entry. The
+order between pseudo-channels is free.
+
+4.3 Statuses
+------------
+
+``sch_sts_ready`` is low during reset and while the channel's hold may need a
+fifth row (section 5.2). A status that the block takes is decoded as follows.
+
+============================================= =================================================================================================
+Status                                        Outcome
+============================================= =================================================================================================
+current generation of an issued read          the read is done with poison from bit [8], and its row is retired when bit [8] is set (section 5)
+other generation, statuses owed               the entry's owed count is lowered, nothing else
+free entry, entry D or above, or nothing owed discarded as stray
+any, in discard mode                          discarded (section 6.1)
+============================================= =================================================================================================
+
+Every status taken with bit [8] or bit [9] set adds one to ``UE_COUNT`` or
+``CE_COUNT`` of its channel, whatever its outcome.
+
+4.4 Completions
+---------------
+
+Every accepted request gets exactly one completion, and the completions of a
+pseudo-channel leave in acceptance order. A read completes after the status of
+its current generation, a write once its command transfer has taken place, and
+a request that failed the format check when its turn comes. An entry is
+released only when its read is done and its owed count is zero, so a late
+status never reaches a later occupant of the entry.
+
+4.5 Latency
+-----------
+
+Latencies are counted from the cycle of a transfer to the cycle in which the
+result is presented with valid, with no other traffic. A request transferred in
+cycle 0 is presented as a command in cycle 4. A poisoned status transferred in
+cycle 0 leads to the first command to the spare row in cycle 10, for a write to
+that row waiting in the queue of the same pseudo-channel. The limits are 7 and
+12 cycles. The latency of a completion is not specified, only its order.
+
+5 Retirement at the pins
+========================
+
+5.1 Sequence
+------------
+
+A status of a read's current generation with the uncorrectable bit set has the
+following effects, in this order.
+
+1. The read completes with poison 1.
+2. Commands to its {pseudo-channel, bank, physical row} are held back until
+   the row's broadcast arrives. With the stack otherwise idle, the group
+   rewrites the row in cycle 7 after the status transfer.
+3. The stack answers with a remap (a new spare), a repeat (the row's existing
+   remap) or a refusal (no free slot in the channel or no free spare in the
+   bank), as the specification, section 6.2, decides.
+4. After a remap or a repeat, every command to the row presented from then on
+   carries the new physical row (0x7FE0 + spare). Reads of the row that were
+   issued and have no status are reissued there in acceptance order with the
+   next generation, and later requests to the original row go to the new row.
+5. After a refusal, commands keep their physical row.
+6. ``REMAP_COUNT``, ``REPEAT_COUNT`` or ``REFUSAL_COUNT`` counts the
+   broadcast. A remap sets ``IRQ_STATUS[1]`` and a refusal ``IRQ_STATUS[0]``.
+   The error-map bit of the row is set and one event-log word is written.
+
+A spare holds no data of its original row until the row is written again.
+Reads from the spare before that return the spare's contents, with the poison
+of their own status.
+
+5.2 Collisions
+--------------
+
+The following table gives the outcome wherever requests, statuses, broadcasts
+and register accesses can meet on one row, entry, completion slot, bank or
+macro. The last column names the cases of the design review that each rule
+settles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 44 6
+
+   * - Resource
+     - Case
+     - Outcome
+     - Review
+   * - row
+     - Several entries of one row, none under retirement
+     - Commands leave in acceptance order, reads and writes alike.
+     -
+   * - row
+     - A request to a row that is held and waits for its broadcast
+     - It is accepted, its command waits for the broadcast, and then carries
+       the new row (remap, repeat) or its own row (refusal).
+     - R2
+   * - row
+     - A request whose lookup cycle (cycle 1) is the cycle in which the
+       broadcast stands in the group's input register
+     - It is redirected to the new row like every later request.
+     - R2
+   * - row
+     - A write selected but not yet presented when its row is rewritten
+     - It carries the new row.
+     - R5
+   * - row
+     - A write presented with valid before its row is rewritten
+       (``sch_cmd_ready`` low)
+     - It is held unchanged, reaches the original row and completes at its
+       transfer. The spare does not hold its data.
+     - R5
+   * - row
+     - A read presented with valid but not transferred when its row is
+       rewritten
+     - It reaches the original row, is then reissued to the new row with the
+       next generation, and completes on the new generation's status.
+     - R5
+   * - row
+     - A read issued, with no status, when its row's broadcast arrives
+     - It is reissued to the new row in acceptance order with the next
+       generation, and completes on that status, with its poison.
+     - R3, R9
+   * - row
+     - A status decoded in the cycle of the broadcast match
+     - The status wins. The read completes with its poison and is not
+       reissued.
+     - R3
+   * - row
+     - A reissued read answered before its original status
+     - It completes on the new status. Its entry is released only after the
+       original status has arrived.
+     - R9
+   * - row
+     - A row retired again (its spare fails) while an entry of it still owes a
+       status
+     - The entry is reissued only when its owed count is zero, with the next
+       generation, and no younger entry of the row is selected before it.
+     - R9, S4
+   * - row
+     - A younger write to a row whose older read waits to be reissued
+     - The write waits, and reaches the new row after the read's reissue.
+     - S4
+   * - row
+     - A second uncorrectable status on a row that waits for its broadcast
+     - Its read completes with poison. No second event is raised, and the one
+       broadcast answers both.
+     - R3, S1
+   * - row
+     - An uncorrectable status while the broadcast of its row stands in the
+       group's input register
+     - No event is raised, and that broadcast answers it.
+     - S1
+   * - row
+     - An uncorrectable status on the new row while the row's reissues are
+       still going on
+     - It raises an event of its own (a spare failure), and is not merged.
+     -
+   * - row
+     - An uncorrectable status of the current generation on the original row
+       of a retired row
+     - The stack answers with a repeat of the existing remap. No spare or slot
+       is taken.
+     - R3, S1
+   * - row
+     - An uncorrectable status on a spare in use
+     - The row is retired again to the next free spare in the same slot, and
+       the failed spare stays used. With no free spare the answer is a
+       refusal, and accesses keep going to the failing spare.
+     - R3, S1
+   * - row
+     - A new row in a channel whose 16 slots are used, or in a bank whose 32
+       spares are used
+     - Refusal. The row keeps its physical row and its error-map bit is set.
+       Up to 16 retired rows of one bank are all recognized.
+     - S1
+   * - entry
+     - A status naming a free entry, an entry of D or above, or an entry that
+       owes nothing
+     - It is discarded as stray and counted in the error counters.
+     -
+   * - entry
+     - A status of an older generation
+     - It lowers the owed count. Its poison marks nothing and raises no event.
+     - R9
+   * - slot
+     - A completion that is done while an older one of its pseudo-channel is
+       not
+     - It waits, so completions leave in acceptance order.
+     -
+   * - slot
+     - All 128 completion slots in use because completions are not taken
+     - ``noc_req_ready`` is low until a completion transfer frees a slot.
+     -
+   * - hold
+     - A poisoned status that needs a fifth hold row of its channel
+     - It is held back with ``sch_sts_ready`` low. Ready can drop before the
+       hold is full, for both pseudo-channels of the channel, and rises when a
+       broadcast frees a row.
+     -
+   * - bank, macro
+     - Events of many pseudo-channels at once, on banks that share a macro
+     - The stack admits one event in three cycles, round robin over the groups
+       in a free order. Each event gets its own spare and slot, and events of
+       one bank take the lowest free spares in admission order.
+     - R4
+   * - bank, macro
+     - Unsent events of two rows of one channel
+     - They are sent round robin, so which row takes the lower spare or slot
+       is free.
+     -
+   * - macro
+     - An APB table access and an event
+     - The order is free. Each is performed whole, and an access never falls
+       between an event's read and its write.
+     - R4
+   * - bank
+     - An APB free-mask write and an event on the same bank
+     - The order is free, and the write replaces the whole word. Firmware
+       writes the free masks before it sets traffic enable.
+     - S2
+   * - bank
+     - An APB remap write (valid 1)
+     - Its spare and slot are marked used and its error-map bit is set, and a
+       remap is broadcast from the original row. A later event of the bank
+       takes another spare, and later requests to the row go to the spare.
+     - S2
+   * - row
+     - An APB remap write for a row that has an event in flight
+     - Not supported. Remap writes are made while traffic enable is 0.
+     -
+   * - macro
+     - A table access or an event during the stack's initialization
+     - It waits until initialization is done.
+     -
+   * - entry
+     - A core reset while statuses are still owed
+     - Statuses are taken and discarded until traffic enable is first set, and
+       the schedulers, which share the reset, send none after it. No new entry
+       sees them.
+     - R8
+   * - row
+     - Requests to retired rows after a core reset
+     - They go to the spares, because firmware restores the remaps before it
+       sets traffic enable.
+     - R8, S2
+   * - entry
+     - Traffic enable cleared while reads are outstanding
+     - The reads complete with their statuses, and only new requests wait.
+     - S3
+   * - bridge
+     - A core-domain access pending when the core domain enters reset
+     - It completes with PSLVERR and is withdrawn through the handshake, and
+       nothing of it survives the reset.
+     - R7
+   * - bridge
+     - An APB reset while a core-domain access is in flight
+     - The access is performed whole or not at all, never with another address
+       or data, and gets no completion. The first access after the reset waits
+       until the core half is idle.
+     - R7
+   * - bridge
+     - An APB reset during initialization while the core half holds a table
+       access
+     - The APB half sends no request until busy and acknowledge are both low,
+       so the next write is performed before it completes.
+     - S5
+   * - register
+     - A write clearing ``UE_COUNT`` or ``CE_COUNT`` and an increment in the
+       same cycle
+     - The order is free, so the count is 0 or the increment after the write.
+     -
+   * - register
+     - A write of 1 to an ``IRQ_STATUS`` bit in the cycle that sets it
+     - The set wins.
+     -
+
+Cases R1 and R12 of the design review are settled by the latencies of section
+4.5. Cases R6, R10, R11 and R13 concern the models, the power grid, the
+floorplan and the scan chains, which are specified in the specification,
+sections 6.7, 10, 9 and 13.
+
+6 Resets at the pins
+====================
+
+6.1 Core reset
+--------------
+
+Every core-domain ready and valid output (``noc_req_ready``,
+``noc_cpl_valid``, ``sch_cmd_valid``, ``sch_sts_ready``) is low from the
+fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, at the latest,
+and stays low while it is low. A command or completion presented at that
+moment is withdrawn without a transfer. Requests accepted before the reset get
+no completion, and the core-domain registers, counters and tables return to
+their reset values.
+
+After ``core_rst_n`` rises, ``sch_sts_ready`` rises a fixed number of cycles
+later, and the block is in discard mode (``STATUS[1]`` = 1), in which every
+status is taken and discarded. ``noc_req_ready`` stays low until firmware sets
+traffic enable. ``STATUS[0]`` rises when the stack has written all 256 words
+of its macros. The first setting of traffic enable ends discard mode. Clearing
+traffic enable later stops only new requests, and outstanding reads still
+complete with their statuses (case S3).
+
+APB accesses to core-domain registers complete with PSLVERR while the APB side
+sees the core domain in reset. It sees the reset through synchronizers, so an
+access within a few ``apb_clk`` cycles of either edge of ``core_rst_n`` can
+find either state. An access that ends with PSLVERR was not performed, or was
+undone by the reset, and an access that ends without error was performed. An
+access pending when the reset begins completes with PSLVERR (case R7). The
+APB-domain registers and ``ras_irq`` are not affected.
+
+6.2 APB reset
+-------------
+
+While the APB domain is in reset, ``apb_pready`` and ``ras_irq`` are low and
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are 0. Traffic, retirements and the
+counters go on, and broadcasts during the reset set no ``IRQ_STATUS`` bit. A
+core-domain access in flight when the reset begins is performed whole or not
+at all, never with another address or data, and gets no completion. The first
+access after the reset completes normally. It waits, if needed, until the core
+half of the bridge is idle, so a write after an APB reset during
+initialization is performed before it completes (cases R7 and S5).
+
+6.3 Summary
+-----------
+
+The effect of each reset alone is summarized in the following table.
+
+=================================================== ============================================ ==================
+Item                                                Core reset alone                             APB reset alone
+=================================================== ============================================ ==================
+NoC and scheduler ports                             ready and valid low, requests in flight lost unaffected
+queues, holds, retired-row tables, stack pipeline   cleared                                      unaffected
+stack macros                                        initialized to 0 (256 cycles)                unaffected
+``CTRL``, table registers, counters                 reset values, discard mode set               unaffected
+``ID``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``ras_irq`` unaffected                                   reset values
+APB accesses                                        PSLVERR to core-domain registers             ``apb_pready`` low
+=================================================== ============================================ ==================
+
+7 Registers
+===========
+
+The registers are listed in the following table. Addresses are byte
+addresses. Unused bits read 0 and are ignored on writes. A write to a
+read-only register is ignored and completes without error.
+
+========== ============================ ====== ====== ========== ====================================================== =========================================================================================
+Address    Name                         Domain Access Reset      Fields                                                 Side effects
+========== ============================ ====== ====== ========== ====================================================== =========================================================================================
+0x000      ``ID``                       APB    RO     0x52415301 [31:0] identification
+0x004      ``IRQ_STATUS``               APB    RW1C   0          [0] refusal seen, [1] remap done                       set by each refusal or remap broadcast, a set wins over a clear
+0x008      ``IRQ_ENABLE``               APB    RW     0          [1:0] enables                                          ``ras_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered
+0x100      ``CTRL``                     core   RW     0          [0] traffic enable                                     the first set after a core reset ends discard mode
+0x104      ``STATUS``                   core   RO     0x2        [0] initialization done, [1] discard mode
+0x108      ``EVENT_LOG_PTR``            core   RO     0          [7:0] next event-log index
+0x110      ``TABLE_INDEX``              core   RW     0          [9:0] word index
+0x114      ``TABLE_WDATA_LO``           core   RW     0          [31:0] write data [31:0]
+0x118      ``TABLE_WDATA_HI``           core   RW     0          [31:0] write data [63:32]
+0x11C      ``TABLE_CMD``                core   WO                [1:0] table, [8] write                                 starts a table access, and the write completes when the stack has done it, reads return 0
+0x120      ``TABLE_RDATA_LO``           core   RO     0          [31:0] read data [31:0] of the last table read
+0x124      ``TABLE_RDATA_HI``           core   RO     0          [31:0] read data [63:32]
+0x140      ``REMAP_COUNT``              core   RO     0          [15:0] remap broadcasts, saturating                    spare failures and APB remap writes included
+0x144      ``REFUSAL_COUNT``            core   RO     0          [15:0] refusal broadcasts, saturating
+0x148      ``REPEAT_COUNT``             core   RO     0          [15:0] repeat broadcasts, saturating
+0x200 + 4c ``UE_COUNT[c]``, c = 0 to 15 core   RW     0          [15:0] uncorrectable statuses of channel c, saturating any write clears
+0x240 + 4c ``CE_COUNT[c]``, c = 0 to 15 core   RW     0          [15:0] correctable statuses of channel c, saturating   any write clears
+========== ============================ ====== ====== ========== ====================================================== =========================================================================================
+
+Every other address is unmapped. An access to an unmapped address, and a write
+with ``apb_pstrb`` other than 4'b1111, completes with PSLVERR and changes
+nothing, and such a read returns 0.
+
+8 Stack tables
+==============
+
+8.1 Table access
+----------------
+
+A write to ``TABLE_CMD`` performs one access to a stack table, at the word
+that ``TABLE_INDEX`` names, and the write completes when the access is done.
+The tables and their indices are listed in the following table. Index bits
+above a table's size are ignored, and the words of all tables are 0 after a
+core reset.
+
+==== ============= ========= =========================================
+Code Table         Words     Index
+==== ============= ========= =========================================
+0    remap table   256 x 34  {channel[3:0], slot[3:0]}
+1    event log     256 x 64  ring position [7:0]
+2    row error map 1024 x 64 {pseudo-channel[4:0], bank[3:0], row[14]}
+3    free mask     512 x 32  {pseudo-channel[4:0], bank[3:0]}
+==== ============= ========= =========================================
+
+A read places the word in ``TABLE_RDATA_LO`` and ``TABLE_RDATA_HI``, with
+bits above the word's width 0, before the write to ``TABLE_CMD`` completes. A
+write takes the word from ``TABLE_WDATA_LO`` and ``TABLE_WDATA_HI`` and
+ignores bits above its width. A write to the error map, a free mask or the
+event log writes only that word, and an event-log write does not move
+``EVENT_LOG_PTR``. A remap write with the valid bit set also marks its spare
+used in its bank's free mask, marks its slot used, sets the error-map bit of
+its original row and broadcasts a remap, whose old physical row is the
+original row (specification, section 6.6). A remap write with the valid bit
+clear is ignored.
+
+8.2 Remap table
+---------------
+
+The remap word of slot {channel, slot} is laid out as follows.
+
+======= ============== ==================================================
+Bits    Field          Meaning
+======= ============== ==================================================
+[0]     valid          the slot holds a retired row
+[1]     pseudo-channel pseudo-channel within the channel
+[5:2]   bank           bank of the row
+[20:6]  original row   row as the NoC names it
+[25:21] spare          spare index s, physical row 0x7FE0 + s
+[33:26] spares used    spares taken by this row so far, saturating at 255
+======= ============== ==================================================
+
+8.3 Free mask and row error map
+-------------------------------
+
+Bit s of the free-mask word of a bank is 1 when spare s of that bank is used.
+Bit k of the error-map word {pseudo-channel, bank, row[14]} is 1 when some row
+of that bank with these values of row[14] and row[13:8] = k has returned an
+uncorrectable read, or is the original row of a remap write.
+
+8.4 Event log
+-------------
+
+The event log is a ring of 256 words, written in order at ``EVENT_LOG_PTR``,
+which then advances and wraps, so the oldest word is overwritten. Every event
+writes one word, laid out as follows, and APB writes write none.
+
+======= ================ ================================================================================
+Bits    Field            Meaning
+======= ================ ================================================================================
+[4:0]   pseudo-channel   global pseudo-channel of the event
+[8:5]   bank             bank
+[23:9]  event row        physical row of the poisoned read
+[38:24] new physical row new row of the broadcast, the event row for a refusal
+[40:39] kind             1 remap, 2 repeat, 3 refusal
+[44:41] slot             slot of the broadcast, 0 for a refusal of a row with no slot
+[45]    slot_hit         the row was found in the channel's retired-row table
+[47:46]                  0
+[63:48] sequence         0 for the first event after a core reset, then one more for each event, wrapping
+======= ================ ================================================================================
+
+9 APB bridge
+============
+
+The register port is an APB4 slave on ``apb_clk``. An access has a setup
+phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts
+until ``apb_pready`` is high, and ``apb_pslverr`` is valid with
+``apb_pready``. An access to an APB-domain register completes in its first
+access-phase cycle, with no wait state.
+
+An access to a core-domain register crosses to the core domain through a
+four-phase handshake, with two-flop synchronizers on the request, acknowledge
+and busy levels. The handshake is idle when request and acknowledge are both
+low. The core half copies address, data and direction when it sees the
+request, raises busy, performs the access, raises acknowledge with the read
+data and error held, and drops both after the request falls. Busy is
+synchronized to the APB half. After its own reset, each half ignores the other
+until it has seen it idle, and the APB half sends no request until busy and
+acknowledge are both low. The core domain's reset state is synchronized into
+the APB domain for the PSLVERR rule of section 6.1. The number of wait states
+of a core-domain access is not specified.
+
+10 Partition ports
+==================
+
+10.1 Channel group
+------------------
+
+``ras_channel_group`` instance g serves pseudo-channels 8g to 8g+7, and local
+index l stands for pseudo-channel 8g+l. Its ports are listed in the following
+table.
+
+====================================================== ============ ============ ============================================================
+Port                                                   Dir          Width        Function
+====================================================== ============ ============ ============================================================
+``core_clk``                                           in           1            core clock
+``spine_reset``                                        in           1            synchronous reset, active high, registered once inside
+``spine_group_id``                                     in           2            g, tied at the top
+``spine_enable``                                       in           1            traffic enable
+``spine_discard``                                      in           1            discard mode
+``noc_req_valid``, ``noc_req_ready``, ``noc_req_data`` in, out, in  8, 8, 8 x 80 NoC requests
+``noc_cpl_valid``, ``noc_cpl_ready``, ``noc_cpl_data`` out, in, out 8, 8, 8 x 32 NoC completions
+``sch_cmd_valid``, ``sch_cmd_ready``, ``sch_cmd_data`` out, in, out 8, 8, 8 x 72 scheduler commands
+``sch_sts_valid``, ``sch_sts_ready``, ``sch_sts_data`` in, out, in  8, 8, 8 x 24 read statuses
+``spine_evt_valid``, ``spine_evt_data``                out          1, 44        event (section 10.3), from a register
+``spine_evt_credit``                                   in           1            one credit returned in each cycle in which it is high
+``spine_bcast_valid``, ``spine_bcast_data``            in           1, 60        broadcast (section 10.4), into the group's input register
+``spine_ue_count``, ``spine_ce_count``                 out          8, 8         one pulse for each status taken with the bit set, registered
+``scan_en``, ``test_mode``                             in           1 each       scan enable and test mode
+``scan_in``, ``scan_out``                              in, out      8 each       chains, ``scan_out`` tied to 0 in RTL
+====================================================== ============ ============ ============================================================
+
+10.2 Stack
+----------
+
+The ports of ``ras_stack`` are listed in the following table. Group g drives
+bit g of ``spine_evt_valid`` and bits [44(g+1)-1:44g] of ``spine_evt_data``.
+
+=========================================== ======= ========= =======================================================
+Port                                        Dir     Width     Function
+=========================================== ======= ========= =======================================================
+``core_clk``, ``spine_reset``               in      1 each    core clock and reset, as in the groups
+``spine_evt_valid``, ``spine_evt_data``     in      4, 4 x 44 events of the four groups
+``spine_evt_credit``                        out     4         one credit to group g, registered
+``spine_bcast_valid``, ``spine_bcast_data`` out     1, 60     broadcast, registered
+``spine_reg_valid``, ``spine_reg_write``    in      1 each    table access request, held until ``spine_reg_ready``
+``spine_reg_table``                         in      2         table code (section 8.1)
+``spine_reg_index``                         in      10        word index
+``spine_reg_wdata``                         in      64        write data
+``spine_reg_ready``                         out     1         request taken
+``spine_reg_done``, ``spine_reg_rdata``     out     1, 64     one-cycle pulse when the access is done, with read data
+``spine_init_done``                         out     1         initialization of the macros done
+``spine_log_ptr``                           out     8         next event-log index
+``scan_en``, ``test_mode``                  in      1 each    scan enable and test mode
+``scan_in``, ``scan_out``                   in, out 4 each    chains, ``scan_out`` tied to 0 in RTL
+=========================================== ======= ========= =======================================================
+
+10.3 Event
+----------
+
+The 44-bit event is laid out as follows.
+
+======= ============== ===========================================================
+Bits    Field          Meaning
+======= ============== ===========================================================
+[4:0]   pseudo-channel global pseudo-channel
+[8:5]   bank           bank
+[23:9]  row            physical row of the poisoned read
+[38:24] original row   the slot's original row when slot_hit is 1, else the row
+[42:39] slot           slot of the channel's retired-row table, when slot_hit is 1
+[43]    slot_hit       the row is the spare or the original row of that slot
+======= ============== ===========================================================
+
+10.4 Broadcast
+--------------
+
+The 60-bit broadcast is laid out as follows.
+
+======= ================ =============================================================
+Bits    Field            Meaning
+======= ================ =============================================================
+[1:0]   kind             0 none, 1 remap, 2 repeat, 3 refusal
+[6:2]   pseudo-channel   global pseudo-channel, whose bits [4:3] name the owning group
+[10:7]  bank             bank
+[14:11] slot             remap slot
+[29:15] original row     row as the NoC names it
+[44:30] old physical row row that entries and commands match
+[59:45] new physical row row they are rewritten to, equal to the old row for a refusal
+======= ================ =============================================================
+
+10.5 Macro words
+----------------
+
+The payload word of entry i (word i of the 64 x 64 file) and the
+completion-order word of a slot (word of the 128 x 64 file) are laid out as
+follows. The done and poison bits of each slot are in flip-flops.
+
+================ ======= ============
+Word             Bits    Field
+================ ======= ============
+payload          [5:0]   column
+payload          [9:6]   length
+payload          [21:10] requester ID
+payload          [37:22] tag
+payload          [63:38] 0
+completion order [11:0]  requester ID
+completion order [27:12] tag
+completion order [28]    write
+completion order [29]    error
+completion order [63:30] 0
+================ ======= ============
+
+An entry's payload word is written in its allocation cycle and read at the
+earliest in the next cycle, and a slot's word is read only after the slot is
+done, so neither file sees a read and a write of one word in one cycle. The
+stack's single-port macros are reached only through the admission of one
+event or table access in three cycles, and by the initialization while both
+wait.
+
+10.6 Spine rules
+----------------
+
+Every spine signal runs from a register in one partition, or in the top, to a
+register in another, in one cycle, with no register between. The top taps
+``spine_bcast_valid`` and ``spine_bcast_data`` for the broadcast counters and
+the interrupt, and adds the counter pulses of pseudo-channels 2c and 2c+1
+into the counters of channel c. A group holds 4 credits after reset, uses one
+for each event it sends and regains one in each cycle in which
+``spine_evt_credit`` is high. The stack returns a credit when it takes an
+event from that group's FIFO. The top drives ``spine_enable`` from
+``CTRL[0]`` and ``spine_discard`` from discard mode. The top sends one table access at a time and
+waits for ``spine_reg_done`` before the next. Every partition port drops
+ready, and withdraws valid, in the cycle in which the logic behind it enters
+reset.

@@ -1,0 +1,639 @@
+=============================
+Srirangam-RAS specification
+=============================
+
+1 Design
+========
+
+Srirangam-RAS is the RAS engine of one HBM3E stack of the accelerator, which
+carries eight stacks and one instance for each. The block sits between the NoC
+on its north side and the 32 pseudo-channel schedulers of its stack on the
+south side, and every read and write of the stack passes through it. A read
+that returns an uncorrectable error completes with poison, and its row is
+retired to a spare row of the same bank. The outstanding reads of that row are
+then replayed to the spare in order, and its queued and later accesses are
+redirected there.
+
+The block is built in ASAP7 for a core clock of 1.2 GHz, half the 2.4 GHz
+command clock of 9.6 Gb/s HBM3E. It holds about 322,000 cells and 72 SRAM
+macros as placed. The ports, field layouts and registers are specified in the
+interface, and the notes for chip integration in the integration notes.
+
+2 Levels and units
+==================
+
+The block has two hardened partition types and a top level. The names in the
+following table are used by the limits, the sign-off configurations and the
+scripts.
+
+============= =================================================== ============= ============================================================================
+Level         Module and instances                                Planned cells Contents
+============= =================================================== ============= ============================================================================
+top           ``ras_top``                                         18,000        APB bridge and registers, error counters, spine, reset synchronizers, H-tree
+channel group ``ras_channel_group``, ``u_group0`` to ``u_group3`` 68,000 each   8 pseudo-channels (4 channels), 16 macros
+stack         ``ras_stack``, ``u_stack``                          32,000        retirement pipeline, 8 macros
+============= =================================================== ============= ============================================================================
+
+Group g serves pseudo-channels 8g to 8g+7 and channels 4g to 4g+3, and
+pseudo-channels 2c and 2c+1 form channel c. The sizes that the RTL takes from
+its package are listed below.
+
+========================= =================================================================
+Quantity                  Value
+========================= =================================================================
+pseudo-channels, channels 32, 16
+banks                     16 per pseudo-channel ({bank group, bank}), 512 in the stack
+row address               15 bits
+spare rows                32 per bank, the top rows of the bank (spare s is row 0x7FE0 + s)
+queue entries             D per pseudo-channel
+completion slots          128 per pseudo-channel
+retired-row table         16 slots per channel
+retiring-row hold         4 rows per channel
+event credits             4 per group
+========================= =================================================================
+
+The queue depth D is 32.
+
+D is the sizing parameter and may lie between 12 and 36. The first synthesis
+sets it to bring the channel group nearest its 68,000 planned cells.
+The units of a channel group are listed in the next table.
+
+================= ====== ==================================================================================================================================
+Unit              Copies Function
+================= ====== ==================================================================================================================================
+ingress           8      NoC request register, format check, retired-row lookup and redirect, entry and slot allocation, payload write
+transaction queue 8      D entries of physical row, bank, operation, poison, generation, owed count and state in flops, oldest-first issue, broadcast match
+command egress    8      payload read, command assembly, output register with skid
+status ingress    8      status register, entry decode, generation and owed-count check, poison, uncorrectable event
+completion order  8      128-slot ring in acceptance order, done and poison bits in flops, in-order completion
+retired-row table 4      16 slots per channel, one lookup port per pseudo-channel, one write port
+retiring-row hold 4      four rows per channel, from an uncorrectable status until its reissues are done
+event uplink      1      round robin of the group's unsent events onto the spine, with credits
+================= ====== ==================================================================================================================================
+
+The stack partition holds the event intake (a 4-entry FIFO for each group),
+the retirement pipeline, a sequencer that initializes every macro word after a
+core reset (256 cycles), and a register port for table access. The top holds
+the APB bridge and registers, the error counters, the reset synchronizers and
+pipeline, and the spine wiring between the partitions.
+
+3 Memories
+==========
+
+All 72 macros are ASAP7 fakeram views behind wrapper modules. The project
+models them in RTL because the kit's models are missing or have other ports.
+The macros are listed in the following table, with their LEF outlines.
+
+==================== ====================== ============ ===== ===== ============
+Use                  Macro                  Words x bits Ports Count Size (um)
+==================== ====================== ============ ===== ===== ============
+transaction payload  ``fakeregfile_64x64``  64 x 64      1R1W  32    8.36 x 28.0
+completion order     ``fakeregfile_128x64`` 128 x 64     1R1W  32    8.36 x 33.6
+row error map        ``fakeram_256x64``     256 x 64     1RW   4     16.72 x 42.0
+spare-row free masks ``fakeram7_256x32``    256 x 32     1RW   2     8.36 x 42.0
+remap table          ``fakeram7_256x34``    256 x 34     1RW   1     8.93 x 42.0
+event log            ``fakeram_256x64``     256 x 64     1RW   1     16.72 x 42.0
+==================== ====================== ============ ===== ===== ============
+
+Entry i of a queue uses payload word i, and words D to 63 are unused. The
+64 x 64 file is the smallest 1R1W view that holds 36 entries of 64 bits. A
+completion-order word is one completion slot. A free-mask word holds the 32
+spares of one bank, and the remap table holds 16 slots for each of the 16
+channels, the same slots as the channel's retired-row table. Every macro gives
+its read data in the cycle after the read and holds it until the next read. A
+read and a write of the same word of a 1R1W file in one cycle return the old
+word. Macros are disabled while ``test_mode`` is 1.
+
+The views are typical only, so sign-off derates them by 10%. The macro timing
+is given in the following table. Every figure that rests on these views is an
+estimate until slow and fast views of the macros are available.
+
+=============== ============ =========================
+Parameter       Typical view Derated by 10% (estimate)
+=============== ============ =========================
+clock to output 218 ps       240 ps
+setup           50 ps        55 ps
+hold            50 ps        55 ps
+=============== ============ =========================
+
+Every macro has its pins on its left edge, on M4.
+
+4 Pipeline and latency
+======================
+
+Latencies are counted at the pins, from the cycle in which a handshake takes
+place to the cycle in which the result is presented with valid. In both tables
+below, each row is the cycle at whose end the named register or macro is
+written.
+
+The path from the NoC to the scheduler takes 4 cycles, against a limit of 7.
+The retired-row compare and redirect take exactly one cycle. Its cycles are
+listed below.
+
+===== ===================================================================================
+Cycle Written at the end of the cycle
+===== ===================================================================================
+0     request at the NoC pin, into the group's input register
+1     retired-row, hold and broadcast compare, redirect, entry allocated, payload written
+2     oldest-first select, payload read address
+3     command register, from payload and entry fields
+4     command presented at the scheduler pin
+===== ===================================================================================
+
+The poison path takes 10 cycles, against a limit of 12. The spine has no
+register, so each spine hop is a buffered path of at most about 400 um from a
+port register of one partition to a port register of another, timed in one
+cycle. The broadcast reaches all four groups in the same cycle. The cycles of
+the poison path are listed below.
+
+===== ===================================================================================
+Cycle Written at the end of the cycle
+===== ===================================================================================
+0     poisoned status at the south pin, into the group's input register
+1     entry decode, entry poisoned, row entered in the hold, table lookup, event register
+2     stack intake register (across the spine)
+3     error-map, free-mask and remap-table read addresses
+4     decision, first free spare, remap slot
+5     error map, free mask, remap table and event log written, broadcast register
+6     group input register (across the spine)
+7     retired-row table and every matching entry rewritten in one cycle
+8     select of the redirected write, payload read address
+9     command register
+10    command to the spare row presented at the south pin
+===== ===================================================================================
+
+The figure ``poison_to_redirect_cycles`` is measured exactly so, from a
+poisoned status handshake to the first command that carries the spare row, for
+a write to that row that waits in the queue of the same pseudo-channel, with
+no other traffic. It is measured once in each group and the largest is
+reported.
+
+5 Throughput
+============
+
+Each pseudo-channel accepts one request per cycle while entries and completion
+slots are free, so the sustained rate is set by the lifetime of an entry. An
+entry lives from acceptance to the status of its last command, plus at most 2
+cycles to release it. In the workload run every pseudo-channel is offered a
+read in every cycle, completions are always taken, and the scheduler model
+answers each read 27 cycles after its command handshake. An engine at its
+limit of 7 cycles to the scheduler then holds an entry 7 + 27 + 2 = 36 cycles,
+and by Little's law D entries sustain D/36 requests per cycle. At the planned 4
+cycles the lifetime is 33 cycles.
+
+The workload run checks the rate as at least 100 D requests accepted by every
+pseudo-channel in a steady-state window of 3,600 cycles. Completion slots do
+not limit it, because a slot is held only a few cycles longer than its entry
+and 128 slots exceed 36 entries. The other runs use a scheduler model that
+reorders statuses and stalls commands at random.
+
+6 Retirement protocol
+=====================
+
+6.1 Events and holds
+--------------------
+
+Events, holds and broadcasts name the physical row, which is the row carried
+in the command. An uncorrectable status of an entry's current generation
+marks the entry poisoned, so its completion carries poison, and in cycle 1 the
+group enters {pseudo-channel, bank, row} into the channel's hold. Entries whose
+row matches a held row are not selected. Two kinds of status raise no new
+event.
+
+* A status whose row is held and still waits for its broadcast is merged into
+  that hold row.
+* A status whose row is answered by the broadcast in the group's input
+  register is answered by that broadcast.
+
+A poisoned status that would need a fifth hold row is held back with
+``sch_sts_ready``, which can drop before the hold is full because it is
+registered.
+
+The group looks the row up in the channel's retired-row table in the same
+cycle. If the row is the spare or the original row of slot k, the event
+carries slot_hit = 1, slot k and the slot's original row. Otherwise slot_hit is
+0 and the original row is the row itself. The lookup is made in the group
+because the stack cannot identify a row from its own tables in its budget of
+two cycles: an error-map bit covers 256 rows, a free-mask bit names only a
+spare, and a search of the remap table takes up to 16 reads.
+
+6.2 Uplink and admission
+------------------------
+
+The uplink of each group sends one event per cycle, round robin over the hold
+rows with an unsent event, and only while it holds a credit. A group has 4
+credits, one for each entry of its FIFO in the stack, and the stack returns one
+on ``spine_evt_credit`` when it takes an event from that FIFO.
+
+The stack admits one event in every three cycles, round robin over the four
+FIFOs and the APB table accesses, which enter as pseudo-events. An admitted
+event reads the error map, the free mask and the remap table in cycle 3, is
+decided in cycle 4, and writes the macros and the broadcast register in cycle
+5. The spacing of three cycles keeps every read away from the previous write
+on the single-port macros, so no bypass is needed. While the sequencer
+initializes the macros after a core reset, events and table accesses wait. The
+decision is given in the following table.
+
+================================================== ========= ===================================================================================================================
+Event                                              Broadcast Effect
+================================================== ========= ===================================================================================================================
+slot_hit 0, free slot in channel and spare in bank remap     new slot, first free spare s, remap entry written (spares used 1), old row = event row, new row = 0x7FE0 + s
+slot_hit 0, no free slot or no free spare          refusal   nothing retired, interrupt
+slot_hit 1, row is the slot's spare, free spare    remap     spare failure: next free spare, failed spare stays used, remap entry of the original row rewritten, spares used + 1
+slot_hit 1, row is the slot's spare, none free     refusal   accesses keep going to the failing spare, interrupt
+slot_hit 1, row is the slot's original row         repeat    the slot's existing remap, old row = event row, new row = the slot's current spare
+================================================== ========= ===================================================================================================================
+
+Every event sets the error-map bit of its row and writes one event-log word.
+The first free spare is the lowest spare whose free-mask bit is clear. Which
+free slot a new retirement takes is not specified, and the broadcast names it.
+
+6.3 Broadcast and replay
+------------------------
+
+Every event is answered by exactly one broadcast, which all groups receive in
+the same cycle. The owning group (``pc[4:3]`` equal to ``spine_group_id``)
+releases the hold row. For a remap or a repeat it writes the slot of its
+retired-row table in cycle 7, and in the same cycle rewrites every entry and
+every selected command not yet presented whose {pseudo-channel, bank,
+physical row} equals the old row to the new row. Issued reads of that row with
+no status yet are marked, and are reissued to the new row in acceptance order
+with the next generation. A status decoded in the cycle of the match wins, so
+its entry completes and is not reissued. A refusal rewrites nothing, and the
+row's accesses keep going to the row they used.
+
+Ingress compares a request in its lookup cycle with the retired-row table and
+with the broadcast in the group's input register, both by original row, so a
+request that meets the broadcast is redirected like one that comes after the
+table write. A command presented with valid is held unchanged until its
+handshake. A write presented before its row was rewritten therefore goes to the
+original row, and a read presented then is treated as issued and is reissued.
+A spare holds no data of its original row until the row is written again.
+
+6.4 Generations and owed count
+------------------------------
+
+The command tag carries the entry and a 2-bit generation. A reissue increments
+the generation and the entry's count of owed statuses. A status whose
+generation is not the entry's current one only decrements the owed count, and
+its poison is counted in the error counters but marks nothing. An entry is
+released, or reissued again, only when its owed count is zero, so an entry is
+never reused while a status for it is still owed. A status that names a free
+entry or one that owes nothing is discarded as stray.
+
+6.5 Replay order
+----------------
+
+No entry is selected while an older entry of the same pseudo-channel and
+physical row waits to be reissued. To meet this, the hold row stays in the hold
+after its broadcast, rewritten to the new physical row, until every entry that
+the broadcast marked has been reissued. While the row is in this phase, only
+its marked entries are selectable. The phase does not merge a later
+uncorrectable status of the new row, which raises an event of its own
+(section 6.1). Commands to one physical row therefore leave in acceptance
+order, a reissue taking the place of its entry.
+
+6.6 APB pseudo-events
+---------------------
+
+A table access from APB enters the stack's admission as a pseudo-event, so it
+never falls between an event's read and its write. A read returns the word. A
+write to the error map, a free mask or the event log writes the word. A write
+of a remap entry with its valid bit set writes the entry, marks its spare used
+in the bank's free mask, marks its slot used, sets the error-map bit of its
+original row and broadcasts a remap whose old physical row is the original row.
+A remap write with the valid bit clear is ignored. Pseudo-events write no
+event-log word. Firmware uses remap writes to restore retirements after a core
+reset, and marks failed spares used with free-mask writes before it enables
+traffic.
+
+6.7 Protocol models
+-------------------
+
+This is the block's ordering and replay protocol, so it is model-checked
+(``make model``) by two Murphi models. One covers the messages between groups,
+spine and stack. The other follows the whole poison path cycle by cycle, from
+status to hold, spine, stack stages, broadcast, table write and entry match,
+with the queue, hold, tables, the admission stall and the ingress bypass. Both
+run at two pseudo-channels of one channel, two banks, two rows, two spares and
+a queue depth of two or three. What each model leaves out is stated in the
+protocol models document.
+
+7 Clocks and modes
+==================
+
+The clocks are listed in the following table, and every SDC and limit uses
+them.
+
+============ ============ =================================== ==========
+Clock        Port         Functional                          Scan shift
+============ ============ =================================== ==========
+``core_clk`` ``core_clk`` 0.833 ns                            10 ns
+``apb_clk``  ``apb_clk``  10 ns, asynchronous to ``core_clk`` 10 ns
+============ ============ =================================== ==========
+
+The modes are given in the next table.
+
+===== =========== ============= =====================
+Mode  ``scan_en`` ``test_mode`` Use
+===== =========== ============= =====================
+func  0           0             functional operation
+shift 1           1             scan shift at 100 MHz
+===== =========== ============= =====================
+
+Clock gates are ICGs (``ICGx1_ASAP7_75t_R``) behind a wrapper, with their test
+enable on ``scan_en``.
+
+8 Resets
+========
+
+8.1 Reset structure
+-------------------
+
+Each clock domain has one reset synchronizer of two asynchronous-reset
+flip-flops, bypassed by ``test_mode``. Every other register has a synchronous
+reset, because ASAP7 scan flip-flops have no asynchronous reset. The core reset
+passes the synchronizer, then the top's pipeline registers, and reaches each
+partition as ``spine_reset``, which the partition registers once more. Every
+port drops ready in the cycle in which the logic behind it enters reset, and
+no port accepts a transfer while that logic is in reset.
+
+8.2 Core reset alone
+--------------------
+
+A core reset alone clears every RAS table in the groups and the stack's
+pipeline, starts the stack's initialization of its macros, clears traffic
+enable, sets discard mode and clears the core-domain registers and counters.
+Requests in flight get no completion, and commands and completions presented
+at that moment are withdrawn. The schedulers share ``core_rst_n``, so no
+status of a command issued before the reset reaches a new entry. An APB access
+to a core-domain register during the reset completes with PSLVERR, and an
+access pending when the reset begins completes with PSLVERR and is withdrawn
+through the bridge's handshake. The APB domain, its registers and the
+interrupt are not affected.
+
+8.3 Discard mode
+----------------
+
+Discard mode lasts from a core reset until traffic enable is first set. In it,
+statuses are taken and discarded. Clearing traffic enable later stops only new
+requests (``noc_req_ready`` low), and outstanding reads still complete.
+
+8.4 APB reset alone
+-------------------
+
+An APB reset alone resets the APB half of the bridge and the interrupt
+registers, and traffic continues. After its own reset, each half of the bridge
+ignores the other until it has seen it idle. The APB half sends no request
+until both the busy and the acknowledge levels of the core half, synchronized,
+are low, so an access that the core half still holds is finished before the
+next one starts.
+
+9 Floorplan
+===========
+
+9.1 Outline and order
+---------------------
+
+The block is a strip of about 943 x 145 um (6.5 to 1) between the HBM3E
+controller and PHY on its south side and the NoC on its north side. The
+partitions stand in one row, ``u_group0``, ``u_group1``, ``u_stack``,
+``u_group2``, ``u_group3`` from west to east, all in R0, so that every group
+keeps its pseudo-channel order on the north edge. A spine channel of about
+15 um along the north edge holds the top's logic, with the APB bridge, the
+registers and the H-tree root at its center under the clock and APB pins.
+
+9.2 Partition sizes
+-------------------
+
+The cores are sized so that the routed design, not the synthesized one,
+stands at 62% utilization. The planned sizes take 0.14 um2 for each cell, 20%
+growth from the scan netlist to routing and the macros' LEF outlines. The
+derivation is given in the following table, and the first synthesis replaces
+its cell counts.
+
+============= ================================ ========= =========== ===============
+Partition     Cells x area x growth            Macros    Core at 62% Width at 126 um
+============= ================================ ========= =========== ===============
+channel group 68,000 x 0.14 x 1.2 = 11,424 um2 4,120 um2 25,070 um2  199 um
+stack         32,000 x 0.14 x 1.2 = 5,376 um2  4,588 um2 16,070 um2  128 um
+============= ================================ ========= =========== ===============
+
+The height of 126 um holds three of the stack's 42 um macros. The five
+partitions take 924 um of the length, and the remaining 19 um hold the four
+plain channels and the end margins, so every plain channel stays within its
+limit of 12 um. The floorplan script rounds these sizes to the placement grid.
+
+9.3 Placement inside the partitions
+-----------------------------------
+
+Inside a group, the eight pseudo-channels are vertical slices in NoC order from
+west to east, each running from its NoC pins on the north edge to its
+scheduler pins on the south edge. A slice holds its completion-order macro
+near the north edge, where completions leave, and its payload macro in the
+middle, between ingress and command egress. Macro pins face their slice's
+logic, with room for hold buffers, and mirrored pairs share a column. The
+retired-row table of a channel sits between its two slices. In the stack, the
+macros are placed along the pipeline from the spine ports.
+
+9.4 Pins
+--------
+
+Partition pins are on M5 at the north and south edges and on M4 at the east
+and west edges. A group has 928 NoC pins on its north edge and 800 scheduler
+pins on its south edge, so at the M5 pitch of 48 nm about one track in four
+carries a pin. The spine, reset and test pins of each partition stand at the
+center of its north edge, next to its clock pin, where its H-tree tap ends.
+Block pins for the NoC lie above each group's NoC pins, and block pins for the
+scheduler below its scheduler pins. Clock and APB pins are at the center of
+the north edge, and scan pins at the west end. The spine channel carries about
+300 horizontal wires past each inner group (events, broadcast, credits, counter
+increments, register bus and scan), so its height is checked against global
+routing congestion before the top is placed.
+
+9.5 Layers
+----------
+
+Partitions route signals on M1 to M5, and the top routes on M1 to M7. M6 and
+M7 also carry the H-tree, and M8 and M9 carry power.
+
+10 Power
+========
+
+Partitions carry their grid on M1, M2 and M5, with power pins on the M5
+straps. The top adds wide M8 and M9 straps over the whole block, joined to
+every partition's M5 straps, and the block's power pins are the M9 straps.
+
+The IR analysis feeds the M9 straps as the chip's bumps do, one rail to a bump
+on a 50 um pitch, each bump as its 16 um footprint on the straps under it. A
+feed at single points would exceed the limit on its own, because a group runs
+at about 2 W/mm2 (an estimate from its 16 macros and about 12,000
+flip-flops). Macro power for the analysis is taken as 1.8 mW for
+each 1R1W macro and 2.5 mW for each single-port macro (estimates), which gives
+28.8 mW for a group's macros and 20 mW for the stack's.
+
+The static drop is limited to 3% per rail for the whole path from bump to
+cell. Because the drops of the two levels add, the limit is shared as 2.5% for
+the top and 0.5% for each partition. The top takes the larger share because it
+carries the current of the whole block from the bumps to the partition pins.
+A partition's own drop is small because its M5 straps are fed from the M8 and
+M9 grid above at every crossing. The power and IR runs of sign-off check each
+share at its level.
+
+11 Clock tree
+=============
+
+The ``core_clk`` H-tree is a script that places its buffers in the spine
+channel and routes on M6 and M7 with double width and spacing, from the root
+under the clock pin to one tap at each partition's clock pin. The branches are
+balanced by length, and the stack's short branch is matched by delay cells, to
+a tap arrival spread of 15 ps or less at every corner. The script writes a
+report of the tap arrivals.
+
+Each partition's own tree is built to one common insertion target, the
+stack's padded to the groups', so that partition registers on both sides of a
+spine path see the same latency. The top's own registers hang on a branch
+built to that latency. The targets at the slow corner are 150 ps for the
+H-tree and 350 ps inside a partition, 500 ps in all against the limit of 650 ps
+from the block's clock pin. Core-domain skew across the block is held to
+120 ps, and residual skew on spine paths is closed by hold buffers in the top.
+
+12 Timing budgets
+=================
+
+12.1 Block budget
+-----------------
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners, with 5% OCV on cells and nets. The uncertainty is 25 ps for
+setup and 8 ps for hold. Port delays are counted from the mean clock arrival,
+and are given in the following table.
+
+=========== =========== =========== ============
+Ports       Mode        Input delay Output delay
+=========== =========== =========== ============
+``noc_*``   func        375 ps      375 ps
+``sch_*``   func        300 ps      300 ps
+``apb_*``   func, shift 5 ns        5 ns
+``ras_irq`` func, shift             5 ns
+``scan_*``  shift       5 ns        5 ns
+=========== =========== =========== ============
+
+Every clock-domain crossing and both asynchronous resets are bounded by
+``set_max_delay -ignore_clock_latency`` of 0.833 ns with ``set_false_path
+-hold``. The crossings are the bridge's request, acknowledge and busy levels,
+the copied access and its read data, the core reset state, the interrupt set
+pulses, and the paths from ``core_rst_n`` and ``apb_rst_n`` into their
+synchronizers. Each is sampled only behind a two-flop synchronizer or while
+held stable by the handshake, so hold does not apply, and the bound keeps the
+skew of a bus within one core cycle.
+
+12.2 Partition budgets
+----------------------
+
+Partition budgets are derived from the block budget and are part of the
+hand-off. A partition counts its port delays from its own mean clock arrival,
+which the common insertion target places at the block's. A port on the NoC or
+scheduler interface adds the top's wire from the block pin to the partition
+pin, estimated from the strip geometry at 10 ps for each 100 um of buffered M5
+or M7 wire. A NoC wire crosses the spine channel, about 20 um or 2 ps, and a
+scheduler wire the south margin, under 5 um or 1 ps. Both are written as 5 ps
+to cover the jogs to the pins.
+
+A spine path runs from a port register of one partition, or of the top, to a
+port register of another in one cycle of 833 ps. Its budget removes the
+core-domain skew limit of 120 ps and the wire of the longest hop, about 400 um
+or 40 ps, and gives each side half of the remaining 673 ps, 336 ps. A sending
+partition therefore sees an output delay of 833 ps less 336 ps, 497 ps, and a
+receiving partition an input delay of 497 ps. Each level also applies its own
+25 ps of setup uncertainty, so a path budgeted this way holds 25 ps more than
+the flat run needs. Scan ports add the wire from the west end to the farthest
+partition, about 950 um, written as 100 ps.
+
+The budgets are given in the following table. Every figure in its wire column
+is an estimate, to be replaced by the wire delays of the first routed top.
+Minimum input and output delays are 0 for every port.
+
+===== ====================================================== === ========== =================== ===============
+Level Ports                                                  Dir Top budget Top wire (estimate) Partition delay
+===== ====================================================== === ========== =================== ===============
+group ``noc_req_valid``, ``noc_req_data``, ``noc_cpl_ready`` in  375 ps     5 ps                380 ps
+group ``noc_req_ready``, ``noc_cpl_valid``, ``noc_cpl_data`` out 375 ps     5 ps                380 ps
+group ``sch_cmd_ready``, ``sch_sts_valid``, ``sch_sts_data`` in  300 ps     5 ps                305 ps
+group ``sch_cmd_valid``, ``sch_cmd_data``, ``sch_sts_ready`` out 300 ps     5 ps                305 ps
+group every ``spine_*`` input                                in  spine      40 ps               497 ps
+group every ``spine_*`` output                               out spine      40 ps               497 ps
+stack every ``spine_*`` input                                in  spine      40 ps               497 ps
+stack every ``spine_*`` output                               out spine      40 ps               497 ps
+both  ``scan_in``, ``scan_en``, ``test_mode`` (shift mode)   in  5 ns       100 ps              5.1 ns
+both  ``scan_out`` (shift mode)                              out 5 ns       100 ps              5.1 ns
+===== ====================================================== === ========== =================== ===============
+
+In the func mode, ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis. The flat run times the block across both levels with extracted
+parasitics and is the sign-off of every path that these budgets split.
+
+13 Scan and test
+================
+
+Every flip-flop except those of the reset synchronizers is scanned. There are
+40 chains, each in one clock domain and one level, numbered as in the
+following table. The first synthesis sets their exact lengths.
+
+======== ============ ====== ==============================
+Chains   Level        Domain Flip-flops per chain (planned)
+======== ============ ====== ==============================
+0 to 7   ``u_group0`` core   about 1,500
+8 to 15  ``u_group1`` core   about 1,500
+16 to 19 ``u_stack``  core   about 1,500
+20 to 27 ``u_group2`` core   about 1,500
+28 to 35 ``u_group3`` core   about 1,500
+36 to 38 top          core   set by the first synthesis
+39       top          APB    about 100
+======== ============ ====== ==============================
+
+Partitions declare their scan ports in RTL and tie their scan outputs to 0
+there, and the top connects each partition's ports to its chains. The flow
+stitches every chain, the top's included. Chain i enters at ``scan_in[i]``
+and leaves at ``scan_out[i]``. In the shift mode both clocks run at 10 ns, the
+macros are disabled and the reset pins act on the registers directly. A scan
+shift simulation checks every chain and its length.
+
+14 Sign-off names
+=================
+
+Each level has a sign-off configuration under its name, with its locked
+limits. The levels are ``ras_top``, ``ras_channel_group`` and ``ras_stack``,
+and the modes are ``func`` and ``shift``. The partitions are tested where they
+stand, by the top's testbench, which prints the figures of the following
+table for the locked goals.
+
+====================================== ========================================================================================================== ================
+Line                                   Meaning                                                                                                    Goal
+====================================== ========================================================================================================== ================
+``FIGURE queue_depth D``               the depth that the RTL is built with
+``FIGURE sustained_accepts N``         workload run, least count over the 32 pseudo-channels of requests accepted in 3,600 cycles of steady state N at least 100 D
+``FIGURE noc_to_cmd_cycles N``         latency run, longest uncontended NoC-to-scheduler latency (section 4)                                      at most 7
+``FIGURE poison_to_redirect_cycles N`` latency run, as defined in section 4                                                                       at most 12
+====================================== ========================================================================================================== ================
+
+The locked goals read these lines as ``bench_queue_depth``,
+``bench_sustained_accepts``, ``bench_noc_to_cmd_cycles`` and
+``bench_poison_to_redirect_cycles``, and hold ``throughput_excess``, the
+accepts less 100 D, at 0 or more. The remaining targets are listed in the next
+table. Those that the sign-off
+command does not measure are measured by the project's own scripts.
+
+================================== ===========================================
+Target                             Limit
+================================== ===========================================
+partition utilization (routed)     62%
+plain channel width                12 um at most
+SLVT cells                         32% of cells at most
+hold buffers                       7% of cell area at most
+H-tree tap arrival spread          15 ps at most
+insertion from the block clock pin 650 ps at most
+core-domain skew                   120 ps at most
+static IR drop                     3% per rail (2.5% top, 0.5% each partition)
+flat timing across both levels     setup and hold met at every corner and mode
+================================== ===========================================
