@@ -1,0 +1,85 @@
+# ============================================================================
+# tools.mk
+# Commands and options of the installed tools
+# ============================================================================
+
+THREADS ?= 4
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+TCL   := tclsh
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_EFFORT  ?= medium
+SIGNOFF_MODE  ?= func
+
+# One netlist per level; the partitions stay black boxes in the top
+$(BUILD_DIR)/synth/%/netlist.v: $(SYNTH_SCRIPT) constraints/%.sdc $(SYNTH_FILES) tools/tools.mk
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages $(@D)/hints
+	env SYNTH_TOP=$* \
+	    SYNTH_OUT=$(@D) \
+	    SYNTH_SDC=constraints/$*.sdc \
+	    SYNTH_FILES="$(SYNTH_FILES)" \
+	    SYNTH_LIBS="$(CELL_LIBS)" \
+	    SYNTH_MACRO_LIBS="$(call macro_libs,$*)" \
+	    SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+	    SYNTH_FLOP_VT=$(FLOP_VT) \
+	    SYNTH_THREADS=$(THREADS) \
+	    SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SIGNOFF_MODE=$(SIGNOFF_MODE) \
+	    $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log || true
+	@cat $(@D)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its working folder, so
+# each job runs in the real folder with its inputs copied one level below.
+EQUIV_BUDGET_S ?= 3600
+EQUIV_CLOCKS_ras_channel_group := core_clk
+EQUIV_CLOCKS_ras_stack         := core_clk
+EQUIV_CLOCKS_ras_top           := core_clk apb_clk
+
+define eqcheck_rule
+eqcheck-$(1): $(BUILD_DIR)/synth/$(1)/netlist.v
+	@rm -rf $(BUILD_DIR)/eqcheck/$(1)
+	@mkdir -p $(BUILD_DIR)/eqcheck/$(1)/in
+	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIBS) $(call macro_libs,$(1)),--lib $(lib)) \
+	    $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) --remove-port scan_out \
+	    --findings $(BUILD_DIR)/eqcheck/$(1)/in/ref.found \
+	    -o $(BUILD_DIR)/eqcheck/$(1)/in/ref.v $(SYNTH_FILES) > $(BUILD_DIR)/eqcheck/$(1)/ref.log 2>&1 \
+	    || { tail -n 40 $(BUILD_DIR)/eqcheck/$(1)/ref.log; exit 1; }
+	cp -r $(BUILD_DIR)/synth/$(1)/hints $(BUILD_DIR)/eqcheck/$(1)/in/hints
+	$(TCL) tools/eqcheck.tcl \
+	    -top $(1) \
+	    -netlist $(BUILD_DIR)/synth/$(1)/netlist.v \
+	    -dir $(BUILD_DIR)/eqcheck/$(1) \
+	    -clocks "$(EQUIV_CLOCKS_$(1))" \
+	    -libs "$(CELL_LIBS) $(call macro_libs,$(1))" \
+	    -threads $(THREADS) \
+	    -budget $(EQUIV_BUDGET_S)
+	cd $$$$(realpath $(BUILD_DIR)/eqcheck/$(1)) && \
+	    /usr/bin/time -f "eqcheck wall %e s" $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$$$?; tail -n 20 eqcheck.log; echo "eqcheck exit $$$$status"; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_rule,$(level))))
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM_SEED ?= 1
+
+# $(1): test name
+define run_sim
+	@mkdir -p $(BUILD_DIR)/sim
+	printf '%s\n' $(RTL_FILES) $(TB_FILES) > $(BUILD_DIR)/sim/files.f
+	$(SIM) sim -f $(BUILD_DIR)/sim/files.f --top ras_tb --seed $(SIM_SEED) +test=$(1)
+endef
