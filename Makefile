@@ -1,0 +1,114 @@
+# ============================================================================
+# Makefile
+# Build targets of Srirangam-RAS
+# ============================================================================
+
+.DEFAULT_GOAL := help
+
+BUILD_DIR    := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+RTL_PACKAGE := rtl/ras_pkg.sv
+RTL_COMMON  := $(sort $(wildcard rtl/common/*.sv))
+RTL_MACROS  := $(sort $(wildcard rtl/macros/*.sv))
+RTL_GROUP   := $(sort $(wildcard rtl/group/*.sv))
+RTL_STACK   := $(sort $(wildcard rtl/stack/*.sv))
+RTL_TOP     := $(sort $(wildcard rtl/top/*.sv))
+RTL_FILES   := $(RTL_PACKAGE) $(RTL_COMMON) $(RTL_MACROS) $(RTL_GROUP) $(RTL_STACK) $(RTL_TOP)
+TB_FILES    := $(sort $(wildcard tb/*.sv))
+
+# Macro models stand in for the kit's views in simulation only
+SYNTH_FILES := $(filter-out $(RTL_MACROS),$(RTL_FILES))
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+LEVELS     := ras_channel_group ras_stack ras_top
+PARTITIONS := ras_channel_group ras_stack
+
+MACROS_ras_channel_group := fakeregfile_64x64 fakeregfile_128x64
+MACROS_ras_stack         := fakeram_256x64 fakeram7_256x32 fakeram7_256x34
+MACROS_ras_top           :=
+
+BLACKBOXES_ras_channel_group :=
+BLACKBOXES_ras_stack         :=
+BLACKBOXES_ras_top           := $(PARTITIONS)
+
+# ----------------------------------------------------------------------------
+# Libraries (slow corner for synthesis)
+# ----------------------------------------------------------------------------
+# The first threshold voltage named gives the flip-flops
+CELL_VTS    := LVT RVT SLVT
+FLOP_VT     := $(patsubst %VT,%,$(firstword $(CELL_VTS)))
+LIB_CORNER  := SS
+
+vt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz
+
+CELL_LIBS   := $(foreach vt,$(CELL_VTS),$(call vt_libs,$(vt),$(LIB_CORNER)))
+macro_libs   = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Tools and flow
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD_DIR)/synth/$(level)/netlist.v))
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS))
+
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+.PHONY: sim
+
+sim:
+	@test -n "$(TEST)" || { echo "sim: name the test, as in make sim TEST=workload"; exit 1; }
+	@test -n "$(TB_FILES)" || { echo "sim: no testbench in tb/"; exit 1; }
+	$(call run_sim,$(TEST))
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+.PHONY: handoff
+
+handoff:
+	@echo "handoff: no routed database yet; the hand-off views are written from the routed levels"
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+.PHONY: clean help rtl-files
+
+# One line per source, in compile order, for the design descriptions
+rtl-files:
+	@printf '%s\n' $(RTL_FILES)
+
+clean::
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/eqcheck $(BUILD_DIR)/sim $(BUILD_DIR)/signoff_early
+
+help:
+	@echo "targets: synth synth-LEVEL eqcheck eqcheck-LEVEL sim TEST=NAME handoff rtl-files clean"
+	@echo "levels:  $(LEVELS)"
