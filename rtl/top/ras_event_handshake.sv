@@ -1,0 +1,66 @@
+// ============================================================================
+// ras_event_handshake.sv
+// Core-domain event carried to the APB domain
+// ============================================================================
+
+module ras_event_handshake (
+  input  logic core_clk,
+  input  logic core_reset,
+  input  logic core_event,
+  input  logic apb_clk,
+  input  logic apb_reset,
+  output logic apb_event
+);
+
+  // A level handshake is used instead of a toggle because either side can be
+  // reset alone, and a toggle would then show an edge that no event made.
+  logic request;
+  logic pending;
+  logic launch;
+  logic acknowledge;
+  logic acknowledge_sync;
+  logic request_sync;
+
+  // Core side
+  ras_sync_2ff #(.WIDTH(1)) u_acknowledge_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  assign launch = (pending | core_event) & ~request & ~acknowledge_sync;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      request <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      pending <= (pending | core_event) & ~launch;
+      if (launch) begin
+        request <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  // APB side
+  ras_sync_2ff #(.WIDTH(1)) u_request_sync (
+    .clk   (apb_clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_reset) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_sync;
+    end
+  end
+
+  assign apb_event = request_sync & ~acknowledge;
+
+endmodule
