@@ -1,0 +1,40 @@
+# ============================================================================
+# model/model.mk
+# Protocol model checking of the retirement protocol
+# ============================================================================
+
+MODEL_DIR     := build/model
+MODEL_NAMES   := ras_messages ras_pipeline
+MODEL_THREADS := 2
+MODEL_TIMEOUT := 300
+MODEL_CFLAGS  := -O2 -mcx16
+RUMUR         ?= rumur
+MODEL_CC      ?= gcc
+
+# The pipeline model always has an enabled clock rule, so its deadlock
+# check is the liveness property inside the model.
+$(MODEL_DIR)/ras_messages.c: MODEL_DEADLOCK := stuck
+$(MODEL_DIR)/ras_pipeline.c: MODEL_DEADLOCK := off
+
+.SECONDARY: $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES:=.c))
+
+.PHONY: model
+model: $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
+	@for name in $(MODEL_NAMES); do \
+	  echo "model $$name"; \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'states, .* rules fired' $(MODEL_DIR)/$$name.log; \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$$name.log; then \
+	    echo "model $$name failed (exit $$status), see $(MODEL_DIR)/$$name.log"; \
+	    exit 1; \
+	  fi; \
+	  echo "model $$name: no error found"; \
+	done
+
+$(MODEL_DIR)/%.c: model/%.m
+	mkdir -p $(MODEL_DIR)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK) --output $@ $<
+
+$(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
