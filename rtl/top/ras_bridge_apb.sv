@@ -29,6 +29,7 @@ module ras_bridge_apb
   input  logic        core_busy,
   input  logic        core_acknowledge,
   input  logic [31:0] core_rdata,
+  input  logic        core_error,
   input  logic        core_reset_state
 );
 
@@ -119,7 +120,7 @@ module ras_bridge_apb
           end else if (acknowledge_sync) begin
             request        <= 1'b0;
             response_data  <= request_write ? '0 : core_rdata;
-            response_error <= 1'b0;
+            response_error <= core_error;
             state          <= RESPOND;
           end
         end

@@ -14,6 +14,7 @@ module ras_bridge_core (
   output logic        busy,
   output logic        acknowledge,
   output logic [31:0] acknowledge_rdata,
+  output logic        acknowledge_error,
   output logic        reset_state,
 
   output logic        access_start,
@@ -21,7 +22,8 @@ module ras_bridge_core (
   output logic [11:0] access_address,
   output logic [31:0] access_wdata,
   input  logic        access_done,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+  input  logic        access_error
 );
 
   logic request_sync;
@@ -71,6 +73,7 @@ module ras_bridge_core (
       access_address    <= '0;
       access_wdata      <= '0;
       acknowledge_rdata <= '0;
+      acknowledge_error <= 1'b0;
     end else begin
       if (copy) begin
         access_write   <= request_write;
@@ -79,6 +82,7 @@ module ras_bridge_core (
       end
       if (access_done) begin
         acknowledge_rdata <= access_rdata;
+        acknowledge_error <= access_error;
       end
     end
   end

@@ -15,6 +15,7 @@ module ras_core_regs
   input  logic [31:0] access_wdata,
   output logic        access_done,
   output logic [31:0] access_rdata,
+  output logic        access_error,
 
   output logic        spine_enable,
   output logic        spine_discard,
@@ -40,6 +41,8 @@ module ras_core_regs
 
   logic        write_strobe;
   logic        command_strobe;
+  logic        remap_refused;
+  logic        table_strobe;
   logic [9:0]  table_index;
   logic [31:0] table_wdata_low;
   logic [31:0] table_wdata_high;
@@ -54,6 +57,11 @@ module ras_core_regs
   assign write_strobe   = access_start & access_write;
   assign command_strobe = write_strobe & (access_address == REG_TABLE_CMD);
   assign channel        = access_address[5:2];
+
+  // Remap entries are restored only in discard mode, because a remap written
+  // with traffic running can release a hold row before its event is answered
+  assign remap_refused  = command_strobe & access_wdata[8] & (access_wdata[1:0] == TABLE_REMAP) & ~spine_discard;
+  assign table_strobe   = command_strobe & ~remap_refused;
 
   // Stack status, taken off the spine into local flops
   always_ff @(posedge clk) begin
@@ -108,7 +116,7 @@ module ras_core_regs
       spine_reg_wdata <= '0;
       table_busy      <= 1'b0;
       table_read      <= 1'b0;
-    end else if (command_strobe) begin
+    end else if (table_strobe) begin
       spine_reg_valid <= 1'b1;
       spine_reg_write <= access_wdata[8];
       spine_reg_table <= access_wdata[1:0];
@@ -147,7 +155,8 @@ module ras_core_regs
   end
 
   // Completion: a table command ends with the stack's done pulse
-  assign access_done = (access_start & ~command_strobe) | (table_busy & spine_reg_done);
+  assign access_done  = (access_start & ~table_strobe) | (table_busy & spine_reg_done);
+  assign access_error = remap_refused;
 
   // Read data
   always_comb begin

@@ -278,6 +278,7 @@ module ras_top
   logic        bridge_busy;
   logic        bridge_acknowledge;
   logic [31:0] bridge_acknowledge_rdata;
+  logic        bridge_acknowledge_error;
   logic        bridge_reset_state;
   logic        access_start;
   logic        access_write;
@@ -285,6 +286,7 @@ module ras_top
   logic [31:0] access_wdata;
   logic        access_done;
   logic [31:0] access_rdata;
+  logic        access_error;
 
   ras_bridge_apb u_bridge_apb (
     .clk              (apb_clk),
@@ -307,6 +309,7 @@ module ras_top
     .core_busy        (bridge_busy),
     .core_acknowledge (bridge_acknowledge),
     .core_rdata       (bridge_acknowledge_rdata),
+    .core_error       (bridge_acknowledge_error),
     .core_reset_state (bridge_reset_state)
   );
 
@@ -320,13 +323,15 @@ module ras_top
     .busy              (bridge_busy),
     .acknowledge       (bridge_acknowledge),
     .acknowledge_rdata (bridge_acknowledge_rdata),
+    .acknowledge_error (bridge_acknowledge_error),
     .reset_state       (bridge_reset_state),
     .access_start      (access_start),
     .access_write      (access_write),
     .access_address    (access_address),
     .access_wdata      (access_wdata),
     .access_done       (access_done),
-    .access_rdata      (access_rdata)
+    .access_rdata      (access_rdata),
+    .access_error      (access_error)
   );
 
   // ==========================================================================
@@ -353,6 +358,7 @@ module ras_top
     .access_wdata    (access_wdata),
     .access_done     (access_done),
     .access_rdata    (access_rdata),
+    .access_error    (access_error),
     .spine_enable    (spine_enable),
     .spine_discard   (spine_discard),
     .spine_reg_valid (spine_reg_valid),
