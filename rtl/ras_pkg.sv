@@ -12,7 +12,7 @@ package ras_pkg;
   localparam int PC_PER_GROUP  = 8;
   localparam int NUM_PC        = 32;
   localparam int NUM_CHANNELS  = 16;
-  localparam int QUEUE_DEPTH   = 17;
+  localparam int QUEUE_DEPTH   = 18;
   localparam int ENTRY_W       = 6;
   localparam int GEN_W         = 2;
   localparam int CPL_SLOTS     = 128;
