@@ -10,41 +10,58 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Cases R1 to R13 come from that review. The detailed retirement, reset
 and bridge rules were reviewed again in the same way, which gave cases S1 to
-S5. A case is serious when the design would fail a function or a limit, and
+S5. The protocol models then found the cases M1 to M5, which changed the
+design, as the protocol models document (section 5) describes. A case is
+serious when the design would fail a function or a limit, and
 minor when it loses margin or misstates a figure. Every fix below is in the
 specification and the interface.
 
 2 Covering runs
 ===============
 
-The runs that cover the cases are named once, in the following table, and the
-review table refers to them.
+The testbench runs one test for each value of ``+test=NAME``, started by
+``make sim TEST=NAME``. The runs that cover the cases are named once, in the
+following table, and the review table refers to them.
 
 .. |workload| replace:: ``+test=workload``
 .. |latency| replace:: ``+test=latency``
 .. |random| replace:: ``+test=random``
-.. |retire| replace:: ``+test=retire``
-.. |reset| replace:: ``+test=reset``
-.. |regs| replace:: ``+test=regs``
+.. |retire_a| replace:: ``+test=retire_a``
+.. |retire_b| replace:: ``+test=retire_b``
+.. |reset_core| replace:: ``+test=reset_core``
+.. |reset_apb| replace:: ``+test=reset_apb``
+.. |registers| replace:: ``+test=registers``
 .. |model| replace:: ``make model``
 .. |power| replace:: ``signoff`` power and ir
-.. |util| replace:: utilization script
-.. |scan| replace:: scan shift simulation
+.. |floorplan| replace:: placed runs and floorplan check
 
-============ ===================================================================================
+============ ======================================================================================================
 Run          Content
-============ ===================================================================================
-|workload|   testbench, sustained reads on every pseudo-channel, throughput and power activity
-|latency|    testbench, uncontended latencies, printed once for each group
-|random|     testbench, random traffic with a scheduler model that reorders statuses and stalls commands
-|retire|     testbench, directed retirement cases
-|reset|      testbench, each reset alone in mid-traffic and an access in the first cycle after it
-|regs|       testbench, register map and control bits under traffic
-|model|      both Murphi models of the retirement protocol
+============ ======================================================================================================
+|workload|   sustained reads on every pseudo-channel, throughput figures
+|latency|    uncontended latencies, the poison path measured once in each group
+|random|     random traffic with poison, correctable statuses and format errors, a scheduler model that
+             reorders statuses and stalls commands
+|retire_a|   a request swept over every cycle around a broadcast, a second poisoned status at every offset
+             after the first on a fresh row and on its spare, writes at every stage of an egress stalled
+             across a retirement, a reissue answered before its original status, and spares that fail
+             while reads owe statuses
+|retire_b|   events from all 32 pseudo-channels in one cycle (twice), six poisoned rows in one channel (a full
+             hold), a full channel of 16 retired rows in one bank with spare failures and a late second
+             poison, a refusal for lack of slots, a full bank of 32 spares, and a restored remap
+|reset_core| core reset in mid-traffic with statuses owed, accesses during the reset, discard mode, a restore
+             followed by traffic to the retired rows and a new failure in a restored bank, traffic enable
+             cleared with reads outstanding, and a core reset at every phase of an APB access
+|reset_apb|  APB reset in mid-traffic, at every phase of an access, and during the stack's initialization
+             followed by a table write
+|registers|  register map, wait states, unmapped addresses, partial strobes, counters and interrupt, access
+             to every table, a stray status and format errors
+|model|      both Murphi models of the retirement protocol (protocol models document)
 |power|      sign-off power and static IR drop, at every level
-|util|       the project's check of the placed and routed levels against the floorplan targets
-|scan|       the project's shift simulation through every chain
-============ ===================================================================================
+|floorplan|  placed and routed runs of every level, checked against the floorplan targets (utilization,
+             macros, slices, partition order, plain channels, pins, layers) and the scan chains (domains,
+             stitching, balance) by ``make check-floorplan-LEVEL``
+============ ======================================================================================================
 
 3 Result
 ========
@@ -77,8 +94,8 @@ following table.
      - serious
      - Ingress also compares each request with the broadcast in the group's
        input register.
-     - |retire|, with a request swept over every cycle around the broadcast,
-       and |model|
+     - |retire_a|, with a request swept over every cycle around the
+       broadcast, and |model|
    * - R3
      - A status arriving in the match cycle completed its entry and reissued
        it too. An event on a row already retired was dropped, so its hold row
@@ -88,26 +105,26 @@ following table.
      - A status in the match cycle wins. Every event is answered by exactly
        one broadcast (remap, repeat or refusal), and events and holds name
        the physical row.
-     - |retire|, with a second uncorrectable status on a retired row and on a
-       spare, and |model|
+     - |retire_a|, with a second uncorrectable status at every offset on a
+       fresh row and on its spare, and |model|
    * - R4
      - Three events in consecutive cycles put the third event's read of a
        single-port macro in the cycle of the first event's write.
      - serious
-     - The stack admits one event in three cycles, and APB table accesses
+     - The stack admits one access in three cycles, and APB table accesses
        enter the same admission. No bypass is needed.
-     - |retire|, with events from all 32 pseudo-channels at once on banks
-       that share a macro, and |model|
+     - |retire_b|, with events from all 32 pseudo-channels in one cycle, and
+       |model|
    * - R5
      - A write selected and waiting behind ``sch_cmd_ready`` kept the
        retired row.
      - serious
-     - Selected commands not yet presented are rewritten like entries. A
-       presented command stays unchanged, so the interface states that such a
-       write reaches the original row and that a spare holds no data of its
-       row until written.
-     - |retire|, with ``sch_cmd_ready`` low across a retirement and writes at
-       every stage of egress
+     - A selected command not yet presented is withdrawn at the match and
+       selected again with the new row (case M2). A presented command stays
+       unchanged, so the interface states that such a write reaches the
+       original row and that a spare holds no data of its row until written.
+     - |retire_a|, with ``sch_cmd_ready`` low across a retirement and writes
+       at every stage of egress
    * - R6
      - The cycle model covered only the group's pipeline, while the window of
        R4 lies in the stack.
@@ -122,8 +139,10 @@ following table.
      - serious
      - A four-phase handshake, idle when both levels are low. The core half
        copies the access, and each half ignores the other after its own reset
-       until it has seen it idle.
-     - |reset|, with an APB access at every phase of the handshake
+       until it has seen it idle. The interrupt events cross by four-phase
+       level handshakes as well.
+     - |reset_core| and |reset_apb|, with a reset at every phase of an APB
+       access and an access right after it
    * - R8
      - After a core reset alone in mid-traffic, statuses of earlier commands
        reached new entries with reused tags, and the first requests went to
@@ -132,17 +151,18 @@ following table.
      - Traffic enable resets to 0, statuses are discarded until it is first
        set, firmware restores the retirements before setting it, and the
        schedulers share ``core_rst_n``.
-     - |reset|, with statuses owed at the reset, a restore, and traffic to
-       the retired rows
+     - |reset_core|, with statuses owed at the reset, a restore, and traffic
+       to the retired rows
    * - R9
      - With one generation bit, a reissued read answered before its original
        released the entry while the original status was still owed, and a
        failing spare needed a third generation.
      - serious
-     - A 2-bit generation and an owed count. An entry is neither released nor
-       reissued until the count is zero.
-     - |retire|, with a reissue answered first and a spare failing with reads
-       outstanding, and |random|
+     - A 2-bit generation and a 1-bit owed flag. An entry is not released
+       while it owes a status, and a read that owes one is not marked again,
+       so it never owes two.
+     - |retire_a|, with a reissue answered first and spares failing while
+       reads owe statuses, and |random|
    * - R10
      - With single-point feeds at a 50 um pitch, a group at about 2 W/mm2
        (16 macros at 1.8 mW and 12,000 flip-flops) would exceed the 3% drop
@@ -155,9 +175,10 @@ following table.
      - Partitions sized to 62% on synthesized area would stand at 66 to 77%
        when routed, after the growth from the scan netlist and the tap cells.
      - serious
-     - The cores are sized for 62% when routed, with 20% growth, and the
-       outline is about 943 x 145 um.
-     - |util|, on every placed and routed level
+     - The cores are sized for 62% when routed, with 20% growth. With the
+       corrected planned sizes the outline is about 887 x 145 um, a planning
+       figure that the placed runs replace.
+     - |floorplan|, on every level
    * - R12
      - Under one counting rule the poison path took 12 stages, at the limit.
      - minor
@@ -168,18 +189,20 @@ following table.
        holds about 100.
      - minor
      - Chain lengths are given for each domain and level.
-     - |scan|, which checks each chain's length
+     - |floorplan|, which checks the chains of each domain. A shift
+       simulation of the chains has not been written.
    * - S1
      - With 16 retired rows in one bank, the stack cannot tell a new row from
        a retired row or its spare. The error map offers 8 bits for each
        retired row where slot and spare need 9, and a search of the remap
        table takes up to 16 reads against a budget of 2 cycles.
      - serious
-     - The owning group looks the row up in its retired-row table, its hold
-       and the arriving broadcast, sends the slot and the original row with
-       the event, and merges a status on a row already held.
-     - |retire|, with 16 retired rows in one bank and then repeats and spare
-       failures on them, and |model|
+     - The owning group finds the row's slot from the entry's slot tag, which
+       follows its retired-row table, checks its hold and the arriving
+       broadcast, sends the slot and the original row with the event, and
+       merges a status on a row already held.
+     - |retire_b|, with 16 retired rows in one bank and then repeats and
+       spare failures on them, and |model|
    * - S2
      - After a restore, a spare already in use could be given to a second
        row, because a remap written over APB after a core reset did not mark
@@ -188,8 +211,8 @@ following table.
      - An APB remap write marks its spare used, its slot used and its
        error-map bit in the same admission. Firmware marks failed spares used
        before it enables traffic.
-     - |reset|, with a restore followed by new retirements in the restored
-       banks
+     - |reset_core|, with a restore followed by a new failure in a restored
+       bank
    * - S3
      - Clearing traffic enable with reads outstanding hung the
        pseudo-channel, because statuses were discarded whenever the enable
@@ -197,16 +220,17 @@ following table.
      - serious
      - Statuses are discarded only from a core reset until the enable is
        first set. A cleared enable stops only new requests.
-     - |regs|, with the enable cleared while reads are outstanding
+     - |reset_core|, with the enable cleared while reads are outstanding
    * - S4
      - A younger write could overtake a read that waited to be reissued
        again, because the reissue waited for owed statuses while the write
        was selectable.
      - serious
-     - No entry is selected while an older entry of the same pseudo-channel
-       and physical row waits to be reissued.
-     - |retire|, with a spare failing while a read owes a status and a
-       younger write waits, |random| and |model|
+     - After its broadcast the hold row stays, naming the new row, until the
+       marked reads are reissued, and only they are selectable on the row. A
+       reissue never waits for a status.
+     - |retire_a|, with a spare failing while reads owe statuses and a
+       younger write waits, and |random|
    * - S5
      - An APB reset during initialization could make the next write complete
        without being performed, because the APB half took a low acknowledge
@@ -215,5 +239,53 @@ following table.
      - The core half drives a busy level, synchronized to the APB half. After
        its own reset the APB half sends no request until busy and acknowledge
        are both low.
-     - |reset|, with an APB reset while a table access waits for the
+     - |reset_apb|, with an APB reset while a table access waits for the
        initialization, followed by a write
+   * - M1
+     - A read presented with ``sch_cmd_ready`` low when its row was rewritten
+       kept the old row at the pin but was not marked, so its status raised
+       an event for the spare and retired a healthy spare.
+     - serious
+     - A read loaded into the command register counts as issued, so the
+       match marks it for reissue whether it is presented or transferred.
+     - |model|. No directed case of the testbench holds a read at the pin
+       across the match yet.
+   * - M2
+     - A write selected behind a presented read was rewritten to the spare at
+       the match and reached it before the read's reissue, which then
+       returned the younger write's data.
+     - serious
+     - A selected command not yet presented is withdrawn at the match and
+       selected again with the new row, after the row's reissues.
+     - |model| and |retire_a|, with writes at every stage of a stalled
+       egress. The read-then-write case of the protocol models document
+       (section 7) is not yet a directed case.
+   * - M3
+     - A remap written over APB while traffic ran released a hold row before
+       its event was answered, and the event's own broadcast then found no
+       hold row.
+     - serious
+     - A ``TABLE_CMD`` remap write outside discard mode completes with
+       PSLVERR and changes nothing.
+     - |model|, which restores in discard mode only, and |reset_core|. No
+       directed case checks the refused write yet.
+   * - M4
+     - With the hold phase, marked reads went in the order of their owed
+       statuses, not of acceptance, and a phase row waiting for an owed
+       status that ``sch_sts_ready`` held back could deadlock the hold.
+     - serious
+     - The phase is kept, but the marked entries are reissued oldest first
+       and never wait for a status, so the phase ends once they are loaded
+       into the command register. The hold then drains as long as the
+       scheduler takes commands while its statuses are held back. The
+       pipeline model does not yet contain this variant, so the case is
+       open in the models.
+     - |retire_a|, with reissues answered out of order, |retire_b|, with a
+       full hold, and |random|
+   * - M5
+     - ``sch_sts_ready`` on free hold rows alone admitted a fifth hold row,
+       because a status is decoded in the cycle after its transfer.
+     - serious
+     - The ready rule counts the uncorrectable statuses taken and not yet
+       decoded and the readies already raised (interface, section 4.3).
+     - |model| and |retire_b|, with six poisoned rows in one channel

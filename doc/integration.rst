@@ -6,12 +6,17 @@ Srirangam-RAS integration notes
 ===================
 
 One Srirangam-RAS instance serves each of the accelerator's eight HBM3E
-stacks. It is a strip of about 943 x 145 um, placed between the stack's
-controller and PHY on its south side and the NoC on its north side
-(specification, section 9). The NoC connects to the north pins, which lie in
+stacks. It is planned as a strip of about 887 x 145 um, placed between the
+stack's controller and PHY on its south side and the NoC on its north side
+(specification, section 9). The placed runs give the final outline. The NoC connects to the north pins, which lie in
 pseudo-channel order above each channel group, and the 32 pseudo-channel
 schedulers connect to the south pins. The ports, registers and transfer rules
 are specified in the interface.
+
+Each scheduler must keep taking commands while ``sch_sts_ready`` holds its
+statuses back. The block frees a hold row after a retirement by issuing the
+row's reissues (specification, section 6.5), so a scheduler that takes no
+command until its statuses are taken can stop the channel.
 
 2 Clocks
 ========
@@ -30,7 +35,10 @@ both clocks run at 10 ns.
 ========
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each is
-synchronized inside the block. The clocks must run while a reset is low, so
+synchronized inside the block. The block's core-domain ready and valid
+outputs are low from the second ``core_clk`` edge after ``core_rst_n`` falls,
+and ``sch_sts_ready`` returns at the sixth edge after it rises (specification,
+section 8.1). The clocks must run while a reset is low, so
 that the synchronous reset reaches every register. The schedulers of the stack
 must share ``core_rst_n`` with the block, so that no status of a command issued
 before a core reset reaches the block after it.
@@ -49,26 +57,34 @@ each reset alone are summarized in the interface, section 6.3.
 The stack's retirements live in the block's tables, which a core reset clears.
 Firmware therefore keeps a copy of the remap table and the free masks, read
 through the table registers, and restores them after every power-on or core
-reset in the following steps.
+reset in the following steps. Remap writes are accepted only in discard mode,
+which ends when traffic enable is first set. A remap write after that
+completes with PSLVERR and changes nothing, so every restore must be done
+before step 5.
 
 1. Wait until ``STATUS[0]`` (initialization done) reads 1. Accesses to
-   core-domain registers complete with PSLVERR until the core domain is out of
-   reset, and can be repeated.
+   core-domain registers complete with PSLVERR while the APB side sees the
+   core domain in reset, up to about three ``apb_clk`` cycles after the reset
+   ends (interface, section 6.1), and can be repeated.
 2. Restore every saved remap entry by a remap write with its valid bit set
    (``TABLE_INDEX`` = {channel, slot}, the entry in ``TABLE_WDATA_LO`` and
    ``TABLE_WDATA_HI``, then ``TABLE_CMD`` = table 0 with the write bit). Each
-   write also marks its spare and its slot used and sets its error-map bit.
-3. Mark the failed spares used in the free masks (table 3). A free-mask write
-   replaces the whole word, which the remap writes have already changed, so
-   the word written must hold the spares in use as well as the failed ones,
-   for instance by reading the word and setting the failed spares' bits.
+   write stores the entry as given, marks its spare and its slot used and
+   sets its error-map bit.
+3. Mark the failed spares used in the free masks (table 3) by a
+   read-modify-write of each word concerned: read the word, set the bits of
+   the failed spares and write the word back. A free-mask write replaces the
+   whole word, and the remap writes of step 2 have already set the bits of
+   the spares in use, which the word written must keep.
 4. Clear ``IRQ_STATUS[1]``, which the restored remaps set, and set
    ``IRQ_ENABLE``.
 5. Set traffic enable (``CTRL[0]``). The first setting ends discard mode.
 
 While the block runs, ``ras_irq`` reports remaps and refusals. Firmware reads
 the new event-log words up to ``EVENT_LOG_PTR`` and the changed remap entries,
-and updates its copy. The 16-bit sequence number of each event-log word shows
+and updates its copy. Table reads and free-mask writes are accepted at any
+time, but remap writes are not, so a retirement cannot be added over APB while
+traffic runs. The 16-bit sequence number of each event-log word shows
 whether words were overwritten, because the log holds the last 256 events.
 
 5 Retirement outcomes

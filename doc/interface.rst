@@ -44,7 +44,7 @@ Port                                          Dir     Width   Clock Function
 ``sch_sts_ready``                             out     32      core  read status ready
 ``sch_sts_data``                              in      32 x 24 core  read status (section 3.4)
 ``apb_psel``, ``apb_penable``, ``apb_pwrite`` in      1 each  APB   APB4 control
-``apb_paddr``                                 in      12      APB   byte address, word aligned (bits [1:0] are ignored)
+``apb_paddr``                                 in      12      APB   byte address, word aligned (bits [1:0] must be 0)
 ``apb_pwdata``, ``apb_pstrb``                 in      32, 4   APB   write data and strobes
 ``apb_prdata``                                out     32      APB   read data
 ``apb_pready``, ``apb_pslverr``               out     1 each  APB   completion and error
@@ -152,30 +152,50 @@ and poison 0.
 Every accepted request that passes the format check is issued as one command,
 and a read once more for each reissue (section 5). Among the selectable
 entries of a pseudo-channel the oldest is issued. An entry is not selectable
-while its {pseudo-channel, bank, physical row} is held for a retirement, or
-while an older entry of the same pseudo-channel and physical row waits to be
-reissued. Commands of one pseudo-channel therefore leave in acceptance order,
-except for entries of a row under retirement, and commands to one physical row
-always leave in acceptance order, a reissue taking the place of its entry. The
-order between pseudo-channels is free.
+while its {pseudo-channel, bank, physical row} is held for a retirement. After
+a broadcast that marked reads for reissue, the hold row names the new row
+until the marked reads have been issued again, and meanwhile only those reads
+are selectable on that row (specification, section 6.5). Commands of one
+pseudo-channel therefore leave in acceptance order, except for entries of a
+row under retirement, and commands to one physical row always leave in
+acceptance order, a reissue taking the place of its entry. The order between
+pseudo-channels is free.
 
 4.3 Statuses
 ------------
 
-``sch_sts_ready`` is low during reset and while the channel's hold may need a
-fifth row (section 5.2). A status that the block takes is decoded as follows.
+``sch_sts_ready`` is low during reset. In discard mode it is high. Otherwise
+it reserves a hold row of the channel (section 5) for every status that may
+still need one, and it is registered, so each cycle sets it for the next from
+the room of the channel. The room is the number of free hold rows, less the
+uncorrectable statuses taken in the previous cycle and not yet decoded, less
+the readies of the channel's two pseudo-channels that are high. The readies of
+the channel follow from the room as given in the following table.
 
-============================================= =================================================================================================
-Status                                        Outcome
-============================================= =================================================================================================
-current generation of an issued read          the read is done with poison from bit [8], and its row is retired when bit [8] is set (section 5)
-other generation, statuses owed               the entry's owed count is lowered, nothing else
-free entry, entry D or above, or nothing owed discarded as stray
-any, in discard mode                          discarded (section 6.1)
-============================================= =================================================================================================
+========= ===========================================================
+Room      ``sch_sts_ready`` of pseudo-channels 2c and 2c+1
+========= ===========================================================
+2 or more both high
+1         one at a time, alternating between the two pseudo-channels
+0         both low
+========= ===========================================================
 
-Every status taken with bit [8] or bit [9] set adds one to ``UE_COUNT`` or
-``CE_COUNT`` of its channel, whatever its outcome.
+With any hold row in use, the statuses of a channel can therefore be
+throttled, and with all four rows in use both pseudo-channels stop, clean
+statuses included. A status that the block takes is decoded as follows.
+
+================================================== =================================================================================================
+Status                                             Outcome
+================================================== =================================================================================================
+current generation of an issued read               the read is done with poison from bit [8], and its row is retired when bit [8] is set (section 5)
+other generation, a status owed                    the entry's owed flag is cleared, nothing else
+free entry, write, entry D or above, nothing owed  discarded as stray
+any, in discard mode                               discarded (section 6.1)
+================================================== =================================================================================================
+
+Every status taken outside discard mode with bit [8] or bit [9] set adds one
+to ``UE_COUNT`` or ``CE_COUNT`` of its channel, whatever its outcome, stale
+and stray statuses included. Stray statuses are counted nowhere else.
 
 4.4 Completions
 ---------------
@@ -184,8 +204,8 @@ Every accepted request gets exactly one completion, and the completions of a
 pseudo-channel leave in acceptance order. A read completes after the status of
 its current generation, a write once its command transfer has taken place, and
 a request that failed the format check when its turn comes. An entry is
-released only when its read is done and its owed count is zero, so a late
-status never reaches a later occupant of the entry.
+released only when its read is done and it owes no status, so a late status
+never reaches a later occupant of the entry.
 
 4.5 Latency
 -----------
@@ -213,10 +233,13 @@ following effects, in this order.
 3. The stack answers with a remap (a new spare), a repeat (the row's existing
    remap) or a refusal (no free slot in the channel or no free spare in the
    bank), as the specification, section 6.2, decides.
-4. After a remap or a repeat, every command to the row presented from then on
-   carries the new physical row (0x7FE0 + spare). Reads of the row that were
-   issued and have no status are reissued there in acceptance order with the
-   next generation, and later requests to the original row go to the new row.
+4. After a remap or a repeat, the commands to the row carry the new physical
+   row (0x7FE0 + spare), from the cycles given in the specification, section
+   6.3. Reads of the row that were presented or transferred and owe no status
+   are reissued there in acceptance order with the next generation, without
+   waiting for their earlier status. A read that still owes a status of an
+   earlier reissue is not reissued again and completes with the status of its
+   last command. Later requests to the original row go to the new row.
 5. After a refusal, commands keep their physical row.
 6. ``REMAP_COUNT``, ``REPEAT_COUNT`` or ``REFUSAL_COUNT`` counts the
    broadcast. A remap sets ``IRQ_STATUS[1]`` and a refusal ``IRQ_STATUS[0]``.
@@ -248,8 +271,9 @@ settles.
      -
    * - row
      - A request to a row that is held and waits for its broadcast
-     - It is accepted, its command waits for the broadcast, and then carries
-       the new row (remap, repeat) or its own row (refusal).
+     - It is accepted, its command waits for the broadcast and for the row's
+       reissues, and then carries the new row (remap, repeat) or its own row
+       (refusal).
      - R2
    * - row
      - A request whose lookup cycle (cycle 1) is the cycle in which the
@@ -257,9 +281,11 @@ settles.
      - It is redirected to the new row like every later request.
      - R2
    * - row
-     - A write selected but not yet presented when its row is rewritten
-     - It carries the new row.
-     - R5
+     - A command selected but not yet presented when its row is rewritten
+     - It is withdrawn, returns to the queue with the new row and is selected
+       again under the usual rules, so a write waits for the reissue of an
+       older read of its row.
+     - R5, M2
    * - row
      - A write presented with valid before its row is rewritten
        (``sch_cmd_ready`` low)
@@ -269,13 +295,15 @@ settles.
    * - row
      - A read presented with valid but not transferred when its row is
        rewritten
-     - It reaches the original row, is then reissued to the new row with the
+     - It is marked like an issued read. It reaches the original row, whose
+       status only clears the owed flag, is reissued to the new row with the
        next generation, and completes on the new generation's status.
-     - R5
+     - R5, M1
    * - row
      - A read issued, with no status, when its row's broadcast arrives
      - It is reissued to the new row in acceptance order with the next
-       generation, and completes on that status, with its poison.
+       generation, without waiting for its earlier status, and completes on
+       the new status, with its poison.
      - R3, R9
    * - row
      - A status decoded in the cycle of the broadcast match
@@ -288,15 +316,17 @@ settles.
        original status has arrived.
      - R9
    * - row
-     - A row retired again (its spare fails) while an entry of it still owes a
-       status
-     - The entry is reissued only when its owed count is zero, with the next
-       generation, and no younger entry of the row is selected before it.
+     - A row retired again (its spare fails) while a reissued read of it still
+       owes the status of its earlier command
+     - The read is not marked again. It keeps the row of its last command and
+       completes with that command's status. The other reads of the row are
+       reissued, and no younger entry of the row is selected before them.
      - R9, S4
    * - row
      - A younger write to a row whose older read waits to be reissued
-     - The write waits, and reaches the new row after the read's reissue.
-     - S4
+     - The write waits until the row's reissues have been issued, and then
+       reaches the new row.
+     - S4, M4
    * - row
      - A second uncorrectable status on a row that waits for its broadcast
      - Its read completes with poison. No second event is raised, and the one
@@ -310,7 +340,8 @@ settles.
    * - row
      - An uncorrectable status on the new row while the row's reissues are
        still going on
-     - It raises an event of its own (a spare failure), and is not merged.
+     - It raises an event of its own (a spare failure) and is not merged. The
+       row's hold row waits again for a broadcast.
      -
    * - row
      - An uncorrectable status of the current generation on the original row
@@ -331,13 +362,14 @@ settles.
        Up to 16 retired rows of one bank are all recognized.
      - S1
    * - entry
-     - A status naming a free entry, an entry of D or above, or an entry that
-       owes nothing
-     - It is discarded as stray and counted in the error counters.
+     - A status naming a free entry, a write, an entry of D or above, or an
+       entry that owes nothing
+     - It is discarded as stray and counted only in ``UE_COUNT`` and
+       ``CE_COUNT``.
      -
    * - entry
      - A status of an older generation
-     - It lowers the owed count. Its poison marks nothing and raises no event.
+     - It clears the owed flag. Its poison marks nothing and raises no event.
      - R9
    * - slot
      - A completion that is done while an older one of its pseudo-channel is
@@ -349,11 +381,11 @@ settles.
      - ``noc_req_ready`` is low until a completion transfer frees a slot.
      -
    * - hold
-     - A poisoned status that needs a fifth hold row of its channel
-     - It is held back with ``sch_sts_ready`` low. Ready can drop before the
-       hold is full, for both pseudo-channels of the channel, and rises when a
-       broadcast frees a row.
-     -
+     - Statuses of a channel whose hold rows are in use or reserved
+     - They are held back with ``sch_sts_ready`` by the rule of section 4.3,
+       clean statuses included, and ready rises when a broadcast or the end of
+       a replay frees a row. No status ever needs a fifth hold row.
+     - M5
    * - bank, macro
      - Events of many pseudo-channels at once, on banks that share a macro
      - The stack admits one event in three cycles, round robin over the groups
@@ -382,9 +414,10 @@ settles.
        takes another spare, and later requests to the row go to the spare.
      - S2
    * - row
-     - An APB remap write for a row that has an event in flight
-     - Not supported. Remap writes are made while traffic enable is 0.
-     -
+     - An APB remap write outside discard mode
+     - It completes with PSLVERR and changes nothing, whatever its valid bit,
+       so no remap can answer a row whose event is in flight.
+     - M3
    * - macro
      - A table access or an event during the stack's initialization
      - It waits until initialization is done.
@@ -444,27 +477,32 @@ sections 6.7, 10, 9 and 13.
 
 Every core-domain ready and valid output (``noc_req_ready``,
 ``noc_cpl_valid``, ``sch_cmd_valid``, ``sch_sts_ready``) is low from the
-fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, at the latest,
-and stays low while it is low. A command or completion presented at that
-moment is withdrawn without a transfer. Requests accepted before the reset get
-no completion, and the core-domain registers, counters and tables return to
+second rising edge of ``core_clk`` after ``core_rst_n`` falls, and stays low
+while it is low. A command or completion presented at that moment is
+withdrawn without a transfer. Requests accepted before the reset get no
+completion, and the core-domain registers, counters and tables return to
 their reset values.
 
-After ``core_rst_n`` rises, ``sch_sts_ready`` rises a fixed number of cycles
-later, and the block is in discard mode (``STATUS[1]`` = 1), in which every
-status is taken and discarded. ``noc_req_ready`` stays low until firmware sets
-traffic enable. ``STATUS[0]`` rises when the stack has written all 256 words
-of its macros. The first setting of traffic enable ends discard mode. Clearing
-traffic enable later stops only new requests, and outstanding reads still
-complete with their statuses (case S3).
+After ``core_rst_n`` rises, ``sch_sts_ready`` rises at the sixth rising edge
+of ``core_clk``, and the block is in discard mode (``STATUS[1]`` = 1), in
+which every status is taken and discarded. ``noc_req_ready`` stays low until
+firmware sets traffic enable. ``STATUS[0]`` rises when the stack has written
+all 256 words of its macros, about 262 cycles after the reset. The timing of
+each stage is given in the specification, section 8.1. The first setting of
+traffic enable ends discard mode. Clearing traffic enable later stops only new
+requests, and outstanding reads still complete with their statuses (case S3).
 
-APB accesses to core-domain registers complete with PSLVERR while the APB side
-sees the core domain in reset. It sees the reset through synchronizers, so an
-access within a few ``apb_clk`` cycles of either edge of ``core_rst_n`` can
-find either state. An access that ends with PSLVERR was not performed, or was
-undone by the reset, and an access that ends without error was performed. An
-access pending when the reset begins completes with PSLVERR (case R7). The
-APB-domain registers and ``ras_irq`` are not affected.
+The core half of the bridge holds a reset state from its own reset until the
+first ``core_clk`` edge at which it is out of reset and sees no request from
+the APB half. The APB half samples that state through two ``apb_clk``
+flip-flops. A core-domain access completes with PSLVERR when the APB half
+sees the state high in the access's setup cycle, and then is not sent, or
+while it waits for the acknowledge. An access that starts within about three
+``apb_clk`` cycles after ``core_rst_n`` rises can therefore still complete
+with PSLVERR, and can be repeated. An access that ends with PSLVERR was not
+performed, or was undone by the reset, and an access that ends without error
+was performed. An access pending when the reset begins completes with PSLVERR
+(case R7). The APB-domain registers and ``ras_irq`` are not affected.
 
 6.2 APB reset
 -------------
@@ -513,7 +551,7 @@ Address    Name                         Domain Access Reset      Fields         
 0x110      ``TABLE_INDEX``              core   RW     0          [9:0] word index
 0x114      ``TABLE_WDATA_LO``           core   RW     0          [31:0] write data [31:0]
 0x118      ``TABLE_WDATA_HI``           core   RW     0          [31:0] write data [63:32]
-0x11C      ``TABLE_CMD``                core   WO                [1:0] table, [8] write                                 starts a table access, and the write completes when the stack has done it, reads return 0
+0x11C      ``TABLE_CMD``                core   WO                [1:0] table, [8] write                                 starts a table access, and the write completes when the stack has done it, reads return 0, remap writes only in discard mode
 0x120      ``TABLE_RDATA_LO``           core   RO     0          [31:0] read data [31:0] of the last table read
 0x124      ``TABLE_RDATA_HI``           core   RO     0          [31:0] read data [63:32]
 0x140      ``REMAP_COUNT``              core   RO     0          [15:0] remap broadcasts, saturating                    spare failures and APB remap writes included
@@ -523,9 +561,19 @@ Address    Name                         Domain Access Reset      Fields         
 0x240 + 4c ``CE_COUNT[c]``, c = 0 to 15 core   RW     0          [15:0] correctable statuses of channel c, saturating   any write clears
 ========== ============================ ====== ====== ========== ====================================================== =========================================================================================
 
-Every other address is unmapped. An access to an unmapped address, and a write
-with ``apb_pstrb`` other than 4'b1111, completes with PSLVERR and changes
-nothing, and such a read returns 0.
+Every other address is unmapped. The accesses that complete with PSLVERR are
+listed in the following table. Such an access changes nothing, and such a read
+returns 0.
+
+=========================================================================== ==========================
+Access                                                                      Note
+=========================================================================== ==========================
+an unmapped address
+``apb_paddr[1:0]`` other than 0                                             addresses are word aligned
+a write with ``apb_pstrb`` other than 4'b1111                               partial writes are refused
+a core-domain register while the APB half sees the core domain in reset     section 6.1
+a ``TABLE_CMD`` write naming table 0 with bit [8] set, outside discard mode section 8.1
+=========================================================================== ==========================
 
 8 Stack tables
 ==============
@@ -553,11 +601,18 @@ bits above the word's width 0, before the write to ``TABLE_CMD`` completes. A
 write takes the word from ``TABLE_WDATA_LO`` and ``TABLE_WDATA_HI`` and
 ignores bits above its width. A write to the error map, a free mask or the
 event log writes only that word, and an event-log write does not move
-``EVENT_LOG_PTR``. A remap write with the valid bit set also marks its spare
-used in its bank's free mask, marks its slot used, sets the error-map bit of
-its original row and broadcasts a remap, whose old physical row is the
-original row (specification, section 6.6). A remap write with the valid bit
-clear is ignored.
+``EVENT_LOG_PTR``. A remap write with the valid bit set writes the word as
+given, marks its spare used in its bank's free mask, marks its slot used, sets
+the error-map bit of its original row and broadcasts a remap, whose old
+physical row is the original row (specification, section 6.6). It writes no
+event-log word. A remap write with the valid bit clear is ignored.
+
+Remap writes are accepted only in discard mode (``STATUS[1]`` = 1). Outside
+it, a ``TABLE_CMD`` write naming the remap table with the write bit completes
+with PSLVERR and changes nothing, whatever the valid bit, because a remap
+written while traffic runs can release a hold row before its event is
+answered. Reads of the remap table and accesses to the other tables are
+accepted in every mode.
 
 8.2 Remap table
 ---------------
@@ -598,7 +653,7 @@ Bits    Field            Meaning
 [23:9]  event row        physical row of the poisoned read
 [38:24] new physical row new row of the broadcast, the event row for a refusal
 [40:39] kind             1 remap, 2 repeat, 3 refusal
-[44:41] slot             slot of the broadcast, 0 for a refusal of a row with no slot
+[44:41] slot             slot of the broadcast, the event's slot field for a refusal (0 when slot_hit is 0)
 [45]    slot_hit         the row was found in the channel's retired-row table
 [47:46]                  0
 [63:48] sequence         0 for the first event after a core reset, then one more for each event, wrapping
@@ -610,8 +665,21 @@ Bits    Field            Meaning
 The register port is an APB4 slave on ``apb_clk``. An access has a setup
 phase (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts
 until ``apb_pready`` is high, and ``apb_pslverr`` is valid with
-``apb_pready``. An access to an APB-domain register completes in its first
-access-phase cycle, with no wait state.
+``apb_pready``. Every response is registered, so no path runs from an APB
+input to an APB output. The number of access-phase cycles of each kind of
+access is given in the following table.
+
+========================================================= ===================================================
+Access                                                    Access-phase cycles
+========================================================= ===================================================
+APB-domain register                                       1, no wait state
+refused with PSLVERR in its setup cycle (section 7)       1, no wait state
+core-domain register, read or write                       about 4
+``TABLE_CMD`` write                                       about 4, plus the wait for the stack's admission
+========================================================= ===================================================
+
+A ``TABLE_CMD`` write issued during the stack's initialization waits until the
+initialization is done.
 
 An access to a core-domain register crosses to the core domain through a
 four-phase handshake, with two-flop synchronizers on the request, acknowledge
@@ -622,8 +690,13 @@ data and error held, and drops both after the request falls. Busy is
 synchronized to the APB half. After its own reset, each half ignores the other
 until it has seen it idle, and the APB half sends no request until busy and
 acknowledge are both low. The core domain's reset state is synchronized into
-the APB domain for the PSLVERR rule of section 6.1. The number of wait states
-of a core-domain access is not specified.
+the APB domain for the PSLVERR rule of section 6.1.
+
+Each remap or refusal broadcast is carried into the APB domain, where it sets
+its ``IRQ_STATUS`` bit, by a four-phase level handshake of its own, not by a
+toggle, so a reset of either domain alone cannot show an event that did not
+happen. Broadcasts of one kind that arrive while its handshake is busy are
+gathered into one more setting of the bit.
 
 10 Partition ports
 ==================
@@ -650,7 +723,7 @@ Port                                                   Dir          Width       
 ``spine_evt_valid``, ``spine_evt_data``                out          1, 44        event (section 10.3), from a register
 ``spine_evt_credit``                                   in           1            one credit returned in each cycle in which it is high
 ``spine_bcast_valid``, ``spine_bcast_data``            in           1, 60        broadcast (section 10.4), into the group's input register
-``spine_ue_count``, ``spine_ce_count``                 out          8, 8         one pulse for each status taken with the bit set, registered
+``spine_ue_count``, ``spine_ce_count``                 out          8, 8         one pulse, 2 cycles after the transfer, for each status taken outside discard mode with the bit set
 ``scan_en``, ``test_mode``                             in           1 each       scan enable and test mode
 ``scan_in``, ``scan_out``                              in, out      8 each       chains, ``scan_out`` tied to 0 in RTL
 ====================================================== ============ ============ ============================================================
@@ -753,7 +826,7 @@ into the counters of channel c. A group holds 4 credits after reset, uses one
 for each event it sends and regains one in each cycle in which
 ``spine_evt_credit`` is high. The stack returns a credit when it takes an
 event from that group's FIFO. The top drives ``spine_enable`` from
-``CTRL[0]`` and ``spine_discard`` from discard mode. The top sends one table access at a time and
-waits for ``spine_reg_done`` before the next. Every partition port drops
+``CTRL[0]`` and ``spine_discard`` from discard mode. The top sends one table
+access at a time and waits for ``spine_reg_done`` before the next. Every partition port drops
 ready, and withdraws valid, in the cycle in which the logic behind it enters
-reset.
+reset, with the timing given in the specification, section 8.1.

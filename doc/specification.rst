@@ -15,8 +15,8 @@ then replayed to the spare in order, and its queued and later accesses are
 redirected there.
 
 The block is built in ASAP7 for a core clock of 1.2 GHz, half the 2.4 GHz
-command clock of 9.6 Gb/s HBM3E. It holds about 322,000 cells and 72 SRAM
-macros as placed. The ports, field layouts and registers are specified in the
+command clock of 9.6 Gb/s HBM3E. It holds about 281,000 cells at synthesis
+and 72 SRAM macros. The ports, field layouts and registers are specified in the
 interface, and the notes for chip integration in the integration notes.
 
 2 Levels and units
@@ -29,10 +29,17 @@ scripts.
 ============= =================================================== ============= ============================================================================
 Level         Module and instances                                Planned cells Contents
 ============= =================================================== ============= ============================================================================
-top           ``ras_top``                                         18,000        APB bridge and registers, error counters, spine, reset synchronizers, H-tree
+top           ``ras_top``                                         about 4,300   APB bridge and registers, error counters, spine, reset synchronizers, H-tree
 channel group ``ras_channel_group``, ``u_group0`` to ``u_group3`` 68,000 each   8 pseudo-channels (4 channels), 16 macros
-stack         ``ras_stack``, ``u_stack``                          32,000        retirement pipeline, 8 macros
+stack         ``ras_stack``, ``u_stack``                          about 6,100   retirement pipeline, 8 macros
 ============= =================================================== ============= ============================================================================
+
+The planned cells of the stack and the top follow their first synthesis,
+which gave 6,073 cells for ``ras_stack`` and 4,331 for the top's own logic,
+against earlier plans of 32,000 and 18,000, with nothing padded or cut. The
+channel group keeps its plan of 68,000. Planned cells are sizes for the
+floorplan, not limits, and the specification's cell limit of each level is a
+maximum that these figures do not change.
 
 Group g serves pseudo-channels 8g to 8g+7 and channels 4g to 4g+3, and
 pseudo-channels 2c and 2c+1 form channel c. The sizes that the RTL takes from
@@ -52,22 +59,34 @@ retiring-row hold         4 rows per channel
 event credits             4 per group
 ========================= =================================================================
 
-The queue depth D is 32.
+D is the sizing parameter and may lie between 12 and 36. It is set to the
+depth that brings the finished channel group nearest its 68,000 planned cells
+in synthesis. The depths tried are listed in the following table, from the
+queue-depth run record.
 
-D is the sizing parameter and may lie between 12 and 36. The first synthesis
-sets it to bring the channel group nearest its 68,000 planned cells.
+=== ======================
+D   Channel-group cells
+=== ======================
+16  63,962
+17  65,661
+18  67,632
+19  70,509
+=== ======================
+
+The queue depth D is 18.
+
 The units of a channel group are listed in the next table.
 
 ================= ====== ==================================================================================================================================
 Unit              Copies Function
 ================= ====== ==================================================================================================================================
 ingress           8      NoC request register, format check, retired-row lookup and redirect, entry and slot allocation, payload write
-transaction queue 8      D entries of physical row, bank, operation, poison, generation, owed count and state in flops, oldest-first issue, broadcast match
+transaction queue 8      D entries of physical row, bank, operation, poison, generation, owed flag, slot tag and state in flops, oldest-first issue, broadcast match
 command egress    8      payload read, command assembly, output register with skid
-status ingress    8      status register, entry decode, generation and owed-count check, poison, uncorrectable event
+status ingress    8      status register, entry decode, generation and owed-flag check, poison, uncorrectable event
 completion order  8      128-slot ring in acceptance order, done and poison bits in flops, in-order completion
 retired-row table 4      16 slots per channel, one lookup port per pseudo-channel, one write port
-retiring-row hold 4      four rows per channel, from an uncorrectable status until its reissues are done
+retiring-row hold 4      four rows per channel, from an uncorrectable status until its broadcast, or until the reissues it marked are loaded
 event uplink      1      round robin of the group's unsent events onto the spine, with credits
 ================= ====== ==================================================================================================================================
 
@@ -150,7 +169,7 @@ the poison path are listed below.
 Cycle Written at the end of the cycle
 ===== ===================================================================================
 0     poisoned status at the south pin, into the group's input register
-1     entry decode, entry poisoned, row entered in the hold, table lookup, event register
+1     entry decode, entry poisoned, row entered in the hold, slot from the entry's tag, event register
 2     stack intake register (across the spine)
 3     error-map, free-mask and remap-table read addresses
 4     decision, first free spare, remap slot
@@ -178,11 +197,11 @@ cycles to release it. In the workload run every pseudo-channel is offered a
 read in every cycle, completions are always taken, and the scheduler model
 answers each read 27 cycles after its command handshake. An engine at its
 limit of 7 cycles to the scheduler then holds an entry 7 + 27 + 2 = 36 cycles,
-and by Little's law D entries sustain D/36 requests per cycle. At the planned 4
-cycles the lifetime is 33 cycles.
+and by Little's law D entries sustain D/36 requests per cycle, 18/36 = 0.5 at
+D = 18. At the planned 4 cycles the lifetime is 33 cycles.
 
-The workload run checks the rate as at least 100 D requests accepted by every
-pseudo-channel in a steady-state window of 3,600 cycles. Completion slots do
+The workload run checks the rate as at least 100 D = 1,800 requests accepted
+by every pseudo-channel in a steady-state window of 3,600 cycles. Completion slots do
 not limit it, because a slot is held only a few cycles longer than its entry
 and 128 slots exceed 36 entries. The other runs use a scheduler model that
 reorders statuses and stalls commands at random.
@@ -197,101 +216,150 @@ Events, holds and broadcasts name the physical row, which is the row carried
 in the command. An uncorrectable status of an entry's current generation
 marks the entry poisoned, so its completion carries poison, and in cycle 1 the
 group enters {pseudo-channel, bank, row} into the channel's hold. Entries whose
-row matches a held row are not selected. Two kinds of status raise no new
-event.
+row matches a held row are not selected from cycle 2 on. Two kinds of status
+raise no new event.
 
 * A status whose row is held and still waits for its broadcast is merged into
   that hold row.
 * A status whose row is answered by the broadcast in the group's input
   register is answered by that broadcast.
 
-A poisoned status that would need a fifth hold row is held back with
-``sch_sts_ready``, which can drop before the hold is full because it is
-registered.
+Each channel has four hold rows. A status is decoded in the cycle after its
+handshake, so ``sch_sts_ready`` reserves a free hold row for every
+uncorrectable status that is already taken and for every ready that is
+raised, by the rule of the interface, section 4.3. The rule holds back clean
+statuses as well as poisoned ones.
 
-The group looks the row up in the channel's retired-row table in the same
-cycle. If the row is the spare or the original row of slot k, the event
-carries slot_hit = 1, slot k and the slot's original row. Otherwise slot_hit is
-0 and the original row is the row itself. The lookup is made in the group
-because the stack cannot identify a row from its own tables in its budget of
-two cycles: an error-map bit covers 256 rows, a free-mask bit names only a
-spare, and a search of the remap table takes up to 16 reads.
+The event carries the row's slot in the channel's retired-row table. Every
+queue entry keeps the slot of its row as a tag, written when the entry takes
+its row from the table at ingress or from a broadcast. If the row is the spare
+or the original row of slot k, the event carries slot_hit = 1, slot k and the
+slot's original row. Otherwise slot_hit is 0, the slot field is 0 and the
+original row is the row itself. The tag gives the same result as a lookup of
+the table in cycle 1, unless a slot is rewritten over APB with another row
+while its entries are live, which section 6.6 rules out. The slot is found in
+the group because the stack cannot identify a row from its own tables in its
+budget of two cycles: an error-map bit covers 256 rows, a free-mask bit names
+only a spare, and a search of the remap table takes up to 16 reads.
 
 6.2 Uplink and admission
 ------------------------
 
-The uplink of each group sends one event per cycle, round robin over the hold
-rows with an unsent event, and only while it holds a credit. A group has 4
-credits, one for each entry of its FIFO in the stack, and the stack returns one
-on ``spine_evt_credit`` when it takes an event from that FIFO.
+The uplink of each group sends at most one event per cycle, and only while it
+holds a credit. A new event goes from its decode cycle straight into the event
+register, the lowest pseudo-channel first, when no hold row has an unsent
+event and a credit is free. Otherwise the event waits in its hold row, and the
+uplink takes the hold rows with an unsent event round robin over the group's
+16 rows. The straight path is chosen before the merge of section 6.1 is known,
+so a status that merges can take it, and the other events of that cycle
+follow from their hold rows. A group has 4 credits, one for each entry of its
+FIFO in the stack, and the stack returns one on ``spine_evt_credit`` when it
+takes an event from that FIFO.
 
-The stack admits one event in every three cycles, round robin over the four
-FIFOs and the APB table accesses, which enter as pseudo-events. An admitted
-event reads the error map, the free mask and the remap table in cycle 3, is
-decided in cycle 4, and writes the macros and the broadcast register in cycle
-5. The spacing of three cycles keeps every read away from the previous write
-on the single-port macros, so no bypass is needed. While the sequencer
-initializes the macros after a core reset, events and table accesses wait. The
-decision is given in the following table.
+The stack admits one access in every three cycles, round robin over five
+sources: the four FIFOs and the table port, whose APB accesses enter as
+pseudo-events. An event taken into the stack's intake register in cycle 2
+reads the error map, the free mask and the remap table in cycle 3, is decided
+in cycle 4, and writes the macros and the broadcast register in cycle 5, so
+its broadcast leaves 3 cycles after intake. The spacing of three cycles keeps
+every read away from the previous write on the single-port macros, so no
+bypass is needed. While the sequencer initializes the macros after a core
+reset, events and table accesses wait. The decision is given in the following
+table.
 
 ================================================== ========= ===================================================================================================================
 Event                                              Broadcast Effect
 ================================================== ========= ===================================================================================================================
 slot_hit 0, free slot in channel and spare in bank remap     new slot, first free spare s, remap entry written (spares used 1), old row = event row, new row = 0x7FE0 + s
 slot_hit 0, no free slot or no free spare          refusal   nothing retired, interrupt
+slot_hit 1, the slot's remap entry not valid       refusal   nothing retired, interrupt
 slot_hit 1, row is the slot's spare, free spare    remap     spare failure: next free spare, failed spare stays used, remap entry of the original row rewritten, spares used + 1
 slot_hit 1, row is the slot's spare, none free     refusal   accesses keep going to the failing spare, interrupt
 slot_hit 1, row is the slot's original row         repeat    the slot's existing remap, old row = event row, new row = the slot's current spare
 ================================================== ========= ===================================================================================================================
 
-Every event sets the error-map bit of its row and writes one event-log word.
-The first free spare is the lowest spare whose free-mask bit is clear. Which
-free slot a new retirement takes is not specified, and the broadcast names it.
+Every event sets the error-map bit of its row and writes one event-log word,
+whose sequence number is 0 for the first event after a core reset and wraps
+at 16 bits. The first free spare is the lowest spare whose free-mask bit is
+clear. Which free slot a new retirement takes is not specified, and the
+broadcast names it. A refusal carries the event's own slot field.
 
 6.3 Broadcast and replay
 ------------------------
 
 Every event is answered by exactly one broadcast, which all groups receive in
 the same cycle. The owning group (``pc[4:3]`` equal to ``spine_group_id``)
-releases the hold row. For a remap or a repeat it writes the slot of its
-retired-row table in cycle 7, and in the same cycle rewrites every entry and
-every selected command not yet presented whose {pseudo-channel, bank,
-physical row} equals the old row to the new row. Issued reads of that row with
-no status yet are marked, and are reissued to the new row in acceptance order
-with the next generation. A status decoded in the cycle of the match wins, so
-its entry completes and is not reissued. A refusal rewrites nothing, and the
-row's accesses keep going to the row they used.
+takes it into its input register. For a remap or a repeat it writes the slot
+of its retired-row table in cycle 7, and in the same cycle rewrites the row
+and the slot tag of every entry whose {pseudo-channel, bank, physical row}
+equals the old row. A refusal rewrites nothing and releases its hold row, and
+the row's accesses keep going to the row they used.
+
+In the same match, a read that has been loaded into the command register and
+owes no status is marked for reissue, whether its command is still presented
+at the pin or has been transferred. It takes the next generation and owes the
+status of its earlier command. A read that already owes a status is not
+marked again. It keeps the row of its last command and completes with that
+command's status, because the spare it read holds no data of its row that is
+older than the remap. Its slot tag is still updated, so an event that its
+status raises names the command's row and the new slot. A status decoded in
+the cycle of the match wins, so its entry completes and is not marked.
 
 Ingress compares a request in its lookup cycle with the retired-row table and
 with the broadcast in the group's input register, both by original row, so a
 request that meets the broadcast is redirected like one that comes after the
-table write. A command presented with valid is held unchanged until its
-handshake. A write presented before its row was rewritten therefore goes to the
-original row, and a read presented then is treated as issued and is reissued.
-A spare holds no data of its original row until the row is written again.
+table write.
 
-6.4 Generations and owed count
-------------------------------
+The row carried at the scheduler pins changes as given in the following
+table, for a poisoned status transferred in cycle 0 and its broadcast at the
+owning group's spine pins in cycle B (cycle 6 when the stack is idle).
 
-The command tag carries the entry and a 2-bit generation. A reissue increments
-the generation and the entry's count of owed statuses. A status whose
-generation is not the entry's current one only decrements the owed count, and
-its poison is counted in the error counters but marks nothing. An entry is
-released, or reissued again, only when its owed count is zero, so an entry is
-never reused while a status for it is still owed. A status that names a free
-entry or one that owes nothing is discarded as stray.
+====================================================== ================================================================================
+Command of the row                                     Row carried
+====================================================== ================================================================================
+presented in cycle 2 or earlier                        can carry the original row
+presented and not transferred in the match (B + 1)     held unchanged with the original row, and a read is marked like an issued read
+selected and not yet presented in the match            withdrawn, and selected again with the new row
+any, in cycle B + 2                                    none, because the pseudo-channel's selections are cancelled in cycle B + 1
+presented from cycle B + 3 on                          the new row
+====================================================== ================================================================================
+
+A write presented before its row was rewritten therefore goes to the original
+row. A spare holds no data of its original row until the row is written
+again.
+
+6.4 Generations and owed status
+-------------------------------
+
+The command tag carries the entry and a 2-bit generation. An entry owes at
+most one status of an earlier generation, which a 1-bit owed flag records.
+Marking increments the generation and sets the flag. A status of the current
+generation completes the read. A status of another generation while the flag
+is set clears the flag, and its poison is counted in the error counters but
+marks nothing. An entry is released only when its read is done and its flag
+is clear, so it is never reused while a status for it is still owed. A
+reissue never waits for the owed status.
+
+A status that names a free entry, a write, an entry of D or above, or an entry
+that owes nothing of that generation is stray. It is discarded and counted
+only in ``UE_COUNT`` and ``CE_COUNT``.
 
 6.5 Replay order
 ----------------
 
-No entry is selected while an older entry of the same pseudo-channel and
-physical row waits to be reissued. To meet this, the hold row stays in the hold
-after its broadcast, rewritten to the new physical row, until every entry that
-the broadcast marked has been reissued. While the row is in this phase, only
-its marked entries are selectable. The phase does not merge a later
-uncorrectable status of the new row, which raises an event of its own
-(section 6.1). Commands to one physical row therefore leave in acceptance
-order, a reissue taking the place of its entry.
+Commands to one physical row leave in acceptance order, a reissue taking the
+place of its entry. To keep this order, a hold row whose broadcast marked at
+least one entry stays in the hold after the broadcast, naming the new row,
+until every entry that the broadcast marked has been loaded into the command
+register. It is released one cycle after the last. While it lasts, the marked
+entries are reissued oldest first, and unmarked entries of the new row and new
+requests to it are not selected. A hold row whose broadcast marked nothing is
+released after the broadcast.
+
+The phase ends without waiting for any status, so it cannot wait for a status
+that ``sch_sts_ready`` holds back. An uncorrectable status of the new row
+during the phase is not merged. It raises an event of its own (a spare
+failure), and the hold row waits again for a broadcast.
 
 6.6 APB pseudo-events
 ---------------------
@@ -299,25 +367,45 @@ order, a reissue taking the place of its entry.
 A table access from APB enters the stack's admission as a pseudo-event, so it
 never falls between an event's read and its write. A read returns the word. A
 write to the error map, a free mask or the event log writes the word. A write
-of a remap entry with its valid bit set writes the entry, marks its spare used
-in the bank's free mask, marks its slot used, sets the error-map bit of its
-original row and broadcasts a remap whose old physical row is the original row.
-A remap write with the valid bit clear is ignored. Pseudo-events write no
-event-log word. Firmware uses remap writes to restore retirements after a core
-reset, and marks failed spares used with free-mask writes before it enables
-traffic.
+of a remap entry with its valid bit set restores a retirement. It writes the
+entry as given, spare and spares-used fields included, marks its spare used in
+the bank's free mask, marks its slot used, sets the error-map bit of its
+original row and broadcasts a remap whose old physical row is the original
+row. A remap write with the valid bit clear is ignored. Pseudo-events write no
+event-log word.
+
+Remap writes are accepted only in discard mode. Outside it, a write of
+``TABLE_CMD`` that names the remap table with the write bit completes with
+PSLVERR and changes nothing, because a remap written while traffic runs can
+release a hold row before its event is answered. Firmware therefore restores
+the remaps after a core reset and marks failed spares used with free-mask
+writes before it enables traffic.
 
 6.7 Protocol models
 -------------------
 
 This is the block's ordering and replay protocol, so it is model-checked
 (``make model``) by two Murphi models. One covers the messages between groups,
-spine and stack. The other follows the whole poison path cycle by cycle, from
-status to hold, spine, stack stages, broadcast, table write and entry match,
-with the queue, hold, tables, the admission stall and the ingress bypass. Both
-run at two pseudo-channels of one channel, two banks, two rows, two spares and
-a queue depth of two or three. What each model leaves out is stated in the
-protocol models document.
+spine and stack. The other follows the whole poison path cycle by cycle. What
+each model contains and checks, the faults it found and what it leaves out
+are given in the protocol models document.
+
+The built design keeps the rules of that document's section 6 with the
+following differences, and the rules of this section are the design's.
+
+* In the pipeline model, a marked read is reissued only when its owed status
+  has arrived. The design reissues a marked read at once and does not mark a
+  read that owes a status.
+* The pipeline model's default keeps the replay order by a select rule with no
+  phase. The design keeps the phase of section 6.5, in which the marked
+  entries go oldest first and no status is awaited, so neither the reorder nor
+  the deadlock that the protocol models document (section 5.4) reports for its
+  phase variant applies.
+* ``sch_sts_ready`` also counts the readies already raised (interface, section
+  4.3), which is stricter than the model's rule.
+
+The model results cover these rules only once the pipeline model follows
+them.
 
 7 Clocks and modes
 ==================
@@ -353,10 +441,38 @@ enable on ``scan_en``.
 Each clock domain has one reset synchronizer of two asynchronous-reset
 flip-flops, bypassed by ``test_mode``. Every other register has a synchronous
 reset, because ASAP7 scan flip-flops have no asynchronous reset. The core reset
-passes the synchronizer, then the top's pipeline registers, and reaches each
-partition as ``spine_reset``, which the partition registers once more. Every
-port drops ready in the cycle in which the logic behind it enters reset, and
-no port accepts a transfer while that logic is in reset.
+passes the synchronizer and two pipeline registers of the top, and reaches
+each partition as ``spine_reset``, which the partition registers once more.
+The top's own core-domain registers take their reset from one more register
+of the top, so they leave reset with the partitions. Every port drops ready
+in the cycle in which the logic behind it enters reset, and no port accepts a
+transfer while that logic is in reset.
+
+The timing of the core reset is given in the following table, counted in
+rising edges of ``core_clk`` from the edge of ``core_rst_n``.
+
+====================================== ============================ =========================
+Point                                  ``core_rst_n`` falls         ``core_rst_n`` rises
+====================================== ============================ =========================
+synchronizer output                    high at once                 low after the 2nd edge
+``spine_reset``                        high after the 1st edge      low after the 4th edge
+partition and top core reset registers high after the 2nd edge      low after the 5th edge
+registers behind them                  reset values at the 3rd edge act from the 6th edge
+stack initialization done                                           high after the 262nd edge
+====================================== ============================ =========================
+
+``spine_init_done`` rises 257 cycles after the stack's reset register falls,
+once the sequencer has written the 256 words of every stack macro. The APB
+reset is asserted at once and released after 2 edges of ``apb_clk``. In the
+shift mode the synchronizers are bypassed, and the reset pins act on the
+registers directly.
+
+A partition sees the reset at its own pins as follows. If ``spine_reset`` is
+high in cycles a to b, every ready and every valid output of a group is low
+from cycle a + 1, and its reset register is high from cycle a + 1 to
+cycle b + 1. ``sch_sts_ready`` rises again in cycle b + 3, in discard mode,
+and ``noc_req_ready`` in cycle b + 4 at the earliest, if ``spine_enable`` is
+high.
 
 8.2 Core reset alone
 --------------------
@@ -367,9 +483,10 @@ enable, sets discard mode and clears the core-domain registers and counters.
 Requests in flight get no completion, and commands and completions presented
 at that moment are withdrawn. The schedulers share ``core_rst_n``, so no
 status of a command issued before the reset reaches a new entry. An APB access
-to a core-domain register during the reset completes with PSLVERR, and an
-access pending when the reset begins completes with PSLVERR and is withdrawn
-through the bridge's handshake. The APB domain, its registers and the
+to a core-domain register that finds the core domain in reset completes with
+PSLVERR, by the rule of the interface, section 6.1, and an access pending when
+the reset begins completes with PSLVERR and is withdrawn through the bridge's
+handshake. The APB domain, its registers and the
 interrupt are not affected.
 
 8.3 Discard mode
@@ -395,7 +512,7 @@ next one starts.
 9.1 Outline and order
 ---------------------
 
-The block is a strip of about 943 x 145 um (6.5 to 1) between the HBM3E
+The block is a strip of about 887 x 145 um (6.1 to 1) between the HBM3E
 controller and PHY on its south side and the NoC on its north side. The
 partitions stand in one row, ``u_group0``, ``u_group1``, ``u_stack``,
 ``u_group2``, ``u_group3`` from west to east, all in R0, so that every group
@@ -407,22 +524,26 @@ registers and the H-tree root at its center under the clock and APB pins.
 -------------------
 
 The cores are sized so that the routed design, not the synthesized one,
-stands at 62% utilization. The planned sizes take 0.14 um2 for each cell, 20%
-growth from the scan netlist to routing and the macros' LEF outlines. The
-derivation is given in the following table, and the first synthesis replaces
-its cell counts.
+stands at 62% utilization. The planned sizes take the planned cells of
+section 2 at 0.14 um2 each, 20% growth from the scan netlist to routing and
+the macros' LEF outlines, and divide the sum by 0.62. The derivation is given
+in the following table. Its figures are for planning only, and the placed and
+routed runs replace them.
 
 ============= ================================ ========= =========== ===============
 Partition     Cells x area x growth            Macros    Core at 62% Width at 126 um
 ============= ================================ ========= =========== ===============
 channel group 68,000 x 0.14 x 1.2 = 11,424 um2 4,120 um2 25,070 um2  199 um
-stack         32,000 x 0.14 x 1.2 = 5,376 um2  4,588 um2 16,070 um2  128 um
+stack         6,100 x 0.14 x 1.2 = 1,025 um2   4,588 um2 9,050 um2   72 um
 ============= ================================ ========= =========== ===============
 
-The height of 126 um holds three of the stack's 42 um macros. The five
-partitions take 924 um of the length, and the remaining 19 um hold the four
-plain channels and the end margins, so every plain channel stays within its
-limit of 12 um. The floorplan script rounds these sizes to the placement grid.
+All partitions keep the common height of 126 um, which holds three of the
+stack's 42 um macros, so the stack's eight macros stand in three rows of at
+most 43 um. The five partitions take 868 um of the length, and the remaining
+19 um hold the four plain channels and the end margins, so every plain channel
+stays within its limit of 12 um. The top's own logic, 4,300 x 0.14 x 1.2 =
+722 um2, takes about 5% of the spine channel. The floorplan script rounds
+these sizes to the placement grid.
 
 9.3 Placement inside the partitions
 -----------------------------------
@@ -517,13 +638,17 @@ Ports       Mode        Input delay Output delay
 ``apb_*``   func, shift 5 ns        5 ns
 ``ras_irq`` func, shift             5 ns
 ``scan_*``  shift       5 ns        5 ns
+``scan_*``  func        83.3 ps     83.3 ps
 =========== =========== =========== ============
+
+In the func mode the scan ports carry no functional data and take a token
+delay of a tenth of the period.
 
 Every clock-domain crossing and both asynchronous resets are bounded by
 ``set_max_delay -ignore_clock_latency`` of 0.833 ns with ``set_false_path
 -hold``. The crossings are the bridge's request, acknowledge and busy levels,
-the copied access and its read data, the core reset state, the interrupt set
-pulses, and the paths from ``core_rst_n`` and ``apb_rst_n`` into their
+the copied access and its read data, the core reset state, the request and
+acknowledge levels of the interrupt handshake, and the paths from ``core_rst_n`` and ``apb_rst_n`` into their
 synchronizers. Each is sampled only behind a two-flop synchronizer or while
 held stable by the handshake, so hold does not apply, and the bound keeps the
 skew of a bus within one core cycle.
@@ -534,60 +659,64 @@ skew of a bus within one core cycle.
 Partition budgets are derived from the block budget and are part of the
 hand-off. A partition counts its port delays from its own mean clock arrival,
 which the common insertion target places at the block's. A port on the NoC or
-scheduler interface adds the top's wire from the block pin to the partition
-pin, estimated from the strip geometry at 10 ps for each 100 um of buffered M5
-or M7 wire. A NoC wire crosses the spine channel, about 20 um or 2 ps, and a
-scheduler wire the south margin, under 5 um or 1 ps. Both are written as 5 ps
-to cover the jogs to the pins.
+scheduler interface adds the top's share to the block budget: the top's port
+buffer and about 20 um of wire from the block pin to the partition pin,
+written as 30 ps.
 
 A spine path runs from a port register of one partition, or of the top, to a
-port register of another in one cycle of 833 ps. Its budget removes the
-core-domain skew limit of 120 ps and the wire of the longest hop, about 400 um
-or 40 ps, and gives each side half of the remaining 673 ps, 336 ps. A sending
-partition therefore sees an output delay of 833 ps less 336 ps, 497 ps, and a
-receiving partition an input delay of 497 ps. Each level also applies its own
-25 ps of setup uncertainty, so a path budgeted this way holds 25 ps more than
-the flat run needs. Scan ports add the wire from the west end to the farthest
-partition, about 950 um, written as 100 ps.
+port register of another in one cycle of 833 ps. Each side of the path keeps
+half the period less the core-domain skew limit of 120 ps, 833 / 2 - 120 =
+296.5 ps, and the wire between the partitions and the skew take the rest. A
+partition's spine port delay, input or output, is therefore 833 / 2 + 120 =
+536.5 ps. Each level also applies its own 25 ps of setup uncertainty, so a
+path budgeted this way holds 25 ps more than the flat run needs.
+``spine_group_id`` is tied at the top and never switches, so it takes a token
+input delay of a tenth of the period, 83.3 ps. Scan ports add a buffered chain
+wire of up to 900 um from the west end of the strip, written as 500 ps.
 
-The budgets are given in the following table. Every figure in its wire column
-is an estimate, to be replaced by the wire delays of the first routed top.
-Minimum input and output delays are 0 for every port.
+The budgets are given in the following table. Every figure in its top-share
+column is an estimate, to be replaced by the wire delays of the first routed
+top. Minimum input and output delays are 0 for every port.
 
-===== ====================================================== === ========== =================== ===============
-Level Ports                                                  Dir Top budget Top wire (estimate) Partition delay
-===== ====================================================== === ========== =================== ===============
-group ``noc_req_valid``, ``noc_req_data``, ``noc_cpl_ready`` in  375 ps     5 ps                380 ps
-group ``noc_req_ready``, ``noc_cpl_valid``, ``noc_cpl_data`` out 375 ps     5 ps                380 ps
-group ``sch_cmd_ready``, ``sch_sts_valid``, ``sch_sts_data`` in  300 ps     5 ps                305 ps
-group ``sch_cmd_valid``, ``sch_cmd_data``, ``sch_sts_ready`` out 300 ps     5 ps                305 ps
-group every ``spine_*`` input                                in  spine      40 ps               497 ps
-group every ``spine_*`` output                               out spine      40 ps               497 ps
-stack every ``spine_*`` input                                in  spine      40 ps               497 ps
-stack every ``spine_*`` output                               out spine      40 ps               497 ps
-both  ``scan_in``, ``scan_en``, ``test_mode`` (shift mode)   in  5 ns       100 ps              5.1 ns
-both  ``scan_out`` (shift mode)                              out 5 ns       100 ps              5.1 ns
-===== ====================================================== === ========== =================== ===============
+===== ====================================================== === ============ ========= ===============
+Level Ports                                                  Dir Block budget Top share Partition delay
+===== ====================================================== === ============ ========= ===============
+group ``noc_req_valid``, ``noc_req_data``, ``noc_cpl_ready`` in  375 ps       30 ps     405 ps
+group ``noc_req_ready``, ``noc_cpl_valid``, ``noc_cpl_data`` out 375 ps       30 ps     405 ps
+group ``sch_cmd_ready``, ``sch_sts_valid``, ``sch_sts_data`` in  300 ps       30 ps     330 ps
+group ``sch_cmd_valid``, ``sch_cmd_data``, ``sch_sts_ready`` out 300 ps       30 ps     330 ps
+group ``spine_group_id``                                     in  static                 83.3 ps
+both  every other ``spine_*`` input                          in  spine                  536.5 ps
+both  every ``spine_*`` output                               out spine                  536.5 ps
+both  ``scan_in``, ``scan_en``, ``test_mode`` (shift mode)   in  5 ns         500 ps    5.5 ns
+both  ``scan_out`` (shift mode)                              out 5 ns         500 ps    5.5 ns
+both  ``scan_in`` (func mode)                                in  83.3 ps      500 ps    583.3 ps
+both  ``scan_out`` (func mode)                               out 83.3 ps      500 ps    583.3 ps
+===== ====================================================== === ============ ========= ===============
 
 In the func mode, ``scan_en`` and ``test_mode`` are held at 0 by case
-analysis. The flat run times the block across both levels with extracted
-parasitics and is the sign-off of every path that these budgets split.
+analysis. In the shift mode the period is 10 ns, and the spine budget follows
+it by the same rule. The flat run times the block across both levels with
+extracted parasitics and is the sign-off of every path that these budgets
+split.
 
 13 Scan and test
 ================
 
 Every flip-flop except those of the reset synchronizers is scanned. There are
 40 chains, each in one clock domain and one level, numbered as in the
-following table. The first synthesis sets their exact lengths.
+following table. The planned lengths follow the first synthesis of each
+partition, 15,902 flip-flops for a group at D = 18 (queue-depth run record)
+and 1,722 for the stack, and the stitched netlists set the exact lengths.
 
 ======== ============ ====== ==============================
 Chains   Level        Domain Flip-flops per chain (planned)
 ======== ============ ====== ==============================
-0 to 7   ``u_group0`` core   about 1,500
-8 to 15  ``u_group1`` core   about 1,500
-16 to 19 ``u_stack``  core   about 1,500
-20 to 27 ``u_group2`` core   about 1,500
-28 to 35 ``u_group3`` core   about 1,500
+0 to 7   ``u_group0`` core   about 2,000
+8 to 15  ``u_group1`` core   about 2,000
+16 to 19 ``u_stack``  core   about 430
+20 to 27 ``u_group2`` core   about 2,000
+28 to 35 ``u_group3`` core   about 2,000
 36 to 38 top          core   set by the first synthesis
 39       top          APB    about 100
 ======== ============ ====== ==============================
@@ -596,8 +725,10 @@ Partitions declare their scan ports in RTL and tie their scan outputs to 0
 there, and the top connects each partition's ports to its chains. The flow
 stitches every chain, the top's included. Chain i enters at ``scan_in[i]``
 and leaves at ``scan_out[i]``. In the shift mode both clocks run at 10 ns, the
-macros are disabled and the reset pins act on the registers directly. A scan
-shift simulation checks every chain and its length.
+macros are disabled and the reset pins act on the registers directly. The
+floorplan check of every placed level verifies that each chain stays in its
+domain, that every scan cell is stitched and that the chains of a domain are
+balanced. A shift simulation of the chains has not been written.
 
 14 Sign-off names
 =================
