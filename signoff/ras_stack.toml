@@ -1,0 +1,86 @@
+# ============================================================================
+# ras_stack.toml
+# Sign-off configuration of the stack partition
+# ============================================================================
+
+include = "signoff/ras_stack.limits.toml"
+design  = "designs/ras_stack.json"
+
+[files]
+synth = "build/synth/ras_stack/netlist.v"
+def   = "build/flow/ras_stack/final.def"
+gds   = "build/flow/ras_stack/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ras_stack.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ras_stack.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition, from the block's (specification, section 11)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "spine_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5365]
+output_ns = [0.0, 0.5365]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "spine_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.12]
+output_ns = [0.0, 5.12]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5833]
+output_ns = [0.0, 0.5833]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

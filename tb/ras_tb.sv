@@ -1,0 +1,2557 @@
+// ============================================================================
+// ras_tb.sv
+// Self-checking top-level testbench of ras_top
+// ============================================================================
+
+`timescale 1ps/100fs
+
+module ras_tb;
+
+  import ras_pkg::*;
+  import ras_model_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  localparam int  APB_PERIOD_PS  = 10000;
+  localparam int  RESET_ENTRY    = 8;       // core cycles from core_rst_n low to quiet ports
+  localparam int  HOLD_SLACK     = 5;       // last cycle after a poisoned status that may still carry the row
+  localparam int  CPL_TIMEOUT    = 6000;
+  localparam int  APB_TIMEOUT    = 400;
+  localparam int  NOC_TO_CMD_MAX = 7;
+  localparam int  POISON_MAX     = 12;
+  localparam int  APB_DRIVE_DELAY = 2000;   // inputs change away from the clock edges
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic core_clk = 1'b0;
+  logic apb_clk  = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n  = 1'b0;
+  int   core_period_ps = 833;
+
+  initial begin : core_clock
+    string text;
+    real   period_ns;
+    period_ns = 0.833;
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    core_period_ps = int'(period_ns * 1000.0);
+    forever begin
+      #(core_period_ps / 2);
+      core_clk = 1'b1;
+      #(core_period_ps - core_period_ps / 2);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : apb_clock
+    #3331.5;
+    forever begin
+      apb_clk = 1'b1;
+      #(APB_PERIOD_PS / 2);
+      apb_clk = 1'b0;
+      #(APB_PERIOD_PS / 2);
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic [NUM_PC-1:0]       noc_req_valid = '0;
+  logic [NUM_PC-1:0]       noc_req_ready;
+  logic [NUM_PC*REQ_W-1:0] noc_req_data  = '0;
+  logic [NUM_PC-1:0]       noc_cpl_valid;
+  logic [NUM_PC-1:0]       noc_cpl_ready = '0;
+  logic [NUM_PC*CPL_W-1:0] noc_cpl_data;
+  logic [NUM_PC-1:0]       sch_cmd_valid;
+  logic [NUM_PC-1:0]       sch_cmd_ready = '0;
+  logic [NUM_PC*CMD_W-1:0] sch_cmd_data;
+  logic [NUM_PC-1:0]       sch_sts_valid = '0;
+  logic [NUM_PC-1:0]       sch_sts_ready;
+  logic [NUM_PC*STS_W-1:0] sch_sts_data  = '0;
+  logic                    apb_psel    = 1'b0;
+  logic                    apb_penable = 1'b0;
+  logic                    apb_pwrite  = 1'b0;
+  logic [11:0]             apb_paddr   = '0;
+  logic [31:0]             apb_pwdata  = '0;
+  logic [3:0]              apb_pstrb   = '0;
+  logic [31:0]             apb_prdata;
+  logic                    apb_pready;
+  logic                    apb_pslverr;
+  logic                    ras_irq;
+  logic                    scan_en   = 1'b0;
+  logic                    test_mode = 1'b0;
+  logic [39:0]             scan_in   = '0;
+  logic [39:0]             scan_out;
+
+  ras_top dut (
+    .core_clk      (core_clk),
+    .apb_clk       (apb_clk),
+    .core_rst_n    (core_rst_n),
+    .apb_rst_n     (apb_rst_n),
+    .noc_req_valid (noc_req_valid),
+    .noc_req_ready (noc_req_ready),
+    .noc_req_data  (noc_req_data),
+    .noc_cpl_valid (noc_cpl_valid),
+    .noc_cpl_ready (noc_cpl_ready),
+    .noc_cpl_data  (noc_cpl_data),
+    .sch_cmd_valid (sch_cmd_valid),
+    .sch_cmd_ready (sch_cmd_ready),
+    .sch_cmd_data  (sch_cmd_data),
+    .sch_sts_valid (sch_sts_valid),
+    .sch_sts_ready (sch_sts_ready),
+    .sch_sts_data  (sch_sts_data),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .ras_irq       (ras_irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  string  test_name    = "workload";
+  int     seed         = 1;
+  rng_t   rng;
+  int     errors       = 0;
+  int     forks_active = 0;
+  bit     finished     = 1'b0;
+  longint cyc          = 0;
+  longint apb_cyc      = 0;
+
+  // APB cycles from the start of an access to a reset, one run per phase of the handshake
+  int     reset_phases [$] = '{0, 2, 4, 7};
+
+  // Traffic modes
+  localparam int MODE_IDLE     = 0;
+  localparam int MODE_RANDOM   = 1;
+  localparam int MODE_WORKLOAD = 2;
+  localparam int MODE_DIRECTED = 3;
+
+  int  mode          [NUM_PC];
+  int  req_pct       [NUM_PC];          // offer rate, per thousand
+  int  write_pct     = 400;
+  int  fmt_pct       = 0;
+  int  cpl_ready_pct = 1000;
+  int  cmd_ready_pct = 1000;
+  int  sts_valid_pct = 1000;
+  int  sts_delay_min = 27;
+  int  sts_delay_max = 27;
+  bit  sts_reorder   = 1'b0;
+  bit  sts_hold_all  = 1'b0;
+  int  ue_pct        = 0;
+  int  ce_pct        = 0;
+  int  bank_event_cap = 12;
+  int  rand_banks    [NUM_PC][2];
+  bit [14:0] rand_rows [NUM_PC][3];
+  int  rand_cols     = 4;
+  bit  cmd_ready_force_low [NUM_PC];
+
+  dreq_t dq [NUM_PC][$];
+
+  // Drivers
+  logic [NUM_PC-1:0]       drv_req_valid = '0;
+  logic [NUM_PC*REQ_W-1:0] drv_req_data  = '0;
+  logic [NUM_PC-1:0]       drv_cpl_ready = '0;
+  logic [NUM_PC-1:0]       drv_cmd_ready = '0;
+  logic [NUM_PC-1:0]       drv_sts_valid = '0;
+  logic [NUM_PC*STS_W-1:0] drv_sts_data  = '0;
+  bit             req_valid [NUM_PC];
+  bit [REQ_W-1:0] req_cur   [NUM_PC];
+  bit             sts_valid [NUM_PC];
+  status_t        sts_cur   [NUM_PC];
+  status_t        sq        [NUM_PC][$];
+  bit             cpl_wait  [NUM_PC];
+  bit [CPL_W-1:0] cpl_prev  [NUM_PC];
+  bit             cmd_wait  [NUM_PC];
+  bit [CMD_W-1:0] cmd_prev  [NUM_PC];
+  longint         last_stall [NUM_PC];
+
+  // Reset tracking
+  bit     rst_low       = 1'b1;
+  bit     reset_applied = 1'b0;
+  longint rst_fall_cyc  = 0;
+  longint rst_rise_cyc  = 0;
+  bit     quiet         = 1'b0;
+
+  // Traffic enable as far as the bench knows: 0 off, 1 changing, 2 on
+  int     en_state      = 0;
+  bit     discard_mode  = 1'b1;
+  bit     init_busy     = 1'b1;
+
+  // Reference model: transactions
+  txn_t   txn      [NUM_PC][RING];
+  int     next_acc [NUM_PC];
+  int     next_cpl [NUM_PC];
+  int     held_lb  [NUM_PC];
+  int     entry_owner [NUM_PC][64];
+  int     accepts  [NUM_PC];
+  int     cpl_count [NUM_PC];
+
+  // Reference model: retirement
+  rowstate_t rows        [int];
+  int        phys_owner  [int];
+  longint    moved_raise [int];
+  bit [31:0] spare_used  [NUM_BANKS];
+  int        bank_events [NUM_BANKS];
+  int        bank_pend   [NUM_BANKS];
+  int        slots_used  [NUM_CHANNELS];
+  int        slots_pend  [NUM_CHANNELS];
+  bit [63:0] errmap      [1024];
+  int        pend_keys   [$];
+  event_t    evlog       [$];
+  int        remap_cnt   = 0;
+  int        repeat_cnt  = 0;
+  int        refusal_cnt = 0;
+  int        ue_cnt      [NUM_CHANNELS];
+  int        ce_cnt      [NUM_CHANNELS];
+  bit        cnt_unknown [NUM_CHANNELS];
+  bit        irq_remap_seen   = 1'b0;
+  bit        irq_refusal_seen = 1'b0;
+
+  // Reference model: memory contents (valid, original row, writer sequence)
+  bit [47:0] mem       [longint];
+  int        last_read [longint];
+
+  // Figures
+  int     trace_pc         = -1;
+  int     measure_redirect = 0;
+  longint redirect_cycles  = -1;
+  int     max_noc_to_cmd   = 0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0t ps cycle %0d: %s", $time, cyc, msg);
+  endfunction
+
+  final begin
+    if (errors != 0 || !finished) begin
+      if (!finished)
+        $display("ERROR run did not finish");
+      $error("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+  end
+
+  // ==========================================================================
+  // Model: helpers
+  // ==========================================================================
+  function automatic rowstate_t get_row(int pc, int bank, bit [14:0] orig);
+    rowstate_t r;
+    int key;
+    key = row_key(pc, bank, orig);
+    if (rows.exists(key))
+      return rows[key];
+    r = '{default: 0};
+    r.cur = orig;
+    return r;
+  endfunction
+
+  function automatic bit tx_releasable(ref txn_t t);
+    if (!t.live)
+      return 1'b1;
+    if (t.fmt_err)
+      return 1'b1;
+    if (t.ncmd == 0 || t.ncmd != t.nhs)
+      return 1'b0;
+    if (t.op)
+      return 1'b1;
+    return t.sts_cur_seen && t.nsts == t.nhs && !t.must_reissue;
+  endfunction
+
+  function automatic void maybe_retire(int pc, int seq);
+    int i;
+    i = seq % RING;
+    if (!txn[pc][i].live || txn[pc][i].seq != seq)
+      return;
+    if (txn[pc][i].done && tx_releasable(txn[pc][i]))
+      txn[pc][i].live = 1'b0;
+  endfunction
+
+  function automatic void note_release(int pc, int i);
+    if (txn[pc][i].live && !txn[pc][i].fmt_err && !txn[pc][i].released && tx_releasable(txn[pc][i])) begin
+      txn[pc][i].released = 1'b1;
+      if (held_lb[pc] > 0)
+        held_lb[pc]--;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Model: acceptance
+  // ==========================================================================
+  function automatic void model_accept(int pc, bit [REQ_W-1:0] r);
+    int seq;
+    int i;
+    seq = next_acc[pc];
+    i = seq % RING;
+    if (txn[pc][i].live)
+      fail($sformatf("pc %0d: more than %0d transactions outstanding (seq %0d still open)", pc, RING, txn[pc][i].seq));
+    txn[pc][i]          = '{default: 0};
+    txn[pc][i].live     = 1'b1;
+    txn[pc][i].seq      = seq;
+    txn[pc][i].op       = r[REQ_OP];
+    txn[pc][i].bank     = r[REQ_BANK_LSB +: BANK_W];
+    txn[pc][i].row      = r[REQ_ROW_LSB  +: ROW_W];
+    txn[pc][i].col      = r[REQ_COL_LSB  +: COL_W];
+    txn[pc][i].len      = r[REQ_LEN_LSB  +: LEN_W];
+    txn[pc][i].rid      = r[REQ_RID_LSB  +: RID_W];
+    txn[pc][i].tag      = r[REQ_TAG_LSB  +: TAG_W];
+    txn[pc][i].fmt_err  = (r[REQ_W-1:REQ_RSVD_LSB] != '0) || (r[REQ_ROW_LSB +: ROW_W] >= SPARE_BASE);
+    txn[pc][i].acc_cyc  = cyc;
+    txn[pc][i].cmd_pres_cyc = -1;
+    if (txn[pc][i].tag != seq[15:0])
+      fail($sformatf("bench: pc %0d tag %0h does not follow sequence %0d", pc, txn[pc][i].tag, seq));
+    if (!txn[pc][i].fmt_err)
+      held_lb[pc]++;
+    next_acc[pc]++;
+    accepts[pc]++;
+  endfunction
+
+  // ==========================================================================
+  // Model: retirement events
+  // ==========================================================================
+  function automatic void raise_event(int pc, int bank, bit [14:0] orig, bit [14:0] row);
+    rowstate_t r;
+    int key;
+    int b;
+    int ch;
+    int spare;
+    key = row_key(pc, bank, orig);
+    r   = get_row(pc, bank, orig);
+    b   = pc * 16 + bank;
+    ch  = pc / 2;
+    r.pend      = 1'b1;
+    r.pend_row  = row;
+    r.raise_cyc = cyc;
+    r.observed  = 1'b0;
+    r.deadline  = cyc + 30 + 12 * pend_keys.size() + (init_busy ? 400 : 0);
+    foreach (pend_keys[i])
+      rows[pend_keys[i]].deadline += 12;
+    spare = lowest_free(spare_used[b]);
+    if (!r.slotted) begin
+      if (slots_used[ch] + slots_pend[ch] < TABLE_SLOTS && spare >= 0) begin
+        r.pred_kind  = KIND_REMAP;
+        r.pred_spare = spare;
+        slots_pend[ch]++;
+      end else begin
+        r.pred_kind  = KIND_REFUSAL;
+      end
+    end else if (row == r.cur) begin
+      if (spare >= 0) begin
+        r.pred_kind  = KIND_REMAP;
+        r.pred_spare = spare;
+      end else begin
+        r.pred_kind  = KIND_REFUSAL;
+      end
+    end else begin
+      r.pred_kind = KIND_REPEAT;
+    end
+    rows[key] = r;
+    pend_keys.push_back(key);
+    bank_pend[b]++;
+    bank_events[b]++;
+  endfunction
+
+  function automatic void resolve_event(int key);
+    rowstate_t r;
+    event_t    e;
+    int pc;
+    int bank;
+    int b;
+    int ch;
+    bit [14:0] orig;
+    bit [14:0] new_row;
+    pc   = key >> 19;
+    bank = (key >> 15) & 15;
+    orig = key[14:0];
+    b    = pc * 16 + bank;
+    ch   = pc / 2;
+    r    = rows[key];
+    e.pc   = pc;
+    e.bank = bank;
+    e.row  = r.pend_row;
+    e.kind = r.pred_kind;
+    e.slot_hit = r.slotted;
+    errmap[(pc << 5) | (bank << 1) | r.pend_row[14]][r.pend_row[13:8]] = 1'b1;
+    case (r.pred_kind)
+      KIND_REMAP: begin
+        new_row = SPARE_BASE + 15'(r.pred_spare);
+        spare_used[b][r.pred_spare] = 1'b1;
+        moved_raise[row_key(pc, bank, r.cur)] = r.raise_cyc;
+        phys_owner[row_key(pc, bank, new_row)] = int'(orig);
+        if (!r.slotted) begin
+          r.slotted = 1'b1;
+          slots_used[ch]++;
+          slots_pend[ch]--;
+        end
+        r.cur = new_row;
+        if (r.spares_used < 255)
+          r.spares_used++;
+        e.new_row = new_row;
+        remap_cnt++;
+        irq_remap_seen = 1'b1;
+      end
+      KIND_REPEAT: begin
+        e.new_row = r.cur;
+        repeat_cnt++;
+      end
+      default: begin
+        e.new_row = r.pend_row;
+        refusal_cnt++;
+        irq_refusal_seen = 1'b1;
+      end
+    endcase
+    r.pend = 1'b0;
+    rows[key] = r;
+    evlog.push_back(e);
+    bank_pend[b]--;
+    for (int i = 0; i < pend_keys.size(); i++)
+      if (pend_keys[i] == key) begin
+        pend_keys.delete(i);
+        break;
+      end
+  endfunction
+
+  // APB remap write with valid set, applied when the access completes
+  function automatic void model_apb_remap(int channel, bit [33:0] word);
+    rowstate_t r;
+    int pc;
+    int bank;
+    int key;
+    bit [14:0] orig;
+    bit [14:0] new_row;
+    pc      = channel * 2 + word[RMP_PC];
+    bank    = word[RMP_BANK_LSB +: 4];
+    orig    = word[RMP_ORIG_LSB +: 15];
+    new_row = SPARE_BASE + 15'(word[RMP_SPARE_LSB +: 5]);
+    key     = row_key(pc, bank, orig);
+    r       = get_row(pc, bank, orig);
+    if (!r.slotted)
+      slots_used[channel]++;
+    r.slotted     = 1'b1;
+    moved_raise[row_key(pc, bank, r.cur)] = cyc;
+    r.cur         = new_row;
+    r.spares_used = word[RMP_USED_LSB +: 8];
+    rows[key]     = r;
+    phys_owner[row_key(pc, bank, new_row)] = int'(orig);
+    spare_used[pc * 16 + bank][word[RMP_SPARE_LSB +: 5]] = 1'b1;
+    errmap[(pc << 5) | (bank << 1) | orig[14]][orig[13:8]] = 1'b1;
+    remap_cnt++;
+    irq_remap_seen = 1'b1;
+  endfunction
+
+  function automatic void check_deadlines();
+    int key;
+    for (int i = 0; i < pend_keys.size(); i++) begin
+      key = pend_keys[i];
+      if (rows[key].deadline <= cyc) begin
+        resolve_event(key);
+        i--;
+      end
+    end
+  endfunction
+
+  // Everything the model keeps starts cleared, also when a simulator fills variables at random
+  function automatic void model_init();
+    model_core_reset();
+    for (int p = 0; p < NUM_PC; p++) begin
+      next_acc[p]   = 0;
+      next_cpl[p]   = 0;
+      accepts[p]    = 0;
+      cpl_count[p]  = 0;
+      sts_valid[p]  = 1'b0;
+      req_valid[p]  = 1'b0;
+      cpl_prev[p]   = '0;
+      cmd_prev[p]   = '0;
+      sq[p].delete();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Model: core reset
+  // ==========================================================================
+  function automatic void model_core_reset();
+    for (int p = 0; p < NUM_PC; p++) begin
+      for (int i = 0; i < RING; i++)
+        txn[p][i].live = 1'b0;
+      next_cpl[p] = next_acc[p];
+      held_lb[p]  = 0;
+      for (int e = 0; e < 64; e++)
+        entry_owner[p][e] = 0;
+      for (int i = 0; i < sq[p].size(); i++)
+        sq[p][i].discard = 1'b1;
+      if (sts_valid[p])
+        sts_cur[p].discard = 1'b1;
+      cpl_wait[p]  = 1'b0;
+      cmd_wait[p]  = 1'b0;
+      req_valid[p] = 1'b0;
+      dq[p].delete();
+    end
+    // Spares that firmware does not restore are handed out again, so old contents are no longer checked
+    mem.delete();
+    last_read.delete();
+    rows.delete();
+    phys_owner.delete();
+    moved_raise.delete();
+    pend_keys.delete();
+    evlog.delete();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      spare_used[b]  = '0;
+      bank_pend[b]   = 0;
+      bank_events[b] = 0;
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      slots_used[c] = 0;
+      slots_pend[c] = 0;
+      ue_cnt[c] = 0;
+      ce_cnt[c] = 0;
+      cnt_unknown[c] = 1'b0;
+    end
+    for (int i = 0; i < 1024; i++)
+      errmap[i] = '0;
+    remap_cnt    = 0;
+    repeat_cnt   = 0;
+    refusal_cnt  = 0;
+    en_state     = 0;
+    discard_mode = 1'b1;
+    init_busy    = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Model: scheduler command presented for the first time
+  // ==========================================================================
+  function automatic void model_cmd_present(int pc, bit [CMD_W-1:0] c);
+    int i;
+    int key;
+    int owner;
+    int oi;
+    rowstate_t r;
+    bit [15:0] tag;
+    bit [14:0] row;
+    bit [5:0]  entry;
+    bit [1:0]  gen;
+    bit        allowed;
+    tag   = c[CMD_TAG_LSB +: TAG_W];
+    row   = c[CMD_ROW_LSB +: ROW_W];
+    entry = c[CMD_ENTRY_LSB +: ENTRY_W];
+    gen   = c[CMD_GEN_LSB +: GEN_W];
+    i     = int'(tag) % RING;
+    if (!txn[pc][i].live || txn[pc][i].tag != tag) begin
+      fail($sformatf("pc %0d: command for tag %0h that is not outstanding (row %0h entry %0d)", pc, tag, row, entry));
+      return;
+    end
+    if (txn[pc][i].fmt_err)
+      fail($sformatf("pc %0d tag %0h: command issued for a request that failed the format check", pc, tag));
+    if (txn[pc][i].done)
+      fail($sformatf("pc %0d tag %0h: command after the completion", pc, tag));
+    if (c[CMD_OP] != txn[pc][i].op || c[CMD_BANK_LSB +: BANK_W] != txn[pc][i].bank
+        || c[CMD_COL_LSB +: COL_W] != txn[pc][i].col || c[CMD_LEN_LSB +: LEN_W] != txn[pc][i].len
+        || c[CMD_RID_LSB +: RID_W] != txn[pc][i].rid)
+      fail($sformatf("pc %0d tag %0h: command fields %h differ from the request (op %0d bank %0d col %0d len %0d rid %0h)",
+                     pc, tag, c, txn[pc][i].op, txn[pc][i].bank, txn[pc][i].col, txn[pc][i].len, txn[pc][i].rid));
+    if (c[CMD_W-1:66] != '0)
+      fail($sformatf("pc %0d tag %0h: command bits [71:66] not zero", pc, tag));
+    if (entry >= QUEUE_DEPTH)
+      fail($sformatf("pc %0d tag %0h: entry %0d beyond the queue depth", pc, tag, entry));
+
+    // Entry and generation
+    if (txn[pc][i].ncmd == 0) begin
+      owner = entry_owner[pc][entry];
+      if (owner != 0) begin
+        oi = (owner - 1) % RING;
+        if (txn[pc][oi].live && txn[pc][oi].seq == owner - 1 && !tx_releasable(txn[pc][oi]))
+          fail($sformatf("pc %0d: entry %0d given to tag %0h while tag %0h still holds it (%0d of %0d statuses in)",
+                         pc, entry, tag, txn[pc][oi].tag, txn[pc][oi].nsts, txn[pc][oi].nhs));
+      end
+      entry_owner[pc][entry] = txn[pc][i].seq + 1;
+    end else begin
+      if (entry != txn[pc][i].entry)
+        fail($sformatf("pc %0d tag %0h: reissue moved from entry %0d to %0d", pc, tag, txn[pc][i].entry, entry));
+      if (gen != txn[pc][i].gen + 2'd1)
+        fail($sformatf("pc %0d tag %0h: reissue generation %0d after %0d", pc, tag, gen, txn[pc][i].gen));
+      if (txn[pc][i].op)
+        fail($sformatf("pc %0d tag %0h: write issued twice", pc, tag));
+      if (txn[pc][i].nhs != txn[pc][i].ncmd)
+        fail($sformatf("pc %0d tag %0h: reissue before the previous command was taken", pc, tag));
+      if (txn[pc][i].nhs - txn[pc][i].nsts > 1)
+        fail($sformatf("pc %0d tag %0h: reissued again with %0d statuses owed", pc, tag, txn[pc][i].nhs - txn[pc][i].nsts));
+      txn[pc][i].must_reissue = 1'b0;
+      txn[pc][i].sts_cur_seen = 1'b0;
+    end
+    txn[pc][i].entry = entry;
+    txn[pc][i].gen   = gen;
+
+    // Row after redirect
+    key = row_key(pc, txn[pc][i].bank, txn[pc][i].row);
+    r   = get_row(pc, txn[pc][i].bank, txn[pc][i].row);
+    if (row == r.cur) begin
+      if (r.pend && r.pred_kind != KIND_REFUSAL) begin
+        allowed = (cyc <= r.raise_cyc + HOLD_SLACK)
+               || (last_stall[pc] >= r.raise_cyc - 4 && cyc <= last_stall[pc] + HOLD_SLACK + 3);
+        if (!allowed)
+          fail($sformatf("pc %0d tag %0h: command to row %0h bank %0d %0d cycles after its poisoned status, before the broadcast",
+                         pc, tag, row, txn[pc][i].bank, cyc - r.raise_cyc));
+      end
+    end else if (r.pend && r.pred_kind == KIND_REMAP && row == SPARE_BASE + 15'(r.pred_spare)) begin
+      if (measure_redirect != 0 && redirect_cycles < 0)
+        redirect_cycles = cyc - r.raise_cyc;
+      resolve_event(key);
+    end else begin
+      fail($sformatf("pc %0d tag %0h: command row %0h, expected %0h for row %0h bank %0d%s", pc, tag, row, r.cur,
+                     txn[pc][i].row, txn[pc][i].bank, r.pend ? " (retirement pending)" : ""));
+    end
+    txn[pc][i].cmd_row      = row;
+    txn[pc][i].cmd_pres_cyc = cyc;
+    txn[pc][i].ncmd++;
+    if (txn[pc][i].ncmd == 1 && cyc - txn[pc][i].acc_cyc > max_noc_to_cmd && measure_redirect == 0)
+      max_noc_to_cmd = int'(cyc - txn[pc][i].acc_cyc);
+  endfunction
+
+  // ==========================================================================
+  // Model: scheduler command taken
+  // ==========================================================================
+  function automatic void model_cmd_taken(int pc, bit [CMD_W-1:0] c);
+    int i;
+    longint k;
+    bit [47:0] w;
+    status_t s;
+    i = int'(c[CMD_TAG_LSB +: TAG_W]) % RING;
+    if (!txn[pc][i].live || txn[pc][i].tag != c[CMD_TAG_LSB +: TAG_W])
+      return;
+    txn[pc][i].nhs++;
+    txn[pc][i].cmd_hs_cyc = cyc;
+    k = mem_key(pc, txn[pc][i].bank, txn[pc][i].cmd_row, txn[pc][i].col);
+    w = mem.exists(k) ? mem[k] : 48'h0;
+    if (txn[pc][i].op) begin
+      if (w[47] && w[46:32] == txn[pc][i].row && int'(w[31:0]) > txn[pc][i].seq)
+        fail($sformatf("pc %0d tag %0h: write performed after the younger write seq %0d at row %0h", pc,
+                       txn[pc][i].tag, int'(w[31:0]), txn[pc][i].cmd_row));
+      if (last_read.exists(k) && last_read[k] > txn[pc][i].seq)
+        fail($sformatf("pc %0d tag %0h: write performed after the younger read seq %0d at row %0h", pc,
+                       txn[pc][i].tag, last_read[k], txn[pc][i].cmd_row));
+      mem[k] = {1'b1, txn[pc][i].row, 32'(txn[pc][i].seq)};
+      note_release(pc, i);
+    end else begin
+      txn[pc][i].data_valid = w[47];
+      txn[pc][i].data_orig  = w[46:32];
+      txn[pc][i].data_seq   = int'(w[31:0]);
+      if (w[47] && w[46:32] == txn[pc][i].row && int'(w[31:0]) > txn[pc][i].seq)
+        fail($sformatf("pc %0d tag %0h: read sees the data of the younger write seq %0d at row %0h", pc,
+                       txn[pc][i].tag, int'(w[31:0]), txn[pc][i].cmd_row));
+      if (!last_read.exists(k) || last_read[k] < txn[pc][i].seq)
+        last_read[k] = txn[pc][i].seq;
+      s = '{default: 0};
+      s.entry = c[CMD_ENTRY_LSB +: ENTRY_W];
+      s.gen   = c[CMD_GEN_LSB +: GEN_W];
+      s.seq   = txn[pc][i].seq;
+      s.row   = txn[pc][i].cmd_row;
+      s.bank  = txn[pc][i].bank;
+      s.held  = sts_hold_all;
+      s.due   = cyc + sts_delay_min + rng.below(sts_delay_max - sts_delay_min + 1);
+      sq[pc].push_back(s);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Model: read status taken by the design
+  // ==========================================================================
+  function automatic void model_sts_taken(int pc, status_t s);
+    int i;
+    int ch;
+    rowstate_t r;
+    ch = pc / 2;
+    if (s.discard) begin
+      if (s.ue || s.ce)
+        cnt_unknown[ch] = 1'b1;
+      return;
+    end
+    if (s.ue)
+      ue_cnt[ch]++;
+    if (s.ce)
+      ce_cnt[ch]++;
+    i = s.seq % RING;
+    if (!txn[pc][i].live || txn[pc][i].seq != s.seq) begin
+      fail($sformatf("bench: pc %0d status for a transaction no longer tracked (seq %0d)", pc, s.seq));
+      return;
+    end
+    txn[pc][i].nsts++;
+    if (s.gen == txn[pc][i].gen && txn[pc][i].ncmd == txn[pc][i].nhs) begin
+      txn[pc][i].sts_cur_seen = 1'b1;
+      txn[pc][i].sts_cur_ue   = s.ue;
+      txn[pc][i].sts_cur_cyc  = cyc;
+      r = get_row(pc, txn[pc][i].bank, txn[pc][i].row);
+      if (s.row == r.cur) begin
+        if (!r.pend && s.ue)
+          raise_event(pc, txn[pc][i].bank, txn[pc][i].row, s.row);
+      end else if (moved_raise.exists(row_key(pc, txn[pc][i].bank, s.row))
+                   && txn[pc][i].cmd_hs_cyc < moved_raise[row_key(pc, txn[pc][i].bank, s.row)]) begin
+        txn[pc][i].must_reissue = 1'b1;
+      end
+    end
+    note_release(pc, i);
+    maybe_retire(pc, s.seq);
+  endfunction
+
+  // ==========================================================================
+  // Model: NoC completion taken
+  // ==========================================================================
+  function automatic void model_cpl_taken(int pc, bit [CPL_W-1:0] d);
+    int seq;
+    int i;
+    bit exp_poison;
+    seq = next_cpl[pc];
+    i   = seq % RING;
+    if (seq >= next_acc[pc] || !txn[pc][i].live || txn[pc][i].seq != seq) begin
+      fail($sformatf("pc %0d: completion %h with nothing outstanding", pc, d));
+      return;
+    end
+    exp_poison = 1'b0;
+    if (txn[pc][i].fmt_err) begin
+      if (txn[pc][i].ncmd != 0)
+        fail($sformatf("pc %0d tag %0h: format error completed after a command", pc, txn[pc][i].tag));
+    end else if (txn[pc][i].op) begin
+      if (txn[pc][i].nhs == 0)
+        fail($sformatf("pc %0d tag %0h: write completed before its command was taken", pc, txn[pc][i].tag));
+    end else begin
+      if (!txn[pc][i].sts_cur_seen || txn[pc][i].ncmd != txn[pc][i].nhs)
+        fail($sformatf("pc %0d tag %0h: read completed before the status of its last command (gen %0d, %0d commands, %0d statuses)",
+                       pc, txn[pc][i].tag, txn[pc][i].gen, txn[pc][i].ncmd, txn[pc][i].nsts));
+      if (txn[pc][i].must_reissue)
+        fail($sformatf("pc %0d tag %0h: read issued before its row was retired completed without a reissue", pc, txn[pc][i].tag));
+      if (txn[pc][i].data_valid && txn[pc][i].data_orig != txn[pc][i].row)
+        fail($sformatf("pc %0d tag %0h: read of row %0h returned data written for row %0h", pc, txn[pc][i].tag,
+                       txn[pc][i].row, txn[pc][i].data_orig));
+      exp_poison = txn[pc][i].sts_cur_ue;
+    end
+    if (d[CPL_RID_LSB +: RID_W] != txn[pc][i].rid || d[CPL_TAG_LSB +: TAG_W] != txn[pc][i].tag
+        || d[CPL_WRITE] != txn[pc][i].op || d[CPL_ERROR] != txn[pc][i].fmt_err
+        || d[CPL_POISON] != exp_poison || d[31] != 1'b0)
+      fail($sformatf("pc %0d: completion %h, expected rid %0h tag %0h poison %0d error %0d write %0d", pc, d,
+                     txn[pc][i].rid, txn[pc][i].tag, exp_poison, txn[pc][i].fmt_err, txn[pc][i].op));
+    txn[pc][i].done = 1'b1;
+    next_cpl[pc]++;
+    cpl_count[pc]++;
+    maybe_retire(pc, seq);
+  endfunction
+
+  // ==========================================================================
+  // Scheduler model: poison decision for random traffic
+  // ==========================================================================
+  function automatic void decide_status(int pc, int k);
+    int i;
+    int b;
+    rowstate_t r;
+    status_t s;
+    s = sq[pc][k];
+    s.decided = 1'b1;
+    s.ce = (ce_pct != 0) && rng.chance(ce_pct);
+    s.ue = 1'b0;
+    i = s.seq % RING;
+    b = pc * 16 + s.bank;
+    if (ue_pct != 0 && !s.discard && txn[pc][i].live && txn[pc][i].seq == s.seq) begin
+      r = get_row(pc, s.bank, txn[pc][i].row);
+      // Only rows whose outcome the model can tell: the current row, one retirement per bank at a time
+      if (s.row == r.cur && s.gen == txn[pc][i].gen && txn[pc][i].ncmd == txn[pc][i].nhs
+          && (r.pend || (bank_pend[b] == 0 && bank_events[b] < bank_event_cap)))
+        s.ue = rng.chance(ue_pct);
+    end
+    sq[pc][k] = s;
+  endfunction
+
+  // ==========================================================================
+  // NoC request generation
+  // ==========================================================================
+  function automatic bit [REQ_W-1:0] random_request(int pc);
+    bit        op;
+    bit [3:0]  bank;
+    bit [14:0] row;
+    bit [REQ_W-1:0] r;
+    op   = rng.chance(write_pct);
+    bank = 4'(rand_banks[pc][rng.below(2)]);
+    row  = rand_rows[pc][rng.below(3)];
+    r = make_req(op, bank, row, 6'(rng.below(rand_cols)), 4'(rng.below(16)), 12'(rng.next()), 16'(next_acc[pc]));
+    if (fmt_pct != 0 && rng.chance(fmt_pct)) begin
+      if (rng.below(2) == 0)
+        r[REQ_W-1 - rng.below(REQ_W - REQ_RSVD_LSB)] = 1'b1;
+      else
+        r[REQ_ROW_LSB +: ROW_W] = SPARE_BASE + 15'(rng.below(32));
+    end
+    return r;
+  endfunction
+
+  function automatic bit [REQ_W-1:0] workload_request(int pc);
+    int n;
+    n = next_acc[pc];
+    return make_req(1'b0, 4'(n % 16), 15'(n / 16 % 1024), 6'(n % 64), 4'(n % 16), 12'(pc * 64 + n % 64), 16'(n));
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle engine
+  // ==========================================================================
+  task automatic core_cycle();
+    bit [CPL_W-1:0] cd;
+    bit [CMD_W-1:0] md;
+    bit             req_hs;
+    bit             sts_hs;
+    bit             busy_full;
+    int             best;
+    int             n;
+    cyc++;
+
+    // Reset tracking
+    if (!core_rst_n) begin
+      if (!rst_low) begin
+        rst_low      = 1'b1;
+        rst_fall_cyc = cyc;
+      end
+      if (!reset_applied && cyc >= rst_fall_cyc + RESET_ENTRY) begin
+        model_core_reset();
+        reset_applied = 1'b1;
+      end
+    end else if (rst_low) begin
+      rst_low       = 1'b0;
+      reset_applied = 1'b0;
+      rst_rise_cyc  = cyc;
+    end
+    quiet = rst_low && reset_applied;
+
+    // Sample the pins as they were before this edge
+    for (int p = 0; p < NUM_PC; p++) begin
+      req_hs = req_valid[p] && noc_req_ready[p];
+      if (noc_req_ready[p] === 1'b1) begin
+        busy_full = (next_acc[p] - next_cpl[p] >= CPL_SLOTS) || (held_lb[p] >= QUEUE_DEPTH);
+        if (quiet)
+          fail($sformatf("pc %0d: noc_req_ready high during core reset", p));
+        else if (en_state == 0 && !rst_low)
+          fail($sformatf("pc %0d: noc_req_ready high while traffic is disabled", p));
+        else if (busy_full)
+          fail($sformatf("pc %0d: noc_req_ready high with %0d completions and at least %0d entries in use", p,
+                         next_acc[p] - next_cpl[p], held_lb[p]));
+      end
+      if (req_hs && !quiet)
+        model_accept(p, req_cur[p]);
+      if (p == trace_pc) begin
+        if (req_hs)
+          $display("TRACE %0d pc %0d accept seq %0d op %0d bank %0d row %0h col %0d", cyc, p, next_acc[p] - 1,
+                   req_cur[p][0], req_cur[p][4:1], req_cur[p][19:5], req_cur[p][25:20]);
+        if (sch_cmd_valid[p] && !cmd_wait[p])
+          $display("TRACE %0d pc %0d command tag %0h op %0d bank %0d row %0h col %0d entry %0d gen %0d", cyc, p,
+                   sch_cmd_data[p*CMD_W+42 +: 16], sch_cmd_data[p*CMD_W], sch_cmd_data[p*CMD_W+1 +: 4],
+                   sch_cmd_data[p*CMD_W+5 +: 15], sch_cmd_data[p*CMD_W+20 +: 6], sch_cmd_data[p*CMD_W+58 +: 6],
+                   sch_cmd_data[p*CMD_W+64 +: 2]);
+        if (sch_cmd_valid[p] && sch_cmd_ready[p])
+          $display("TRACE %0d pc %0d command taken tag %0h", cyc, p, sch_cmd_data[p*CMD_W+42 +: 16]);
+        if (sts_valid[p] && sch_sts_ready[p])
+          $display("TRACE %0d pc %0d status entry %0d gen %0d ue %0d seq %0d", cyc, p, sts_cur[p].entry, sts_cur[p].gen,
+                   sts_cur[p].ue, sts_cur[p].seq);
+        if (noc_cpl_valid[p] && noc_cpl_ready[p])
+          $display("TRACE %0d pc %0d completion tag %0h poison %0d error %0d", cyc, p, noc_cpl_data[p*CPL_W+12 +: 16],
+                   noc_cpl_data[p*CPL_W+28], noc_cpl_data[p*CPL_W+29]);
+      end
+      if (req_hs)
+        req_valid[p] = 1'b0;
+
+      cd = noc_cpl_data[p*CPL_W +: CPL_W];
+      if (quiet) begin
+        if (noc_cpl_valid[p] !== 1'b0)
+          fail($sformatf("pc %0d: noc_cpl_valid high during core reset", p));
+        cpl_wait[p] = 1'b0;
+      end else begin
+        if (cpl_wait[p] && !rst_low && !(noc_cpl_valid[p] === 1'b1 && cd == cpl_prev[p]))
+          fail($sformatf("pc %0d: completion withdrawn or changed before it was taken (%h -> %h)", p, cpl_prev[p], cd));
+        if (noc_cpl_valid[p] === 1'b1 && noc_cpl_ready[p])
+          model_cpl_taken(p, cd);
+        cpl_wait[p] = noc_cpl_valid[p] && !noc_cpl_ready[p];
+        cpl_prev[p] = cd;
+      end
+
+      md = sch_cmd_data[p*CMD_W +: CMD_W];
+      if (quiet) begin
+        if (sch_cmd_valid[p] !== 1'b0)
+          fail($sformatf("pc %0d: sch_cmd_valid high during core reset", p));
+        cmd_wait[p] = 1'b0;
+      end else begin
+        if (cmd_wait[p]) begin
+          if (!rst_low && !(sch_cmd_valid[p] === 1'b1 && md == cmd_prev[p]))
+            fail($sformatf("pc %0d: command withdrawn or changed before it was taken (%h -> %h)", p, cmd_prev[p], md));
+        end else if (sch_cmd_valid[p] === 1'b1) begin
+          model_cmd_present(p, md);
+        end
+        if (sch_cmd_valid[p] === 1'b1 && sch_cmd_ready[p])
+          model_cmd_taken(p, md);
+        cmd_wait[p] = sch_cmd_valid[p] && !sch_cmd_ready[p];
+        cmd_prev[p] = md;
+      end
+      if (!sch_cmd_ready[p])
+        last_stall[p] = cyc;
+
+      sts_hs = sts_valid[p] && sch_sts_ready[p] === 1'b1;
+      if (quiet && sch_sts_ready[p] !== 1'b0)
+        fail($sformatf("pc %0d: sch_sts_ready high during core reset", p));
+      if (sts_hs) begin
+        model_sts_taken(p, sts_cur[p]);
+        sts_valid[p] = 1'b0;
+      end
+    end
+
+    if (!quiet)
+      check_deadlines();
+
+    // Transactions that never complete
+    if (cyc % 64 == 0)
+      for (int p = 0; p < NUM_PC; p++) begin
+        n = next_cpl[p] % RING;
+        if (next_cpl[p] < next_acc[p] && txn[p][n].live && !txn[p][n].timeout_told
+            && cyc - txn[p][n].acc_cyc > CPL_TIMEOUT) begin
+          txn[p][n].timeout_told = 1'b1;
+          fail($sformatf("pc %0d tag %0h: no completion %0d cycles after acceptance (op %0d row %0h, %0d commands, %0d statuses)",
+                         p, txn[p][n].tag, CPL_TIMEOUT, txn[p][n].op, txn[p][n].row, txn[p][n].ncmd, txn[p][n].nsts));
+        end
+      end
+
+    // Drive the next cycle
+    for (int p = 0; p < NUM_PC; p++) begin
+      if (!req_valid[p] && !rst_low) begin
+        case (mode[p])
+          MODE_RANDOM:
+            if (rng.below(1000) < req_pct[p]) begin
+              req_cur[p]   = random_request(p);
+              req_valid[p] = 1'b1;
+            end
+          MODE_WORKLOAD: begin
+            req_cur[p]   = workload_request(p);
+            req_valid[p] = 1'b1;
+          end
+          MODE_DIRECTED:
+            if (dq[p].size() != 0 && dq[p][0].not_before <= cyc + 1) begin
+              req_cur[p] = dq[p][0].data;
+              req_cur[p][REQ_TAG_LSB +: TAG_W] = 16'(next_acc[p]);
+              req_valid[p] = 1'b1;
+              void'(dq[p].pop_front());
+            end
+          default: ;
+        endcase
+      end
+      drv_req_valid[p] = req_valid[p];
+      drv_req_data[p*REQ_W +: REQ_W] = req_cur[p];
+      drv_cpl_ready[p] = (cpl_ready_pct >= 1000) || (rng.below(1000) < cpl_ready_pct);
+      drv_cmd_ready[p] = !cmd_ready_force_low[p] && ((cmd_ready_pct >= 1000) || (rng.below(1000) < cmd_ready_pct));
+
+      if (!sts_valid[p] && !(rst_low && reset_applied)) begin
+        best = -1;
+        for (int k = 0; k < sq[p].size(); k++)
+          if (!sq[p][k].held && sq[p][k].due <= cyc + 1) begin
+            if (best < 0)
+              best = k;
+            else if (sts_reorder && rng.below(2) == 0)
+              best = k;
+            else if (!sts_reorder && sq[p][k].due < sq[p][best].due)
+              best = k;
+          end
+        if (best >= 0 && ((sts_valid_pct >= 1000) || rng.below(1000) < sts_valid_pct)) begin
+          if (!sq[p][best].decided)
+            decide_status(p, best);
+          sts_cur[p]   = sq[p][best];
+          sts_valid[p] = 1'b1;
+          sq[p].delete(best);
+        end
+      end
+      drv_sts_valid[p] = sts_valid[p];
+      drv_sts_data[p*STS_W +: STS_W] = {14'(rng.next()), sts_cur[p].ce, sts_cur[p].ue, sts_cur[p].gen, sts_cur[p].entry};
+    end
+  endtask
+
+  // Pins are sampled at the falling edge, which shows what the next rising edge takes, and the
+  // inputs change a quarter period after the rising edge. Nothing moves on an edge, so gated
+  // clocks inside the design cannot race the bench.
+  always @(negedge core_clk)
+    core_cycle();
+
+  always @(posedge core_clk) begin
+    #(core_period_ps / 4);
+    noc_req_valid = drv_req_valid;
+    noc_req_data  = drv_req_data;
+    noc_cpl_ready = drv_cpl_ready;
+    sch_cmd_ready = drv_cmd_ready;
+    sch_sts_valid = drv_sts_valid;
+    sch_sts_data  = drv_sts_data;
+  end
+
+  always @(posedge apb_clk)
+    apb_cyc++;
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  int apb_last_waits = 0;
+  int apb_remap_writes = 0;
+
+  task automatic apb_bus_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
+                          output bit [31:0] rdata, output bit err, output bit aborted);
+    int waits;
+    bit ready;
+    aborted = 1'b0;
+    waits   = 0;
+    rdata   = '0;
+    err     = 1'b0;
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    if (!apb_rst_n) begin
+      aborted = 1'b1;
+      return;
+    end
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    apb_pstrb   = write ? strb : 4'h0;
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    if (!apb_rst_n) begin
+      aborted  = 1'b1;
+      apb_psel = 1'b0;
+      return;
+    end
+    apb_penable = 1'b1;
+
+    // Sample at the falling edge what the next rising edge completes
+    forever begin
+      @(negedge apb_clk);
+      ready = apb_pready === 1'b1;
+      rdata = apb_prdata;
+      err   = apb_pslverr === 1'b1;
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (ready)
+        break;
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %03h not answered in %0d cycles", addr, APB_TIMEOUT));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    #(APB_DRIVE_DELAY);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_last_waits = waits;
+  endtask
+
+
+  // Every access goes through one server process, so the bus sequence exists once
+  typedef struct {
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] wdata;
+    bit [3:0]  strb;
+  } apb_req_t;
+
+  apb_req_t  apb_queue [$];
+  int        apb_issued    = 0;
+  int        apb_completed = 0;
+  bit [31:0] apb_result_data  [int];
+  bit        apb_result_err   [int];
+  bit        apb_result_abort [int];
+  int        apb_result_waits [int];
+
+  initial begin : apb_server
+    apb_req_t  req;
+    bit [31:0] rdata;
+    bit        err;
+    bit        aborted;
+    forever begin
+      wait (apb_queue.size() != 0);
+      req = apb_queue.pop_front();
+      apb_bus_access(req.write, req.addr, req.wdata, req.strb, rdata, err, aborted);
+      apb_result_data[apb_completed]  = rdata;
+      apb_result_err[apb_completed]   = err;
+      apb_result_abort[apb_completed] = aborted;
+      apb_result_waits[apb_completed] = apb_last_waits;
+      apb_completed++;
+    end
+  end
+
+  task automatic apb_xfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
+                          output bit [31:0] rdata, output bit err, output bit aborted);
+    apb_req_t req;
+    int ticket;
+    req.write = write;
+    req.addr  = addr;
+    req.wdata = wdata;
+    req.strb  = strb;
+    ticket = apb_issued;
+    apb_issued++;
+    apb_queue.push_back(req);
+    wait (apb_completed > ticket);
+    rdata   = apb_result_data[ticket];
+    err     = apb_result_err[ticket];
+    aborted = apb_result_abort[ticket];
+    apb_last_waits = apb_result_waits[ticket];
+    apb_result_data.delete(ticket);
+    apb_result_err.delete(ticket);
+    apb_result_abort.delete(ticket);
+    apb_result_waits.delete(ticket);
+  endtask
+
+  task automatic apb_wr(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit err;
+    bit aborted;
+    if (addr == REG_CTRL)
+      en_state = 1;
+    apb_xfer(1'b1, addr, data, 4'hF, rdata, err, aborted);
+    if (err || aborted)
+      fail($sformatf("APB write %03h = %08h failed (pslverr %0d)", addr, data, err));
+    if (addr == REG_CTRL && !err && !aborted) begin
+      en_state = data[0] ? 2 : 0;
+      if (data[0])
+        discard_mode = 1'b0;
+    end
+    if (addr >= REG_UE_COUNT && addr < REG_CE_COUNT)
+      begin ue_cnt[(addr - REG_UE_COUNT) / 4] = 0; cnt_unknown[(addr - REG_UE_COUNT) / 4] = 1'b0; end
+    if (addr >= REG_CE_COUNT && addr < REG_CE_COUNT + 12'h40)
+      ce_cnt[(addr - REG_CE_COUNT) / 4] = 0;
+  endtask
+
+  task automatic apb_rd(input bit [11:0] addr, output bit [31:0] data);
+    bit err;
+    bit aborted;
+    apb_xfer(1'b0, addr, 32'h0, 4'h0, data, err, aborted);
+    if (err || aborted)
+      fail($sformatf("APB read %03h failed (pslverr %0d)", addr, err));
+  endtask
+
+  task automatic apb_expect(input bit [11:0] addr, input bit [31:0] expected, input bit [31:0] mask, input string what);
+    bit [31:0] data;
+    apb_rd(addr, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, addr, data, expected, mask));
+  endtask
+
+  task automatic table_read(input int table_id, input int index, output bit [63:0] data);
+    bit [31:0] lo;
+    bit [31:0] hi;
+    apb_wr(REG_TABLE_INDEX, 32'(index));
+    apb_wr(REG_TABLE_CMD, 32'(table_id));
+    apb_rd(REG_TABLE_RDATA_LO, lo);
+    apb_rd(REG_TABLE_RDATA_HI, hi);
+    data = {hi, lo};
+  endtask
+
+  task automatic table_read_lo(input int table_id, input int index, output bit [63:0] data);
+    apb_wr(REG_TABLE_INDEX, 32'(index));
+    apb_wr(REG_TABLE_CMD, 32'(table_id));
+    data = '0;
+    apb_rd(REG_TABLE_RDATA_LO, data[31:0]);
+  endtask
+
+  task automatic table_write(input int table_id, input int index, input bit [63:0] data);
+    apb_wr(REG_TABLE_INDEX, 32'(index));
+    apb_wr(REG_TABLE_WDATA_LO, data[31:0]);
+    apb_wr(REG_TABLE_WDATA_HI, data[63:32]);
+    apb_wr(REG_TABLE_CMD, 32'(table_id) | 32'h100);
+    case (table_id)
+      0: if (data[RMP_VALID]) begin
+           model_apb_remap(index / 16, data[33:0]);
+           apb_remap_writes++;
+         end
+      2: errmap[index] = data;
+      3: spare_used[index] = data[31:0];
+      default: ;
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Test helpers in the core domain
+  // ==========================================================================
+  task automatic tick(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  function automatic int dpush(int pc, bit op, int bank, bit [14:0] row, int col, longint not_before);
+    dreq_t d;
+    int seq;
+    seq = next_acc[pc] + dq[pc].size() + (req_valid[pc] ? 1 : 0);
+    d.data = make_req(op, 4'(bank), row, 6'(col), 4'(col), 12'(pc * 100 + col), 16'h0);
+    d.not_before = not_before;
+    dq[pc].push_back(d);
+    return seq;
+  endfunction
+
+  function automatic int find_status(int pc, int seq);
+    for (int k = 0; k < sq[pc].size(); k++)
+      if (sq[pc][k].seq == seq)
+        return k;
+    return -1;
+  endfunction
+
+  // Release the oldest held status of a transaction, handshake expected at cycle due
+  function automatic bit release_status(int pc, int seq, bit ue, bit ce, longint due);
+    int k;
+    k = find_status(pc, seq);
+    if (k < 0)
+      return 1'b0;
+    sq[pc][k].held    = 1'b0;
+    sq[pc][k].decided = 1'b1;
+    sq[pc][k].ue      = ue;
+    sq[pc][k].ce      = ce;
+    sq[pc][k].due     = due;
+    return 1'b1;
+  endfunction
+
+  // Release the status of one generation
+  function automatic bit release_gen(int pc, int seq, bit [1:0] gen, bit ue, longint due);
+    for (int k = 0; k < sq[pc].size(); k++)
+      if (sq[pc][k].seq == seq && sq[pc][k].gen == gen) begin
+        sq[pc][k].held    = 1'b0;
+        sq[pc][k].decided = 1'b1;
+        sq[pc][k].ue      = ue;
+        sq[pc][k].ce      = 1'b0;
+        sq[pc][k].due     = due;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void release_all(int pc);
+    for (int k = 0; k < sq[pc].size(); k++)
+      if (sq[pc][k].held) begin
+        sq[pc][k].held    = 1'b0;
+        sq[pc][k].decided = 1'b1;
+        sq[pc][k].due     = cyc + 2 + k;
+      end
+  endfunction
+
+  function automatic int tx_ncmd(int pc, int seq);
+    if (txn[pc][seq % RING].seq != seq)
+      return 99;
+    return txn[pc][seq % RING].ncmd;
+  endfunction
+
+  function automatic int tx_nhs(int pc, int seq);
+    if (txn[pc][seq % RING].seq != seq)
+      return 99;
+    return txn[pc][seq % RING].nhs;
+  endfunction
+
+  function automatic bit tx_done(int pc, int seq);
+    if (seq >= next_acc[pc])
+      return 1'b0;
+    if (txn[pc][seq % RING].seq != seq)
+      return 1'b1;
+    return txn[pc][seq % RING].done;
+  endfunction
+
+  task automatic wait_cmds(input int pc, input int seq, input int count, input int limit, input string what);
+    int n;
+    n = 0;
+    while (tx_nhs(pc, seq) < count || find_status(pc, seq) < 0 && !txn[pc][seq % RING].op) begin
+      tick(1);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("%s: pc %0d seq %0d has %0d commands taken after %0d cycles, expected %0d", what, pc, seq,
+                       tx_nhs(pc, seq), limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(input int pc, input int seq, input int limit, input string what);
+    int n;
+    n = 0;
+    while (!tx_done(pc, seq)) begin
+      tick(1);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("%s: pc %0d seq %0d not complete after %0d cycles", what, pc, seq, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit row_pending(int pc, int bank, bit [14:0] orig);
+    rowstate_t r;
+    r = get_row(pc, bank, orig);
+    return r.pend;
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int p = 0; p < NUM_PC; p++) begin
+      if (req_valid[p] || dq[p].size() != 0 || next_cpl[p] != next_acc[p] || sq[p].size() != 0 || sts_valid[p])
+        return 1'b0;
+    end
+    return pend_keys.size() == 0;
+  endfunction
+
+  task automatic drain(input int limit, input string what);
+    int n;
+    for (int p = 0; p < NUM_PC; p++) begin
+      if (mode[p] != MODE_DIRECTED)
+        mode[p] = MODE_IDLE;
+      release_all(p);
+    end
+    n = 0;
+    while (!all_quiet()) begin
+      tick(1);
+      n++;
+      if (n % 500 == 0)
+        for (int p = 0; p < NUM_PC; p++)
+          release_all(p);
+      if (n > limit) begin
+        for (int p = 0; p < NUM_PC; p++)
+          if (next_cpl[p] != next_acc[p] || sq[p].size() != 0)
+            fail($sformatf("%s: pc %0d does not drain: %0d completions and %0d statuses owed", what, p,
+                           next_acc[p] - next_cpl[p], sq[p].size()));
+        return;
+      end
+    end
+    tick(20);
+  endtask
+
+  task automatic set_mode_all(input int m);
+    for (int p = 0; p < NUM_PC; p++)
+      mode[p] = m;
+  endtask
+
+  // ==========================================================================
+  // Checks over APB
+  // ==========================================================================
+  task automatic check_counters(input string what);
+    apb_expect(REG_REMAP_COUNT, 32'(remap_cnt), 32'hFFFF, {what, " REMAP_COUNT"});
+    apb_expect(REG_REFUSAL_COUNT, 32'(refusal_cnt), 32'hFFFF, {what, " REFUSAL_COUNT"});
+    apb_expect(REG_REPEAT_COUNT, 32'(repeat_cnt), 32'hFFFF, {what, " REPEAT_COUNT"});
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (cnt_unknown[c])
+        continue;
+      apb_expect(REG_UE_COUNT + 12'(4 * c), 32'(ue_cnt[c]), 32'hFFFF, $sformatf("%s UE_COUNT[%0d]", what, c));
+      apb_expect(REG_CE_COUNT + 12'(4 * c), 32'(ce_cnt[c]), 32'hFFFF, $sformatf("%s CE_COUNT[%0d]", what, c));
+    end
+  endtask
+
+  task automatic check_remap_channel(input int ch, input string what);
+    bit [63:0] w;
+    int pc;
+    int key;
+    bit seen [int];
+    for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
+      table_read_lo(TABLE_REMAP, ch * 16 + slot, w);
+      if (!w[RMP_VALID])
+        continue;
+      pc  = ch * 2 + w[RMP_PC];
+      key = row_key(pc, w[RMP_BANK_LSB +: 4], w[RMP_ORIG_LSB +: 15]);
+      if (!rows.exists(key) || !rows[key].slotted) begin
+        fail($sformatf("%s: remap slot %0d of channel %0d holds row %0h bank %0d pc %0d that the model never retired (%h)",
+                       what, slot, ch, w[RMP_ORIG_LSB +: 15], w[RMP_BANK_LSB +: 4], pc, w));
+        continue;
+      end
+      if (seen.exists(key))
+        fail($sformatf("%s: row %0h retired in two slots of channel %0d", what, w[RMP_ORIG_LSB +: 15], ch));
+      seen[key] = 1'b1;
+      if (SPARE_BASE + 15'(w[RMP_SPARE_LSB +: 5]) != rows[key].cur)
+        fail($sformatf("%s: remap slot %0d of channel %0d gives spare %0d for row %0h, expected row %0h", what, slot, ch,
+                       w[RMP_SPARE_LSB +: 5], w[RMP_ORIG_LSB +: 15], rows[key].cur));
+      if (w[31:RMP_USED_LSB] != 6'(rows[key].spares_used))
+        fail($sformatf("%s: remap slot %0d of channel %0d counts %0d spares used, expected %0d", what, slot, ch,
+                       w[31:RMP_USED_LSB], rows[key].spares_used));
+    end
+    foreach (rows[k])
+      if ((k >> 20) == ch && rows[k].slotted && !seen.exists(k))
+        fail($sformatf("%s: retired row %0h of pc %0d bank %0d missing from the remap table", what, k & 32'h7FFF,
+                       k >> 19, (k >> 15) & 15));
+  endtask
+
+  task automatic check_free_mask(input int b, input string what);
+    bit [63:0] w;
+    table_read_lo(TABLE_FREE_MASK, b, w);
+    if (w[31:0] != spare_used[b])
+      fail($sformatf("%s: free mask of bank %0d (pc %0d bank %0d) reads %08h, expected %08h", what, b, b / 16, b % 16,
+                     w[31:0], spare_used[b]));
+  endtask
+
+  task automatic check_errmap(input int index, input string what);
+    bit [63:0] w;
+    table_read(TABLE_ERROR_MAP, index, w);
+    if (w != errmap[index])
+      fail($sformatf("%s: error map word %0d reads %h, expected %h", what, index, w, errmap[index]));
+  endtask
+
+  task automatic check_log(input string what, input int words);
+    bit [31:0] ptr;
+    bit [63:0] w;
+    bit [15:0] first_seq;
+    bit used [$];
+    bit hit;
+    int n;
+    n = evlog.size();
+    apb_rd(REG_EVENT_LOG_PTR, ptr);
+    if (ptr[7:0] != 8'(n) && ptr[7:0] != 8'(n + apb_remap_writes))
+      fail($sformatf("%s: EVENT_LOG_PTR %0d, expected %0d events", what, ptr[7:0], n));
+    for (int k = 0; k < n; k++)
+      used.push_back(1'b0);
+    for (int i = 0; i < n && i < 256 && i < words; i++) begin
+      table_read(TABLE_EVENT_LOG, i, w);
+      if (i == 0)
+        first_seq = w[LOG_SEQ_LSB +: 16];
+      else if (w[LOG_SEQ_LSB +: 16] != first_seq + 16'(i))
+        fail($sformatf("%s: event log word %0d has sequence %0d after %0d", what, i, w[LOG_SEQ_LSB +: 16], first_seq));
+      hit = 1'b0;
+      for (int k = 0; k < n; k++)
+        if (!used[k] && evlog[k].pc == int'(w[LOG_PC_LSB +: 5]) && evlog[k].bank == int'(w[LOG_BANK_LSB +: 4])
+            && evlog[k].row == w[LOG_ROW_LSB +: 15] && evlog[k].new_row == w[LOG_NEW_LSB +: 15]
+            && evlog[k].kind == int'(w[LOG_KIND_LSB +: 2]) && evlog[k].slot_hit == w[LOG_SLOT_HIT]) begin
+          used[k] = 1'b1;
+          hit = 1'b1;
+          break;
+        end
+      if (!hit)
+        fail($sformatf("%s: event log word %0d = %h matches no expected event", what, i, w));
+      if (w[47:46] != 2'b00)
+        fail($sformatf("%s: event log word %0d has bits 47:46 set", what, i));
+    end
+  endtask
+
+  task automatic check_irq(input string what);
+    bit [31:0] st;
+    bit [31:0] en;
+    apb_rd(REG_IRQ_STATUS, st);
+    apb_rd(REG_IRQ_ENABLE, en);
+    if (st[1:0] != {irq_remap_seen, irq_refusal_seen})
+      fail($sformatf("%s: IRQ_STATUS %0b, expected remap %0d refusal %0d", what, st[1:0], irq_remap_seen, irq_refusal_seen));
+    repeat (3) @(posedge apb_clk);
+    if (ras_irq !== |(st[1:0] & en[1:0]))
+      fail($sformatf("%s: ras_irq %0b with IRQ_STATUS %0b and IRQ_ENABLE %0b", what, ras_irq, st[1:0], en[1:0]));
+  endtask
+
+  task automatic check_counts(input string what, input int c);
+    if (cnt_unknown[c])
+      return;
+    apb_expect(REG_UE_COUNT + 12'(4 * c), 32'(ue_cnt[c]), 32'hFFFF, $sformatf("%s UE_COUNT[%0d]", what, c));
+    apb_expect(REG_CE_COUNT + 12'(4 * c), 32'(ce_cnt[c]), 32'hFFFF, $sformatf("%s CE_COUNT[%0d]", what, c));
+  endtask
+
+  task automatic check_events(input string what, input int words);
+    apb_expect(REG_REMAP_COUNT, 32'(remap_cnt), 32'hFFFF, {what, " REMAP_COUNT"});
+    apb_expect(REG_REFUSAL_COUNT, 32'(refusal_cnt), 32'hFFFF, {what, " REFUSAL_COUNT"});
+    apb_expect(REG_REPEAT_COUNT, 32'(repeat_cnt), 32'hFFFF, {what, " REPEAT_COUNT"});
+    check_log(what, words);
+    check_irq(what);
+  endtask
+
+  // ==========================================================================
+  // Bring-up
+  // ==========================================================================
+  task automatic wait_init(input string what);
+    bit [31:0] data;
+    bit err;
+    bit aborted;
+    for (int n = 0; n < 200; n++) begin
+      apb_xfer(1'b0, REG_STATUS, 32'h0, 4'h0, data, err, aborted);
+      if (!err && !aborted && data[0]) begin
+        init_busy = 1'b0;
+        if (data[1] != discard_mode)
+          fail($sformatf("%s: STATUS discard mode %0d, expected %0d", what, data[1], discard_mode));
+        return;
+      end
+    end
+    fail($sformatf("%s: initialization not done", what));
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    #(25000.0);
+    apb_rst_n = 1'b1;
+    #(4321.0);
+    core_rst_n = 1'b1;
+    if (noc_req_ready !== '0 || noc_cpl_valid !== '0 || sch_cmd_valid !== '0 || apb_pready === 1'bx || ras_irq !== 1'b0)
+      fail("control outputs not at rest after reset");
+    wait_init("start-up");
+    apb_wr(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    #(1234.0);
+    core_rst_n = 1'b0;
+    tick(cycles);
+    #(377.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+  task automatic test_workload();
+    int start [NUM_PC];
+    int least;
+    sts_delay_min = 27;
+    sts_delay_max = 27;
+    set_mode_all(MODE_WORKLOAD);
+    tick(300);
+    for (int p = 0; p < NUM_PC; p++)
+      start[p] = accepts[p];
+    tick(3600);
+    least = 1 << 30;
+    for (int p = 0; p < NUM_PC; p++)
+      if (accepts[p] - start[p] < least)
+        least = accepts[p] - start[p];
+    $display("FIGURE queue_depth %0d", QUEUE_DEPTH);
+    $display("FIGURE sustained_accepts %0d", least);
+    if (least < 100 * QUEUE_DEPTH)
+      fail($sformatf("workload: %0d requests accepted in 3,600 cycles by the slowest pseudo-channel, below %0d",
+                     least, 100 * QUEUE_DEPTH));
+    drain(3000, "workload");
+    check_events("workload", 0);
+  endtask
+
+  // ==========================================================================
+  // Test: uncontended latencies
+  // ==========================================================================
+  task automatic test_latency();
+    int seq_r;
+    int seq_w;
+    int pc;
+    int worst;
+    longint x;
+    set_mode_all(MODE_DIRECTED);
+    sts_delay_min = 5;
+    sts_delay_max = 5;
+
+    // NoC to command, every pseudo-channel, read and write
+    for (int p = 0; p < NUM_PC; p++) begin
+      seq_r = dpush(p, 1'b0, p % 16, 15'(16 + p), 1, cyc + 4);
+      seq_w = dpush(p, 1'b1, (p + 3) % 16, 15'(48 + p), 2, cyc + 30);
+    end
+    tick(60);
+    for (int p = 0; p < NUM_PC; p++)
+      wait_done(p, next_acc[p] - 1, 300, "latency");
+    $display("FIGURE noc_to_cmd_cycles %0d", max_noc_to_cmd);
+    if (max_noc_to_cmd > NOC_TO_CMD_MAX)
+      fail($sformatf("latency: NoC to command %0d cycles, limit %0d", max_noc_to_cmd, NOC_TO_CMD_MAX));
+
+    // Poisoned status to the first command on the spare, once in each group
+    sts_hold_all = 1'b1;
+    worst = -1;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      pc    = g * PC_PER_GROUP + (g * 3 + 1) % PC_PER_GROUP;
+      seq_r = dpush(pc, 1'b0, 6, 15'h1234, 3, cyc + 2);
+      wait_cmds(pc, seq_r, 1, 200, "poison latency");
+      tick(30);
+      x = cyc + 4;
+      void'(release_status(pc, seq_r, 1'b1, 1'b0, x));
+      seq_w = dpush(pc, 1'b1, 6, 15'h1234, 3, x + 2);
+      measure_redirect = 1;
+      redirect_cycles  = -1;
+      for (int n = 0; n < 300 && redirect_cycles < 0; n++)
+        tick(1);
+      measure_redirect = 0;
+      if (redirect_cycles < 0)
+        fail($sformatf("latency: no command to the spare row in pc %0d", pc));
+      else if (redirect_cycles > worst)
+        worst = int'(redirect_cycles);
+      $display("poison to redirect in group %0d (pc %0d): %0d cycles", g, pc, redirect_cycles);
+      wait_done(pc, seq_w, 300, "poison latency");
+      release_all(pc);
+      wait_done(pc, seq_r, 300, "poison latency");
+    end
+    $display("FIGURE poison_to_redirect_cycles %0d", worst);
+    if (worst > POISON_MAX)
+      fail($sformatf("latency: poison to redirect %0d cycles, limit %0d", worst, POISON_MAX));
+    sts_hold_all = 1'b0;
+    drain(2000, "latency");
+    check_events("latency", 2);
+  endtask
+
+  // ==========================================================================
+  // Test: random traffic with reordering, stalls and poison
+  // ==========================================================================
+  task automatic setup_random(input int variant);
+    for (int p = 0; p < NUM_PC; p++) begin
+      mode[p]    = MODE_RANDOM;
+      req_pct[p] = 250 + rng.below(600);
+      rand_banks[p][0] = rng.below(16);
+      rand_banks[p][1] = (variant == 0) ? rand_banks[p][0] : (rand_banks[p][0] + 1 + rng.below(15)) % 16;
+      rand_rows[p][0] = 15'h0010;
+      rand_rows[p][1] = 15'h4321 + 15'(variant);
+      rand_rows[p][2] = SPARE_BASE - 15'd1;
+    end
+    write_pct     = 400;
+    fmt_pct       = 20;
+    cpl_ready_pct = (variant == 0) ? 700 : 900;
+    cmd_ready_pct = (variant == 0) ? 600 : 850;
+    sts_valid_pct = 850;
+    sts_delay_min = 1;
+    sts_delay_max = (variant == 0) ? 60 : 30;
+    sts_reorder   = 1'b1;
+    ue_pct        = (variant == 0) ? 8 : 25;
+    ce_pct        = 30;
+    rand_cols     = 3;
+  endtask
+
+  task automatic test_random();
+    int ch;
+    setup_random(seed % 2);
+    tick(1300);
+    ue_pct = 0;
+    drain(6000, "random");
+    ch = (seed * 7) % NUM_CHANNELS;
+    $display("random: %0d remaps, %0d refusals, %0d repeats, %0d events", remap_cnt, refusal_cnt, repeat_cnt, evlog.size());
+    check_events("random", 2);
+    check_counts("random", ch);
+    foreach (rows[k])
+      if ((k >> 20) == ch && rows[k].slotted) begin
+        check_free_mask(k >> 15, "random");
+        check_errmap(((k >> 15) << 1) | ((k >> 14) & 1), "random");
+        break;
+      end
+  endtask
+
+  // ==========================================================================
+  // Directed retirement helpers
+  // ==========================================================================
+  function automatic bit [1:0] cur_gen(int pc, int seq);
+    return txn[pc][seq % RING].gen;
+  endfunction
+
+  task automatic wait_resolved(input int pc, input int bank, input bit [14:0] orig, input int limit, input string what);
+    int n;
+    n = 0;
+    while (row_pending(pc, bank, orig) && n < limit) begin
+      tick(1);
+      n++;
+    end
+    if (row_pending(pc, bank, orig))
+      fail($sformatf("%s: retirement of pc %0d bank %0d row %0h not resolved", what, pc, bank, orig));
+  endtask
+
+  // One read that returns poison, a write queued behind it that shows the redirect
+  task automatic retire_once(input int pc, input int bank, input bit [14:0] orig, input string what);
+    int r;
+    int w;
+    longint x;
+    r = dpush(pc, 1'b0, bank, orig, 1, cyc + 1);
+    wait_cmds(pc, r, 1, 300, what);
+    x = cyc + 3;
+    void'(release_status(pc, r, 1'b1, 1'b0, x));
+    w = dpush(pc, 1'b1, bank, orig, 2, x + 2);
+    wait_done(pc, w, 600, what);
+    wait_done(pc, r, 600, what);
+    wait_resolved(pc, bank, orig, 600, what);
+  endtask
+
+  task automatic wait_until_done_releasing(input int pc, input int seq, input int limit, input string what);
+    int n;
+    n = 0;
+    while (!tx_done(pc, seq) && n < limit) begin
+      release_all(pc);
+      tick(1);
+      n++;
+    end
+    if (!tx_done(pc, seq))
+      fail($sformatf("%s: pc %0d seq %0d not complete", what, pc, seq));
+  endtask
+
+  // ==========================================================================
+  // Directed retirement cases, one pseudo-channel each
+  // ==========================================================================
+  // Request to the retiring row at offset k from the poisoned status
+  task automatic sweep_one(input int pc, input int k);
+    int r1;
+    int w;
+    int q;
+    longint x;
+    int bank;
+    bit [14:0] orig;
+    bank = (k + 3) % 16;
+    orig = 15'h0200 + 15'(k + 3);
+    r1 = dpush(pc, 1'b0, bank, orig, 1, cyc + 1);
+    wait_cmds(pc, r1, 1, 300, "sweep");
+    x = cyc + 8;
+    void'(release_status(pc, r1, 1'b1, 1'b0, x));
+    if (k <= 1) begin
+      q = dpush(pc, k[0], bank, orig, 3, x + k);
+      w = dpush(pc, 1'b1, bank, orig, 2, x + 2);
+    end else begin
+      w = dpush(pc, 1'b1, bank, orig, 2, x + 1);
+      q = dpush(pc, k[0], bank, orig, 3, x + k);
+    end
+    tick(40);
+    wait_until_done_releasing(pc, w, 600, "sweep");
+    wait_until_done_releasing(pc, q, 600, "sweep");
+    wait_done(pc, r1, 600, "sweep");
+  endtask
+
+  // Second poisoned status j cycles after the first, on a fresh row and then on its spare
+  task automatic match_one(input int pc, input int j);
+    int r1;
+    int r2;
+    int w;
+    longint x;
+    int bank;
+    bit [14:0] orig;
+    bank = j % 16;
+    orig = 15'h0300 + 15'(j);
+    for (int pass = 0; pass < 2; pass++) begin
+      r1 = dpush(pc, 1'b0, bank, orig, 1, cyc + 1);
+      r2 = dpush(pc, 1'b0, bank, orig, 2, cyc + 2);
+      wait_cmds(pc, r1, 1, 300, "match cycle");
+      wait_cmds(pc, r2, 1, 300, "match cycle");
+      x = cyc + 4;
+      void'(release_status(pc, r1, 1'b1, 1'b0, x));
+      void'(release_status(pc, r2, 1'b1, 1'b0, x + j));
+      w = dpush(pc, 1'b1, bank, orig, 3, x + 2);
+      tick(j + 30);
+      wait_until_done_releasing(pc, w, 600, "match cycle");
+      wait_done(pc, r1, 600, "match cycle");
+      wait_until_done_releasing(pc, r2, 600, "match cycle");
+      wait_resolved(pc, bank, orig, 600, "match cycle");
+    end
+  endtask
+
+  // Writes at every stage of a stalled egress across a retirement
+  task automatic stall_one(input int pc, input int u);
+    int r1;
+    int r2;
+    int ws [$];
+    longint x;
+    int bank;
+    bit [14:0] orig;
+    bank = 3;
+    orig = 15'h0500 + 15'(u);
+    r1 = dpush(pc, 1'b0, bank, orig, 1, cyc + 1);
+    wait_cmds(pc, r1, 1, 300, "stalled egress");
+    cmd_ready_force_low[pc] = 1'b1;
+    x = cyc + 2;
+    for (int i = 0; i < 5; i++)
+      ws.push_back(dpush(pc, 1'b1, bank, orig, 8 + i, x + i));
+    void'(release_status(pc, r1, 1'b1, 1'b0, x + 2 + u));
+    tick(140);
+    cmd_ready_force_low[pc] = 1'b0;
+    foreach (ws[i])
+      wait_done(pc, ws[i], 600, "stalled egress");
+    wait_done(pc, r1, 600, "stalled egress");
+    r2 = dpush(pc, 1'b0, bank, orig, 9, cyc + 1);
+    wait_until_done_releasing(pc, r2, 600, "stalled egress");
+  endtask
+
+  // Reissue answered before the original, then spares that fail with reads outstanding
+  task automatic reissue_case(input int pc);
+    int r1;
+    int r2;
+    int r3;
+    int w;
+    int rs [$];
+    longint x;
+    int bank;
+    bit [14:0] orig;
+    bank = 7;
+    orig = 15'h0600;
+    r1 = dpush(pc, 1'b0, bank, orig, 1, cyc + 1);
+    r2 = dpush(pc, 1'b0, bank, orig, 2, cyc + 2);
+    wait_cmds(pc, r2, 1, 300, "early reissue answer");
+    x = cyc + 4;
+    void'(release_status(pc, r1, 1'b1, 1'b0, x));
+    w = dpush(pc, 1'b1, bank, orig, 3, x + 2);
+    wait_cmds(pc, r2, 2, 300, "early reissue answer");
+    void'(release_gen(pc, r2, cur_gen(pc, r2), 1'b0, cyc + 3));
+    tick(40);
+    void'(release_gen(pc, r2, cur_gen(pc, r2) - 2'd1, 1'b1, cyc + 3));
+    wait_done(pc, r2, 300, "early reissue answer");
+    wait_done(pc, w, 300, "early reissue answer");
+
+    for (int i = 0; i < 4; i++)
+      rs.push_back(dpush(pc, 1'b0, bank, orig, 4 + i, cyc + 1 + i));
+    foreach (rs[i])
+      wait_cmds(pc, rs[i], 1, 300, "spare failure");
+    x = cyc + 4;
+    void'(release_status(pc, rs[0], 1'b1, 1'b0, x));
+    for (int i = 1; i < 4; i++)
+      wait_cmds(pc, rs[i], 2, 300, "spare failure");
+
+    // rs[1] answers its reissue with poison while rs[2] and rs[3] still owe a status
+    x = cyc + 3;
+    void'(release_gen(pc, rs[1], cur_gen(pc, rs[1]), 1'b1, x));
+    r3 = dpush(pc, 1'b1, bank, orig, 12, x + 30);
+    tick(60);
+    if (tx_ncmd(pc, rs[2]) > 2 || tx_ncmd(pc, rs[3]) > 2)
+      fail("spare failure: read reissued again while a status was still owed");
+    void'(release_gen(pc, rs[2], cur_gen(pc, rs[2]) - 2'd1, 1'b0, cyc + 2));
+    void'(release_gen(pc, rs[3], cur_gen(pc, rs[3]) - 2'd1, 1'b1, cyc + 9));
+    tick(40);
+    wait_until_done_releasing(pc, rs[2], 800, "spare failure");
+    wait_until_done_releasing(pc, rs[3], 800, "spare failure");
+    wait_until_done_releasing(pc, rs[1], 800, "spare failure");
+    wait_done(pc, r3, 800, "spare failure");
+  endtask
+
+  // ==========================================================================
+  // Test: request sweep across a broadcast, statuses in the match cycle,
+  // stalled egress, early answers to reissues, replay order
+  // ==========================================================================
+  task automatic test_retire_a();
+    set_mode_all(MODE_DIRECTED);
+    sts_hold_all = 1'b1;
+
+    // Offsets are staggered so that the events do not queue at the stack
+    for (int k = -3; k <= 24; k++) begin
+      automatic int kk = k;
+      forks_active++;
+      fork
+        begin
+          tick(5 * (kk + 3));
+          sweep_one(kk + 3, kk);
+          forks_active--;
+        end
+      join_none
+    end
+    wait (forks_active == 0);
+
+    for (int j = 1; j <= 18; j++) begin
+      automatic int jj = j;
+      forks_active++;
+      fork
+        begin
+          tick(5 * jj);
+          match_one(jj - 1, jj);
+          forks_active--;
+        end
+      join_none
+    end
+    for (int u = 0; u <= 6; u++) begin
+      automatic int uu = u;
+      forks_active++;
+      fork
+        begin
+          tick(3 * uu + 2);
+          stall_one(20 + uu, uu);
+          forks_active--;
+        end
+      join_none
+    end
+    forks_active++;
+    fork
+      begin
+        reissue_case(28);
+        forks_active--;
+      end
+    join_none
+    wait (forks_active == 0);
+    sts_hold_all = 1'b0;
+    drain(3000, "retire_a");
+    check_events("retire_a", 2);
+    check_remap_channel(14, "retire_a");
+    check_free_mask(28 * 16 + 7, "retire_a");
+    check_errmap(28 * 32 + 7 * 2 + 1, "retire_a");
+  endtask
+
+  // ==========================================================================
+  // Test: event burst, full hold, full channel, restored remap, full bank
+  // ==========================================================================
+  task automatic full_channel_case(input int pc);
+    int rr [$];
+    int q;
+    longint x;
+    for (int i = 0; slots_used[pc / 2] < TABLE_SLOTS; i++)
+      retire_once(pc, 9, 15'h0900 + 15'(i), "full channel");
+    retire_once(pc, 9, 15'h0905, "full channel spare failure");
+
+    // A late second poison on a row whose spare just failed
+    rr.push_back(dpush(pc, 1'b0, 9, 15'h0907, 1, cyc + 1));
+    rr.push_back(dpush(pc, 1'b0, 9, 15'h0907, 2, cyc + 2));
+    wait_cmds(pc, rr[1], 1, 300, "late poison");
+    x = cyc + 4;
+    void'(release_status(pc, rr[0], 1'b1, 1'b0, x));
+    void'(release_status(pc, rr[1], 1'b1, 1'b0, x + 40));
+    q = dpush(pc, 1'b1, 9, 15'h0907, 3, x + 2);
+    tick(60);
+    wait_until_done_releasing(pc, q, 600, "late poison");
+    wait_until_done_releasing(pc, rr[1], 600, "late poison");
+    if (refusal_cnt != 0)
+      fail("full channel: refusal before the channel was full");
+
+    // A new row in the same channel is refused and keeps its own row
+    retire_once(pc + 1, 2, 15'h0A00, "channel refusal");
+    q = dpush(pc + 1, 1'b1, 2, 15'h0A00, 4, cyc + 1);
+    wait_done(pc + 1, q, 600, "channel refusal");
+  endtask
+
+  task automatic full_bank_case(input int pc);
+    int q;
+    for (int i = 0; i < 33; i++)
+      retire_once(pc, 15, 15'h0777, "full bank");
+    q = dpush(pc, 1'b0, 15, 15'h0777, 5, cyc + 1);
+    wait_until_done_releasing(pc, q, 600, "full bank");
+  endtask
+
+  task automatic restore_case(input int pc);
+    bit [63:0] word;
+    int q;
+    word = '0;
+    word[RMP_VALID] = 1'b1;
+    word[RMP_PC] = pc[0];
+    word[RMP_BANK_LSB +: 4] = 4'd2;
+    word[RMP_ORIG_LSB +: 15] = 15'h0555;
+    word[RMP_SPARE_LSB +: 5] = 5'd0;
+    word[RMP_USED_LSB +: 8] = 8'd1;
+    table_write(TABLE_REMAP, (pc / 2) * 16 + 3, word);
+    q = dpush(pc, 1'b1, 2, 15'h0555, 1, cyc + 1);
+    wait_done(pc, q, 600, "restore");
+    retire_once(pc, 2, 15'h0666, "restore");
+    retire_once(pc, 2, 15'h0555, "restore");
+  endtask
+
+  task automatic hold_case(input int pc0);
+    int rr [$];
+    int q;
+    longint x;
+    for (int i = 0; i < 6; i++)
+      rr.push_back(dpush(pc0 + i / 3, 1'b0, i % 3, 15'h0800, 1, cyc + 1));
+    for (int i = 0; i < 6; i++)
+      wait_cmds(pc0 + i / 3, rr[i], 1, 300, "full hold");
+    x = cyc + 4;
+    for (int i = 0; i < 6; i++)
+      void'(release_status(pc0 + i / 3, rr[i], 1'b1, 1'b0, x));
+    for (int i = 0; i < 6; i++)
+      q = dpush(pc0 + i / 3, 1'b1, i % 3, 15'h0800, 2, x + 2);
+    for (int i = 0; i < 6; i++) begin
+      wait_done(pc0 + i / 3, rr[i], 1500, "full hold");
+      wait_resolved(pc0 + i / 3, i % 3, 15'h0800, 1500, "full hold");
+    end
+  endtask
+
+  task automatic test_retire_b();
+    int r [NUM_PC];
+    int w [NUM_PC];
+    longint x;
+    set_mode_all(MODE_DIRECTED);
+    sts_hold_all = 1'b1;
+    apb_wr(REG_IRQ_ENABLE, 32'h1);
+
+    // Events from every pseudo-channel in one cycle, twice
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < NUM_PC; p++)
+        r[p] = dpush(p, 1'b0, 5, 15'h0700, 1, cyc + 1);
+      for (int p = 0; p < NUM_PC; p++)
+        wait_cmds(p, r[p], 1, 300, "burst");
+      x = cyc + 4;
+      for (int p = 0; p < NUM_PC; p++) begin
+        void'(release_status(p, r[p], 1'b1, 1'b0, x));
+        w[p] = dpush(p, 1'b1, 5, 15'h0700, 2, x + 2);
+      end
+      for (int p = 0; p < NUM_PC; p++) begin
+        wait_done(p, w[p], 1500, "burst");
+        wait_done(p, r[p], 1500, "burst");
+        wait_resolved(p, 5, 15'h0700, 1500, "burst");
+      end
+    end
+
+    fork
+      hold_case(16);
+      full_channel_case(26);
+      full_bank_case(30);
+      restore_case(9);
+    join
+    sts_hold_all = 1'b0;
+    drain(3000, "retire_b");
+    if (ras_irq !== 1'b1)
+      fail("retire_b: ras_irq low after refusals with the refusal interrupt enabled");
+    check_events("retire_b", 2);
+    check_remap_channel(13, "retire_b");
+    check_free_mask(30 * 16 + 15, "retire_b");
+    check_free_mask(9 * 16 + 2, "retire_b");
+    check_errmap(30 * 32 + 15 * 2 + 1, "retire_b");
+  endtask
+
+  // ==========================================================================
+  // Reset helpers
+  // ==========================================================================
+  typedef struct {
+    int        channel;
+    bit [33:0] word;
+  } saved_remap_t;
+
+  // Remap words that firmware restores after a core reset
+  task automatic save_retirements(output saved_remap_t saved [$], output bit [31:0] masks [int]);
+    saved_remap_t s;
+    saved.delete();
+    masks.delete();
+    foreach (rows[k])
+      if (rows[k].slotted) begin
+        s.channel = k >> 20;
+        s.word = '0;
+        s.word[RMP_VALID] = 1'b1;
+        s.word[RMP_PC] = k[19];
+        s.word[RMP_BANK_LSB +: 4] = k[18:15];
+        s.word[RMP_ORIG_LSB +: 15] = k[14:0];
+        s.word[RMP_SPARE_LSB +: 5] = 5'(rows[k].cur - SPARE_BASE);
+        s.word[RMP_USED_LSB +: 8] = 8'(rows[k].spares_used);
+        saved.push_back(s);
+        masks[k >> 15] = spare_used[k >> 15];
+      end
+  endtask
+
+  task automatic restore_retirements(input saved_remap_t saved [$], input bit [31:0] masks [int]);
+    int slot [NUM_CHANNELS];
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      slot[c] = 15;
+    foreach (masks[b])
+      table_write(TABLE_FREE_MASK, b, {32'h0, masks[b]});
+    foreach (saved[i]) begin
+      table_write(TABLE_REMAP, saved[i].channel * 16 + slot[saved[i].channel], {30'h0, saved[i].word});
+      slot[saved[i].channel]--;
+    end
+  endtask
+
+  // Core reset while an APB write to CTRL is in flight, the reset starting k APB cycles into it
+  task automatic core_reset_during_access(input int k);
+    bit [31:0] data;
+    bit err;
+    bit aborted;
+    bit ok_after;
+    en_state = 1;
+    fork
+      begin
+        apb_xfer(1'b1, REG_CTRL, 32'h1, 4'hF, data, err, aborted);
+        if (aborted)
+          fail($sformatf("core reset at APB cycle %0d: access not answered", k));
+      end
+      begin
+        repeat (k) @(posedge apb_clk);
+        #(2111.0);
+        core_rst_n = 1'b0;
+      end
+    join
+    en_state = 0;
+    wait (!core_rst_n);
+    tick(24);
+    #(313.0);
+    core_rst_n = 1'b1;
+
+    // First APB cycle after the reset ends
+    apb_xfer(1'b1, REG_TABLE_INDEX, 32'h3C5, 4'hF, data, err, aborted);
+    ok_after = !err && !aborted;
+    apb_expect(REG_CTRL, 32'h0, 32'h1, $sformatf("CTRL after a core reset %0d APB cycles into its write", k));
+    apb_rd(REG_TABLE_INDEX, data);
+    if (ok_after && data[9:0] != 10'h3C5)
+      fail($sformatf("core reset %0d: write in the first cycle after reset answered without PSLVERR but not performed (%03h)", k, data[9:0]));
+    if (!ok_after && data[9:0] == 10'h3C5)
+      fail($sformatf("core reset %0d: write answered with PSLVERR was performed", k));
+  endtask
+
+  // APB reset while an APB write is in flight, then an access in its first cycle after
+  task automatic apb_reset_during_access(input int k);
+    bit [31:0] data;
+    bit err;
+    bit aborted;
+    fork
+      begin
+        apb_xfer(1'b1, REG_TABLE_INDEX, 32'h100 + 32'(k), 4'hF, data, err, aborted);
+      end
+      begin
+        repeat (k) @(posedge apb_clk);
+        #(1777.0);
+        apb_rst_n = 1'b0;
+      end
+    join
+    wait (!apb_rst_n);
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    repeat (3) @(posedge apb_clk);
+    #(2222.0);
+    apb_rst_n = 1'b1;
+    irq_remap_seen   = 1'b0;
+    irq_refusal_seen = 1'b0;
+    apb_xfer(1'b1, REG_TABLE_INDEX, 32'h200 + 32'(k), 4'hF, data, err, aborted);
+    if (err || aborted)
+      fail($sformatf("APB reset %0d: access in the first cycle after the reset failed", k));
+    repeat (6) @(posedge apb_clk);
+    apb_expect(REG_TABLE_INDEX, 32'h200 + 32'(k), 32'h3FF, $sformatf("TABLE_INDEX after APB reset %0d", k));
+  endtask
+
+  // ==========================================================================
+  // Test: core reset alone
+  // ==========================================================================
+  task automatic test_reset_core();
+    saved_remap_t saved [$];
+    saved_remap_t kept [$];
+    bit [31:0] masks [int];
+    bit [31:0] kept_masks [int];
+    bit [31:0] data;
+    bit err;
+    bit aborted;
+    int tally;
+    int q;
+    int ch;
+    setup_random(1);
+    ue_pct = 10;
+    tick(300);
+    ue_pct = 0;
+    tick(120);
+    sts_hold_all = 1'b1;
+    tick(60);
+    save_retirements(saved, masks);
+    for (int i = 0; i < saved.size() && i < 1; i++) begin
+      kept.push_back(saved[i]);
+      ch = saved[i].channel * 2 + saved[i].word[RMP_PC];
+      ch = ch * 16 + saved[i].word[RMP_BANK_LSB +: 4];
+      kept_masks[ch] = masks[ch];
+    end
+    $display("reset_core: %0d retired rows before the reset, %0d restored", saved.size(), kept.size());
+
+    // Core reset in mid-traffic with statuses owed
+    core_rst_n = 1'b0;
+    tick(10);
+    apb_xfer(1'b0, REG_STATUS, 32'h0, 4'h0, data, err, aborted);
+    if (!err)
+      fail("reset_core: STATUS read during core reset answered without PSLVERR");
+    apb_xfer(1'b1, REG_CTRL, 32'h1, 4'hF, data, err, aborted);
+    if (!err)
+      fail("reset_core: CTRL write during core reset answered without PSLVERR");
+    tick(5);
+    #(377.0);
+    core_rst_n = 1'b1;
+    en_state = 0;
+    apb_xfer(1'b0, REG_STATUS, 32'h0, 4'h0, data, err, aborted);
+    if (!err && data[1] != 1'b1)
+      fail("reset_core: STATUS in the first cycle after reset shows no discard mode");
+    sts_hold_all = 1'b0;
+    set_mode_all(MODE_IDLE);
+    for (int p = 0; p < NUM_PC; p++)
+      release_all(p);
+    wait_init("reset_core");
+    tick(60);
+    for (int p = 0; p < NUM_PC; p++)
+      if (sq[p].size() != 0 || sts_valid[p])
+        fail($sformatf("reset_core: pc %0d statuses owed from before the reset not taken in discard mode", p));
+    apb_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after core reset");
+    apb_expect(REG_REMAP_COUNT, 32'h0, 32'hFFFF, "REMAP_COUNT after core reset");
+    apb_expect(REG_EVENT_LOG_PTR, 32'h0, 32'hFF, "EVENT_LOG_PTR after core reset");
+
+    // Restore, enable, traffic to the retired rows
+    restore_retirements(kept, kept_masks);
+    ch = kept.size() != 0 ? kept[0].channel : 0;
+    apb_wr(REG_UE_COUNT + 12'(4 * ch), 32'h0);
+    apb_wr(REG_CE_COUNT + 12'(4 * ch), 32'h0);
+    apb_wr(REG_CTRL, 32'h1);
+    apb_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after enable");
+
+    // A new failure in the bank of a restored row must not take the restored spare
+    if (kept.size() != 0) begin
+      set_mode_all(MODE_DIRECTED);
+      sts_hold_all = 1'b1;
+      retire_once(kept[0].channel * 2 + kept[0].word[RMP_PC], kept[0].word[RMP_BANK_LSB +: 4], 15'h0BBB,
+                  "failure after restore");
+      sts_hold_all = 1'b0;
+    end
+    setup_random(1);
+    ue_pct = 10;
+    tick(300);
+    ue_pct = 0;
+
+    // Clearing the enable lets outstanding reads complete
+    sts_delay_min = 40;
+    sts_delay_max = 80;
+    tick(60);
+    apb_wr(REG_CTRL, 32'h0);
+    set_mode_all(MODE_IDLE);
+    tally = 0;
+    for (int p = 0; p < NUM_PC; p++)
+      tally += next_acc[p] - next_cpl[p];
+    if (tally == 0)
+      fail("reset_core: nothing outstanding when traffic was disabled");
+    drain(4000, "disable with reads outstanding");
+    check_events("reset_core", 0);
+    check_counts("reset_core", ch);
+    if (kept.size() != 0) begin
+      bit [63:0] word;
+      table_read(TABLE_REMAP, kept[0].channel * 16 + 15, word);
+      if (word[33:0] != kept[0].word && rows[row_key(kept[0].channel * 2 + kept[0].word[RMP_PC],
+                                                       kept[0].word[RMP_BANK_LSB +: 4],
+                                                       kept[0].word[RMP_ORIG_LSB +: 15])].spares_used == 1)
+        fail($sformatf("reset_core: restored remap slot reads %h, written %h", word[33:0], kept[0].word));
+    end
+    foreach (kept_masks[b])
+      check_free_mask(b, "reset_core");
+
+    // Core reset at every phase of an APB access, and an access right after it
+    foreach (reset_phases[i])
+      core_reset_during_access(reset_phases[i]);
+    wait_init("reset sweep");
+    apb_wr(REG_CTRL, 32'h1);
+    set_mode_all(MODE_DIRECTED);
+    q = dpush(3, 1'b0, 1, 15'h0123, 1, cyc + 1);
+    wait_done(3, q, 300, "after reset sweep");
+    drain(1000, "reset_core");
+  endtask
+
+  // ==========================================================================
+  // Test: APB reset alone
+  // ==========================================================================
+  task automatic test_reset_apb();
+    int tally;
+    int q;
+    apb_wr(REG_IRQ_ENABLE, 32'h3);
+    setup_random(0);
+    ue_pct = 10;
+    tick(500);
+    ue_pct = 0;
+    tick(200);
+
+    // APB reset in mid-traffic: completions keep coming
+    tally = 0;
+    for (int p = 0; p < NUM_PC; p++)
+      tally += cpl_count[p];
+    #(1111.0);
+    apb_rst_n = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    if (ras_irq !== 1'b0)
+      fail("reset_apb: ras_irq high during APB reset");
+    #(3333.0);
+    apb_rst_n = 1'b1;
+    irq_remap_seen   = 1'b0;
+    irq_refusal_seen = 1'b0;
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after APB reset");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after APB reset");
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after APB reset");
+    for (int p = 0; p < NUM_PC; p++)
+      tally -= cpl_count[p];
+    if (tally >= 0)
+      fail("reset_apb: no completions during and after the APB reset");
+
+    // APB reset at every phase of an access
+    foreach (reset_phases[i])
+      apb_reset_during_access(reset_phases[i]);
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after APB resets");
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after APB resets");
+    drain(6000, "reset_apb");
+    check_events("reset_apb", 2);
+
+    // APB reset during initialization, then a table write must be performed
+    core_reset_pulse(20);
+    repeat (3) @(posedge apb_clk);
+    #(1500.0);
+    apb_rst_n = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    #(1500.0);
+    apb_rst_n = 1'b1;
+    table_write(TABLE_FREE_MASK, 77, 64'h0000_0000_8000_0001);
+    check_free_mask(77, "APB reset during initialization");
+    apb_wr(REG_TABLE_INDEX, 32'h2A5);
+    apb_expect(REG_TABLE_INDEX, 32'h2A5, 32'h3FF, "APB reset during initialization");
+    wait_init("APB reset during initialization");
+    apb_wr(REG_CTRL, 32'h1);
+    set_mode_all(MODE_DIRECTED);
+    q = dpush(4, 1'b1, 1, 15'h0321, 1, cyc + 1);
+    wait_done(4, q, 300, "after APB reset in initialization");
+    drain(1000, "reset_apb");
+  endtask
+
+  // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [63:0] word;
+    bit err;
+    bit aborted;
+    int q;
+    int r [$];
+    longint x;
+    bit [11:0] unmapped [$];
+
+    // Identification and APB-domain registers, no wait state
+    apb_rd(REG_ID, data);
+    if (data != RAS_ID_VALUE)
+      fail($sformatf("ID reads %08h", data));
+    if (apb_last_waits != 0)
+      fail($sformatf("ID read took %0d wait states", apb_last_waits));
+    apb_wr(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(REG_IRQ_ENABLE, 32'h3, 32'h3, "IRQ_ENABLE");
+    if (apb_last_waits != 0)
+      fail("IRQ_ENABLE read took wait states");
+    apb_wr(REG_IRQ_ENABLE, 32'hFFFF_FFFC);
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE");
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS at rest");
+    if (apb_last_waits != 0)
+      fail("IRQ_STATUS read took wait states");
+
+    // Core-domain registers
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL");
+    apb_expect(REG_STATUS, 32'h1, 32'h3, "STATUS");
+    apb_expect(REG_EVENT_LOG_PTR, 32'h0, 32'hFF, "EVENT_LOG_PTR");
+    apb_wr(REG_TABLE_INDEX, 32'hFFFF_FFFF);
+    apb_expect(REG_TABLE_INDEX, 32'h3FF, 32'h3FF, "TABLE_INDEX");
+    apb_wr(REG_TABLE_INDEX, 32'h155);
+    apb_expect(REG_TABLE_INDEX, 32'h155, 32'h3FF, "TABLE_INDEX");
+    apb_wr(REG_TABLE_WDATA_LO, 32'hA5C3_0F96);
+    apb_wr(REG_TABLE_WDATA_HI, 32'h5A3C_F069);
+    apb_expect(REG_TABLE_WDATA_LO, 32'hA5C3_0F96, 32'hFFFF_FFFF, "TABLE_WDATA_LO");
+    apb_expect(REG_TABLE_WDATA_HI, 32'h5A3C_F069, 32'hFFFF_FFFF, "TABLE_WDATA_HI");
+
+    // Unmapped addresses
+    unmapped = '{12'h00C, 12'h14C, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_xfer(1'b0, unmapped[i], 32'h0, 4'h0, data, err, aborted);
+      if (!err || data != 32'h0)
+        fail($sformatf("read of unmapped %03h: pslverr %0d data %08h", unmapped[i], err, data));
+      apb_xfer(1'b1, unmapped[i], 32'hFFFF_FFFF, 4'hF, data, err, aborted);
+      if (!err)
+        fail($sformatf("write of unmapped %03h without PSLVERR", unmapped[i]));
+    end
+
+    // Partial strobes change nothing
+    apb_xfer(1'b1, REG_TABLE_INDEX, 32'h0AA, 4'h7, data, err, aborted);
+    if (!err)
+      fail("TABLE_INDEX write with pstrb 0111 without PSLVERR");
+    apb_expect(REG_TABLE_INDEX, 32'h155, 32'h3FF, "TABLE_INDEX after a partial write");
+    apb_xfer(1'b1, REG_IRQ_ENABLE, 32'h3, 4'h1, data, err, aborted);
+    if (!err)
+      fail("IRQ_ENABLE write with pstrb 0001 without PSLVERR");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after a partial write");
+    apb_xfer(1'b1, REG_CTRL, 32'h0, 4'h0, data, err, aborted);
+    if (!err)
+      fail("CTRL write with pstrb 0000 without PSLVERR");
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after a partial write");
+
+    // Counters: a correctable status on every pseudo-channel, poison on three
+    set_mode_all(MODE_DIRECTED);
+    sts_hold_all = 1'b1;
+    r.delete();
+    for (int p = 0; p < NUM_PC; p++)
+      r.push_back(dpush(p, 1'b0, 4, 15'h0040 + 15'(p), 1, cyc + 1));
+    for (int p = 0; p < NUM_PC; p++)
+      wait_cmds(p, r[p], 1, 300, "counters");
+    for (int p = 0; p < NUM_PC; p++)
+      void'(release_status(p, r[p], p % 11 == 3, 1'b1, cyc + 3 + p));
+    for (int p = 0; p < NUM_PC; p++)
+      q = dpush(p, 1'b1, 4, 15'h0040 + 15'(p), 2, cyc + 60);
+    drain(2000, "counters");
+    check_counters("counters");
+    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h3, "IRQ_STATUS after remaps");
+    apb_wr(REG_IRQ_ENABLE, 32'h2);
+    repeat (3) @(posedge apb_clk);
+    if (ras_irq !== 1'b1)
+      fail("ras_irq low with remap done enabled");
+    apb_wr(REG_IRQ_STATUS, 32'h1);
+    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h3, "IRQ_STATUS after clearing the other bit");
+    apb_wr(REG_IRQ_STATUS, 32'h2);
+    irq_remap_seen = 1'b0;
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after clearing");
+    repeat (3) @(posedge apb_clk);
+    if (ras_irq !== 1'b0)
+      fail("ras_irq high after IRQ_STATUS was cleared");
+    apb_wr(REG_UE_COUNT + 12'h4, 32'h0);
+    apb_wr(REG_CE_COUNT + 12'h8, 32'h1234);
+    check_counts("counters after clearing", 1);
+    check_counts("counters after clearing", 2);
+
+    // Table access of every table
+    check_log("registers", 1);
+    word = 64'h0123_4567_89AB_CDEF;
+    table_write(TABLE_ERROR_MAP, 777, word);
+    check_errmap(777, "error map write");
+    table_write(TABLE_FREE_MASK, 300, 64'h0000_0000_F0F0_0001);
+    check_free_mask(300, "free mask write");
+    word = '0;
+    word[RMP_PC] = 1'b1;
+    word[RMP_BANK_LSB +: 4] = 4'd6;
+    word[RMP_ORIG_LSB +: 15] = 15'h0abc;
+    word[RMP_SPARE_LSB +: 5] = 5'd3;
+    table_write(TABLE_REMAP, 7 * 16 + 9, word);
+    table_read(TABLE_REMAP, 7 * 16 + 9, word);
+    if (word[33:0] != '0)
+      fail($sformatf("remap write with valid 0 was not ignored: %h", word));
+    word = '0;
+    word[RMP_VALID] = 1'b1;
+    word[RMP_PC] = 1'b1;
+    word[RMP_BANK_LSB +: 4] = 4'd6;
+    word[RMP_ORIG_LSB +: 15] = 15'h0abc;
+    word[RMP_SPARE_LSB +: 5] = 5'd3;
+    word[RMP_USED_LSB +: 8] = 8'd130;
+    table_write(TABLE_REMAP, 7 * 16 + 9, word);
+    begin
+      bit [63:0] back;
+      table_read(TABLE_REMAP, 7 * 16 + 9, back);
+      if (back[33:0] != word[33:0])
+        fail($sformatf("remap slot written over APB reads back %h, expected %h", back, word));
+    end
+    check_free_mask(15 * 16 + 6, "remap write");
+    check_errmap(15 * 32 + 6 * 2, "remap write");
+    q = dpush(15, 1'b1, 6, 15'h0abc, 3, cyc + 1);
+    wait_done(15, q, 300, "remap write");
+    q = dpush(15, 1'b0, 6, 15'h0abc, 3, cyc + 1);
+    wait_until_done_releasing(15, q, 300, "remap write");
+
+    // Stray status and format errors
+    sts_hold_all = 1'b0;
+    begin
+      status_t s;
+      s = '{default: 0};
+      s.entry = 6'd7;
+      s.decided = 1'b1;
+      s.discard = 1'b1;
+      s.due = cyc + 2;
+      sq[31].push_back(s);
+    end
+    tick(30);
+    if (sq[31].size() != 0 || sts_valid[31])
+      fail("stray status not taken");
+    q = dpush(31, 1'b0, 2, SPARE_BASE + 15'd4, 1, cyc + 1);
+    wait_done(31, q, 300, "format error");
+    begin
+      dreq_t d;
+      d.data = make_req(1'b1, 4'd2, 15'h0011, 6'd1, 4'd1, 12'h777, 16'h0);
+      d.data[REQ_W-1] = 1'b1;
+      d.not_before = cyc + 1;
+      dq[31].push_back(d);
+      q = next_acc[31];
+    end
+    wait_done(31, q, 300, "format error");
+    drain(1000, "registers");
+    apb_expect(REG_REMAP_COUNT, 32'(remap_cnt), 32'hFFFF, "registers REMAP_COUNT");
+  endtask
+
+  bit test_go   = 1'b0;
+  bit test_done = 1'b0;
+
+  initial begin : run_workload
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_latency
+    wait (test_go);
+    if (test_name == "latency") begin
+      test_latency();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (test_go);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_retire_a
+    wait (test_go);
+    if (test_name == "retire_a") begin
+      test_retire_a();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_retire_b
+    wait (test_go);
+    if (test_name == "retire_b") begin
+      test_retire_b();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_core
+    wait (test_go);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_apb
+    wait (test_go);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_registers
+    wait (test_go);
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_unknown
+    wait (test_go);
+    if (!(test_name inside {"workload", "latency", "random", "retire_a", "retire_b", "reset_core", "reset_apb",
+                            "registers"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin : run
+    string text;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("trace_pc=%d", trace_pc))
+      ;
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+    for (int p = 0; p < NUM_PC; p++) begin
+      mode[p] = MODE_IDLE;
+      req_pct[p] = 500;
+      last_stall[p] = -100;
+      cmd_ready_force_low[p] = 1'b0;
+    end
+    model_init();
+    $display("test %s seed %0d core period %0d ps queue depth %0d", test_name, seed, core_period_ps, QUEUE_DEPTH);
+    start_up();
+    test_go = 1'b1;
+    wait (test_done);
+    $display("test %s: %0d core cycles, %0d requests, %0d APB accesses in %0d APB cycles", test_name, cyc, sum_accepts(),
+             apb_completed, apb_cyc);
+    finished = 1'b1;
+    $finish;
+  end
+
+  function automatic int sum_accepts();
+    int n;
+    n = 0;
+    for (int p = 0; p < NUM_PC; p++)
+      n += accepts[p];
+    return n;
+  endfunction
+
+  // Watchdog
+  localparam longint WATCHDOG_CYCLES = 40000;
+
+  initial begin : watchdog
+    wait (cyc >= WATCHDOG_CYCLES);
+    fail($sformatf("watchdog: run did not end in %0d core cycles", WATCHDOG_CYCLES));
+    $finish;
+  end
+
+endmodule
