@@ -15,44 +15,42 @@ module ras_event_fifo
   output logic [EVT_W-1:0] head_data
 );
 
-  localparam int DEPTH   = EVT_CREDITS;
-  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int DEPTH = EVT_CREDITS;
 
   // The head always sits in entry 0, so the admission mux reads a flop directly
-  logic [EVT_W-1:0]   entry [DEPTH];
-  logic [COUNT_W-1:0] count;
-  logic [COUNT_W-1:0] fill_index;
+  logic [EVT_W-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] kept;
+  logic [DEPTH-1:0] fill;
 
-  assign fill_index = pop ? count - 1'b1 : count;
+  // Occupancy is a thermometer code, entry i is occupied while occupied[i] is set
+  assign kept = pop ? (occupied >> 1) : occupied;
+  assign fill = ~kept & {kept[DEPTH-2:0], 1'b1};
 
-  // Entries
+  // Every entry that is free after the pop samples the spine word in every cycle,
+  // and push only sets the occupancy. This keeps the spine valid off the wide enables.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (reset) begin
         entry[i] <= '0;
-      end else if (push && fill_index == COUNT_W'(i)) begin
+      end else if (!kept[i]) begin
         entry[i] <= push_data;
       end else if (pop) begin
-        entry[i] <= (i == DEPTH - 1) ? '0 : entry[(i + 1) % DEPTH];
+        entry[i] <= entry[(i + 1) % DEPTH];
       end
     end
   end
 
-  // Occupancy, with the head's valid flag kept in its own flop for the arbiter
+  // Occupancy
   always_ff @(posedge clk) begin
     if (reset) begin
-      count      <= '0;
-      head_valid <= 1'b0;
+      occupied <= '0;
     end else begin
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
-      head_valid <= push | (count > COUNT_W'(1)) | (count == COUNT_W'(1) & ~pop);
+      occupied <= kept | (fill & {DEPTH{push}});
     end
   end
 
-  assign head_data = entry[0];
+  assign head_valid = occupied[0];
+  assign head_data  = entry[0];
 
 endmodule

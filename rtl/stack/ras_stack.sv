@@ -204,8 +204,11 @@ module ras_stack
   // Table access request buffer
   // ==========================================================================
   logic        reg_pending;
-  access_t     reg_access;
+  logic        reg_write;
+  logic [1:0]  reg_table;
+  logic [9:0]  reg_index;
   logic [63:0] reg_wdata;
+  access_t     reg_access;
   logic        reg_accept;
   logic        reg_pending_next;
 
@@ -222,41 +225,91 @@ module ras_stack
     end
   end
 
+  // The request is sampled in every cycle in which ready is high, so valid drives
+  // no enable. The copy is frozen from the accept until the grant.
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      reg_access <= '0;
-      reg_wdata  <= '0;
-    end else if (reg_accept) begin
-      reg_access <= table_request(spine_reg_write, spine_reg_table, spine_reg_index, spine_reg_wdata);
-      reg_wdata  <= spine_reg_wdata;
+      reg_write <= 1'b0;
+      reg_table <= '0;
+      reg_index <= '0;
+      reg_wdata <= '0;
+    end else if (spine_reg_ready) begin
+      reg_write <= spine_reg_write;
+      reg_table <= spine_reg_table;
+      reg_index <= spine_reg_index;
+      reg_wdata <= spine_reg_wdata;
     end
   end
+
+  // Decoded in the grant cycle, in parallel with the arbiter
+  assign reg_access = table_request(reg_write, reg_table, reg_index, reg_wdata);
 
   // ==========================================================================
   // Admission, one every three cycles, round robin over groups and register
   // ==========================================================================
+  typedef logic [SOURCES-1:0] order_t [SOURCES];
+
   logic [SOURCES-1:0] requests;
-  logic [SOURCES-1:0] priority_mask;
-  logic [SOURCES-1:0] masked;
-  logic [SOURCES-1:0] candidates;
+  order_t             ahead;
+  order_t             ahead_next;
+  logic [SOURCES-1:0] choice;
   logic [1:0]         holdoff;
   logic               admit;
 
-  assign requests   = {reg_pending, fifo_valid};
-  assign admit      = ~init_active & (holdoff == '0);
-  assign masked     = requests & priority_mask;
-  assign candidates = (masked != '0) ? masked : requests;
+  // Sources above the last grant come first, then the others, each in index order.
+  // Row i of the order holds the sources that go ahead of source i.
+  function automatic order_t source_order(logic [SOURCES-1:0] mask);
+    order_t order;
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        order[i][j] = (mask[j] & ~mask[i]) | ((mask[j] == mask[i]) & (j < i));
+      end
+    end
+    return order;
+  endfunction
 
-  // Lowest candidate at or above the last grant's successor
-  assign grant = admit ? (candidates & (~candidates + 1'b1)) : '0;
+  assign requests = {reg_pending, fifo_valid};
+
+  // The order is kept in flops, so a request meets one AND-OR on its way to the grant
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      choice[i] = requests[i] & ~|(requests & ahead[i]);
+    end
+  end
+
+  // The read addresses follow the choice before admission, which only the enables need
+  assign grant = admit ? choice : '0;
+
+  // After a grant the sources above the granted one come first. The order for each
+  // possible grant is a constant, so the choice meets one AND-OR.
+  always_comb begin
+    order_t after;
+    ahead_next = '{default: '0};
+    for (int g = 0; g < SOURCES; g++) begin
+      after = source_order(~SOURCES'((2 << g) - 1));
+      for (int i = 0; i < SOURCES; i++) begin
+        ahead_next[i] = ahead_next[i] | ({SOURCES{choice[g]}} & after[i]);
+      end
+    end
+  end
+
+  // Admission is open while initialization is done and the holdoff is zero. It is
+  // decided a cycle ahead, so that the grant sees it in a flop.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      admit <= 1'b0;
+    end else begin
+      admit <= (grant == '0) & ~holdoff[1] & ~(init_active & (init_address != 8'hFF));
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      priority_mask <= '1;
-      holdoff       <= '0;
+      ahead   <= source_order('1);
+      holdoff <= '0;
     end else if (grant != '0) begin
-      priority_mask <= ~(grant | (grant - 1'b1));
-      holdoff       <= 2'd2;
+      ahead   <= ahead_next;
+      holdoff <= 2'd2;
     end else if (holdoff != '0) begin
       holdoff <= holdoff - 1'b1;
     end
@@ -267,6 +320,10 @@ module ras_stack
   // ==========================================================================
   logic                  select_valid;
   access_t               select;
+  // The reads take only the address and enable fields
+  // verilator lint_off UNUSEDSIGNAL
+  access_t               select_read;
+  // verilator lint_on UNUSEDSIGNAL
   logic [NUM_GROUPS-1:0] read_map_enable;
   logic [1:0]            read_mask_enable;
   logic                  read_remap_enable;
@@ -275,35 +332,46 @@ module ras_stack
   logic [7:0]            read_mask_address;
   logic [7:0]            read_remap_address;
 
-  // Each source carries its read addresses ready-made, so the grant drives one AND-OR
+  // Each source carries its read addresses ready-made, so the choice drives one
+  // AND-OR. The macro reads take the choice and the cycle 4 copy takes the grant,
+  // which splits the load of the arbiter between two nets.
+  access_t source [SOURCES];
+  access_t source_read [SOURCES];
+
   always_comb begin
-    select = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      select = select | ({$bits(access_t){grant[g]}} & event_access(fifo_head[g]));
+      source[g]      = {$bits(access_t){grant[g]}} & event_access(fifo_head[g]);
+      source_read[g] = {$bits(access_t){choice[g]}} & event_access(fifo_head[g]);
     end
-    select = select | ({$bits(access_t){grant[REG_SRC]}} & reg_access);
+    source[REG_SRC]      = {$bits(access_t){grant[REG_SRC]}} & reg_access;
+    source_read[REG_SRC] = {$bits(access_t){choice[REG_SRC]}} & reg_access;
   end
 
+  assign select      = (source[0] | source[1]) | (source[2] | source[3]) | source[REG_SRC];
+  assign select_read = (source_read[0] | source_read[1]) | (source_read[2] | source_read[3])
+                     | source_read[REG_SRC];
+
   assign select_valid       = grant != '0;
-  assign read_map_address   = select.map_address;
-  assign read_mask_address  = select.mask_address;
-  assign read_remap_address = select.remap_address;
-  assign read_remap_enable  = select.remap_read;
-  assign read_log_enable    = select.log_read;
+  assign read_map_address   = select_read.map_address;
+  assign read_mask_address  = select_read.mask_address;
+  assign read_remap_address = select_read.remap_address;
+  assign read_remap_enable  = admit & select_read.remap_read;
+  assign read_log_enable    = admit & select_read.log_read;
 
   always_comb begin
     for (int m = 0; m < NUM_GROUPS; m++) begin
-      read_map_enable[m] = select.map_read & (select.map_macro == 2'(m));
+      read_map_enable[m] = admit & select_read.map_read & (select_read.map_macro == 2'(m));
     end
-    read_mask_enable[0] = select.mask_read & ~select.mask_macro;
-    read_mask_enable[1] = select.mask_read & select.mask_macro;
+    read_mask_enable[0] = admit & select_read.mask_read & ~select_read.mask_macro;
+    read_mask_enable[1] = admit & select_read.mask_read & select_read.mask_macro;
   end
 
   // ==========================================================================
   // Cycle 4 registers
   // ==========================================================================
-  logic        decide_valid;
-  logic [63:0] decide_wdata;
+  logic                    decide_valid;
+  logic [63:0]             decide_wdata;
+  logic [NUM_CHANNELS-1:0] decide_channel;
   // The read enables of the copy are not used after cycle 3
   // verilator lint_off UNUSEDSIGNAL
   access_t     decide;
@@ -319,11 +387,13 @@ module ras_stack
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      decide       <= '0;
-      decide_wdata <= '0;
+      decide         <= '0;
+      decide_wdata   <= '0;
+      decide_channel <= '0;
     end else if (select_valid) begin
-      decide       <= select;
-      decide_wdata <= reg_wdata;
+      decide         <= select;
+      decide_wdata   <= reg_wdata;
+      decide_channel <= NUM_CHANNELS'(1) << select.pc[PC_W-1:1];
     end
   end
 
@@ -332,7 +402,7 @@ module ras_stack
   // ==========================================================================
   logic [NUM_GROUPS-1:0] map_ce;
   logic [NUM_GROUPS-1:0] map_we;
-  logic [7:0]            map_address;
+  logic [7:0]            map_address [NUM_GROUPS];
   logic [MAP_W-1:0]      map_wdata;
   logic [MAP_W-1:0]      map_rdata [NUM_GROUPS];
   logic [1:0]            mask_ce;
@@ -356,7 +426,7 @@ module ras_stack
       .clk       (core_clk),
       .ce        (map_ce[m]),
       .we        (map_we[m]),
-      .addr      (map_address),
+      .addr      (map_address[m]),
       .wdata     (map_wdata),
       .rdata     (map_rdata[m]),
       .test_mode (test_mode)
@@ -404,42 +474,61 @@ module ras_stack
   logic                 spare_free;
   logic [ROW_W-1:0]     current_spare_row;
   logic                 spare_failure;
-  logic [TABLE_SLOTS-1:0] slot_used [NUM_CHANNELS];
-  logic [TABLE_SLOTS-1:0] channel_slots;
   logic [TSLOT_W-1:0]   free_slot;
   logic                 slot_free;
+  logic [TABLE_SLOTS-1:0] slot_used [NUM_CHANNELS];
+  logic [TABLE_SLOTS-1:0] channel_slots;
+  logic [SPARE_W:0]     first_clear [2];
+  logic [SPARE_W:0]     slot_search;
+
+  // Lowest clear bit as {found, index}, searched as a binary tree
+  function automatic logic [SPARE_W:0] lowest_clear(logic [SPARES-1:0] word);
+    logic                 found [SPARES];
+    logic [SPARE_W-1:0]   index [SPARES];
+    for (int i = 0; i < SPARES; i++) begin
+      found[i] = ~word[i];
+      index[i] = '0;
+    end
+    for (int level = 0; level < SPARE_W; level++) begin
+      for (int i = 0; i < (SPARES >> (level + 1)); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | (SPARE_W'(1) << level));
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
 
   assign map_word  = map_rdata[decide.map_macro];
   assign mask_word = mask_rdata[decide.mask_macro];
 
-  // First free spare of the bank
-  always_comb begin
-    free_spare = '0;
-    spare_free = 1'b0;
-    for (int s = SPARES - 1; s >= 0; s--) begin
-      if (!mask_word[s]) begin
-        free_spare = SPARE_W'(s);
-        spare_free = 1'b1;
-      end
-    end
-  end
+  // First free spare of the bank, searched in both macros' words before the select
+  assign first_clear[0] = lowest_clear(mask_rdata[0]);
+  assign first_clear[1] = lowest_clear(mask_rdata[1]);
+  assign {spare_free, free_spare} = first_clear[decide.mask_macro];
 
   // First free slot of the channel
-  assign channel_slots = slot_used[decide.pc[PC_W-1:1]];
-
   always_comb begin
-    free_slot = '0;
-    slot_free = 1'b0;
-    for (int k = TABLE_SLOTS - 1; k >= 0; k--) begin
-      if (!channel_slots[k]) begin
-        free_slot = TSLOT_W'(k);
-        slot_free = 1'b1;
-      end
+    channel_slots = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      channel_slots = channel_slots | ({TABLE_SLOTS{decide_channel[c]}} & slot_used[c]);
     end
   end
+
+  assign slot_search = lowest_clear({{(SPARES - TABLE_SLOTS){1'b1}}, channel_slots});
+  assign slot_free   = slot_search[SPARE_W];
+  assign free_slot   = slot_search[TSLOT_W-1:0];
 
   assign current_spare_row = SPARE_BASE + ROW_W'(remap_rdata[RMP_SPARE_LSB +: SPARE_W]);
   assign spare_failure     = decide.row == current_spare_row;
+
+  // Error-map write, made ready here so that the macro pins are driven by flops
+  logic             decide_plain;
+  logic             decide_map_write;
+  logic [MAP_W-1:0] decide_map_data;
+
+  assign decide_plain     = decide.is_reg & decide.reg_write & ~decide.restore;
+  assign decide_map_write = ~decide.is_reg | decide.restore | (decide_plain & (decide.table_id == TABLE_ERROR_MAP));
+  assign decide_map_data  = decide_plain ? decide_wdata : (map_word | (MAP_W'(1) << decide.row[ROW_W-2 -: 6]));
 
   // ==========================================================================
   // Cycle 5 registers
@@ -447,7 +536,6 @@ module ras_stack
   logic                 write_valid;
   logic                 write_is_reg;
   logic                 write_restore;
-  logic                 write_reg_write;
   logic [1:0]           write_table;
   logic [7:0]           write_index;
   logic [63:0]          write_wdata;
@@ -465,11 +553,8 @@ module ras_stack
   logic                 write_remap_valid;
   logic [SPARE_W-1:0]   write_remap_spare;
   logic [USED_W-1:0]    write_remap_used;
-  logic [MAP_W-1:0]     write_map_word;
   logic [MASK_W-1:0]    write_mask_word;
-  logic [1:0]           write_map_macro;
   logic                 write_mask_macro;
-  logic [7:0]           write_map_address;
   logic [7:0]           write_mask_address;
   logic [7:0]           write_event_remap_address;
 
@@ -485,7 +570,6 @@ module ras_stack
     if (reset) begin
       write_is_reg              <= 1'b0;
       write_restore             <= 1'b0;
-      write_reg_write           <= 1'b0;
       write_table               <= '0;
       write_index               <= '0;
       write_wdata               <= '0;
@@ -503,17 +587,13 @@ module ras_stack
       write_remap_valid         <= 1'b0;
       write_remap_spare         <= '0;
       write_remap_used          <= '0;
-      write_map_word            <= '0;
       write_mask_word           <= '0;
-      write_map_macro           <= '0;
       write_mask_macro          <= 1'b0;
-      write_map_address         <= '0;
       write_mask_address        <= '0;
       write_event_remap_address <= '0;
     end else if (decide_valid) begin
       write_is_reg              <= decide.is_reg;
       write_restore             <= decide.restore;
-      write_reg_write           <= decide.reg_write;
       write_table               <= decide.table_id;
       write_index               <= decide.index;
       write_wdata               <= decide_wdata;
@@ -531,13 +611,42 @@ module ras_stack
       write_remap_valid         <= remap_rdata[RMP_VALID];
       write_remap_spare         <= remap_rdata[RMP_SPARE_LSB +: SPARE_W];
       write_remap_used          <= remap_rdata[RMP_USED_LSB +: USED_W];
-      write_map_word            <= map_word;
       write_mask_word           <= mask_word;
-      write_map_macro           <= decide.map_macro;
       write_mask_macro          <= decide.mask_macro;
-      write_map_address         <= decide.map_address;
       write_mask_address        <= decide.mask_address;
       write_event_remap_address <= decide.remap_address;
+    end
+  end
+
+  // Error-map port of the write stage. The enables are zero outside the write cycle,
+  // and the data stays zero from reset through initialization, because nothing is
+  // admitted before initialization ends. The data pins then need no mux. Each macro
+  // has its own copy of the address, so that the late read address drives one pin.
+  logic                  plain_write;
+  logic [NUM_GROUPS-1:0] write_map_enable;
+  logic [7:0]            write_map_address [NUM_GROUPS];
+  logic [MAP_W-1:0]      write_map_data;
+
+  // A plain table write selects the data of three ports, so it is decoded here
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      plain_write      <= 1'b0;
+      write_map_enable <= '0;
+    end else begin
+      plain_write <= decide_valid & decide_plain;
+      for (int m = 0; m < NUM_GROUPS; m++) begin
+        write_map_enable[m] <= decide_valid & decide_map_write & (decide.map_macro == 2'(m));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      write_map_address <= '{default: '0};
+      write_map_data    <= '0;
+    end else if (decide_valid) begin
+      write_map_address <= '{default: decide.map_address};
+      write_map_data    <= decide_map_data;
     end
   end
 
@@ -571,7 +680,9 @@ module ras_stack
     write_kind      = BC_NONE;
     write_new_slot  = 1'b0;
     write_new_spare = 1'b0;
-    if (write_restore) begin
+    if (!write_valid) begin
+      write_kind = BC_NONE;
+    end else if (write_restore) begin
       write_kind = BC_REMAP;
     end else if (write_is_reg) begin
       write_kind = BC_NONE;
@@ -629,20 +740,18 @@ module ras_stack
 
   logic               write_event;
   logic [ROW_W-1:0]   write_new_row;
-  logic [MAP_W-1:0]   map_bit;
   logic [MASK_W-1:0]  spare_bit;
   logic [7:0]         log_pointer;
+  logic [SEQ_W-9:0]   sequence_high;
   logic [SEQ_W-1:0]   sequence_number;
-  logic               map_write;
   logic               mask_write;
   logic               remap_write;
   logic               log_write;
-  logic               plain_write;
+  logic               restore_write;
 
   assign write_event   = write_valid & ~write_is_reg;
-  assign plain_write   = write_valid & write_is_reg & write_reg_write & ~write_restore;
-  assign map_bit       = MAP_W'(1) << write_row[ROW_W-2 -: 6];
-  assign spare_bit     = MASK_W'(1) << write_spare;
+  assign restore_write = write_valid & write_restore;
+  assign spare_bit     = (write_new_spare | restore_write) ? (MASK_W'(1) << write_spare) : '0;
 
   always_comb begin
     case (write_kind)
@@ -651,99 +760,94 @@ module ras_stack
     endcase
   end
 
-  assign map_write   = write_event | write_restore | (plain_write & (write_table == TABLE_ERROR_MAP));
-  assign mask_write  = (write_event & write_new_spare) | write_restore | (plain_write & (write_table == TABLE_FREE_MASK));
-  assign remap_write = (write_event & write_new_spare) | write_restore;
+  assign mask_write  = (write_event & write_new_spare) | restore_write | (plain_write & (write_table == TABLE_FREE_MASK));
+  assign remap_write = (write_event & write_new_spare) | restore_write;
   assign log_write   = write_event | (plain_write & (write_table == TABLE_EVENT_LOG));
 
-  // Port muxes: the sequencer, then the write stage, then the read stage
-  always_comb begin
-    if (init_active) begin
-      map_ce        = '1;
-      map_we        = '1;
-      map_address   = init_address;
-      map_wdata     = '0;
-      mask_ce       = '1;
-      mask_we       = '1;
-      mask_address  = init_address;
-      mask_wdata    = '0;
-      remap_ce      = 1'b1;
-      remap_we      = 1'b1;
-      remap_address = init_address;
-      remap_wdata   = '0;
-      log_ce        = 1'b1;
-      log_we        = 1'b1;
-      log_address   = init_address;
-      log_wdata     = '0;
-    end else if (write_valid) begin
-      for (int m = 0; m < NUM_GROUPS; m++) begin
-        map_ce[m] = map_write & (write_map_macro == 2'(m));
-      end
-      map_we        = map_ce;
-      map_address   = write_map_address;
-      map_wdata     = plain_write ? write_wdata : (write_map_word | map_bit);
-      mask_ce[0]    = mask_write & ~write_mask_macro;
-      mask_ce[1]    = mask_write & write_mask_macro;
-      mask_we       = mask_ce;
-      mask_address  = write_mask_address;
-      mask_wdata    = plain_write ? write_wdata[MASK_W-1:0] : (write_mask_word | spare_bit);
-      remap_ce      = remap_write;
-      remap_we      = remap_write;
-      remap_address = write_remap_address;
-      remap_wdata   = '0;
-      remap_wdata[RMP_VALID]                  = 1'b1;
-      remap_wdata[RMP_PC]                     = write_pc[0];
-      remap_wdata[RMP_BANK_LSB +: BANK_W]     = write_bank;
-      remap_wdata[RMP_ORIG_LSB +: ROW_W]      = write_orig;
-      remap_wdata[RMP_SPARE_LSB +: SPARE_W]   = write_spare;
-      remap_wdata[RMP_USED_LSB +: USED_W]     = write_used;
-      log_ce        = log_write;
-      log_we        = log_write;
-      log_address   = plain_write ? write_index : log_pointer;
-      log_wdata     = '0;
-      if (plain_write) begin
-        log_wdata = write_wdata;
-      end else begin
-        log_wdata[LOG_PC_LSB +: PC_W]       = write_pc;
-        log_wdata[LOG_BANK_LSB +: BANK_W]   = write_bank;
-        log_wdata[LOG_ROW_LSB +: ROW_W]     = write_row;
-        log_wdata[LOG_NEW_LSB +: ROW_W]     = write_new_row;
-        log_wdata[LOG_KIND_LSB +: 2]        = write_kind;
-        log_wdata[LOG_SLOT_LSB +: TSLOT_W]  = write_slot;
-        log_wdata[LOG_SLOT_HIT]             = write_slot_hit;
-        log_wdata[LOG_SEQ_LSB +: SEQ_W]     = sequence_number;
-      end
-    end else begin
-      map_ce        = read_map_enable;
-      map_we        = '0;
-      map_address   = read_map_address;
-      map_wdata     = '0;
-      mask_ce       = read_mask_enable;
-      mask_we       = '0;
-      mask_address  = read_mask_address;
-      mask_wdata    = '0;
-      remap_ce      = read_remap_enable;
-      remap_we      = 1'b0;
-      remap_address = read_remap_address;
-      remap_wdata   = '0;
-      log_ce        = read_log_enable;
-      log_we        = 1'b0;
-      log_address   = reg_access.index;
-      log_wdata     = '0;
-    end
-  end
+  // The address muxes of all ports pass the read address while neither the
+  // sequencer nor the write stage owns the ports, a flag that is set a cycle ahead
+  logic port_busy;
 
-  // Event log ring
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      log_pointer     <= '0;
-      sequence_number <= '0;
-    end else if (write_event) begin
-      log_pointer     <= log_pointer + 1'b1;
-      sequence_number <= sequence_number + 1'b1;
+      port_busy <= 1'b1;
+    end else begin
+      port_busy <= (init_active & (init_address != 8'hFF)) | decide_valid;
     end
   end
 
+  // Error-map port: the sequencer, the write stage and the read stage never
+  // overlap, and each holds its enables low while idle
+  assign map_ce      = {NUM_GROUPS{init_active}} | write_map_enable | read_map_enable;
+  assign map_we      = {NUM_GROUPS{init_active}} | write_map_enable;
+  always_comb begin
+    for (int m = 0; m < NUM_GROUPS; m++) begin
+      map_address[m] = port_busy ? (init_address | write_map_address[m]) : read_map_address;
+    end
+  end
+  assign map_wdata   = write_map_data;
+
+  // Other ports. The write stage presents zero addresses and data from reset until
+  // initialization ends, because nothing is admitted before, and the sequencer's
+  // address is zero after it. The sequencer and the write stage then share one leg
+  // of each address mux and need no mux on the data.
+  assign mask_ce[0]    = init_active | (mask_write & ~write_mask_macro) | read_mask_enable[0];
+  assign mask_ce[1]    = init_active | (mask_write & write_mask_macro) | read_mask_enable[1];
+  assign mask_we[0]    = init_active | (mask_write & ~write_mask_macro);
+  assign mask_we[1]    = init_active | (mask_write & write_mask_macro);
+  assign mask_address  = port_busy ? (init_address | write_mask_address) : read_mask_address;
+  assign mask_wdata    = plain_write ? write_wdata[MASK_W-1:0] : (write_mask_word | spare_bit);
+
+  assign remap_ce      = init_active | remap_write | read_remap_enable;
+  assign remap_we      = init_active | remap_write;
+  assign remap_address = port_busy ? (init_address | write_remap_address) : read_remap_address;
+
+  always_comb begin
+    remap_wdata                           = '0;
+    remap_wdata[RMP_VALID]                = write_valid;
+    remap_wdata[RMP_PC]                   = write_pc[0];
+    remap_wdata[RMP_BANK_LSB +: BANK_W]   = write_bank;
+    remap_wdata[RMP_ORIG_LSB +: ROW_W]    = write_orig;
+    remap_wdata[RMP_SPARE_LSB +: SPARE_W] = write_spare;
+    remap_wdata[RMP_USED_LSB +: USED_W]   = write_used;
+  end
+
+  assign log_ce        = init_active | log_write | read_log_enable;
+  assign log_we        = init_active | log_write;
+  assign log_address   = port_busy ? (init_address | (plain_write ? write_index : log_pointer)) : reg_index[7:0];
+
+  always_comb begin
+    if (plain_write) begin
+      log_wdata = write_wdata;
+    end else begin
+      log_wdata                           = '0;
+      log_wdata[LOG_PC_LSB +: PC_W]       = write_pc;
+      log_wdata[LOG_BANK_LSB +: BANK_W]   = write_bank;
+      log_wdata[LOG_ROW_LSB +: ROW_W]     = write_row;
+      log_wdata[LOG_NEW_LSB +: ROW_W]     = write_new_row;
+      log_wdata[LOG_KIND_LSB +: 2]        = write_kind;
+      log_wdata[LOG_SLOT_LSB +: TSLOT_W]  = write_slot;
+      log_wdata[LOG_SLOT_HIT]             = write_slot_hit;
+      log_wdata[LOG_SEQ_LSB +: SEQ_W]     = sequence_number;
+    end
+  end
+
+  // Event log ring. The pointer and the sequence number start together and step
+  // together, so the pointer is the low byte of the sequence number and the high
+  // byte steps when the pointer wraps.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      log_pointer   <= '0;
+      sequence_high <= '0;
+    end else if (write_event) begin
+      log_pointer <= log_pointer + 1'b1;
+      if (log_pointer == 8'hFF) begin
+        sequence_high <= sequence_high + 1'b1;
+      end
+    end
+  end
+
+  assign sequence_number = {sequence_high, log_pointer};
   assign spine_log_ptr = log_pointer;
 
   // Broadcast and completion of table accesses

@@ -88,54 +88,72 @@ module ras_bridge_apb
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state          <= IDLE;
-      request        <= 1'b0;
-      response_data  <= '0;
-      response_error <= 1'b0;
-      local_pending  <= 1'b0;
+      state         <= IDLE;
+      request       <= 1'b0;
+      local_pending <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (refuse) begin
-            response_data  <= '0;
-            response_error <= 1'b1;
-            local_pending  <= 1'b0;
-            state          <= RESPOND;
+            local_pending <= 1'b0;
+            state         <= RESPOND;
           end else if (psel && local_address) begin
-            response_data  <= pwrite ? '0 : local_rdata;
-            response_error <= 1'b0;
-            local_pending  <= pwrite;
-            state          <= RESPOND;
+            local_pending <= pwrite;
+            state         <= RESPOND;
           end else if (launch) begin
             request <= 1'b1;
             state   <= WAIT_ACK;
           end
         end
         WAIT_ACK: begin
-          if (core_in_reset) begin
-            request        <= 1'b0;
-            response_data  <= '0;
-            response_error <= 1'b1;
-            state          <= RESPOND;
-          end else if (acknowledge_sync) begin
-            request        <= 1'b0;
-            response_data  <= request_write ? '0 : core_rdata;
-            response_error <= core_error;
-            state          <= RESPOND;
+          if (core_in_reset || acknowledge_sync) begin
+            request <= 1'b0;
+            state   <= RESPOND;
           end
         end
         RESPOND: begin
           if (access) begin
-            response_data  <= '0;
-            response_error <= 1'b0;
-            local_pending  <= 1'b0;
-            state          <= IDLE;
+            local_pending <= 1'b0;
+            state         <= IDLE;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Response. It is zero outside RESPOND, so it is loaded in every other cycle
+  // and held only while the response waits for its access phase. This keeps the
+  // reset and the state decode out of a deep enable.
+  logic        local_read;
+  logic        core_read;
+  logic [31:0] response_data_next;
+  logic        response_error_next;
+
+  assign local_read = (state == IDLE) & ~refuse & psel & local_address & ~pwrite;
+  assign core_read  = (state == WAIT_ACK) & ~core_in_reset & acknowledge_sync & ~request_write;
+
+  always_comb begin
+    response_data_next = '0;
+    if (local_read) begin
+      response_data_next = local_rdata;
+    end else if (core_read) begin
+      response_data_next = core_rdata;
+    end
+  end
+
+  assign response_error_next = ((state == IDLE) & refuse)
+                             | ((state == WAIT_ACK) & (core_in_reset | (acknowledge_sync & core_error)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_data  <= '0;
+      response_error <= 1'b0;
+    end else if (state != RESPOND || access) begin
+      response_data  <= response_data_next;
+      response_error <= response_error_next;
     end
   end
 

@@ -80,7 +80,9 @@ module ras_bridge_core (
         access_address <= request_address;
         access_wdata   <= request_wdata;
       end
-      if (access_done) begin
+      // Sampled until acknowledge rises, so the last sample is the one of the done
+      // cycle and the address decode behind done drives no wide enable
+      if (!acknowledge) begin
         acknowledge_rdata <= access_rdata;
         acknowledge_error <= access_error;
       end

@@ -154,33 +154,84 @@ module ras_core_regs
     end
   end
 
-  // Completion: a table command ends with the stack's done pulse
-  assign access_done  = (access_start & ~table_strobe) | (table_busy & spine_reg_done);
+  // Completion: a read ends one cycle after its start, a table command with the
+  // stack's done pulse, and every other write at once
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= access_start & ~access_write;
+    end
+  end
+
+  assign access_done  = (access_start & access_write & ~table_strobe) | read_pending | (table_busy & spine_reg_done);
   assign access_error = remap_refused;
 
-  // Read data
+  // Read decode, registered from the held address so that the data mux below has
+  // flops on its selects and the wide counter mux needs no address decode
+  localparam int SEL_CTRL     = 0;
+  localparam int SEL_STATUS   = 1;
+  localparam int SEL_LOG_PTR  = 2;
+  localparam int SEL_INDEX    = 3;
+  localparam int SEL_WDATA_LO = 4;
+  localparam int SEL_WDATA_HI = 5;
+  localparam int SEL_RDATA_LO = 6;
+  localparam int SEL_RDATA_HI = 7;
+  localparam int SEL_REMAP    = 8;
+  localparam int SEL_REFUSAL  = 9;
+  localparam int SEL_REPEAT   = 10;
+  localparam int SELECTS      = 11;
+
+  logic [SELECTS-1:0]      read_select;
+  logic [NUM_CHANNELS-1:0] read_ue;
+  logic [NUM_CHANNELS-1:0] read_ce;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_select <= '0;
+      read_ue     <= '0;
+      read_ce     <= '0;
+    end else begin
+      read_select[SEL_CTRL]     <= access_address == REG_CTRL;
+      read_select[SEL_STATUS]   <= access_address == REG_STATUS;
+      read_select[SEL_LOG_PTR]  <= access_address == REG_EVENT_LOG_PTR;
+      read_select[SEL_INDEX]    <= access_address == REG_TABLE_INDEX;
+      read_select[SEL_WDATA_LO] <= access_address == REG_TABLE_WDATA_LO;
+      read_select[SEL_WDATA_HI] <= access_address == REG_TABLE_WDATA_HI;
+      read_select[SEL_RDATA_LO] <= access_address == REG_TABLE_RDATA_LO;
+      read_select[SEL_RDATA_HI] <= access_address == REG_TABLE_RDATA_HI;
+      read_select[SEL_REMAP]    <= access_address == REG_REMAP_COUNT;
+      read_select[SEL_REFUSAL]  <= access_address == REG_REFUSAL_COUNT;
+      read_select[SEL_REPEAT]   <= access_address == REG_REPEAT_COUNT;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        read_ue[c] <= (access_address[11:6] == REG_UE_COUNT[11:6]) && channel == 4'(c);
+        read_ce[c] <= (access_address[11:6] == REG_CE_COUNT[11:6]) && channel == 4'(c);
+      end
+    end
+  end
+
+  // Read data, one select at most is set
   always_comb begin
     access_rdata = '0;
-    if (access_address[11:6] == REG_UE_COUNT[11:6]) begin
-      access_rdata = {16'b0, ue_count[channel]};
-    end else if (access_address[11:6] == REG_CE_COUNT[11:6]) begin
-      access_rdata = {16'b0, ce_count[channel]};
-    end else begin
-      case (access_address)
-        REG_CTRL:           access_rdata = {31'b0, spine_enable};
-        REG_STATUS:         access_rdata = {30'b0, spine_discard, init_done};
-        REG_EVENT_LOG_PTR:  access_rdata = {24'b0, log_pointer};
-        REG_TABLE_INDEX:    access_rdata = {22'b0, table_index};
-        REG_TABLE_WDATA_LO: access_rdata = table_wdata_low;
-        REG_TABLE_WDATA_HI: access_rdata = table_wdata_high;
-        REG_TABLE_RDATA_LO: access_rdata = table_rdata[31:0];
-        REG_TABLE_RDATA_HI: access_rdata = table_rdata[63:32];
-        REG_REMAP_COUNT:    access_rdata = {16'b0, remap_count};
-        REG_REFUSAL_COUNT:  access_rdata = {16'b0, refusal_count};
-        REG_REPEAT_COUNT:   access_rdata = {16'b0, repeat_count};
-        default:            access_rdata = '0;
-      endcase
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      access_rdata = access_rdata
+                   | {16'b0, {16{read_ue[c]}} & ue_count[c]}
+                   | {16'b0, {16{read_ce[c]}} & ce_count[c]};
     end
+    access_rdata = access_rdata
+                 | ({32{read_select[SEL_CTRL]}}     & {31'b0, spine_enable})
+                 | ({32{read_select[SEL_STATUS]}}   & {30'b0, spine_discard, init_done})
+                 | ({32{read_select[SEL_LOG_PTR]}}  & {24'b0, log_pointer})
+                 | ({32{read_select[SEL_INDEX]}}    & {22'b0, table_index})
+                 | ({32{read_select[SEL_WDATA_LO]}} & table_wdata_low)
+                 | ({32{read_select[SEL_WDATA_HI]}} & table_wdata_high)
+                 | ({32{read_select[SEL_RDATA_LO]}} & table_rdata[31:0])
+                 | ({32{read_select[SEL_RDATA_HI]}} & table_rdata[63:32])
+                 | ({32{read_select[SEL_REMAP]}}    & {16'b0, remap_count})
+                 | ({32{read_select[SEL_REFUSAL]}}  & {16'b0, refusal_count})
+                 | ({32{read_select[SEL_REPEAT]}}   & {16'b0, repeat_count});
   end
 
 endmodule
