@@ -69,6 +69,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/ras_model_pkg.sv",
   "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeram7_256x34"

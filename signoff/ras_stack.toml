@@ -36,6 +36,15 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name  = "fakeram7_256x34"
 model = ["rtl/macros/fakeram7_256x34.sv"]
 
+# The bench runs the whole block, so the channel groups' memories need models too
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
