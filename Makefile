@@ -98,6 +98,34 @@ handoff:
 	@exit 1
 
 # ----------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ----------------------------------------------------------------------------
+SIGNOFF      := signoff
+SIGNOFF_OUT  := $(BUILD_DIR)/signoff
+CI_CHECKS    ?= lock,design,bench
+
+.PHONY: ci ci-bench ci-flow ci-early ci-check ci-equiv \
+        $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+ci: ci-bench ci-flow
+
+ci-bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$*.bench
+
+ci-flow: ci-early ci-check ci-equiv
+
+ci-early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/5_place.odb
+	$(SIGNOFF) run signoff/$*.toml --early $(FLOW_BUILD)/$*/5_place.def --out $(SIGNOFF_OUT)/$*.early
+
+ci-check: check-floorplan-bad $(addprefix check-floorplan-,$(LEVELS))
+
+ci-equiv: $(addprefix eqcheck-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 .PHONY: clean help rtl-files

@@ -1,0 +1,99 @@
+# ============================================================================
+# flow.mk
+# Floorplan, placement, pictures and abstracts of every level
+# ============================================================================
+
+-include tools/pnr.mk
+
+FLOW_BUILD    ?= build/flow
+SYNTH_BUILD   ?= build/synth
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+FLOW_LEVELS   := ras_channel_group ras_stack ras_top
+PARTITIONS    := ras_channel_group ras_stack
+
+# Netlist and constraints of a level, each can be given on the command line
+flow_netlist   = $(or $(FLOW_NETLIST_$(1)),$(SYNTH_BUILD)/$(1)/netlist.v)
+flow_sdc       = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
+flow_settings  = flow/settings/common.tcl flow/settings/$(1).tcl
+flow_blocks    = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/$(p).lef))
+flow_block_libs = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/$(p)_ss.lib))
+
+flow_env = DESIGN_NAME=$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SYNTH_NETLIST_FILES="$(call flow_netlist,$(1))" SDC_FILE=$(call flow_sdc,$(1)) \
+  ADDITIONAL_LEFS="$(call flow_blocks,$(1))" ADDITIONAL_LIBS="$(call flow_block_libs,$(1))"
+
+# Runs one stage script of a level, with any further settings, and keeps its log
+flow_log = $(FLOW_BUILD)/$(1)/logs/$(2)$(4).log
+flow_run = mkdir -p $(FLOW_BUILD)/$(1)/logs && \
+  $(call flow_env,$(1)) $(3) $(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(flow_log) 2>&1 \
+  || { tail -n 30 $(flow_log); exit 1; }
+
+.SECONDEXPANSION:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/%/1_floorplan.odb: $$(call flow_netlist,$$*) $$(call flow_blocks,$$*) $$(call flow_settings,$$*) \
+    flow/read_design.tcl flow/floorplan.tcl flow/floorplan_util.tcl flow/macros_$$*.tcl flow/pins_$$*.tcl
+	$(call flow_run,$*,floorplan)
+
+$(FLOW_BUILD)/%/2_power.odb: $(FLOW_BUILD)/%/1_floorplan.odb flow/power.tcl flow/grid_partition.tcl flow/grid_top.tcl
+	$(call flow_run,$*,power)
+
+$(FLOW_BUILD)/%/3_scan.odb: $(FLOW_BUILD)/%/2_power.odb flow/scan_swap.tcl flow/scan_util.tcl
+	$(call flow_run,$*,scan_swap)
+
+$(FLOW_BUILD)/%/4_global_place.odb: $(FLOW_BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_util.tcl
+	$(call flow_run,$*,global_place)
+
+$(FLOW_BUILD)/%/5_place.odb: $(FLOW_BUILD)/%/4_global_place.odb flow/detail_place.tcl
+	$(call flow_run,$*,detail_place)
+	@cat $(FLOW_BUILD)/$*/place.rpt
+
+define flow_views
+$(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/5_place.odb flow/picture.tcl
+	mkdir -p $(FLOW_BUILD)/$(1)/logs
+	$(call flow_env,$(1)) $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/picture.log; exit 1; }
+	test -s $$@
+
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib &: \
+    $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
+	$$(call flow_run,$(1),abstract)
+	$$(call flow_run,$(1),abstract,CORNER=FF,_ff)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
+
+# ----------------------------------------------------------------------------
+# Level targets
+# ----------------------------------------------------------------------------
+$(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): $(FLOW_BUILD)/$(level)/2_power.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval place-$(level): $(FLOW_BUILD)/$(level)/5_place.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval picture-$(level): $(FLOW_BUILD)/$(level)/$(level)_placed.png))
+$(foreach level,$(PARTITIONS),$(eval abstract-$(level): $(FLOW_BUILD)/$(level)/$(level).lef))
+
+.PHONY: $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) picture-$(level)) \
+        $(foreach level,$(PARTITIONS),abstract-$(level))
+.PRECIOUS: $(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan 2_power 3_scan 4_global_place 5_place,\
+  $(FLOW_BUILD)/$(level)/$(stage).odb))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(wildcard $(PLATFORM_DIR)/lef/fake*.lef)
+check_lefs = $(foreach lef,$(PLATFORM_LEFS) $(call flow_blocks,$(1)),--lef $(lef))
+
+define flow_check
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/5_place.odb
+	@$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(FLOW_BUILD)/$(1)/5_place.def \
+	  --scan-report $(FLOW_BUILD)/$(1)/scan_chains.rpt $(call check_lefs,$(1))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_check,$(level))))
+
+# A layout that breaks the floorplan must be refused
+check-floorplan-bad:
+	@! $(PYTHON) scripts/check_floorplan.py --level ras_channel_group --def tests/cases/floorplan_bad/ras_channel_group.def \
+	  --scan-report tests/cases/floorplan_bad/scan_chains.rpt $(call check_lefs,ras_channel_group)
+
+.PHONY: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)) check-floorplan-bad

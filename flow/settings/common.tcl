@@ -1,0 +1,93 @@
+# ============================================================================
+# common.tcl
+# Kit files and settings shared by every level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform_dir  $::env(PLATFORM_DIR)
+set lib_dir       $platform_dir/lib/NLDM
+set lef_dir       $platform_dir/lef
+
+set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs     [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32 fakeram7_256x34}
+
+# Slow corner only: placement is judged at SS
+set vt_flavors    {RVT LVT SLVT}
+set cell_families {AO INVBUF OA SIMPLE}
+proc corner_libs {corner} {
+  global lib_dir vt_flavors cell_families macro_masters
+  set libs {}
+  foreach vt $vt_flavors {
+    foreach family $cell_families {
+      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    lappend libs {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  }
+  foreach macro $macro_masters {
+    lappend libs $lib_dir/$macro.lib
+  }
+  return $libs
+}
+
+# ----------------------------------------------------------------------------
+# Grid of the kit
+# ----------------------------------------------------------------------------
+set site_name     asap7sc7p5t
+set site_width    0.054
+set row_height    0.270
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set rc_script     $platform_dir/setRC.tcl
+
+# The kit's wire values stop at M7; M8 and M9 take the extraction rules'
+# resistance so that drop analysis of the top grid can run
+set thick_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Partition origins on a multiple of both the site and the M5 pitch in x,
+# and of both the row and the M4 pitch in y, so that pins land on top tracks
+set origin_step_x 0.432
+set origin_step_y 2.160
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_master    TAPCELL_ASAP7_75t_R
+set tap_distance  25.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set thread_count       8
+set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC* DFFHQx4* DFFLQx4*}
+set place_density      0.68
+set clock_wire_layer   M5
+set max_fanout         24
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_swap_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+
+# Reset synchronizer flops stay out of the chains, and no chain ends on the
+# first stage of a two-flop synchronizer
+set scan_exclude_pattern   {*_reset_sync.*}
+set sync_first_pattern     {*_sync.stage1*}

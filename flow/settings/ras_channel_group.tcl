@@ -1,0 +1,58 @@
+# ============================================================================
+# ras_channel_group.tcl
+# Floorplan and placement settings of the channel group
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Common partition height, chosen so that the block stays a strip of about
+# 6.5 to 1 at the synthesized size; it is derived again when the queue depth
+# changes the group's area
+set die_height         136.080
+set min_die_width      200.016
+set target_utilization 0.62
+set layout_growth      1.20
+set core_margin        0.540
+set routing_layers     M2-M5
+set slice_count        8
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Slices 2c and 2c+1 of channel c put their macros back to back in one
+# column on their common edge, pins outward to each slice's own logic
+set payload_master   fakeregfile_64x64
+set order_master     fakeregfile_128x64
+set slice_pattern    {g_channel\D*(\d+)\D*g_pc\D*(\d+)}
+set order_top_gap    8.640
+set macro_halo_x     1.080
+set macro_halo_y     1.080
+set pin_side_keepout 3.240
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Spread closer to the mean utilization than the common target, to lower the
+# routing demand around the macro columns
+set place_density    0.62
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+set strap_width      0.120
+set strap_pitch      4.320
+set strap_offset     1.080
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set spine_pin_span   18.000
+set pin_size_ver     {0.024 0.500}
+set pin_size_hor     {0.500 0.024}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_shape columns
+set scan_chain_plan  {core_clk 0 8}

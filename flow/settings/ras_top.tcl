@@ -1,0 +1,51 @@
+# ============================================================================
+# ras_top.tcl
+# Floorplan and placement settings of the block top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# One row of partitions west to east, plain channels between them, and the
+# spine channel along the north edge for the top's own logic
+set partition_order  {u_group0 u_group1 u_stack u_group2 u_group3}
+set partition_height 136.080
+set channel_width    4.320
+set edge_margin      4.320
+set south_margin     2.160
+set spine_height     15.120
+set core_margin      0.540
+set routing_layers   M2-M7
+
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set macro_halo_x     1.080
+set macro_halo_y     1.080
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+set strap_width      0.120
+set strap_pitch      4.320
+set strap_offset     1.080
+set m8_width         1.600
+set m8_pitch         10.800
+set m8_offset        2.160
+set m9_width         1.600
+set m9_pitch         50.000
+set m9_offset        12.500
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set centre_pin_span  60.000
+set pin_size_ver     {0.024 0.500}
+set pin_size_hor     {0.500 0.024}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_shape rows
+set scan_chain_plan  {core_clk 36 3 apb_clk 39 1}
