@@ -121,7 +121,17 @@ ci-early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/5_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(FLOW_BUILD)/$*/5_place.def --out $(SIGNOFF_OUT)/$*.early
 
-ci-check: check-floorplan-bad $(addprefix check-floorplan-,$(LEVELS))
+ci-check: check-floorplan-bad $(addprefix check-floorplan-,$(LEVELS)) \
+          check-slack-bad $(addprefix check-slack-,$(LEVELS))
+
+# Negative placed slack fails unless signoff/pending lists it
+.PHONY: check-slack-bad $(addprefix check-slack-,$(LEVELS))
+
+$(addprefix check-slack-,$(LEVELS)): check-slack-%: $(FLOW_BUILD)/%/5_place.odb
+	$(PYTHON) scripts/check_slack.py --report $(FLOW_BUILD)/$*/place.rpt --pending signoff/pending
+
+check-slack-bad:
+	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack_bad/place.rpt --pending tests/cases/slack_bad/pending
 
 ci-equiv: $(addprefix eqcheck-,$(LEVELS))
 
