@@ -45,7 +45,6 @@ module ras_channel_group
 
   localparam int CHANNELS = PC_PER_GROUP / 2;
   localparam int LOCAL_W  = $clog2(PC_PER_GROUP);
-  localparam int GROUP_W  = PC_W - LOCAL_W;
   localparam int ROWS     = CHANNELS * HOLD_ROWS;
 
   function automatic logic [EVT_W-1:0] make_event(logic [PC_W-1:0] pc, logic [BANK_W-1:0] bank,
@@ -92,38 +91,62 @@ module ras_channel_group
   // ==========================================================================
   // Broadcast input register
   // ==========================================================================
-  // The owner and kind are decoded ahead of the register, which keeps the
-  // rewrite cycle free of the decode.
+  // The port arrives late in the cycle, so only two short decodes are made
+  // ahead of the register: kind and group, and the local pseudo-channel.
+  // Their product is taken behind it.
   logic [1:0]              in_kind;
   logic [PC_W-1:0]         in_pc;
-  logic                    in_owned;
-  logic                    in_redirect;
+  logic                    in_any;
+  logic                    in_remap;
+  logic [PC_PER_GROUP-1:0] in_local;
 
-  logic                    bc_redirect;
   logic                    bc_refusal;
+  logic                    bc_any;
+  logic                    bc_remap;
+  logic [CHANNELS-1:0]     bc_channel_local;
+  logic [PC_PER_GROUP-1:0] bc_local;
   logic [CHANNELS-1:0]     bc_channel;
+  logic [CHANNELS-1:0]     bc_table_write;
   logic [PC_PER_GROUP-1:0] bc_redirect_pc;
 
-  assign in_kind     = spine_bcast_data[BC_KIND_LSB +: 2];
-  assign in_pc       = spine_bcast_data[BC_PC_LSB +: PC_W];
-  assign in_owned    = spine_bcast_valid & (in_kind != BC_NONE) & (in_pc[PC_W-1 -: GROUP_W] == spine_group_id);
-  assign in_redirect = in_owned & ((in_kind == BC_REMAP) | (in_kind == BC_REPEAT));
+  assign in_kind  = spine_bcast_data[BC_KIND_LSB +: 2];
+  assign in_pc    = spine_bcast_data[BC_PC_LSB +: PC_W];
+  assign in_any   = spine_bcast_valid & (in_kind != BC_NONE) & (in_pc[PC_W-1:LOCAL_W] == spine_group_id);
+  assign in_remap = spine_bcast_valid & ((in_kind == BC_REMAP) | (in_kind == BC_REPEAT))
+                  & (in_pc[PC_W-1:LOCAL_W] == spine_group_id);
+
+  always_comb begin
+    for (int l = 0; l < PC_PER_GROUP; l++) begin
+      in_local[l] = (in_pc[LOCAL_W-1:0] == LOCAL_W'(l));
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      bc_redirect    <= 1'b0;
-      bc_refusal     <= 1'b0;
-      bc_channel     <= '0;
-      bc_redirect_pc <= '0;
+      bc_refusal <= 1'b0;
+      bc_any     <= 1'b0;
+      bc_remap   <= 1'b0;
     end else begin
-      bc_redirect <= in_redirect;
-      bc_refusal  <= in_kind == BC_REFUSAL;
-      for (int c = 0; c < CHANNELS; c++) begin
-        bc_channel[c] <= in_owned & (in_pc[LOCAL_W-1:1] == (LOCAL_W-1)'(c));
-      end
-      for (int l = 0; l < PC_PER_GROUP; l++) begin
-        bc_redirect_pc[l] <= in_redirect & (in_pc[LOCAL_W-1:0] == LOCAL_W'(l));
-      end
+      bc_refusal <= in_kind == BC_REFUSAL;
+      bc_any     <= in_any;
+      bc_remap   <= in_remap;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      bc_channel_local[c] <= (in_pc[LOCAL_W-1:1] == (LOCAL_W-1)'(c));
+    end
+    bc_local <= in_local;
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      bc_channel[c]     = bc_any & bc_channel_local[c];
+      bc_table_write[c] = bc_remap & bc_channel_local[c];
+    end
+    for (int l = 0; l < PC_PER_GROUP; l++) begin
+      bc_redirect_pc[l] = bc_remap & bc_local[l];
     end
   end
 
@@ -162,6 +185,19 @@ module ras_channel_group
       bc_new_row  <= spine_bcast_data[BC_NEW_LSB +: ROW_W];
     end
 
+    // The hold compares its rows against a copy of its own, apart from the
+    // table's write data
+    logic               hold_bc_pc;
+    logic [BANK_W-1:0]  hold_bc_bank;
+    logic [ROW_W-1:0]   hold_bc_old_row;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      hold_bc_pc      <= in_pc[0];
+      hold_bc_bank    <= spine_bcast_data[BC_BANK_LSB +: BANK_W];
+      hold_bc_old_row <= spine_bcast_data[BC_OLD_LSB +: ROW_W];
+    end
+
 
     logic [1:0][BANK_W-1:0]           lookup_bank;
     logic [1:0][ROW_W-1:0]            lookup_row;
@@ -182,7 +218,7 @@ module ras_channel_group
     logic [1:0][HOLD_ROWS-1:0]        replay_pending;
     logic [HOLD_ROWS-1:0]             bc_row;
     logic [HOLD_ROWS-1:0]             hold_applied;
-    logic [HOLD_ROWS-1:0]             hold_clear;
+    logic [1:0][HOLD_ROWS-1:0]        hold_clear;
     logic [1:0][HOLD_ROWS-1:0]        hold_active;
     logic [HOLD_ROWS-1:0][BANK_W-1:0] hold_bank;
     logic [HOLD_ROWS-1:0][ROW_W-1:0]  hold_row;
@@ -212,7 +248,7 @@ module ras_channel_group
       .lookup_spare   (lookup_spare),
       .read_slot      (table_slot),
       .read_orig_row  (table_orig_row),
-      .write_valid    (bc_channel[c] & bc_redirect),
+      .write_valid    (bc_table_write[c]),
       .write_slot     (bc_slot),
       .write_pc       (bc_pc),
       .write_bank     (bc_bank),
@@ -237,9 +273,9 @@ module ras_channel_group
       .needs_event        (needs_event[2*c +: 2]),
       .bc_valid           (bc_channel[c]),
       .bc_refusal         (bc_refusal),
-      .bc_pc              (bc_pc),
-      .bc_bank            (bc_bank),
-      .bc_old_row         (bc_old_row),
+      .bc_pc              (hold_bc_pc),
+      .bc_bank            (hold_bc_bank),
+      .bc_old_row         (hold_bc_old_row),
       .bc_orig_row        (bc_orig_row),
       .bc_new_row         (bc_new_row),
       .bc_slot            (bc_slot),
@@ -287,6 +323,17 @@ module ras_channel_group
 
       assign sts_ready[b] = sch_sts_ready[L];
 
+      // Bank and original row once more for each pseudo-channel, whose
+      // redirect and entry compares are the broadcast's largest loads
+      logic [BANK_W-1:0] pc_bc_bank;
+      logic [ROW_W-1:0]  pc_bc_orig_row;
+
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        pc_bc_bank     <= spine_bcast_data[BC_BANK_LSB +: BANK_W];
+        pc_bc_orig_row <= spine_bcast_data[BC_ORIG_LSB +: ROW_W];
+      end
+
       ras_pc_slice u_slice (
         .clk               (core_clk),
         .reset             (reset),
@@ -315,8 +362,10 @@ module ras_channel_group
         .table_slot        (table_slot[b]),
         .table_orig_row    (table_orig_row[b]),
         .bc_redirect       (bc_redirect_pc[L]),
-        .bc_bank           (bc_bank),
-        .bc_orig_row       (bc_orig_row),
+        .bc_remap_next     (in_remap),
+        .bc_local_next     (in_local[L]),
+        .bc_bank           (pc_bc_bank),
+        .bc_orig_row       (pc_bc_orig_row),
         .bc_old_row        (bc_old_row),
         .bc_new_row        (bc_new_row),
         .bc_slot           (bc_slot),
@@ -326,7 +375,7 @@ module ras_channel_group
         .hold_bank         (hold_bank),
         .hold_row          (hold_row),
         .hold_applied      (hold_applied & hold_active[b]),
-        .hold_clear        (hold_clear),
+        .hold_clear        (hold_clear[b]),
         .enter_valid       (enter_valid[b]),
         .enter_onehot      (enter_onehot[b]),
         .enter_bank        (enter_bank[b]),

@@ -47,11 +47,20 @@ module ras_cpl_order
   logic                 head_done;
   logic                 issue;
 
+  // A read completion is written into its slot one cycle late, which keeps
+  // the late status decode off the 256 slot flops. The head sees it through
+  // a compare made one cycle ahead.
+  logic                 late_valid_q;
+  logic [SLOT_W-1:0]    late_slot_q;
+  logic                 late_poison_q;
+  logic                 late_head_q;
+  logic [SLOT_W-1:0]    head_next;
+
   assign tail_slot     = tail_q;
   assign noc_cpl_valid = out_valid_q;
   assign noc_cpl_data  = out_q;
 
-  assign head_done    = done_q[head_q];
+  assign head_done    = done_q[head_q] | late_head_q;
   assign out_free     = ~out_valid_q | noc_cpl_ready;
   assign read_advance = ~read_valid_q | out_free;
   assign issue        = head_done & read_advance;
@@ -74,6 +83,23 @@ module ras_cpl_order
   // ==========================================================================
   // Ring pointers
   // ==========================================================================
+  assign head_next = issue ? head_q + 1'b1 : head_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_valid_q <= 1'b0;
+      late_head_q  <= 1'b0;
+    end else begin
+      late_valid_q <= read_done;
+      late_head_q  <= read_done & (read_slot == head_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_slot_q   <= read_slot;
+    late_poison_q <= read_poison;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_q       <= '0;
@@ -111,14 +137,43 @@ module ras_cpl_order
     clear_slot_q <= head_q;
   end
 
+  // Slot decode in two levels
+  localparam int LOW_W  = 4;
+  localparam int HIGH_W = SLOT_W - LOW_W;
+
+  logic [2**HIGH_W-1:0] read_high;
+  logic [2**LOW_W-1:0]  read_low;
+  logic [2**HIGH_W-1:0] error_high;
+  logic [2**LOW_W-1:0]  error_low;
+  logic [2**HIGH_W-1:0] write_high;
+  logic [2**LOW_W-1:0]  write_low;
+  logic [CPL_SLOTS-1:0] read_set;
+  logic [CPL_SLOTS-1:0] other_set;
+
+  always_comb begin
+    for (int k = 0; k < 2**HIGH_W; k++) begin
+      read_high[k]  = late_valid_q & (late_slot_q[SLOT_W-1:LOW_W] == HIGH_W'(k));
+      error_high[k] = accept_valid & accept_error & (tail_q[SLOT_W-1:LOW_W] == HIGH_W'(k));
+      write_high[k] = write_done & (write_slot[SLOT_W-1:LOW_W] == HIGH_W'(k));
+    end
+    for (int j = 0; j < 2**LOW_W; j++) begin
+      read_low[j]  = (late_slot_q[LOW_W-1:0] == LOW_W'(j));
+      error_low[j] = (tail_q[LOW_W-1:0] == LOW_W'(j));
+      write_low[j] = (write_slot[LOW_W-1:0] == LOW_W'(j));
+    end
+    for (int s = 0; s < CPL_SLOTS; s++) begin
+      read_set[s]  = read_high[s >> LOW_W] & read_low[s % (2**LOW_W)];
+      other_set[s] = (error_high[s >> LOW_W] & error_low[s % (2**LOW_W)])
+                   | (write_high[s >> LOW_W] & write_low[s % (2**LOW_W)]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       done_q <= '0;
     end else begin
       for (int s = 0; s < CPL_SLOTS; s++) begin
-        if ((accept_valid && accept_error && tail_q == SLOT_W'(s))
-            || (read_done && read_slot == SLOT_W'(s))
-            || (write_done && write_slot == SLOT_W'(s))) begin
+        if (read_set[s] || other_set[s]) begin
           done_q[s] <= 1'b1;
         end else if (clear_valid_q && clear_slot_q == SLOT_W'(s)) begin
           done_q[s] <= 1'b0;
@@ -130,10 +185,9 @@ module ras_cpl_order
   // Poison is written with every done bit, so it needs no reset
   always_ff @(posedge clk) begin
     for (int s = 0; s < CPL_SLOTS; s++) begin
-      if (read_done && read_slot == SLOT_W'(s)) begin
-        poison_q[s] <= read_poison;
-      end else if ((accept_valid && accept_error && tail_q == SLOT_W'(s))
-                   || (write_done && write_slot == SLOT_W'(s))) begin
+      if (read_set[s]) begin
+        poison_q[s] <= late_poison_q;
+      end else if (other_set[s]) begin
         poison_q[s] <= 1'b0;
       end
     end
@@ -152,7 +206,7 @@ module ras_cpl_order
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_poison_q <= poison_q[head_q];
+      read_poison_q <= late_head_q ? late_poison_q : poison_q[head_q];
     end
   end
 

@@ -53,9 +53,12 @@ module ras_ingress
   // ==========================================================================
   // Input register
   // ==========================================================================
-  logic             req_valid_q;
-  logic [REQ_W-1:0] req_q;
-  logic             ready_q;
+  logic              req_valid_q;
+  logic [REQ_W-1:0]  req_q;
+  logic              ready_q;
+  logic              format_ok;
+  logic [BANK_W-1:0] lookup_bank_q;
+  logic [ROW_W-1:0]  lookup_row_q;
 
   assign noc_req_ready = ready_q;
 
@@ -67,9 +70,16 @@ module ras_ingress
     end
   end
 
+  // The format check is registered with the request, and the table and
+  // broadcast compares have their own copy of bank and row, both to keep the
+  // request register's fan-out off the ready and redirect paths
   always_ff @(posedge clk) begin
     if (noc_req_valid && ready_q) begin
-      req_q <= noc_req_data;
+      req_q         <= noc_req_data;
+      format_ok     <= (noc_req_data[REQ_W-1:REQ_RSVD_LSB] == '0)
+                     & (noc_req_data[REQ_ROW_LSB +: ROW_W] < SPARE_BASE);
+      lookup_bank_q <= noc_req_data[REQ_BANK_LSB +: BANK_W];
+      lookup_row_q  <= noc_req_data[REQ_ROW_LSB +: ROW_W];
     end
   end
 
@@ -82,7 +92,6 @@ module ras_ingress
   logic [LEN_W-1:0]  req_len;
   logic [RID_W-1:0]  req_rid;
   logic [TAG_W-1:0]  req_tag;
-  logic              format_ok;
 
   assign req_bank  = req_q[REQ_BANK_LSB +: BANK_W];
   assign req_row   = req_q[REQ_ROW_LSB +: ROW_W];
@@ -90,16 +99,15 @@ module ras_ingress
   assign req_len   = req_q[REQ_LEN_LSB +: LEN_W];
   assign req_rid   = req_q[REQ_RID_LSB +: RID_W];
   assign req_tag   = req_q[REQ_TAG_LSB +: TAG_W];
-  assign format_ok = (req_q[REQ_W-1:REQ_RSVD_LSB] == '0) & (req_row < SPARE_BASE);
 
   // ==========================================================================
   // Redirect, the broadcast in flight ahead of the table
   // ==========================================================================
   logic bc_match;
 
-  assign lookup_bank = req_bank;
-  assign lookup_row  = req_row;
-  assign bc_match    = bc_redirect & (req_bank == bc_bank) & (req_row == bc_orig_row);
+  assign lookup_bank = lookup_bank_q;
+  assign lookup_row  = lookup_row_q;
+  assign bc_match    = bc_redirect & (lookup_bank_q == bc_bank) & (lookup_row_q == bc_orig_row);
 
   always_comb begin
     if (bc_match) begin

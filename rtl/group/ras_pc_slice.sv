@@ -41,6 +41,8 @@ module ras_pc_slice
 
   // Broadcast
   input  logic                             bc_redirect,
+  input  logic                             bc_remap_next,
+  input  logic                             bc_local_next,
   input  logic [BANK_W-1:0]                bc_bank,
   input  logic [ROW_W-1:0]                 bc_orig_row,
   input  logic [ROW_W-1:0]                 bc_old_row,
@@ -128,18 +130,15 @@ module ras_pc_slice
   logic [IDX_W-1:0]   alloc_index;
   logic [SLOT_W-1:0]  tail_slot;
   logic [D-1:0]       sts_onehot;
-  logic               entry_valid;
-  logic               entry_read;
-  logic               entry_issued;
-  logic [GEN_W-1:0]   entry_gen;
-  logic               entry_owed;
+  logic [D-1:0]       sts_ctl_onehot;
+  logic [1:0]         sts_valid;
+  logic [1:0][GEN_W-1:0] sts_gen;
   logic [BANK_W-1:0]  entry_bank;
   logic [ROW_W-1:0]   entry_row;
   logic               entry_tslot_hit;
   logic [TSLOT_W-1:0] entry_tslot;
   logic [SLOT_W-1:0]  entry_slot;
   logic               sts_current;
-  logic               sts_stale;
   logic               sts_poison;
   logic [SLOT_W-1:0]  sts_slot;
 
@@ -172,19 +171,17 @@ module ras_pc_slice
     .alloc_slot          (tail_slot),
     .alloc_index         (alloc_index),
     .sts_onehot          (sts_onehot),
-    .sts_entry_valid     (entry_valid),
-    .sts_entry_read      (entry_read),
-    .sts_entry_issued    (entry_issued),
-    .sts_entry_gen       (entry_gen),
-    .sts_entry_owed      (entry_owed),
+    .sts_ctl_onehot      (sts_ctl_onehot),
+    .sts_valid           (sts_valid),
+    .sts_gen             (sts_gen),
     .sts_entry_bank      (entry_bank),
     .sts_entry_row       (entry_row),
     .sts_entry_tslot_hit (entry_tslot_hit),
     .sts_entry_tslot     (entry_tslot),
     .sts_entry_slot      (entry_slot),
     .sts_current         (sts_current),
-    .sts_stale           (sts_stale),
-    .bc_redirect         (bc_redirect),
+    .bc_remap_next       (bc_remap_next),
+    .bc_local_next       (bc_local_next),
     .bc_bank             (bc_bank),
     .bc_old_row          (bc_old_row),
     .bc_new_row          (bc_new_row),
@@ -265,11 +262,10 @@ module ras_pc_slice
     .sch_sts_ready   (sch_sts_ready),
     .sch_sts_data    (sch_sts_data),
     .sts_onehot      (sts_onehot),
-    .entry_valid     (entry_valid),
-    .entry_read      (entry_read),
-    .entry_issued    (entry_issued),
-    .entry_gen       (entry_gen),
-    .entry_owed      (entry_owed),
+    .sts_ctl_onehot  (sts_ctl_onehot),
+    .sts_valid       (sts_valid),
+    .sts_gen         (sts_gen),
+    .sts_current     (sts_current),
     .entry_bank      (entry_bank),
     .entry_row       (entry_row),
     .entry_tslot_hit (entry_tslot_hit),
@@ -277,8 +273,6 @@ module ras_pc_slice
     .entry_slot      (entry_slot),
     .table_slot      (table_slot),
     .table_orig_row  (table_orig_row),
-    .sts_current     (sts_current),
-    .sts_stale       (sts_stale),
     .sts_poison      (sts_poison),
     .sts_slot        (sts_slot),
     .poison_pending  (poison_pending),

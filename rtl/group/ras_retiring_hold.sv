@@ -33,7 +33,7 @@ module ras_retiring_hold
   input  logic [1:0][HOLD_ROWS-1:0]        replay_pending,
   output logic [HOLD_ROWS-1:0]             bc_row,
   output logic [HOLD_ROWS-1:0]             bc_row_applied,
-  output logic [HOLD_ROWS-1:0]             clear,
+  output logic [1:0][HOLD_ROWS-1:0]        clear,
 
   // Held rows, as seen by the queues
   output logic [1:0][HOLD_ROWS-1:0]        active,
@@ -130,9 +130,13 @@ module ras_retiring_hold
   // reaches the queues' selection from a register in that same cycle.
   logic [1:0][HOLD_ROWS-1:0] load;
   logic [HOLD_ROWS-1:0]      replay_done;
-  logic [HOLD_ROWS-1:0]      clear_next;
-  logic [HOLD_ROWS-1:0]      clear_q;
-  logic [HOLD_ROWS-1:0]      loaded_q;
+  logic [HOLD_ROWS-1:0]      release_next;
+  logic [HOLD_ROWS-1:0]      check_next;
+  logic [2:0][HOLD_ROWS-1:0] release_q;
+  logic [2:0][HOLD_ROWS-1:0] check_q;
+  logic [2:0]                marked_q;
+  logic [2:0][HOLD_ROWS-1:0] loaded_q;
+  logic [HOLD_ROWS-1:0]      row_clear;
   logic [ROW_W-1:0]          bc_orig_row_q;
   logic [ROW_W-1:0]          bc_new_row_q;
   logic [TSLOT_W-1:0]        bc_slot_q;
@@ -141,26 +145,40 @@ module ras_retiring_hold
     for (int h = 0; h < HOLD_ROWS; h++) begin
       load[0][h]     = needs_event[0] & target[0][h];
       load[1][h]     = needs_event[1] & target[1][h];
-      replay_done[h] = (state_q[h] == ROW_REPLAY) & ~replay_pending[row_pc[h]][h] & ~clear[h];
-      clear_next[h]  = (bc_row[h] & (bc_refusal | ~mark_any[row_pc[h]])) | (~bc_row[h] & replay_done[h]);
+      replay_done[h]  = (state_q[h] == ROW_REPLAY) & ~replay_pending[row_pc[h]][h] & ~row_clear[h];
+      release_next[h] = (bc_row[h] & bc_refusal) | (~bc_row[h] & replay_done[h]);
+      check_next[h]   = bc_row[h] & ~bc_refusal;
     end
   end
 
   // A release decided in the cycle in which the row was entered again is
-  // dropped, so the release stays off the late entry decision
+  // dropped, so the release stays off the late entry decision. The late mark
+  // flag is registered as it is and applied in the release cycle, in three
+  // copies: the hold's own and one for each queue. Only the queue that owns
+  // the broadcast can mark, so either queue's flag serves every row.
   always_ff @(posedge clk) begin
     if (reset) begin
       bc_row_applied <= '0;
-      clear_q        <= '0;
+      release_q      <= '0;
+      check_q        <= '0;
+      marked_q       <= '0;
       loaded_q       <= '0;
     end else begin
       bc_row_applied <= bc_row & ~load[0] & ~load[1];
-      clear_q        <= clear_next;
-      loaded_q       <= load[0] | load[1];
+      release_q      <= {3{release_next}};
+      check_q        <= {3{check_next}};
+      marked_q       <= {3{|mark_any}};
+      loaded_q       <= {3{load[0] | load[1]}};
     end
   end
 
-  assign clear = clear_q & ~loaded_q;
+  assign row_clear = (release_q[2] | (check_q[2] & ~{HOLD_ROWS{marked_q[2]}})) & ~loaded_q[2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      clear[p] = (release_q[p] | (check_q[p] & ~{HOLD_ROWS{marked_q[p]}})) & ~loaded_q[p];
+    end
+  end
 
   always_ff @(posedge clk) begin
     bc_orig_row_q <= bc_orig_row;
@@ -177,7 +195,7 @@ module ras_retiring_hold
         if (load[0][h] || load[1][h]) begin
           state_q[h] <= ROW_WAIT;
           pending[h] <= load[0][h] ? ~bypass_grant[0] : ~bypass_grant[1];
-        end else if (clear[h]) begin
+        end else if (row_clear[h]) begin
           state_q[h] <= ROW_FREE;
           pending[h] <= 1'b0;
         end else begin

@@ -18,13 +18,12 @@ module ras_status_ingress
   output logic                sch_sts_ready,
   input  logic [STS_W-1:0]    sch_sts_data,
 
-  // Entry named by the status
+  // Entry named by the status, decoded by the queue
   output logic [D-1:0]        sts_onehot,
-  input  logic                entry_valid,
-  input  logic                entry_read,
-  input  logic                entry_issued,
-  input  logic [GEN_W-1:0]    entry_gen,
-  input  logic                entry_owed,
+  output logic [D-1:0]        sts_ctl_onehot,
+  output logic [1:0]          sts_valid,
+  output logic [1:0][GEN_W-1:0] sts_gen,
+  input  logic                sts_current,
   input  logic [BANK_W-1:0]   entry_bank,
   input  logic [ROW_W-1:0]    entry_row,
   input  logic                entry_tslot_hit,
@@ -35,8 +34,6 @@ module ras_status_ingress
   output logic [TSLOT_W-1:0]  table_slot,
   input  logic [ROW_W-1:0]    table_orig_row,
 
-  output logic                sts_current,
-  output logic                sts_stale,
   output logic                sts_poison,
   output logic [SLOT_W-1:0]   sts_slot,
 
@@ -56,8 +53,12 @@ module ras_status_ingress
   // ==========================================================================
   // Input register, entry decoded ahead of the register
   // ==========================================================================
+  // A second copy of the one-hot entry serves the status decode alone, apart
+  // from the wide field lookup, with valid and generation once for each half
+  // of the queue.
+  logic [1:0]            valid_copy_q;
+  logic [1:0][GEN_W-1:0] gen_copy_q;
   logic                valid_q;
-  logic [GEN_W-1:0]    gen_q;
   logic                ue_q;
   logic                ce_q;
   logic                ready_q;
@@ -77,9 +78,11 @@ module ras_status_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q        <= 1'b0;
+      valid_copy_q   <= '0;
       poison_pending <= 1'b0;
     end else begin
       valid_q        <= sch_sts_valid & ready_q;
+      valid_copy_q   <= {2{sch_sts_valid & ready_q}};
       poison_pending <= sch_sts_valid & ready_q & sch_sts_data[STS_UE] & ~discard;
     end
   end
@@ -87,11 +90,12 @@ module ras_status_ingress
   always_ff @(posedge clk) begin
     if (sch_sts_valid && ready_q) begin
       for (int i = 0; i < D; i++) begin
-        sts_onehot[i] <= (entry_in == ENTRY_W'(i));
+        sts_onehot[i]     <= (entry_in == ENTRY_W'(i));
+        sts_ctl_onehot[i] <= (entry_in == ENTRY_W'(i));
       end
-      gen_q <= sch_sts_data[STS_GEN_LSB +: GEN_W];
-      ue_q  <= sch_sts_data[STS_UE];
-      ce_q  <= sch_sts_data[STS_CE];
+      gen_copy_q <= {2{sch_sts_data[STS_GEN_LSB +: GEN_W]}};
+      ue_q       <= sch_sts_data[STS_UE];
+      ce_q       <= sch_sts_data[STS_CE];
     end
   end
 
@@ -100,11 +104,8 @@ module ras_status_ingress
   // ==========================================================================
   // An entry index beyond the queue depth gives an all-zero one-hot, so the
   // entry reads as free and the status is discarded as stray.
-  logic active;
-
-  assign active      = valid_q & ~discard & entry_valid & entry_read;
-  assign sts_current = active & entry_issued & (gen_q == entry_gen);
-  assign sts_stale   = active & (gen_q != entry_gen) & entry_owed;
+  assign sts_valid   = valid_copy_q & ~{2{discard}};
+  assign sts_gen     = gen_copy_q;
   assign sts_poison  = ue_q;
   assign sts_slot    = entry_slot;
 

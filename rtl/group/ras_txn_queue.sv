@@ -26,21 +26,19 @@ module ras_txn_queue
 
   // Status lookup and update
   input  logic [D-1:0]                     sts_onehot,
-  output logic                             sts_entry_valid,
-  output logic                             sts_entry_read,
-  output logic                             sts_entry_issued,
-  output logic [GEN_W-1:0]                 sts_entry_gen,
-  output logic                             sts_entry_owed,
+  input  logic [D-1:0]                     sts_ctl_onehot,
+  input  logic [1:0]                       sts_valid,
+  input  logic [1:0][GEN_W-1:0]            sts_gen,
   output logic [BANK_W-1:0]                sts_entry_bank,
   output logic [ROW_W-1:0]                 sts_entry_row,
   output logic                             sts_entry_tslot_hit,
   output logic [TSLOT_W-1:0]               sts_entry_tslot,
   output logic [SLOT_W-1:0]                sts_entry_slot,
-  input  logic                             sts_current,
-  input  logic                             sts_stale,
+  output logic                             sts_current,
 
-  // Broadcast
-  input  logic                             bc_redirect,
+  // Broadcast, the kind and owner flags ahead of the group's input register
+  input  logic                             bc_remap_next,
+  input  logic                             bc_local_next,
   input  logic [BANK_W-1:0]                bc_bank,
   input  logic [ROW_W-1:0]                 bc_old_row,
   input  logic [ROW_W-1:0]                 bc_new_row,
@@ -78,6 +76,7 @@ module ras_txn_queue
 );
 
   localparam int PAIRS = D * (D - 1) / 2;
+  localparam int HALF  = (D + 1) / 2;
 
   function automatic int pair(int older, int younger);
     return older * D - older * (older + 1) / 2 + younger - older - 1;
@@ -103,7 +102,6 @@ module ras_txn_queue
   logic [D-1:0][SLOT_W-1:0]    slot_q;
 
   logic [PAIRS-1:0]            older_q;
-  logic                        sts_entry_done;
 
   logic                        sel_valid_q;
   logic [D-1:0]                sel_onehot_q;
@@ -120,16 +118,38 @@ module ras_txn_queue
   // ==========================================================================
   logic [D-1:0] alloc_onehot;
 
+  // Looked ahead by groups of entries rather than as a chain of all the
+  // earlier ones
+  localparam int GROUP  = 6;
+  localparam int GROUPS = (D + GROUP - 1) / GROUP;
+
+  logic [GROUPS-1:0] group_full;
+
   always_comb begin
-    logic found;
-    found        = 1'b0;
-    alloc_onehot = '0;
-    alloc_index  = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_full[g] = 1'b1;
+      for (int i = g * GROUP; i < (g + 1) * GROUP && i < D; i++) begin
+        group_full[g] = group_full[g] & valid_q[i];
+      end
+    end
+  end
+
+  always_comb begin
+    logic earlier_full;
+    logic earlier_local;
+    alloc_index = '0;
     for (int i = 0; i < D; i++) begin
-      if (!valid_q[i] && !found) begin
-        alloc_onehot[i] = 1'b1;
-        alloc_index     = IDX_W'(i);
-        found           = 1'b1;
+      earlier_full  = 1'b1;
+      earlier_local = 1'b1;
+      for (int g = 0; g < i / GROUP; g++) begin
+        earlier_full = earlier_full & group_full[g];
+      end
+      for (int j = (i / GROUP) * GROUP; j < i; j++) begin
+        earlier_local = earlier_local & valid_q[j];
+      end
+      alloc_onehot[i] = ~valid_q[i] & earlier_full & earlier_local;
+      if (alloc_onehot[i]) begin
+        alloc_index = alloc_index | IDX_W'(i);
       end
     end
   end
@@ -138,12 +158,6 @@ module ras_txn_queue
   // Status lookup
   // ==========================================================================
   always_comb begin
-    sts_entry_valid     = 1'b0;
-    sts_entry_read      = 1'b0;
-    sts_entry_issued    = 1'b0;
-    sts_entry_done      = 1'b0;
-    sts_entry_gen       = '0;
-    sts_entry_owed      = 1'b0;
     sts_entry_bank      = '0;
     sts_entry_row       = '0;
     sts_entry_tslot_hit = 1'b0;
@@ -151,12 +165,6 @@ module ras_txn_queue
     sts_entry_slot      = '0;
     for (int i = 0; i < D; i++) begin
       if (sts_onehot[i]) begin
-        sts_entry_valid     = sts_entry_valid | valid_q[i];
-        sts_entry_read      = sts_entry_read | ~op_q[i];
-        sts_entry_issued    = sts_entry_issued | issued_q[i];
-        sts_entry_done      = sts_entry_done | done_q[i];
-        sts_entry_gen       = sts_entry_gen | gen_q[i];
-        sts_entry_owed      = sts_entry_owed | owed_q[i];
         sts_entry_bank      = sts_entry_bank | bank_q[i];
         sts_entry_row       = sts_entry_row | row_q[i];
         sts_entry_tslot_hit = sts_entry_tslot_hit | tslot_hit_q[i];
@@ -166,6 +174,22 @@ module ras_txn_queue
     end
   end
 
+  // Each entry checks the status itself, so the decode is a flat OR of
+  // per-entry terms rather than a compare behind the field lookup
+  logic [D-1:0] current;
+  logic [D-1:0] stale;
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      current[i] = sts_valid[i / HALF] & sts_ctl_onehot[i] & valid_q[i] & ~op_q[i] & issued_q[i]
+                 & (gen_q[i] == sts_gen[i / HALF]);
+      stale[i]   = sts_valid[i / HALF] & sts_ctl_onehot[i] & valid_q[i] & ~op_q[i] & owed_q[i]
+                 & (gen_q[i] != sts_gen[i / HALF]);
+    end
+  end
+
+  assign sts_current = |current;
+
   // ==========================================================================
   // Row matches
   // ==========================================================================
@@ -173,71 +197,94 @@ module ras_txn_queue
   // A row entered in a broadcast cycle waits one cycle in a holding register,
   // and the select stage is cancelled meanwhile. Broadcasts are at least three
   // cycles apart, so one holding register is enough.
-  logic                 held_valid_q;
-  logic [HOLD_ROWS-1:0] held_onehot_q;
-  logic [BANK_W-1:0]    held_bank_q;
-  logic [ROW_W-1:0]     held_row_q;
+  logic                   held_valid_q;
+  logic [HOLD_ROWS-1:0]   held_onehot_q;
 
-  logic                 enter_serve;
-  logic                 enter_deferred;
-  logic [HOLD_ROWS-1:0] serve_onehot;
-  logic [BANK_W-1:0]    key_bank;
-  logic [ROW_W-1:0]     key_row;
+  logic                   bc_redirect;
+  logic                   enter_serve;
+  logic                   enter_deferred;
+  logic [HOLD_ROWS-1:0]   serve_onehot;
+  logic [1:0][BANK_W-1:0] key_bank;
+  logic [1:0][ROW_W-1:0]  key_row;
 
-  logic [D-1:0]         row_match;
-  logic [D-1:0]         bc_hit;
-  logic [D-1:0]         enter_hit;
-  logic [D-1:0]         mark;
-  logic [HOLD_ROWS-1:0] new_hits;
+  logic [D-1:0]           row_match;
+  logic [D-1:0]           bc_hit;
+  logic [D-1:0]           enter_hit;
+  logic [D-1:0]           mark;
+  logic [HOLD_ROWS-1:0]   new_hits;
 
   assign enter_serve    = ~bc_redirect & (held_valid_q | enter_valid);
   assign enter_deferred = enter_valid & (bc_redirect | held_valid_q);
   assign serve_onehot   = held_valid_q ? held_onehot_q : enter_onehot;
 
-  always_comb begin
-    if (bc_redirect) begin
-      key_bank = bc_bank;
-      key_row  = bc_old_row;
-    end else if (held_valid_q) begin
-      key_bank = held_bank_q;
-      key_row  = held_row_q;
-    end else begin
-      key_bank = enter_bank;
-      key_row  = enter_row;
-    end
-  end
+  // The row of the hold to compare next is registered one cycle ahead: the
+  // held row when one waits, else the row that the hold takes from this
+  // queue's status lookup in this cycle. The broadcast select has registers
+  // of its own, one for each half of the entries, so the key is a single
+  // mux of registers.
+  logic                   remap_q;
+  logic                   local_q;
+  logic [1:0]             key_local_q;
+  logic [1:0]             key_bc;
+  logic [BANK_W-1:0]      hold_key_bank_q;
+  logic [ROW_W-1:0]       hold_key_row_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      remap_q      <= 1'b0;
       held_valid_q <= 1'b0;
     end else begin
+      remap_q      <= bc_remap_next;
       held_valid_q <= enter_deferred;
     end
   end
 
   always_ff @(posedge clk) begin
+    local_q     <= bc_local_next;
+    key_local_q <= {2{bc_local_next}};
+  end
+
+  assign bc_redirect = remap_q & local_q;
+  assign key_bc      = {2{remap_q}} & key_local_q;
+
+  always_ff @(posedge clk) begin
     if (enter_deferred) begin
-      held_onehot_q <= enter_onehot;
-      held_bank_q   <= enter_bank;
-      held_row_q    <= enter_row;
+      held_onehot_q   <= enter_onehot;
+      hold_key_bank_q <= enter_bank;
+      hold_key_row_q  <= enter_row;
+    end else begin
+      hold_key_bank_q <= sts_entry_bank;
+      hold_key_row_q  <= sts_entry_row;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      key_bank[k] = key_bc[k] ? bc_bank : hold_key_bank_q;
+      key_row[k]  = key_bc[k] ? bc_old_row : hold_key_row_q;
     end
   end
 
   // The newest entry's row is still in the allocation register
   logic new_row_match;
+  logic new_bc_hit;
 
-  assign new_row_match = (new_row_q == key_row);
+  assign new_row_match = (new_row_q == key_row[0]);
+
+  // The newest entry against the broadcast alone, which selects the row and
+  // slot data ahead of the entry compare
+  assign new_bc_hit = bc_redirect & (new_bank_q == bc_bank) & (new_row_q == bc_old_row);
 
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      row_match[i] = valid_q[i] & (bank_q[i] == key_bank)
-                   & (new_q[i] ? new_row_match : (row_q[i] == key_row));
+      row_match[i] = valid_q[i] & (bank_q[i] == key_bank[i / HALF])
+                   & (new_q[i] ? new_row_match : (row_q[i] == key_row[i / HALF]));
       bc_hit[i]    = bc_redirect & row_match[i];
       enter_hit[i] = enter_serve & row_match[i];
       // A status decoded in the match cycle completes the entry instead. A
       // read that still owes a status of an earlier generation is not marked
       // again and completes with its current command, so it owes at most one.
-      mark[i]      = bc_hit[i] & issued_q[i] & ~op_q[i] & ~owed_q[i] & ~(sts_current & sts_onehot[i]);
+      mark[i]      = bc_hit[i] & issued_q[i] & ~op_q[i] & ~owed_q[i] & ~current[i];
     end
     for (int h = 0; h < HOLD_ROWS; h++) begin
       new_hits[h] = hold_active[h] & (hold_bank[h] == new_bank_q) & (hold_row[h] == new_row_q);
@@ -323,7 +370,8 @@ module ras_txn_queue
   assign cancel     = sel_valid_q & ((|(sel_onehot_q & held)) | enter_valid | held_valid_q | bc_redirect);
   assign load_valid = sel_valid_q & ~cancel & cmd_free;
   assign advance    = (~sel_valid_q | cmd_free) & ~cancel;
-  assign pay_ren    = advance & (|grant);
+  // One entry is granted whenever any is selectable
+  assign pay_ren    = advance & (|selectable);
   assign load_index = sel_index_q;
 
   always_comb begin
@@ -348,7 +396,7 @@ module ras_txn_queue
       sel_valid_q  <= 1'b0;
       sel_onehot_q <= '0;
     end else if (advance) begin
-      sel_valid_q  <= |grant;
+      sel_valid_q  <= |selectable;
       sel_onehot_q <= grant;
     end
   end
@@ -364,8 +412,6 @@ module ras_txn_queue
   // ==========================================================================
   logic [D-1:0] allocate;
   logic [D-1:0] load_entry;
-  logic [D-1:0] current;
-  logic [D-1:0] stale;
   logic [D-1:0] release_entry;
   logic [D-1:0] write_release;
 
@@ -373,8 +419,6 @@ module ras_txn_queue
     for (int i = 0; i < D; i++) begin
       allocate[i]      = alloc_valid & alloc_onehot[i];
       load_entry[i]    = load_valid & sel_onehot_q[i];
-      current[i]       = sts_current & sts_onehot[i];
-      stale[i]         = sts_stale & sts_onehot[i];
       write_release[i] = write_done & (write_done_index == IDX_W'(i));
       release_entry[i] = (current[i] & ~owed_q[i])
                        | (stale[i] & done_q[i])
@@ -505,17 +549,22 @@ module ras_txn_queue
       slot_r <= alloc_slot;
     end
 
+    // An enabled entry that is not the newest was hit by the broadcast
+    logic take_new;
+
+    assign take_new = new_q[i] & ~new_bc_hit;
+
     always_ff @(posedge row_clk) begin
-      row_r <= bc_hit[i] ? bc_new_row : new_row_q;
+      row_r <= take_new ? new_row_q : bc_new_row;
     end
 
     always_ff @(posedge slot_clk) begin
-      if (bc_hit[i]) begin
-        tslot_hit_r <= 1'b1;
-        tslot_r     <= bc_slot;
-      end else begin
+      if (take_new) begin
         tslot_hit_r <= new_tslot_hit_q;
         tslot_r     <= new_tslot_q;
+      end else begin
+        tslot_hit_r <= 1'b1;
+        tslot_r     <= bc_slot;
       end
     end
 
@@ -556,7 +605,7 @@ module ras_txn_queue
   // ==========================================================================
   logic status_release;
 
-  assign status_release = (sts_current & ~sts_entry_owed) | (sts_stale & sts_entry_done);
+  assign status_release = (|(current & ~owed_q)) | (|(stale & done_q));
 
   always_ff @(posedge clk) begin
     if (reset) begin
