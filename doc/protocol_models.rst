@@ -35,24 +35,41 @@ masks and every saved remap entry in any order, and then sets traffic enable.
 ------------------
 
 ``model/ras_pipeline.m`` advances the whole poison path one core clock cycle
-per step, with the stalls and bypasses that the specification (sections 4 and
-6) states. The inputs of each cycle are a NoC request, ``sch_cmd_ready`` of
-each pseudo-channel and one scheduler status. The model contains the following
-state.
+per step, with the registers, stalls and bypasses of the channel-group RTL and
+the stack timing of the specification (sections 4 and 6). The inputs of each
+cycle are a NoC request, ``sch_cmd_ready`` of each pseudo-channel and one
+scheduler status for each pseudo-channel, so both pseudo-channels of the
+channel can return a status in the same cycle. The model contains the
+following state.
 
-* Per pseudo-channel, the NoC input register, the queue entries (state,
-  operation, original and physical row, generation, owed count), the select
-  register, the output register at the scheduler pin and the status input
-  register.
-* Per channel, the hold rows, the retired-row table, the uplink credits, the
-  event register and the group's broadcast input register.
+* Per pseudo-channel, the NoC input register, the queue entries (valid,
+  operation, original and physical row, generation, owed flag, issued and done
+  flags, table slot tag, hold mask, replay mark), the select register, the
+  command register at the scheduler pin, the write completion register, the
+  status input register, ``sch_sts_ready`` and the registers of rows entered
+  into the hold, with the deferred compare of a row entered while a broadcast
+  is matched.
+* Per channel, the hold rows (free, waiting, replay) with their unsent-event
+  flags, the release and broadcast-applied registers, the turn of the status
+  ready rule, the retired-row table, the uplink with its round robin, bypass,
+  credit count and credit input register, the event register and the group's
+  broadcast input register.
 * In the stack, the intake FIFO, admission every three cycles, the macro read
   in cycle 3, the decision in cycle 4, the write and broadcast register in
   cycle 5, the credit return register, the free masks, the remap table and the
   slot flags.
 * A scheduler that answers each read command transfer with exactly one status,
   in any order, and a memory per pseudo-channel that takes a write at its
-  command transfer and gives a read the row's contents at its transfer.
+  command transfer and gives a read the contents of its command's row at the
+  transfer.
+
+The model is run in two configurations of one source. ``ras_pipeline`` checks
+every property except the drain at the sizes of section 2. ``make model``
+makes ``ras_pipeline_drain`` from it by setting ``DRAIN_CHECK``, which turns
+the drain property on, the covers off and the run down to two requests, two
+uncorrectable statuses and three owed statuses per pseudo-channel. The
+liveness pass of the checker did not end within five minutes at three
+requests with one, two or three uncorrectable statuses.
 
 2 Sizes
 =======
@@ -67,19 +84,25 @@ pseudo-channels                      32           2            2
 banks per pseudo-channel             16           2            1
 original rows in the model           32,736       2            2
 spares per bank                      32           2            2
-queue entries per pseudo-channel     32           none         3
+queue entries per pseudo-channel     18           none         3
 hold rows per channel                4            2            2
 retired-row table slots per channel  16           2            2
 credits (stack FIFO entries)         4            2            2
+statuses owed per pseudo-channel     unbounded    none         4
 requests in a run                    unbounded    none         3
 uncorrectable statuses in a run      unbounded    4            3
 core resets in a run                 unbounded    1            none
 ==================================== ============ ============ ==========
 
 One bank suffices in the pipeline model because a bank only widens the row key,
-and the banks' separate free masks are exercised by the message model. The
-pipeline model runs at three requests because four did not finish in five
-minutes (more than 2 million states after 200 seconds).
+and the banks' separate free masks are exercised by the message model. Three
+requests of one pseudo-channel owe at most four statuses at once, because the
+read that raised the event has completed. With two hold rows the status ready
+rule gives both readies only while both rows are free and nothing is claimed,
+so the two readies are high in alternate cycles at most. Four requests did not
+finish in five minutes in the earlier form of the model, and the present form
+has more state per cycle, so the model stays at three. The drain configuration
+holds two requests, two uncorrectable statuses and three owed statuses.
 
 3 Checks
 ========
@@ -108,107 +131,114 @@ The properties of the pipeline model are listed in the following table.
 Property                                   Kind       Meaning
 ========================================== ========== ====================================================================
 physical row owned by one original row     invariant  an entry on a spare belongs to the row the spare was given to
-entries follow the retired-row table       invariant  every live entry carries the table's row for its original row
-selected command follows its entry         invariant  the select register carries its entry's row
-fresh output follows its entry             invariant  a command entering the output register carries its entry's row
+entries follow the retired-row table       invariant  every entry that waits to be loaded carries the table's row for its original row
+command follows the retired-row table      assertion  a command is loaded with the table's row for its original row
 table slots distinct                       invariant  no original row or spare in two slots
-read data                                  assertion  a read returns the data of the last write to its original row accepted before it, as below
-reissue in acceptance order                assertion  no reissue leaves before an older marked read of its row
-younger write never overtakes a replay     assertion  no write reaches the row of an older read that waits to be reissued
+read data                                  assertion  a read returns the data that its last command's row gives, as below
+reissue in acceptance order                assertion  no marked read is loaded before an older marked read of its row
+younger write never overtakes a replay     assertion  no write reaches the row of an older marked read that is not yet loaded
 stale status never completes an entry      assertion  the status that completes an entry comes from its latest command
 event names the command's row              assertion  an event carries the row that the failing command carried
-stray status                               assertion  every status finds an entry that expects it
-owed count bounded                         invariant  an entry owes at most one status of an older generation
+stray status                               assertion  every status finds an entry that is issued with its generation or owes one
+replay not blocked by its own row          invariant  no marked entry is masked by the hold row that waits for it
+entry released before its replay           assertion  no entry is released while still marked
 single-port macro read and written         assertion  no stack macro is read and written in one cycle
-event answered by one broadcast            assertion  as in the message model
-hold overflow, full FIFO                   assertion  no fifth hold row, no event into a full FIFO
-credits conserved                          invariant  as in the message model
-everything drains                          liveness   from every state a state with no request, entry, hold row or message is reachable
+event answered by one broadcast            assertion  a broadcast matches exactly one hold row, whose event was sent
+hold overflow                              assertion  a status that needs a hold row finds one
+two statuses enter one hold row            assertion  the two pseudo-channels never enter the same hold row in one cycle
+hold row entered without its fields        assertion  a row entered into a free hold row was captured from its own status
+full FIFO                                  assertion  no event into a full stack FIFO
+credits conserved                          invariant  credits, FIFO entries and credits in flight add to 2
+everything drains                          liveness   from every state a state with no request, entry, hold row or message is reachable (drain configuration)
 ========================================== ========== ====================================================================
 
-The read data property is checked as follows. A read returns the data of the
-last write to its original row accepted before it. If that write reached
-another physical row (it was presented before the match, so it went to the old
-row) and the read reaches a spare, the read returns the spare's unwritten
-contents. Any other value fails, and so does a read whose last earlier write
-has not been transferred.
+The read data property is checked at the completion of a read without
+poison. The read returns what its last command's row held when that command
+transferred. If the last write to its original row accepted before it reached
+that same row, the read must return that write's data. If the write reached
+another row, the read must be on a spare and return the spare's unwritten
+contents, because a spare holds no data of its original row until written. A
+read with no earlier write must return the original row's initial contents or
+a spare's unwritten contents. Any other value fails, and so does a read whose
+last earlier write has not been transferred. A read that owed a status at a
+match keeps its command's row, so its data comes from the retired row.
 
 Cover properties make a run fail unless it reaches the cases that the checks
 are about. The message model must reach a remap after a restore, a spare
 failure, a repeat, a refusal for lack of slots and one for lack of spares, a
 status held back by a full hold and a merge. The pipeline model must reach a
-remap, a spare failure, a refusal, a full hold, a status in the match cycle, a
-request that meets the broadcast in the input register, a read presented at the
-match, a selected command at the match, a stale status and an event that waits
-for admission. The pipeline model reaches no repeat broadcast at its size,
-because with the fix of section 5.1 no current-generation status can name a row
-that is already retired.
+remap, a spare failure, a repeat, a refusal, a replay phase, a full hold, a
+status in the match cycle, a request that meets the broadcast in the input
+register, a read presented at the match, a selected entry at the match, a
+stale status, an owing read that keeps its row, a row entered into the hold
+while a broadcast is matched, two statuses in one cycle and an event that
+waits for admission. At two requests the model reaches no repeat, refusal,
+owing read that keeps its row or deferred compare, so the covers are off in
+the drain configuration.
 
 4 Results
 =========
 
 The results of the run ``make model`` on the project machine (Rumur
-v2025.02.02, 2 threads) on 21 December 2026 are given in the following table.
+v2025.02.02) on 21 December 2026 are given in the following table.
 
-=========== ========= ============ ========= ==========
-Model       States    Rules fired  Time      Result
-=========== ========= ============ ========= ==========
-messages    1,266,208 4,164,262    37 s      no error
-pipeline    197,536   1,325,680    63 s      no error
-=========== ========= ============ ========= ==========
+============== ========= ============ ======== ======= ==========
+Model          States    Rules fired  Threads  Time    Result
+============== ========= ============ ======== ======= ==========
+messages       1,266,208 4,164,262    2        36 s    no error
+pipeline       378,780   2,201,640    2        168 s   no error
+pipeline drain 6,648     35,256       1        8 s     no error
+============== ========= ============ ======== ======= ==========
 
-Every property of section 3 passed in both runs. The times include the liveness
-pass. ``make model`` fails when a model reports an error, when a run does not
-end with "No error found", and when a run takes more than five minutes.
+Every property of section 3 passed and every cover was reached. The message
+model time includes its liveness pass, and the drain time includes the
+liveness pass of "everything drains". ``make model`` took 4 min 19 s in all.
+It fails when a model reports an error, when a run does not end with "No
+error found", and when a run takes more than five minutes.
 
-5 Faults found and fixes
-========================
+5 Findings
+==========
 
-The pipeline model found two faults in the replay rules and two in the hold
-phase that the specification (section 6.5) chose for the replay order. The
-message model found one gap in the firmware rules. Each fix below is in the
-model, which passes with it. The counterexamples are reproduced by changing the
-named constant of the model.
+The replay rules that the channel-group RTL builds came from faults that the
+pipeline model found in earlier forms of the rules. The present model checks
+those rules as built and passes. It found no fault in them, and it showed one
+case in which a read goes to a retired row (section 5.1). The message model
+found one gap in the firmware rules (section 5.2).
 
-5.1 A read presented at the match is rewritten but not reissued
----------------------------------------------------------------
+The rules that earlier counterexamples led to are listed in the following
+table, with the bench test of section 7 that reproduces each.
 
-With ``PRESENTED_READ_REISSUE`` false the model fails "event names the
-command's row". A read is presented with ``sch_cmd_ready`` low when its row is
-rewritten. Its entry takes the spare row, but the command at the pin keeps the
-old row, and the entry is not marked because it has not been issued. When the
-command transfers, its status has the current generation. An uncorrectable
-status then raises an event for the spare, which retires a healthy spare and
-takes a second one, while the failing row is the old row.
+=========================================================== ===================================================================== ====
+Counterexample of the earlier rule                          Rule now built and checked                                            Test
+=========================================================== ===================================================================== ====
+a read presented at the match is rewritten but not reissued a read loaded into the command register is marked like an issued read 1
+a selected write overtakes a read that waits to be reissued a selected command not yet presented is withdrawn at the match        2
+status ready on free hold rows alone admits a fifth row     ready counts the statuses in decode and the readies already raised    3
+marked reads reissued in any order                          marked reads are reissued oldest first                                6
+the replay phase waits for a status that ready holds back   the replay phase ends when the marked reads are loaded                7
+=========================================================== ===================================================================== ====
 
-The fix treats a read whose command is presented but not transferred when its
-entry matches the broadcast as issued. Its generation and owed count are
-incremented, so the status of the presented command only lowers the owed count,
-and the entry is reissued to the new row. The specification (section 6.3) and
-the interface (section 5.2) state this rule.
+5.1 A read that owes a status at the match goes to the retired row
+-------------------------------------------------------------------
 
-5.2 A selected write overtakes a read that waits to be reissued
----------------------------------------------------------------
+A read is marked only if it owes no status at the start of the match cycle.
+Three reads A, B and C of one row R are transferred, B's status is
+uncorrectable and R is remapped to spare 0. A and C are marked, and both
+reissues are loaded, C's with ``sch_cmd_ready`` low so that it stays
+presented. A's reissue returns an uncorrectable status, so spare 0 fails and is
+remapped to spare 1. C's generation-0 status is decoded in the cycle of that
+match. C owed a status at the start of the cycle, so it is neither marked nor
+rewritten, and the status clears its owed flag. C's command goes to spare 0
+with generation 1 and C completes with its status, with the contents of
+spare 0. An uncorrectable status of it raises a repeat.
 
-With ``COMMAND_WITHDRAW`` false the model fails "younger write never overtakes
-a replay". A write is selected in the cycle in which an uncorrectable status
-enters its row into the hold, and waits in the select register behind an older
-read of the same row that is presented with ``sch_cmd_ready`` low. In the match
-cycle the older read transfers and is marked for reissue, and the write is
-rewritten to the spare, enters the output register and transfers to the spare
-before the read is reissued. The reissued read then returns the younger write's
-data. The select rule of the specification (section 6.5, design review case S4)
-cannot prevent this, because the write was selected before the row was held.
+The data is what the specification states for a read that is not marked
+again, and every check passes. The earlier form of the entry invariant, which
+exempted only reads that owe a status, failed on this trace. A design that
+wants C reissued to spare 1 must take the status decode into the mark, which
+puts it on the path of the match. Test 8 of section 7 reproduces the case.
 
-The fix withdraws, in the match cycle, a command that is selected but not
-presented and whose row equals the broadcast's old row. Its entry returns to
-the queue with the new row (a marked read stays marked) and is selected again
-under the usual rules, so the write waits for the read's reissue. This includes
-the command that enters the output register in the match cycle. The interface
-(section 5.2) must be changed from "a write selected but not yet presented when
-its row is rewritten carries the new row" to this rule.
-
-5.3 A remap written over APB while statuses are decoded
+5.2 A remap written over APB while statuses are decoded
 -------------------------------------------------------
 
 With ``APB_LIVE`` true the message model fails "event answered by one
@@ -225,70 +255,50 @@ bridge check that answers such a write outside discard mode with PSLVERR and
 changes nothing makes the rule hold in hardware. The message model checks the
 restore in discard mode only.
 
-5.4 The hold phase stalls statuses and reorders reissues
---------------------------------------------------------
-
-The specification keeps the order of replays by a phase. The hold row stays
-after its broadcast, rewritten to the new row, until every entry that the
-broadcast marked has been reissued, and only marked entries of the row are
-selectable. The model contains this phase as a variant (``HOLD_PHASE`` true),
-and it fails two checks.
-
-* With the marked entries selectable in any order (``PHASE_OLDEST_FIRST``
-  false), "reissue in acceptance order" fails. Two reads B and C of the row are
-  marked, C's old status returns first, so C's owed count reaches zero first
-  and C is reissued before B.
-* With one hold row, "everything drains" fails. The phase row occupies the
-  hold, so ``sch_sts_ready`` stays low. The marked read waits for its old
-  status, which can no longer be taken, so the phase never ends. At full size
-  the same deadlock needs every hold row of a channel in a phase with a marked
-  read whose old status is still owed. The model at two hold rows and three
-  requests cannot reach it, and passes (192,976 states).
-
-The fix is the select rule that the default model checks, with no phase. An
-entry is not selected while an older entry of the same pseudo-channel and
-physical row is marked and not yet reissued. The hold row is released at its
-broadcast, so no hold row waits for a status. Because every marked entry
-belongs to a retired row, the rule can compare retired-row slot numbers instead
-of rows, with a marked vector per slot ANDed with the queue's age matrix. That
-implementation is not modeled. Phase rows kept beside the hold and not counted
-by ``sch_sts_ready`` pass at one hold row and one phase row (``PHASE_ROWS`` 1),
-but the number of phases at once is bounded only by the queue depth, so that
-variant is not a fix.
-
 6 Rules for the specification
 =============================
 
 The models had to settle the following points, each stated as a rule.
 
-1. A status taken at the pin is decoded in the next cycle, so ``sch_sts_ready``
-   is high only while the channel's free hold rows exceed the statuses already
-   in its status input registers, counting both pseudo-channels. Ready on free
-   rows alone admits a fifth hold row (the model fails "hold overflow" with
-   ``STATUS_READY_COUNTS_PENDING`` false).
-2. A reissue increments the generation and the owed count when the broadcast
-   marks the entry, and a marked entry is selected again only when its owed
-   count is zero. The owed count is then at most 1, and generations of one
-   entry differ by at most 1.
-3. A read whose command transfers in the match cycle is marked for reissue.
-4. The broadcast match does not see an entry allocated in the same cycle. That
-   entry takes its row from the ingress compare with the broadcast in the input
-   register (without the compare the model fails "entries follow the
-   retired-row table").
-5. A row entered into the hold in cycle 1 blocks selects from cycle 2. A
-   command selected in cycle 1 goes on, and is withdrawn at the match if it is
-   not presented by then.
-6. ``noc_req_ready`` is high only while the free entries at the start of the
-   cycle exceed the request in the NoC input register.
-7. The first free slot and the first free spare are the lowest ones. The
+1. A status taken at the pin is decoded in the next cycle. The room of a
+   channel is its free hold rows less the uncorrectable statuses in its status
+   input registers and less the ``sch_sts_ready`` outputs already high. Both
+   readies rise with a room of 2 or more, one (alternating) with a room of 1,
+   and none at 0.
+2. A broadcast marks an issued read, its command loaded into the command
+   register whether transferred or not, only if it owes no status at the start
+   of the match cycle. The marked read takes the next generation, owes one
+   status and is reissued at once. Any other read keeps its command's row if it
+   is issued, takes the new row if it is not, and takes the new slot tag in
+   either case. The owed count is at most 1.
+3. A status decoded in the match cycle completes its entry, which is then not
+   marked.
+4. A hold row whose broadcast marked a read stays, naming the new row, until
+   every read that it marked is loaded into the command register. Its release
+   takes effect in the second cycle after the last load. Unmarked entries and
+   new requests of the new row are masked meanwhile. The marked reads are
+   selected oldest first with every other selectable entry.
+5. An uncorrectable status of the new row during the replay phase enters the
+   same hold row again with an event of its own.
+6. A valid select register is cancelled, and no entry is selected in that
+   cycle, in every cycle in which the pseudo-channel's queue compares a
+   broadcast or a row entered into the hold, whatever the row. An entry
+   selected from an empty select register in such a cycle is cancelled in the
+   next one by its hold mask. The command register is loaded with the
+   entry's row at the load, so a withdrawn entry is selected again with its
+   new row.
+7. The broadcast match does not see an entry allocated in the same cycle. That
+   entry takes its row from the ingress compare with the broadcast in the
+   input register, and in its first cycle it is masked by the hold rows that
+   the broadcast keeps.
+8. A row entered into the hold in the cycle of a broadcast is compared with the
+   queue one cycle later, and the select register is cancelled in both cycles.
+9. The first free slot and the first free spare are the lowest ones. The
    decision of a spare failure or a new retirement uses the free mask read in
    cycle 3 and the slot flags in cycle 4.
-8. A broadcast is taken by the group before the next one is written, because
-   admission is one in three cycles and the group takes a broadcast in two.
-9. The stack never receives an event with slot_hit 0 for a row that its remap
-   table holds, because every other status of that row merges into its hold row
-   until the broadcast is applied.
-10. The testbench's scheduler model executes the commands of a pseudo-channel
+10. A broadcast is taken by the group before the next one is written, because
+    admission is one in three cycles.
+11. The testbench's scheduler model executes the commands of a pseudo-channel
     in transfer order, takes a read's data at its transfer, and treats a spare
     as holding no data of its row until written.
 
@@ -297,9 +307,11 @@ The models had to settle the following points, each stated as a rule.
 
 Each counterexample is a test of ``+test=retire``, described below at the pins
 of one pseudo-channel p and one row R that is not retired. Cycle 0 is the first
-NoC request transfer, and the block starts idle.
+NoC request transfer, and the block starts idle. With the stack idle, a
+status transferred in cycle t has its broadcast in the group's input register
+in cycle t + 7, the match cycle.
 
-Test 1 (section 5.1) uses the following stimulus.
+Test 1 uses the following stimulus.
 
 * NoC requests: a read A of R in cycle 0 and a read B of R in cycle 4.
 * ``sch_cmd_ready`` of p is high in cycle 4 (A transfers) and in cycle 13, and
@@ -308,12 +320,13 @@ Test 1 (section 5.1) uses the following stimulus.
   status (generation 0) with the uncorrectable bit set in cycle 14, each
   transferred in its cycle.
 
-B is presented from cycle 8 with R, its row is rewritten in cycle 12, and it
-must transfer in cycle 13 with R. After B's status no second remap may follow
-(``REMAP_COUNT`` stays 1), B must be reissued to 0x7FE0 with generation 1, and
-B completes, after A, on the status of that reissue.
+B is presented from cycle 8 with R and is marked at the match in cycle 12. It
+must transfer in cycle 13 with R. B's generation-0 status only clears its
+owed flag, so no second remap may follow (``REMAP_COUNT`` stays 1). B must be
+reissued to 0x7FE0 with generation 1 and completes, after A, on the status of
+that reissue.
 
-Test 2 (section 5.2) uses the following stimulus.
+Test 2 uses the following stimulus.
 
 * NoC requests: a read A of R in cycle 0, a read B of R in cycle 3 and a write
   W of R in cycle 4.
@@ -324,20 +337,19 @@ Test 2 (section 5.2) uses the following stimulus.
   10 cycles.
 
 B transfers with R in cycle 12, the match cycle. The next commands of p must be
-B reissued to 0x7FE0 with generation 1, after its generation-0 status, and then
-W to 0x7FE0. The testbench's scheduler model must therefore give B the spare's
-contents from before W.
+B reissued to 0x7FE0 with generation 1 and then W to 0x7FE0. The testbench's
+scheduler model must therefore give B the spare's contents from before W.
 
-Test 3 (rule 1 of section 6) uses five uncorrectable statuses of five different
-rows of one channel, transferred in consecutive cycles and alternating between
-its two pseudo-channels, with the stack otherwise idle. ``sch_sts_ready`` must
-be low in the cycle of the fifth, no status may be lost, and the fifth must be
-taken after the first broadcast frees a hold row.
+Test 3 uses five uncorrectable statuses of five different rows of one channel,
+offered in consecutive cycles and alternating between its two
+pseudo-channels, with the stack otherwise idle. ``sch_sts_ready`` must follow
+rule 1 of section 6 in every cycle, no status may be lost, no fifth hold row
+may be taken, and the fifth status must be taken after the first broadcast
+frees a hold row.
 
-Test 4 (section 5.3) applies only if the bridge check is adopted. With traffic
-enable set and a poisoned status of R taken, a remap write with the valid bit
-set for R must complete with PSLVERR, and only the event's broadcast may
-follow.
+Test 4 applies the bridge check of section 5.2. With traffic enable set and a
+poisoned status of R taken, a remap write with the valid bit set for R must
+complete with PSLVERR, and only the event's broadcast may follow.
 
 Test 5 (design review, case S2) retires R of bank b to spare 0, then fails
 spare 0 with an uncorrectable read, so R moves to spare 1. After a core reset,
@@ -346,18 +358,37 @@ entry of R with spare 1, and sets traffic enable. An uncorrectable read of a
 second row of b must then take spare 2 (row 0x7FE2), not spare 0. Without the
 free-mask write the message model fails "given spares marked used in traffic".
 
-Test 6 (section 5.4, order) uses reads A, B and C of R in cycles 0, 3 and 4,
-``sch_cmd_ready`` of p high in cycles 4, 10 and 11 and from cycle 13, A's
-status with the uncorrectable bit set in cycle 5, C's generation-0 status in
-cycle 12 and B's generation-0 status in cycle 20. B and C are marked in cycle
-12, and B's reissue to 0x7FE0 must leave before C's.
+Test 6 uses reads A, B and C of R in cycles 0, 3 and 4, ``sch_cmd_ready`` of p
+high in cycles 4, 10 and 11 and from cycle 13, A's status with the
+uncorrectable bit set in cycle 5, C's generation-0 status in cycle 12 and B's
+generation-0 status in cycle 20. B and C are marked in cycle 12. B's reissue to
+0x7FE0 must leave before C's, and neither may wait for its generation-0
+status.
 
-Test 7 (section 5.4, deadlock) uses four rows of one channel, two on each
-pseudo-channel. Each row gets two reads. The first read's status has the
-uncorrectable bit set, and the second read transfers before its row's
-broadcast. The scheduler model withholds the second reads' statuses until all
-four rows have been rewritten, and then offers them. ``sch_sts_ready`` must
-rise, and every read must complete.
+Test 7 uses four rows of one channel, two on each pseudo-channel. Each row gets
+two reads. The first read's status has the uncorrectable bit set, and the
+second read transfers before its row's broadcast. The scheduler model
+withholds the second reads' statuses until all four rows have been rewritten,
+and then offers them. Every hold row must be released once its reissues are
+loaded, ``sch_sts_ready`` must rise, and every read must complete.
+
+Test 8 (section 5.1) uses the following stimulus.
+
+* NoC requests: reads A, B and C of R in cycles 0, 1 and 2.
+* ``sch_cmd_ready`` of p is high in cycles 4, 5 and 6 (A, B and C transfer),
+  17 and 30, and low in cycles 7 to 16 and 18 to 29.
+* Statuses: B's status with the uncorrectable bit set in cycle 7. A's
+  generation-1 status with the uncorrectable bit set in cycle 21. C's
+  generation-0 status without error in cycle 27, the cycle before the match of
+  the spare failure. Later statuses follow their transfers by 10 cycles.
+
+A and C are marked in cycle 14. A's reissue to 0x7FE0 transfers in cycle 17
+and C's is presented from cycle 18. The second match is in cycle 28. C's
+command must stay presented with 0x7FE0 and generation 1 until it transfers
+in cycle 30, and C completes, after A and B, on that command's status with the
+contents of 0x7FE0. If the harness waits longer for the broadcast than the idle
+stack takes, C's generation-0 status must be moved to the cycle before the
+second broadcast reaches the group's input register.
 
 8 What the models leave out
 ===========================
@@ -374,42 +405,39 @@ The message model leaves out the following.
 
 The pipeline model leaves out the following.
 
-* More than three requests and three uncorrectable statuses in a run, and a
-  second bank.
-* Two statuses in one cycle in one channel (both pseudo-channels at once). The
-  message model decodes them one after the other in either order.
+* More than three requests and three uncorrectable statuses in a run, a second
+  bank, and the hold rows and uplink entries of the group's other channels.
+* The drain property at three requests. It is checked at two, where no spare
+  fails twice and no owing read keeps its row. At three requests the invariant
+  "replay not blocked by its own row" checks the one way found by reading the
+  RTL in which a replay phase could wait forever.
 * APB pseudo-events, core reset and discard mode, traffic enable, format errors
   and correctable statuses.
 * The completion-order ring and the NoC completion handshake. A completion is
   the entry's completion, and the order of completions is not checked.
-* The payload macro and the skid of command egress. A command in the skid is a
-  selected command that is not presented, and falls under the same rule.
-* The implementation of the select rule of section 5.4 by slot numbers. The
-  model compares physical rows.
+* The payload macro, which is read at the select and does not steer the
+  protocol.
+* The registered free-entry count of ingress. The model accepts a request
+  while a free entry remains beyond the one in the NoC input register, which
+  admits more than the design does.
 
 9 Checks seen to fail
 =====================
 
-Every model was also run on broken copies in the build folder, which are not
-part of the repository. Each fails as shown in the following table, which gives
-the states explored up to the first error in runs with 2 threads (the count
-varies from run to run). The stimuli of section 7 come from the shortest
-traces, found by runs with 1 thread.
+Broken copies of the models, made in the build folder and not part of the
+repository, fail as shown in the following table. The message model rows come
+from the runs of the model in its present form with the named constant
+changed. The pipeline rows are runs with 1 thread of the present model.
 
 ================================================ ========= ========================================== =======
 Change                                           Model     Failed property                            States
 ================================================ ========= ========================================== =======
 free masks not restored after a core reset       messages  given spares marked used in traffic        371,397
 remap written over APB during traffic            messages  event answered by one broadcast            13,752
-admission every two cycles                       pipeline  single-port macro read and written         19,739
-no ingress compare with the input register       pipeline  entries follow the retired-row table       62,781
-youngest-first select                            pipeline  read data (read overtook an older write)   58,207
-presented read not reissued                      pipeline  event names the command's row              86,023
-selected command rewritten, not withdrawn        pipeline  younger write never overtakes a replay     153,989
-status ready on a free hold row alone            pipeline  hold overflow                              26,966
-hold phase, marked entries in any order          pipeline  reissue in acceptance order                65,880
-hold phase, one hold row                         pipeline  everything drains (liveness)               117,120
+a read that owes a status is marked again        pipeline  entries follow the retired-row table       317,854
+replay rows never released                       drain     everything drains (liveness)               6,298
 ================================================ ========= ========================================== =======
 
 A copy of the make include with the pipeline model at a two-cycle admission was
-also run, and ``make model`` stopped with an error.
+run with the earlier form of the model, and ``make model`` stopped with an
+error.

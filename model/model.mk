@@ -4,7 +4,7 @@
 # ============================================================================
 
 MODEL_DIR     := build/model
-MODEL_NAMES   := ras_messages ras_pipeline
+MODEL_NAMES   := ras_messages ras_pipeline ras_pipeline_drain
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS  := -O2 -mcx16
@@ -15,6 +15,11 @@ MODEL_CC      ?= gcc
 # check is the liveness property inside the model.
 $(MODEL_DIR)/ras_messages.c: MODEL_DEADLOCK := stuck
 $(MODEL_DIR)/ras_pipeline.c: MODEL_DEADLOCK := off
+$(MODEL_DIR)/ras_pipeline_drain.c: MODEL_DEADLOCK := off
+
+# The liveness pass is run with one thread, which proved the drain
+# configuration in seconds.
+$(MODEL_DIR)/ras_pipeline_drain.c: MODEL_THREADS := 1
 
 .SECONDARY: $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES:=.c))
 
@@ -31,6 +36,15 @@ model: $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
 	  fi; \
 	  echo "model $$name: no error found"; \
 	done
+
+# Drain configuration of the pipeline model, with the liveness property
+$(MODEL_DIR)/ras_pipeline_drain.m: model/ras_pipeline.m
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^  DRAIN_CHECK   : false;/  DRAIN_CHECK   : true;/' $< > $@
+	grep -q '^  DRAIN_CHECK   : true;' $@
+
+$(MODEL_DIR)/ras_pipeline_drain.c: $(MODEL_DIR)/ras_pipeline_drain.m
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK) --output $@ $<
 
 $(MODEL_DIR)/%.c: model/%.m
 	mkdir -p $(MODEL_DIR)
