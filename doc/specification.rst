@@ -320,7 +320,7 @@ Command of the row                                     Row carried
 presented in cycle 2 or earlier                        can carry the original row
 presented and not transferred in the match (B + 1)     held unchanged with the original row, and a read is marked like an issued read
 selected and not yet presented in the match            withdrawn, and selected again with the new row
-any, in cycle B + 2                                    none, because the pseudo-channel's selections are cancelled in cycle B + 1
+newly loaded, in cycle B + 2                           none, because the pseudo-channel's selections are cancelled in cycle B + 1
 presented from cycle B + 3 on                          the new row
 ====================================================== ================================================================================
 
@@ -351,8 +351,8 @@ Commands to one physical row leave in acceptance order, a reissue taking the
 place of its entry. To keep this order, a hold row whose broadcast marked at
 least one entry stays in the hold after the broadcast, naming the new row,
 until every entry that the broadcast marked has been loaded into the command
-register. It is released one cycle after the last. While it lasts, the marked
-entries are reissued oldest first, and unmarked entries of the new row and new
+register. Its release is registered and takes effect in the second cycle after
+the last load. While it lasts, the marked entries are reissued oldest first, and unmarked entries of the new row and new
 requests to it are not selected. A hold row whose broadcast marked nothing is
 released after the broadcast.
 
@@ -390,22 +390,12 @@ spine and stack. The other follows the whole poison path cycle by cycle. What
 each model contains and checks, the faults it found and what it leaves out
 are given in the protocol models document.
 
-The built design keeps the rules of that document's section 6 with the
-following differences, and the rules of this section are the design's.
-
-* In the pipeline model, a marked read is reissued only when its owed status
-  has arrived. The design reissues a marked read at once and does not mark a
-  read that owes a status.
-* The pipeline model's default keeps the replay order by a select rule with no
-  phase. The design keeps the phase of section 6.5, in which the marked
-  entries go oldest first and no status is awaited, so neither the reorder nor
-  the deadlock that the protocol models document (section 5.4) reports for its
-  phase variant applies.
-* ``sch_sts_ready`` also counts the readies already raised (interface, section
-  4.3), which is stricter than the model's rule.
-
-The model results cover these rules only once the pipeline model follows
-them.
+The pipeline model follows the channel group register by register, with the
+rules of sections 6.3 to 6.5 as built: a single owed flag, no re-marking of a
+read that owes a status, the replay phase of the hold, the cancelled
+selections at the match and the ``sch_sts_ready`` rule of the interface
+(section 4.3). Its deadlock-freedom check runs at two requests only, as the
+protocol models document says.
 
 7 Clocks and modes
 ==================
