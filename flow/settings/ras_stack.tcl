@@ -10,7 +10,12 @@
 # 6.5 to 1 at the synthesized size; it is derived again when the queue depth
 # changes the group's area
 set die_height         136.080
-set min_die_width      129.168
+
+# The middle macro tier sets the width, not the area: an error map, both
+# free masks and the remap table (42.37 um) with two channels of 14 um rows
+# and their halos need 74.69 um of core. The placed cells with 20% growth
+# at the target utilization would need about 71 um.
+set min_die_width      76.032
 set target_utilization 0.62
 set layout_growth      1.20
 set core_margin        0.540
@@ -19,19 +24,26 @@ set routing_layers     M2-M5
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Error maps stand in edge columns by group, pins inward; the free masks and
-# remap table sit in the middle under the intake logic, the event log below
+# Three tiers from the intake at the north edge: error maps 0 and 2 at the
+# top, error map 1, the free masks and the remap table in the middle, error
+# map 3 and the event log at the bottom
 set error_map_pattern   {*error_map*}
 set event_log_pattern   {*event_log*}
 set free_mask_pattern   {*free_mask*}
 set remap_pattern       {*remap*}
 set index_pattern       {[^0-9]([0-9]+)[^0-9]*$}
-set intake_band         17.280
-set middle_gap          2.160
-set pipeline_channel    15.120
+set error_map_tier      {0 1 0 2}
+set min_row_length      14.000
 set macro_halo_x        1.080
 set macro_halo_y        1.080
 set pin_side_keepout    3.240
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Spread below the common target, to lower the routing demand in the two
+# channels of the middle tier, where four pin edges face each other
+set place_density      0.60
 
 # ----------------------------------------------------------------------------
 # Power
