@@ -80,6 +80,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/ras_model_pkg.sv",
   "macros": [
+    "ras_channel_group",
+    "ras_stack",
     "fakeregfile_64x64",
     "fakeregfile_128x64",
     "fakeram_256x64",

@@ -44,6 +44,7 @@ package ras_model_pkg;
     bit          sts_cur_ue;
     longint      sts_cur_cyc;
     bit          must_reissue;
+    longint      owed_clear_cyc;
     bit          done;
     bit          released;
     bit          timeout_told;
@@ -96,6 +97,35 @@ package ras_model_pkg;
     int          kind;
     bit          slot_hit;
   } event_t;
+
+  // --------------------------------------------------------------------------
+  // Command and status seen at the scheduler pins of one pseudo-channel
+  // --------------------------------------------------------------------------
+  typedef struct {
+    longint      presented;
+    longint      taken;
+    int          seq;
+    bit [14:0]   row;
+    bit [1:0]    gen;
+    bit          op;
+  } cmd_record_t;
+
+  typedef struct {
+    longint      taken;
+    int          seq;
+    bit [1:0]    gen;
+    bit          ue;
+  } sts_record_t;
+
+  // Status outcome fixed before its command is taken
+  typedef struct {
+    int          pc;
+    int          seq;
+    bit [1:0]    gen;
+    bit          ue;
+    longint      due;
+    bit          relative;
+  } sts_plan_t;
 
   // --------------------------------------------------------------------------
   // Directed NoC request

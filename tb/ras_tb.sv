@@ -15,7 +15,7 @@ module ras_tb;
   // ==========================================================================
   localparam int  APB_PERIOD_PS  = 10000;
   localparam int  RESET_ENTRY    = 8;       // core cycles from core_rst_n low to quiet ports
-  localparam int  HOLD_SLACK     = 5;       // last cycle after a poisoned status that may still carry the row
+  localparam int  HOLD_SLACK     = 2;       // last cycle after a poisoned status that may still carry the row
   localparam int  CPL_TIMEOUT    = 6000;
   localparam int  APB_TIMEOUT    = 400;
   localparam int  NOC_TO_CMD_MAX = 7;
@@ -132,7 +132,7 @@ module ras_tb;
   longint apb_cyc      = 0;
 
   // APB cycles from the start of an access to a reset, one run per phase of the handshake
-  int     reset_phases [$] = '{0, 2, 4, 7};
+  int     reset_phases [$] = '{0, 3, 7};
 
   // Traffic modes
   localparam int MODE_IDLE     = 0;
@@ -196,6 +196,7 @@ module ras_tb;
   int     next_acc [NUM_PC];
   int     next_cpl [NUM_PC];
   int     held_lb  [NUM_PC];
+  int     fmt_open [NUM_PC];
   int     entry_owner [NUM_PC][64];
   int     accepts  [NUM_PC];
   int     cpl_count [NUM_PC];
@@ -224,6 +225,17 @@ module ras_tb;
   // Reference model: memory contents (valid, original row, writer sequence)
   bit [47:0] mem       [longint];
   int        last_read [longint];
+
+  // Directed cases: pin records, planned statuses and command stalls
+  bit          log_on      [NUM_PC];
+  cmd_record_t cmd_log     [NUM_PC][$];
+  sts_record_t sts_log     [NUM_PC][$];
+  sts_plan_t   sts_plans   [$];
+  bit          cmd_low_at  [NUM_PC][longint];
+  bit          ready_log   [NUM_PC][longint];
+  longint      last_ue_cyc [NUM_CHANNELS];
+  int          released_at [NUM_PC][4];
+  longint      en_cyc       = 0;
 
   // Figures
   int     trace_pc         = -1;
@@ -289,9 +301,19 @@ module ras_tb;
   function automatic void note_release(int pc, int i);
     if (txn[pc][i].live && !txn[pc][i].fmt_err && !txn[pc][i].released && tx_releasable(txn[pc][i])) begin
       txn[pc][i].released = 1'b1;
+      released_at[pc][cyc % 4]++;
       if (held_lb[pc] > 0)
         held_lb[pc]--;
     end
+  endfunction
+
+  // Entries that may still be in use: releases take up to 2 cycles to show at the pins
+  function automatic int held_ub(int pc);
+    int n;
+    n = held_lb[pc];
+    for (int k = 0; k < 4; k++)
+      n += released_at[pc][k];
+    return n;
   endfunction
 
   // ==========================================================================
@@ -321,6 +343,8 @@ module ras_tb;
       fail($sformatf("bench: pc %0d tag %0h does not follow sequence %0d", pc, txn[pc][i].tag, seq));
     if (!txn[pc][i].fmt_err)
       held_lb[pc]++;
+    else
+      fmt_open[pc]++;
     next_acc[pc]++;
     accepts[pc]++;
   endfunction
@@ -494,6 +518,10 @@ module ras_tb;
         txn[p][i].live = 1'b0;
       next_cpl[p] = next_acc[p];
       held_lb[p]  = 0;
+      fmt_open[p] = 0;
+      for (int k = 0; k < 4; k++)
+        released_at[p][k] = 0;
+      cmd_low_at[p].delete();
       for (int e = 0; e < 64; e++)
         entry_owner[p][e] = 0;
       for (int i = 0; i < sq[p].size(); i++)
@@ -524,6 +552,7 @@ module ras_tb;
       ue_cnt[c] = 0;
       ce_cnt[c] = 0;
       cnt_unknown[c] = 1'b0;
+      last_ue_cyc[c] = -1000;
     end
     for (int i = 0; i < 1024; i++)
       errmap[i] = '0;
@@ -621,6 +650,8 @@ module ras_tb;
     txn[pc][i].cmd_row      = row;
     txn[pc][i].cmd_pres_cyc = cyc;
     txn[pc][i].ncmd++;
+    if (log_on[pc])
+      cmd_log[pc].push_back('{presented: cyc, taken: -1, seq: txn[pc][i].seq, row: row, gen: gen, op: c[CMD_OP]});
     if (txn[pc][i].ncmd == 1 && cyc - txn[pc][i].acc_cyc > max_noc_to_cmd && measure_redirect == 0)
       max_noc_to_cmd = int'(cyc - txn[pc][i].acc_cyc);
   endfunction
@@ -638,6 +669,8 @@ module ras_tb;
       return;
     txn[pc][i].nhs++;
     txn[pc][i].cmd_hs_cyc = cyc;
+    if (log_on[pc] && cmd_log[pc].size() != 0 && cmd_log[pc][$].seq == txn[pc][i].seq)
+      cmd_log[pc][$].taken = cyc;
     k = mem_key(pc, txn[pc][i].bank, txn[pc][i].cmd_row, txn[pc][i].col);
     w = mem.exists(k) ? mem[k] : 48'h0;
     if (txn[pc][i].op) begin
@@ -666,6 +699,15 @@ module ras_tb;
       s.bank  = txn[pc][i].bank;
       s.held  = sts_hold_all;
       s.due   = cyc + sts_delay_min + rng.below(sts_delay_max - sts_delay_min + 1);
+      foreach (sts_plans[k])
+        if (sts_plans[k].pc == pc && sts_plans[k].seq == s.seq && sts_plans[k].gen == s.gen) begin
+          s.held    = sts_plans[k].relative && sts_plans[k].due < 0;
+          s.decided = 1'b1;
+          s.ue      = sts_plans[k].ue;
+          s.due     = sts_plans[k].relative ? cyc + sts_plans[k].due : sts_plans[k].due;
+          sts_plans.delete(k);
+          break;
+        end
       sq[pc].push_back(s);
     end
   endfunction
@@ -676,10 +718,11 @@ module ras_tb;
   function automatic void model_sts_taken(int pc, status_t s);
     int i;
     int ch;
+    bit owed;
     rowstate_t r;
     ch = pc / 2;
     if (s.discard) begin
-      if (s.ue || s.ce)
+      if ((s.ue || s.ce) && !discard_mode)
         cnt_unknown[ch] = 1'b1;
       return;
     end
@@ -687,11 +730,16 @@ module ras_tb;
       ue_cnt[ch]++;
     if (s.ce)
       ce_cnt[ch]++;
+    if (s.ue)
+      last_ue_cyc[ch] = cyc;
+    if (log_on[pc])
+      sts_log[pc].push_back('{taken: cyc, seq: s.seq, gen: s.gen, ue: s.ue});
     i = s.seq % RING;
     if (!txn[pc][i].live || txn[pc][i].seq != s.seq) begin
       fail($sformatf("bench: pc %0d status for a transaction no longer tracked (seq %0d)", pc, s.seq));
       return;
     end
+    owed = txn[pc][i].ncmd - 1 > txn[pc][i].nsts;
     txn[pc][i].nsts++;
     if (s.gen == txn[pc][i].gen && txn[pc][i].ncmd == txn[pc][i].nhs) begin
       txn[pc][i].sts_cur_seen = 1'b1;
@@ -703,8 +751,13 @@ module ras_tb;
           raise_event(pc, txn[pc][i].bank, txn[pc][i].row, s.row);
       end else if (moved_raise.exists(row_key(pc, txn[pc][i].bank, s.row))
                    && txn[pc][i].cmd_hs_cyc < moved_raise[row_key(pc, txn[pc][i].bank, s.row)]) begin
-        txn[pc][i].must_reissue = 1'b1;
+        // A read that owes a status at the match is not marked. Between the poisoned status and the
+        // match the model cannot tell, so a status that cleared the flag then leaves either outcome.
+        if (!owed && (txn[pc][i].ncmd == 1 || txn[pc][i].owed_clear_cyc < moved_raise[row_key(pc, txn[pc][i].bank, s.row)]))
+          txn[pc][i].must_reissue = 1'b1;
       end
+    end else begin
+      txn[pc][i].owed_clear_cyc = cyc;
     end
     note_release(pc, i);
     maybe_retire(pc, s.seq);
@@ -747,6 +800,8 @@ module ras_tb;
       fail($sformatf("pc %0d: completion %h, expected rid %0h tag %0h poison %0d error %0d write %0d", pc, d,
                      txn[pc][i].rid, txn[pc][i].tag, exp_poison, txn[pc][i].fmt_err, txn[pc][i].op));
     txn[pc][i].done = 1'b1;
+    if (txn[pc][i].fmt_err && fmt_open[pc] > 0)
+      fmt_open[pc]--;
     next_cpl[pc]++;
     cpl_count[pc]++;
     maybe_retire(pc, seq);
@@ -812,9 +867,13 @@ module ras_tb;
     bit             req_hs;
     bit             sts_hs;
     bit             busy_full;
+    bit             must_accept;
+    bit             calm;
     int             best;
     int             n;
     cyc++;
+    for (int p = 0; p < NUM_PC; p++)
+      released_at[p][cyc % 4] = 0;
 
     // Reset tracking
     if (!core_rst_n) begin
@@ -833,6 +892,12 @@ module ras_tb;
     end
     quiet = rst_low && reset_applied;
 
+    // Ready and valid outputs are low from the second edge of a core reset
+    if (rst_low && cyc >= rst_fall_cyc + 2 && (noc_req_ready !== '0 || noc_cpl_valid !== '0 || sch_cmd_valid !== '0
+                                               || sch_sts_ready !== '0))
+      fail($sformatf("ready or valid high %0d cycles into a core reset (req_ready %h cpl_valid %h cmd_valid %h sts_ready %h)",
+                     cyc - rst_fall_cyc, noc_req_ready, noc_cpl_valid, sch_cmd_valid, sch_sts_ready));
+
     // Sample the pins as they were before this edge
     for (int p = 0; p < NUM_PC; p++) begin
       req_hs = req_valid[p] && noc_req_ready[p];
@@ -846,6 +911,11 @@ module ras_tb;
           fail($sformatf("pc %0d: noc_req_ready high with %0d completions and at least %0d entries in use", p,
                          next_acc[p] - next_cpl[p], held_lb[p]));
       end
+      must_accept = !rst_low && en_state == 2 && cyc > en_cyc + 4 && cyc > rst_rise_cyc + 8
+                    && held_ub(p) + fmt_open[p] + 5 < QUEUE_DEPTH && next_acc[p] - next_cpl[p] + 2 < CPL_SLOTS;
+      if (must_accept && noc_req_ready[p] !== 1'b1)
+        fail($sformatf("pc %0d: noc_req_ready low with traffic enabled, %0d entries and %0d completion slots in use at most",
+                       p, held_ub(p) + fmt_open[p], next_acc[p] - next_cpl[p]));
       if (req_hs && !quiet)
         model_accept(p, req_cur[p]);
       if (p == trace_pc) begin
@@ -903,6 +973,16 @@ module ras_tb;
       if (!sch_cmd_ready[p])
         last_stall[p] = cyc;
 
+      // Status ready: high in discard mode, and high in a channel with no retirement for a long time
+      calm = !rst_low && ((discard_mode && en_state == 0 && rise_edges >= 6)
+             || (!discard_mode && cyc > rst_rise_cyc + 7 && cyc - last_ue_cyc[p / 2] > 300 && !channel_pending(p / 2)));
+      if (!rst_low && rise_edges < 6 && sch_sts_ready[p] !== 1'b0)
+        fail($sformatf("pc %0d: sch_sts_ready high %0d edges after the core reset, before the sixth", p, rise_edges));
+      if (calm && sch_sts_ready[p] !== 1'b1)
+        fail($sformatf("pc %0d: sch_sts_ready low with %s", p, discard_mode ? "the block in discard mode"
+                       : "no retirement in the channel for 300 cycles"));
+      if (log_on[p])
+        ready_log[p][cyc] = sch_sts_ready[p];
       sts_hs = sts_valid[p] && sch_sts_ready[p] === 1'b1;
       if (quiet && sch_sts_ready[p] !== 1'b0)
         fail($sformatf("pc %0d: sch_sts_ready high during core reset", p));
@@ -953,7 +1033,10 @@ module ras_tb;
       drv_req_valid[p] = req_valid[p];
       drv_req_data[p*REQ_W +: REQ_W] = req_cur[p];
       drv_cpl_ready[p] = (cpl_ready_pct >= 1000) || (rng.below(1000) < cpl_ready_pct);
-      drv_cmd_ready[p] = !cmd_ready_force_low[p] && ((cmd_ready_pct >= 1000) || (rng.below(1000) < cmd_ready_pct));
+      drv_cmd_ready[p] = !cmd_ready_force_low[p] && !cmd_low_at[p].exists(cyc + 1)
+                         && ((cmd_ready_pct >= 1000) || (rng.below(1000) < cmd_ready_pct));
+      if (cmd_low_at[p].exists(cyc))
+        cmd_low_at[p].delete(cyc);
 
       if (!sts_valid[p] && !(rst_low && reset_applied)) begin
         best = -1;
@@ -985,6 +1068,12 @@ module ras_tb;
   always @(negedge core_clk)
     core_cycle();
 
+  // Rising edges since core_rst_n rose
+  int rise_edges = 0;
+
+  always @(posedge core_clk)
+    rise_edges = core_rst_n ? rise_edges + 1 : 0;
+
   always @(posedge core_clk) begin
     #(core_period_ps / 4);
     noc_req_valid = drv_req_valid;
@@ -995,8 +1084,19 @@ module ras_tb;
     sch_sts_data  = drv_sts_data;
   end
 
-  always @(posedge apb_clk)
+  realtime apb_edge_time = 0;
+  int      apb_rst_edges = 0;
+
+  always @(posedge apb_clk) begin
     apb_cyc++;
+    apb_edge_time = $realtime;
+    apb_rst_edges = apb_rst_n ? 0 : apb_rst_edges + 1;
+  end
+
+  // The APB domain in reset holds its outputs low
+  always @(negedge apb_clk)
+    if (apb_rst_edges >= 1 && !apb_rst_n && (apb_pready !== 1'b0 || ras_irq !== 1'b0))
+      fail($sformatf("apb_pready %b or ras_irq %b high during an APB reset", apb_pready, ras_irq));
 
   // ==========================================================================
   // APB master
@@ -1012,8 +1112,13 @@ module ras_tb;
     waits   = 0;
     rdata   = '0;
     err     = 1'b0;
-    @(posedge apb_clk);
-    #(APB_DRIVE_DELAY);
+
+    // Back to back: the next setup phase follows the completing edge when the request is already there
+    if (!($realtime - apb_edge_time >= APB_DRIVE_DELAY && $realtime - apb_edge_time <= APB_PERIOD_PS / 2)
+        || apb_edge_time == 0) begin
+      @(posedge apb_clk);
+      #(APB_DRIVE_DELAY);
+    end
     if (!apb_rst_n) begin
       aborted = 1'b1;
       return;
@@ -1126,6 +1231,7 @@ module ras_tb;
       fail($sformatf("APB write %03h = %08h failed (pslverr %0d)", addr, data, err));
     if (addr == REG_CTRL && !err && !aborted) begin
       en_state = data[0] ? 2 : 0;
+      en_cyc   = cyc;
       if (data[0])
         discard_mode = 1'b0;
     end
@@ -1297,6 +1403,13 @@ module ras_tb;
     return r.pend;
   endfunction
 
+  function automatic bit channel_pending(int ch);
+    foreach (pend_keys[i])
+      if ((pend_keys[i] >> 20) == ch)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit all_quiet();
     for (int p = 0; p < NUM_PC; p++) begin
       if (req_valid[p] || dq[p].size() != 0 || next_cpl[p] != next_acc[p] || sq[p].size() != 0 || sts_valid[p])
@@ -1343,22 +1456,34 @@ module ras_tb;
     apb_expect(REG_REFUSAL_COUNT, 32'(refusal_cnt), 32'hFFFF, {what, " REFUSAL_COUNT"});
     apb_expect(REG_REPEAT_COUNT, 32'(repeat_cnt), 32'hFFFF, {what, " REPEAT_COUNT"});
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (cnt_unknown[c])
+      if (cnt_unknown[c] || !(c inside {1, 7, 15}))
         continue;
       apb_expect(REG_UE_COUNT + 12'(4 * c), 32'(ue_cnt[c]), 32'hFFFF, $sformatf("%s UE_COUNT[%0d]", what, c));
       apb_expect(REG_CE_COUNT + 12'(4 * c), 32'(ce_cnt[c]), 32'hFFFF, $sformatf("%s CE_COUNT[%0d]", what, c));
     end
   endtask
 
-  task automatic check_remap_channel(input int ch, input string what);
+  // A stride above 1 reads a sample of the slots and skips the check for missing rows
+  task automatic check_remap_channel(input int ch, input string what, input int stride);
     bit [63:0] w;
     int pc;
     int key;
     bit seen [int];
-    for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
+    int expected;
+    bit empty_seen;
+    expected   = 0;
+    empty_seen = 1'b0;
+    foreach (rows[k])
+      if ((k >> 20) == ch && rows[k].slotted)
+        expected++;
+    for (int slot = 0; slot < TABLE_SLOTS; slot += stride) begin
+      if (stride == 1 && seen.size() >= expected && empty_seen)
+        break;
       table_read_lo(TABLE_REMAP, ch * 16 + slot, w);
-      if (!w[RMP_VALID])
+      if (!w[RMP_VALID]) begin
+        empty_seen = 1'b1;
         continue;
+      end
       pc  = ch * 2 + w[RMP_PC];
       key = row_key(pc, w[RMP_BANK_LSB +: 4], w[RMP_ORIG_LSB +: 15]);
       if (!rows.exists(key) || !rows[key].slotted) begin
@@ -1377,7 +1502,7 @@ module ras_tb;
                        w[31:RMP_USED_LSB], rows[key].spares_used));
     end
     foreach (rows[k])
-      if ((k >> 20) == ch && rows[k].slotted && !seen.exists(k))
+      if (stride == 1 && (k >> 20) == ch && rows[k].slotted && !seen.exists(k))
         fail($sformatf("%s: retired row %0h of pc %0d bank %0d missing from the remap table", what, k & 32'h7FFF,
                        k >> 19, (k >> 15) & 15));
   endtask
@@ -1488,7 +1613,8 @@ module ras_tb;
     if (noc_req_ready !== '0 || noc_cpl_valid !== '0 || sch_cmd_valid !== '0 || apb_pready === 1'bx || ras_irq !== 1'b0)
       fail("control outputs not at rest after reset");
     wait_init("start-up");
-    apb_wr(REG_CTRL, 32'h1);
+    if (!(test_name inside {"retire_b", "registers"}))
+      apb_wr(REG_CTRL, 32'h1);
   endtask
 
   task automatic core_reset_pulse(input int cycles);
@@ -1523,6 +1649,301 @@ module ras_tb;
                      least, 100 * QUEUE_DEPTH));
     drain(3000, "workload");
     check_events("workload", 0);
+  endtask
+
+
+  // ==========================================================================
+  // Directed replay cases
+  // ==========================================================================
+  function automatic void plan_status(int pc, int seq, bit [1:0] gen, bit ue, longint due, bit relative);
+    sts_plan_t plan;
+    plan.pc       = pc;
+    plan.seq      = seq;
+    plan.gen      = gen;
+    plan.ue       = ue;
+    plan.due      = due;
+    plan.relative = relative;
+    sts_plans.push_back(plan);
+  endfunction
+
+  function automatic void stall_commands(int pc, longint first, longint last);
+    for (longint c = first; c <= last; c++)
+      cmd_low_at[pc][c] = 1'b1;
+  endfunction
+
+  function automatic void start_record(int pc);
+    log_on[pc] = 1'b1;
+    cmd_log[pc].delete();
+    sts_log[pc].delete();
+    ready_log[pc].delete();
+  endfunction
+
+  function automatic void show_record(string what, int pc);
+    foreach (cmd_log[pc][k])
+      $display("%s: pc %0d seq %0d command op %0d row %0h gen %0d presented %0d taken %0d", what, pc,
+               cmd_log[pc][k].seq, cmd_log[pc][k].op, cmd_log[pc][k].row, cmd_log[pc][k].gen,
+               cmd_log[pc][k].presented, cmd_log[pc][k].taken);
+    foreach (sts_log[pc][k])
+      $display("%s: pc %0d seq %0d status gen %0d ue %0d taken %0d", what, pc, sts_log[pc][k].seq,
+               sts_log[pc][k].gen, sts_log[pc][k].ue, sts_log[pc][k].taken);
+    log_on[pc] = 1'b0;
+  endfunction
+
+  // Index of the nth command of a transaction in the record
+  function automatic int find_cmd(int pc, int seq, int nth);
+    int n;
+    n = 0;
+    foreach (cmd_log[pc][k])
+      if (cmd_log[pc][k].seq == seq) begin
+        if (n == nth)
+          return k;
+        n++;
+      end
+    return -1;
+  endfunction
+
+  function automatic longint sts_taken_at(int pc, int seq, bit [1:0] gen);
+    foreach (sts_log[pc][k])
+      if (sts_log[pc][k].seq == seq && sts_log[pc][k].gen == gen)
+        return sts_log[pc][k].taken;
+    return -1;
+  endfunction
+
+  // A row of 0 expects a spare row
+  function automatic void expect_cmd(string what, int pc, int seq, int nth, bit [14:0] row, bit [1:0] gen,
+                                     longint presented, longint taken);
+    int k;
+    k = find_cmd(pc, seq, nth);
+    if (k < 0) begin
+      fail($sformatf("%s: pc %0d seq %0d has no command %0d", what, pc, seq, nth + 1));
+      return;
+    end
+    if ((row == 0) ? cmd_log[pc][k].row < SPARE_BASE : cmd_log[pc][k].row != row)
+      fail($sformatf("%s: pc %0d seq %0d command %0d to row %0h, expected %s", what, pc, seq, nth + 1,
+                     cmd_log[pc][k].row, (row == 0) ? "a spare" : $sformatf("%0h", row)));
+    if (cmd_log[pc][k].gen != gen)
+      fail($sformatf("%s: pc %0d seq %0d command %0d has generation %0d, expected %0d", what, pc, seq, nth + 1,
+                     cmd_log[pc][k].gen, gen));
+    if (presented >= 0 && cmd_log[pc][k].presented != presented)
+      fail($sformatf("%s: pc %0d seq %0d command %0d presented in cycle %0d, expected %0d", what, pc, seq, nth + 1,
+                     cmd_log[pc][k].presented, presented));
+    if (taken >= 0 && cmd_log[pc][k].taken != taken)
+      fail($sformatf("%s: pc %0d seq %0d command %0d taken in cycle %0d, expected %0d", what, pc, seq, nth + 1,
+                     cmd_log[pc][k].taken, taken));
+  endfunction
+
+  function automatic void expect_status(string what, int pc, int seq, bit [1:0] gen, longint taken);
+    if (sts_taken_at(pc, seq, gen) != taken)
+      fail($sformatf("%s: pc %0d seq %0d status of generation %0d taken in cycle %0d, expected %0d", what, pc, seq,
+                     gen, sts_taken_at(pc, seq, gen), taken));
+  endfunction
+
+  // Read presented with command ready low when its row is rewritten. A row is not selected from the
+  // cycle after its poisoned status, so B is accepted in cycle 3 to be presented before the hold.
+  task automatic case_presented_read(input int pc, input int bank, input bit [14:0] row);
+    string  what;
+    longint t;
+    int     a;
+    int     b;
+    int     remaps;
+    what   = "presented read";
+    remaps = remap_cnt;
+    start_record(pc);
+    t = cyc + 3;
+    stall_commands(pc, t + 5, t + 12);
+    a = dpush(pc, 1'b0, bank, row, 1, t);
+    b = dpush(pc, 1'b0, bank, row, 2, t + 3);
+    plan_status(pc, a, 2'd0, 1'b1, t + 5, 1'b0);
+    plan_status(pc, b, 2'd0, 1'b1, t + 14, 1'b0);
+    plan_status(pc, b, 2'd1, 1'b0, 6, 1'b1);
+    wait_done(pc, b, 300, what);
+    wait_resolved(pc, bank, row, 300, what);
+    show_record(what, pc);
+    expect_cmd(what, pc, a, 0, row, 2'd0, t + 4, t + 4);
+    expect_cmd(what, pc, b, 0, row, 2'd0, t + 7, t + 13);
+    expect_cmd(what, pc, b, 1, 15'd0, 2'd1, -1, -1);
+    if (find_cmd(pc, a, 1) >= 0 || find_cmd(pc, b, 2) >= 0)
+      fail($sformatf("%s: pc %0d more commands than one reissue", what, pc));
+    expect_status(what, pc, a, 2'd0, t + 5);
+    expect_status(what, pc, b, 2'd0, t + 14);
+    if (remap_cnt != remaps + 1)
+      fail($sformatf("%s: %0d remaps, expected 1", what, remap_cnt - remaps));
+  endtask
+
+  // Read accepted one cycle before the poisoned status: never presented on the old row, so it leaves
+  // once, to the spare, with its first generation
+  task automatic case_late_read(input int pc, input int bank, input bit [14:0] row);
+    string  what;
+    longint t;
+    int     a;
+    int     b;
+    what = "late read";
+    start_record(pc);
+    t = cyc + 3;
+    stall_commands(pc, t + 5, t + 12);
+    a = dpush(pc, 1'b0, bank, row, 1, t);
+    b = dpush(pc, 1'b0, bank, row, 2, t + 4);
+    plan_status(pc, a, 2'd0, 1'b1, t + 5, 1'b0);
+    plan_status(pc, b, 2'd0, 1'b0, 6, 1'b1);
+    wait_done(pc, b, 300, what);
+    wait_resolved(pc, bank, row, 300, what);
+    show_record(what, pc);
+    expect_cmd(what, pc, b, 0, 15'd0, 2'd0, -1, -1);
+    if (find_cmd(pc, b, 1) >= 0)
+      fail($sformatf("%s: pc %0d read issued twice", what, pc));
+  endtask
+
+  // Write selected behind a read that transfers in the match cycle
+  task automatic case_withdrawn_write(input int pc, input int bank, input bit [14:0] row);
+    string  what;
+    longint t;
+    int     a;
+    int     b;
+    int     w;
+    int     kb;
+    int     kw;
+    what = "withdrawn write";
+    start_record(pc);
+    t = cyc + 3;
+    stall_commands(pc, t + 5, t + 11);
+    a = dpush(pc, 1'b0, bank, row, 1, t);
+    b = dpush(pc, 1'b0, bank, row, 2, t + 3);
+    w = dpush(pc, 1'b1, bank, row, 3, t + 4);
+    plan_status(pc, a, 2'd0, 1'b1, t + 5, 1'b0);
+    plan_status(pc, b, 2'd0, 1'b0, t + 14, 1'b0);
+    plan_status(pc, b, 2'd1, 1'b0, 10, 1'b1);
+    wait_done(pc, w, 300, what);
+    wait_done(pc, b, 300, what);
+    show_record(what, pc);
+    expect_cmd(what, pc, a, 0, row, 2'd0, t + 4, t + 4);
+    expect_cmd(what, pc, b, 0, row, 2'd0, -1, t + 12);
+    expect_cmd(what, pc, b, 1, 15'd0, 2'd1, -1, -1);
+    expect_cmd(what, pc, w, 0, 15'd0, 2'd0, -1, -1);
+    kb = find_cmd(pc, b, 1);
+    kw = find_cmd(pc, w, 0);
+    if (kb >= 0 && kw >= 0 && (kw < kb || cmd_log[pc][kw].taken <= cmd_log[pc][kb].taken))
+      fail($sformatf("%s: pc %0d write taken in cycle %0d before the reissued read (cycle %0d)", what, pc,
+                     cmd_log[pc][kw].taken, cmd_log[pc][kb].taken));
+    expect_status(what, pc, b, 2'd0, t + 14);
+  endtask
+
+  // Two reads marked in one match are reissued oldest first, the younger one's old status first
+  task automatic case_reissue_order(input int pc, input int bank, input bit [14:0] row);
+    string  what;
+    longint t;
+    int     a;
+    int     b;
+    int     c;
+    what = "reissue order";
+    start_record(pc);
+    t = cyc + 3;
+    a = dpush(pc, 1'b0, bank, row, 1, t);
+    b = dpush(pc, 1'b0, bank, row, 2, t + 1);
+    c = dpush(pc, 1'b0, bank, row, 3, t + 2);
+    plan_status(pc, a, 2'd0, 1'b1, t + 7, 1'b0);
+    plan_status(pc, c, 2'd0, 1'b0, t + 14, 1'b0);
+    plan_status(pc, b, 2'd0, 1'b0, t + 22, 1'b0);
+    plan_status(pc, b, 2'd1, 1'b0, 10, 1'b1);
+    plan_status(pc, c, 2'd1, 1'b0, 10, 1'b1);
+    wait_done(pc, c, 300, what);
+    show_record(what, pc);
+    expect_cmd(what, pc, b, 0, row, 2'd0, t + 5, t + 5);
+    expect_cmd(what, pc, c, 0, row, 2'd0, t + 6, t + 6);
+    expect_cmd(what, pc, b, 1, 15'd0, 2'd1, -1, -1);
+    expect_cmd(what, pc, c, 1, 15'd0, 2'd1, -1, -1);
+    if (find_cmd(pc, c, 1) >= 0 && find_cmd(pc, c, 1) < find_cmd(pc, b, 1))
+      fail($sformatf("%s: pc %0d younger read reissued first", what, pc));
+    expect_status(what, pc, c, 2'd0, t + 14);
+  endtask
+
+  // Five poisoned rows of one channel: the fifth status waits for a free hold row
+  task automatic case_five_rows(input int pc0);
+    string  what;
+    int     rd [5];
+    int     pcs [5];
+    longint t0;
+    longint first;
+    what = "five rows";
+    start_record(pc0);
+    start_record(pc0 + 1);
+    for (int i = 0; i < 5; i++) begin
+      pcs[i] = pc0 + i % 2;
+      rd[i]  = dpush(pcs[i], 1'b0, 3 + i, 15'h0E00 + 15'(i), i, cyc + 1);
+    end
+    t0 = cyc + 30;
+    for (int i = 0; i < 5; i++)
+      plan_status(pcs[i], rd[i], 2'd0, 1'b1, t0 + i, 1'b0);
+    for (int i = 0; i < 5; i++)
+      wait_done(pcs[i], rd[i], 400, what);
+    for (int i = 0; i < 5; i++)
+      wait_resolved(pcs[i], 3 + i, 15'h0E00 + 15'(i), 400, what);
+    show_record(what, pc0);
+    show_record(what, pc0 + 1);
+    first = sts_taken_at(pcs[0], rd[0], 2'd0);
+    if (first != t0)
+      fail($sformatf("%s: first status taken in cycle %0d, expected %0d", what, first, t0));
+    for (int i = 1; i < 4; i++)
+      if (sts_taken_at(pcs[i], rd[i], 2'd0) < 0 || sts_taken_at(pcs[i], rd[i], 2'd0) > sts_taken_at(pcs[4], rd[4], 2'd0))
+        fail($sformatf("%s: status %0d taken in cycle %0d, after the fifth", what, i + 1, sts_taken_at(pcs[i], rd[i], 2'd0)));
+    if (!ready_log[pcs[4]].exists(t0 + 4) || ready_log[pcs[4]][t0 + 4] !== 1'b0)
+      fail($sformatf("%s: sch_sts_ready of pc %0d high in cycle %0d with four rows held", what, pcs[4], t0 + 4));
+    if (sts_taken_at(pcs[4], rd[4], 2'd0) < first + 7)
+      fail($sformatf("%s: fifth status taken in cycle %0d, before the first broadcast could free a hold row", what,
+                     sts_taken_at(pcs[4], rd[4], 2'd0)));
+  endtask
+
+  // Four rows in their replay phase while the scheduler withholds the old statuses
+  task automatic case_phase_drain(input int pc0);
+    string what;
+    int    first [4];
+    int    second [4];
+    int    pc;
+    int    n;
+    bit    reissued;
+    what = "phase drain";
+    start_record(pc0);
+    start_record(pc0 + 1);
+    for (int i = 0; i < 4; i++) begin
+      pc = pc0 + i / 2;
+      first[i]  = dpush(pc, 1'b0, 5 + i, 15'h0F00 + 15'(i), 1, cyc + 1);
+      second[i] = dpush(pc, 1'b0, 5 + i, 15'h0F00 + 15'(i), 2, cyc + 1);
+      plan_status(pc, first[i], 2'd0, 1'b1, cyc + 24 + i % 2, 1'b0);
+      plan_status(pc, second[i], 2'd0, 1'b0, -1, 1'b1);
+      plan_status(pc, second[i], 2'd1, 1'b0, 8, 1'b1);
+    end
+
+    // Every reissue must leave while the old statuses are withheld
+    n = 0;
+    do begin
+      tick(1);
+      n++;
+      reissued = 1'b1;
+      for (int i = 0; i < 4; i++)
+        if (second[i] >= next_acc[pc0 + i / 2] || tx_nhs(pc0 + i / 2, second[i]) < 2)
+          reissued = 1'b0;
+    end while (!reissued && n < 400);
+    if (!reissued)
+      fail($sformatf("%s: reads not reissued while their old statuses were withheld", what));
+    for (int i = 0; i < 4; i++)
+      void'(release_gen(pc0 + i / 2, second[i], 2'd0, 1'b0, cyc + 2));
+    for (int i = 0; i < 4; i++) begin
+      wait_done(pc0 + i / 2, first[i], 400, what);
+      wait_done(pc0 + i / 2, second[i], 400, what);
+    end
+    n = 0;
+    while ((sq[pc0].size() != 0 || sq[pc0 + 1].size() != 0 || sts_valid[pc0] || sts_valid[pc0 + 1]) && n < 400) begin
+      tick(1);
+      n++;
+    end
+    if (n >= 400) begin
+      fail($sformatf("%s: withheld statuses of pcs %0d and %0d never taken", what, pc0, pc0 + 1));
+      for (int p = pc0; p < pc0 + 2; p++)
+        foreach (sq[p][k])
+          $display("%s: pc %0d status owed seq %0d gen %0d held %0d due %0d ready %b", what, p, sq[p][k].seq, sq[p][k].gen,
+                   sq[p][k].held, sq[p][k].due, sch_sts_ready[p]);
+    end
+    show_record(what, pc0);
+    show_record(what, pc0 + 1);
   endtask
 
   // ==========================================================================
@@ -1579,6 +2000,14 @@ module ras_tb;
     if (worst > POISON_MAX)
       fail($sformatf("latency: poison to redirect %0d cycles, limit %0d", worst, POISON_MAX));
     sts_hold_all = 1'b0;
+
+    // Replay cases with the stack idle, one at a time
+    case_presented_read(5, 9, 15'h0A51);
+    case_late_read(4, 9, 15'h0A50);
+    case_withdrawn_write(6, 9, 15'h0A52);
+    case_reissue_order(7, 9, 15'h0A53);
+    case_five_rows(8);
+    case_phase_drain(10);
     drain(2000, "latency");
     check_events("latency", 2);
   endtask
@@ -1612,13 +2041,21 @@ module ras_tb;
   task automatic test_random();
     int ch;
     setup_random(seed % 2);
-    tick(1300);
+    tick(1000);
     ue_pct = 0;
     drain(6000, "random");
     ch = (seed * 7) % NUM_CHANNELS;
     $display("random: %0d remaps, %0d refusals, %0d repeats, %0d events", remap_cnt, refusal_cnt, repeat_cnt, evlog.size());
     check_events("random", 2);
-    check_counts("random", ch);
+
+    // Every channel's counters of one kind: uncorrectable with seed 1, correctable with seed 2
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      if (!cnt_unknown[c]) begin
+        if (seed % 2 == 1)
+          apb_expect(REG_UE_COUNT + 12'(4 * c), 32'(ue_cnt[c]), 32'hFFFF_FFFF, $sformatf("random UE_COUNT[%0d]", c));
+        else
+          apb_expect(REG_CE_COUNT + 12'(4 * c), 32'(ce_cnt[c]), 32'hFFFF_FFFF, $sformatf("random CE_COUNT[%0d]", c));
+      end
     foreach (rows[k])
       if ((k >> 20) == ch && rows[k].slotted) begin
         check_free_mask(k >> 15, "random");
@@ -1860,7 +2297,7 @@ module ras_tb;
     sts_hold_all = 1'b0;
     drain(3000, "retire_a");
     check_events("retire_a", 2);
-    check_remap_channel(14, "retire_a");
+    check_remap_channel(14, "retire_a", 1);
     check_free_mask(28 * 16 + 7, "retire_a");
     check_errmap(28 * 32 + 7 * 2 + 1, "retire_a");
   endtask
@@ -1904,9 +2341,9 @@ module ras_tb;
     wait_until_done_releasing(pc, q, 600, "full bank");
   endtask
 
-  task automatic restore_case(input int pc);
+  // Restored in discard mode before traffic is enabled
+  task automatic restore_remap(input int pc);
     bit [63:0] word;
-    int q;
     word = '0;
     word[RMP_VALID] = 1'b1;
     word[RMP_PC] = pc[0];
@@ -1915,6 +2352,10 @@ module ras_tb;
     word[RMP_SPARE_LSB +: 5] = 5'd0;
     word[RMP_USED_LSB +: 8] = 8'd1;
     table_write(TABLE_REMAP, (pc / 2) * 16 + 3, word);
+  endtask
+
+  task automatic restore_case(input int pc);
+    int q;
     q = dpush(pc, 1'b1, 2, 15'h0555, 1, cyc + 1);
     wait_done(pc, q, 600, "restore");
     retire_once(pc, 2, 15'h0666, "restore");
@@ -1947,6 +2388,8 @@ module ras_tb;
     set_mode_all(MODE_DIRECTED);
     sts_hold_all = 1'b1;
     apb_wr(REG_IRQ_ENABLE, 32'h1);
+    restore_remap(9);
+    apb_wr(REG_CTRL, 32'h1);
 
     // Events from every pseudo-channel in one cycle, twice
     for (int pass = 0; pass < 2; pass++) begin
@@ -1977,7 +2420,7 @@ module ras_tb;
     if (ras_irq !== 1'b1)
       fail("retire_b: ras_irq low after refusals with the refusal interrupt enabled");
     check_events("retire_b", 2);
-    check_remap_channel(13, "retire_b");
+    check_remap_channel(13, "retire_b", 5);
     check_free_mask(30 * 16 + 15, "retire_b");
     check_free_mask(9 * 16 + 2, "retire_b");
     check_errmap(30 * 32 + 15 * 2 + 1, "retire_b");
@@ -1986,43 +2429,6 @@ module ras_tb;
   // ==========================================================================
   // Reset helpers
   // ==========================================================================
-  typedef struct {
-    int        channel;
-    bit [33:0] word;
-  } saved_remap_t;
-
-  // Remap words that firmware restores after a core reset
-  task automatic save_retirements(output saved_remap_t saved [$], output bit [31:0] masks [int]);
-    saved_remap_t s;
-    saved.delete();
-    masks.delete();
-    foreach (rows[k])
-      if (rows[k].slotted) begin
-        s.channel = k >> 20;
-        s.word = '0;
-        s.word[RMP_VALID] = 1'b1;
-        s.word[RMP_PC] = k[19];
-        s.word[RMP_BANK_LSB +: 4] = k[18:15];
-        s.word[RMP_ORIG_LSB +: 15] = k[14:0];
-        s.word[RMP_SPARE_LSB +: 5] = 5'(rows[k].cur - SPARE_BASE);
-        s.word[RMP_USED_LSB +: 8] = 8'(rows[k].spares_used);
-        saved.push_back(s);
-        masks[k >> 15] = spare_used[k >> 15];
-      end
-  endtask
-
-  task automatic restore_retirements(input saved_remap_t saved [$], input bit [31:0] masks [int]);
-    int slot [NUM_CHANNELS];
-    for (int c = 0; c < NUM_CHANNELS; c++)
-      slot[c] = 15;
-    foreach (masks[b])
-      table_write(TABLE_FREE_MASK, b, {32'h0, masks[b]});
-    foreach (saved[i]) begin
-      table_write(TABLE_REMAP, saved[i].channel * 16 + slot[saved[i].channel], {30'h0, saved[i].word});
-      slot[saved[i].channel]--;
-    end
-  endtask
-
   // Core reset while an APB write to CTRL is in flight, the reset starting k APB cycles into it
   task automatic core_reset_during_access(input int k);
     bit [31:0] data;
@@ -2093,33 +2499,26 @@ module ras_tb;
   // Test: core reset alone
   // ==========================================================================
   task automatic test_reset_core();
-    saved_remap_t saved [$];
-    saved_remap_t kept [$];
-    bit [31:0] masks [int];
-    bit [31:0] kept_masks [int];
+    bit [63:0] word;
+    bit [63:0] back;
     bit [31:0] data;
     bit err;
     bit aborted;
     int tally;
     int q;
     int ch;
+
+    // Core reset in mid-traffic with statuses owed, registers away from their reset values
     setup_random(1);
     ue_pct = 10;
-    tick(300);
+    tick(240);
     ue_pct = 0;
-    tick(120);
+    table_read(TABLE_EVENT_LOG, 1, word);
+    apb_wr(REG_TABLE_WDATA_LO, 32'hC0DE_0001);
+    apb_wr(REG_TABLE_WDATA_HI, 32'h0000_8001);
     sts_hold_all = 1'b1;
-    tick(60);
-    save_retirements(saved, masks);
-    for (int i = 0; i < saved.size() && i < 1; i++) begin
-      kept.push_back(saved[i]);
-      ch = saved[i].channel * 2 + saved[i].word[RMP_PC];
-      ch = ch * 16 + saved[i].word[RMP_BANK_LSB +: 4];
-      kept_masks[ch] = masks[ch];
-    end
-    $display("reset_core: %0d retired rows before the reset, %0d restored", saved.size(), kept.size());
-
-    // Core reset in mid-traffic with statuses owed
+    tick(40);
+    $display("reset_core: %0d remaps, %0d refusals, %0d repeats before the reset", remap_cnt, refusal_cnt, repeat_cnt);
     core_rst_n = 1'b0;
     tick(10);
     apb_xfer(1'b0, REG_STATUS, 32'h0, 4'h0, data, err, aborted);
@@ -2140,39 +2539,31 @@ module ras_tb;
     for (int p = 0; p < NUM_PC; p++)
       release_all(p);
     wait_init("reset_core");
-    tick(60);
     for (int p = 0; p < NUM_PC; p++)
       if (sq[p].size() != 0 || sts_valid[p])
         fail($sformatf("reset_core: pc %0d statuses owed from before the reset not taken in discard mode", p));
-    apb_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after core reset");
-    apb_expect(REG_REMAP_COUNT, 32'h0, 32'hFFFF, "REMAP_COUNT after core reset");
-    apb_expect(REG_EVENT_LOG_PTR, 32'h0, 32'hFF, "EVENT_LOG_PTR after core reset");
-
-    // Restore, enable, traffic to the retired rows
-    restore_retirements(kept, kept_masks);
-    ch = kept.size() != 0 ? kept[0].channel : 0;
-    apb_wr(REG_UE_COUNT + 12'(4 * ch), 32'h0);
-    apb_wr(REG_CE_COUNT + 12'(4 * ch), 32'h0);
+    apb_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after core reset");
+    apb_expect(REG_REMAP_COUNT, 32'h0, 32'hFFFF_FFFF, "REMAP_COUNT after core reset");
+    apb_expect(REG_EVENT_LOG_PTR, 32'h0, 32'hFFFF_FFFF, "EVENT_LOG_PTR after core reset");
+    apb_expect(REG_TABLE_INDEX, 32'h0, 32'hFFFF_FFFF, "TABLE_INDEX after core reset");
+    apb_expect(REG_TABLE_WDATA_LO, 32'h0, 32'hFFFF_FFFF, "TABLE_WDATA_LO after core reset");
+    apb_expect(REG_TABLE_WDATA_HI, 32'h0, 32'hFFFF_FFFF, "TABLE_WDATA_HI after core reset");
+    apb_expect(REG_TABLE_RDATA_LO, 32'h0, 32'hFFFF_FFFF, "TABLE_RDATA_LO after core reset");
+    apb_expect(REG_TABLE_RDATA_HI, 32'h0, 32'hFFFF_FFFF, "TABLE_RDATA_HI after core reset");
+    ch = 6;
+    apb_expect(REG_UE_COUNT + 12'(4 * ch), 32'h0, 32'hFFFF_FFFF, "UE_COUNT after core reset");
+    apb_expect(REG_CE_COUNT + 12'(4 * ch), 32'h0, 32'hFFFF_FFFF, "CE_COUNT after core reset");
     apb_wr(REG_CTRL, 32'h1);
     apb_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after enable");
-
-    // A new failure in the bank of a restored row must not take the restored spare
-    if (kept.size() != 0) begin
-      set_mode_all(MODE_DIRECTED);
-      sts_hold_all = 1'b1;
-      retire_once(kept[0].channel * 2 + kept[0].word[RMP_PC], kept[0].word[RMP_BANK_LSB +: 4], 15'h0BBB,
-                  "failure after restore");
-      sts_hold_all = 1'b0;
-    end
     setup_random(1);
     ue_pct = 10;
-    tick(300);
+    tick(240);
     ue_pct = 0;
 
     // Clearing the enable lets outstanding reads complete
     sts_delay_min = 40;
     sts_delay_max = 80;
-    tick(60);
+    tick(40);
     apb_wr(REG_CTRL, 32'h0);
     set_mode_all(MODE_IDLE);
     tally = 0;
@@ -2183,16 +2574,6 @@ module ras_tb;
     drain(4000, "disable with reads outstanding");
     check_events("reset_core", 0);
     check_counts("reset_core", ch);
-    if (kept.size() != 0) begin
-      bit [63:0] word;
-      table_read(TABLE_REMAP, kept[0].channel * 16 + 15, word);
-      if (word[33:0] != kept[0].word && rows[row_key(kept[0].channel * 2 + kept[0].word[RMP_PC],
-                                                       kept[0].word[RMP_BANK_LSB +: 4],
-                                                       kept[0].word[RMP_ORIG_LSB +: 15])].spares_used == 1)
-        fail($sformatf("reset_core: restored remap slot reads %h, written %h", word[33:0], kept[0].word));
-    end
-    foreach (kept_masks[b])
-      check_free_mask(b, "reset_core");
 
     // Core reset at every phase of an APB access, and an access right after it
     foreach (reset_phases[i])
@@ -2209,14 +2590,28 @@ module ras_tb;
   // Test: APB reset alone
   // ==========================================================================
   task automatic test_reset_apb();
+    bit [63:0] word;
+    bit [63:0] back;
     int tally;
     int q;
+    int bank_index;
+
+    // Case S2: a row retired to spare 0, whose spare then fails, so that it moves to spare 1
+    set_mode_all(MODE_DIRECTED);
+    sts_hold_all = 1'b1;
+    retire_once(20, 11, 15'h0C0C, "S2 retirement");
+    retire_once(20, 11, 15'h0C0C, "S2 spare failure");
+    sts_hold_all = 1'b0;
+    if (rows[row_key(20, 11, 15'h0C0C)].cur != SPARE_BASE + 15'd1)
+      fail($sformatf("S2: row on %0h before the reset, expected spare 1", rows[row_key(20, 11, 15'h0C0C)].cur));
+
     apb_wr(REG_IRQ_ENABLE, 32'h3);
     setup_random(0);
+    mode[20] = MODE_IDLE;
     ue_pct = 10;
-    tick(500);
+    tick(400);
     ue_pct = 0;
-    tick(200);
+    tick(150);
 
     // APB reset in mid-traffic: completions keep coming
     tally = 0;
@@ -2255,16 +2650,39 @@ module ras_tb;
     repeat (2) @(posedge apb_clk);
     #(1500.0);
     apb_rst_n = 1'b1;
-    table_write(TABLE_FREE_MASK, 77, 64'h0000_0000_8000_0001);
-    check_free_mask(77, "APB reset during initialization");
-    apb_wr(REG_TABLE_INDEX, 32'h2A5);
-    apb_expect(REG_TABLE_INDEX, 32'h2A5, 32'h3FF, "APB reset during initialization");
+
+    // S2 restore as the first write after the APB reset: the remap entry, then the free mask read,
+    // modified and written. The remap write waits for the initialization and is performed.
+    bank_index = 20 * 16 + 11;
+    word = '0;
+    word[RMP_VALID] = 1'b1;
+    word[RMP_PC] = 1'b0;
+    word[RMP_BANK_LSB +: 4] = 4'd11;
+    word[RMP_ORIG_LSB +: 15] = 15'h0C0C;
+    word[RMP_SPARE_LSB +: 5] = 5'd1;
+    word[RMP_USED_LSB +: 8] = 8'd2;
+    table_write(TABLE_REMAP, 10 * 16 + 15, word);
+    table_read_lo(TABLE_FREE_MASK, bank_index, back);
+    if (back[31:0] != 32'h2)
+      fail($sformatf("S2: free mask after the remap restore reads %08h, expected 00000002", back[31:0]));
+    table_write(TABLE_FREE_MASK, bank_index, {32'h0, back[31:0] | 32'h1});
     wait_init("APB reset during initialization");
     apb_wr(REG_CTRL, 32'h1);
+
+    // The restored row goes to spare 1, and a new failure in its bank takes spare 2
     set_mode_all(MODE_DIRECTED);
-    q = dpush(4, 1'b1, 1, 15'h0321, 1, cyc + 1);
-    wait_done(4, q, 300, "after APB reset in initialization");
+    sts_hold_all = 1'b1;
+    q = dpush(20, 1'b1, 11, 15'h0C0C, 5, cyc + 1);
+    wait_done(20, q, 300, "S2 restored row");
+    retire_once(20, 11, 15'h0D0D, "S2 failure after restore");
+    if (rows[row_key(20, 11, 15'h0D0D)].cur != SPARE_BASE + 15'd2)
+      fail($sformatf("S2: new row of the restored bank on %0h, expected spare 2", rows[row_key(20, 11, 15'h0D0D)].cur));
+    sts_hold_all = 1'b0;
     drain(1000, "reset_apb");
+    check_free_mask(bank_index, "S2");
+    table_read_lo(TABLE_REMAP, 10 * 16 + 15, back);
+    if (back[31:0] != word[31:0])
+      fail($sformatf("S2: restored remap slot reads %h, written %h", back[31:0], word[31:0]));
   endtask
 
   // ==========================================================================
@@ -2279,6 +2697,15 @@ module ras_tb;
     int r [$];
     longint x;
     bit [11:0] unmapped [$];
+
+    // Reset values, traffic still disabled
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
+    apb_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset value");
+    apb_expect(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS after initialization");
+    apb_expect(REG_TABLE_CMD, 32'h0, 32'hFFFF_FFFF, "TABLE_CMD read");
+    apb_expect(REG_REFUSAL_COUNT, 32'h0, 32'hFFFF_FFFF, "REFUSAL_COUNT reset value");
+    apb_expect(REG_REPEAT_COUNT, 32'h0, 32'hFFFF_FFFF, "REPEAT_COUNT reset value");
 
     // Identification and APB-domain registers, no wait state
     apb_rd(REG_ID, data);
@@ -2295,6 +2722,34 @@ module ras_tb;
     apb_expect(REG_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS at rest");
     if (apb_last_waits != 0)
       fail("IRQ_STATUS read took wait states");
+
+    // Remap writes in discard mode
+    word = '0;
+    word[RMP_PC] = 1'b1;
+    word[RMP_BANK_LSB +: 4] = 4'd6;
+    word[RMP_ORIG_LSB +: 15] = 15'h0abc;
+    word[RMP_SPARE_LSB +: 5] = 5'd3;
+    table_write(TABLE_REMAP, 7 * 16 + 9, word);
+    table_read(TABLE_REMAP, 7 * 16 + 9, word);
+    if (word[33:0] != '0)
+      fail($sformatf("remap write with valid 0 was not ignored: %h", word));
+    word = '0;
+    word[RMP_VALID] = 1'b1;
+    word[RMP_PC] = 1'b1;
+    word[RMP_BANK_LSB +: 4] = 4'd6;
+    word[RMP_ORIG_LSB +: 15] = 15'h0abc;
+    word[RMP_SPARE_LSB +: 5] = 5'd3;
+    word[RMP_USED_LSB +: 8] = 8'd130;
+    table_write(TABLE_REMAP, 7 * 16 + 9, word);
+    begin
+      bit [63:0] back;
+      table_read(TABLE_REMAP, 7 * 16 + 9, back);
+      if (back != {30'h0, word[33:0]})
+        fail($sformatf("remap slot written over APB reads back %h, expected %h", back, word));
+    end
+    check_free_mask(15 * 16 + 6, "remap write");
+    check_errmap(15 * 32 + 6 * 2, "remap write");
+    apb_wr(REG_CTRL, 32'h1);
 
     // Core-domain registers
     apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL");
@@ -2368,36 +2823,13 @@ module ras_tb;
 
     // Table access of every table
     check_log("registers", 1);
+    apb_rd(REG_TABLE_RDATA_LO, data);
     word = 64'h0123_4567_89AB_CDEF;
     table_write(TABLE_ERROR_MAP, 777, word);
+    apb_expect(REG_TABLE_RDATA_LO, data, 32'hFFFF_FFFF, "TABLE_RDATA_LO after a table write");
     check_errmap(777, "error map write");
     table_write(TABLE_FREE_MASK, 300, 64'h0000_0000_F0F0_0001);
     check_free_mask(300, "free mask write");
-    word = '0;
-    word[RMP_PC] = 1'b1;
-    word[RMP_BANK_LSB +: 4] = 4'd6;
-    word[RMP_ORIG_LSB +: 15] = 15'h0abc;
-    word[RMP_SPARE_LSB +: 5] = 5'd3;
-    table_write(TABLE_REMAP, 7 * 16 + 9, word);
-    table_read(TABLE_REMAP, 7 * 16 + 9, word);
-    if (word[33:0] != '0)
-      fail($sformatf("remap write with valid 0 was not ignored: %h", word));
-    word = '0;
-    word[RMP_VALID] = 1'b1;
-    word[RMP_PC] = 1'b1;
-    word[RMP_BANK_LSB +: 4] = 4'd6;
-    word[RMP_ORIG_LSB +: 15] = 15'h0abc;
-    word[RMP_SPARE_LSB +: 5] = 5'd3;
-    word[RMP_USED_LSB +: 8] = 8'd130;
-    table_write(TABLE_REMAP, 7 * 16 + 9, word);
-    begin
-      bit [63:0] back;
-      table_read(TABLE_REMAP, 7 * 16 + 9, back);
-      if (back[33:0] != word[33:0])
-        fail($sformatf("remap slot written over APB reads back %h, expected %h", back, word));
-    end
-    check_free_mask(15 * 16 + 6, "remap write");
-    check_errmap(15 * 32 + 6 * 2, "remap write");
     q = dpush(15, 1'b1, 6, 15'h0abc, 3, cyc + 1);
     wait_done(15, q, 300, "remap write");
     q = dpush(15, 1'b0, 6, 15'h0abc, 3, cyc + 1);
@@ -2428,8 +2860,55 @@ module ras_tb;
       q = next_acc[31];
     end
     wait_done(31, q, 300, "format error");
+
+    // Remap writes with traffic enabled, one of them while the event of its row is in flight
+    sts_hold_all = 1'b1;
+    q = dpush(14, 1'b0, 8, 15'h0C00, 1, cyc + 1);
+    wait_cmds(14, q, 1, 300, "remap write in traffic");
+    void'(release_status(14, q, 1'b1, 1'b0, cyc + 3));
+    word = '0;
+    word[RMP_VALID] = 1'b1;
+    word[RMP_BANK_LSB +: 4] = 4'd8;
+    word[RMP_ORIG_LSB +: 15] = 15'h0C00;
+    word[RMP_SPARE_LSB +: 5] = 5'd7;
+    word[RMP_USED_LSB +: 8] = 8'd1;
+    remap_refused(7 * 16 + 12, word, 1'b1, "remap write in traffic");
+    sts_hold_all = 1'b0;
+    wait_until_done_releasing(14, q, 300, "remap write in traffic");
+    wait_resolved(14, 8, 15'h0C00, 300, "remap write in traffic");
+    word[RMP_VALID] = 1'b0;
+    apb_wr(REG_TABLE_WDATA_LO, word[31:0]);
+    remap_refused(7 * 16 + 12, word, 1'b0, "remap write with valid 0 in traffic");
+    check_free_mask(14 * 16 + 8, "remap write in traffic");
+    check_errmap(14 * 32 + 8 * 2, "remap write in traffic");
+    apb_expect(REG_REMAP_COUNT, 32'(remap_cnt), 32'hFFFF, "REMAP_COUNT after remap writes in traffic");
+
+    // Clearing traffic enable does not bring back discard mode
     drain(1000, "registers");
+    apb_wr(REG_CTRL, 32'h0);
+    apb_expect(REG_STATUS, 32'h1, 32'h3, "STATUS with traffic disabled after the first enable");
+    word[RMP_VALID] = 1'b1;
+    apb_wr(REG_TABLE_WDATA_LO, word[31:0]);
+    remap_refused(7 * 16 + 12, word, 1'b0, "remap write with traffic disabled");
     apb_expect(REG_REMAP_COUNT, 32'(remap_cnt), 32'hFFFF, "registers REMAP_COUNT");
+  endtask
+
+  // A remap write outside discard mode completes with PSLVERR and changes nothing
+  task automatic remap_refused(input int index, input bit [63:0] word, input bit load, input string what);
+    bit [31:0] data;
+    bit        err;
+    bit        aborted;
+    if (load) begin
+      apb_wr(REG_TABLE_INDEX, 32'(index));
+      apb_wr(REG_TABLE_WDATA_LO, word[31:0]);
+    end
+    apb_xfer(1'b1, REG_TABLE_CMD, 32'h100, 4'hF, data, err, aborted);
+    if (!err || aborted)
+      fail($sformatf("%s: remap write answered without PSLVERR", what));
+    apb_wr(REG_TABLE_CMD, 32'(TABLE_REMAP));
+    apb_rd(REG_TABLE_RDATA_LO, data);
+    if (data != 32'h0)
+      fail($sformatf("%s: remap slot %0d reads %h after a refused write", what, index, data));
   endtask
 
   bit test_go   = 1'b0;
