@@ -44,12 +44,17 @@ $(BUILD_DIR)/synth/%/netlist.v: $(SYNTH_SCRIPT) constraints/%.sdc $(SYNTH_FILES)
 # The checker refuses paths through links and inputs in its working folder, so
 # each job runs in the real folder with its inputs copied one level below.
 EQUIV_BUDGET_S ?= 3600
+
+# The last netlist of the flow is checked, with the hints of the synthesis
+# run that gave the flow its netlist
+equiv_netlist = $(FLOW_BUILD)/$(1)/5_place.v
+equiv_hints   = $(dir $(call flow_netlist,$(1)))hints
 EQUIV_CLOCKS_ras_channel_group := core_clk
 EQUIV_CLOCKS_ras_stack         := core_clk
 EQUIV_CLOCKS_ras_top           := core_clk apb_clk
 
 define eqcheck_rule
-eqcheck-$(1): $(BUILD_DIR)/synth/$(1)/netlist.v
+eqcheck-$(1): $(call equiv_netlist,$(1))
 	@rm -rf $(BUILD_DIR)/eqcheck/$(1)
 	@mkdir -p $(BUILD_DIR)/eqcheck/$(1)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(CELL_LIBS) $(call macro_libs,$(1)),--lib $(lib)) \
@@ -57,10 +62,10 @@ eqcheck-$(1): $(BUILD_DIR)/synth/$(1)/netlist.v
 	    --findings $(BUILD_DIR)/eqcheck/$(1)/in/ref.found \
 	    -o $(BUILD_DIR)/eqcheck/$(1)/in/ref.v $(SYNTH_FILES) > $(BUILD_DIR)/eqcheck/$(1)/ref.log 2>&1 \
 	    || { tail -n 40 $(BUILD_DIR)/eqcheck/$(1)/ref.log; exit 1; }
-	cp -r $(BUILD_DIR)/synth/$(1)/hints $(BUILD_DIR)/eqcheck/$(1)/in/hints
+	cp -r $(call equiv_hints,$(1)) $(BUILD_DIR)/eqcheck/$(1)/in/hints
 	$(TCL) tools/eqcheck.tcl \
 	    -top $(1) \
-	    -netlist $(BUILD_DIR)/synth/$(1)/netlist.v \
+	    -netlist $(call equiv_netlist,$(1)) \
 	    -dir $(BUILD_DIR)/eqcheck/$(1) \
 	    -clocks "$(EQUIV_CLOCKS_$(1))" \
 	    -libs "$(CELL_LIBS) $(call macro_libs,$(1))" \
