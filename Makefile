@@ -58,8 +58,9 @@ macro_libs   = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 # ----------------------------------------------------------------------------
 # Tools and flow
 # ----------------------------------------------------------------------------
-include tools/tools.mk
+# The flow comes first, because the equivalence rules check its placed netlist
 -include flow/flow.mk
+include tools/tools.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -118,8 +119,12 @@ ci-flow: ci-early ci-check ci-equiv
 
 ci-early: $(addprefix early-,$(LEVELS))
 
+# A configuration with [vars] views reads the partitions' views from there,
+# which before routing are the placed views of the flow
+early_vars = $(if $(shell grep -s '^views *=' signoff/$(1).toml),-D views=$(FLOW_BUILD))
+
 $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/5_place.odb
-	$(SIGNOFF) run signoff/$*.toml --early $(FLOW_BUILD)/$*/5_place.def --out $(SIGNOFF_OUT)/$*.early
+	$(SIGNOFF) run signoff/$*.toml --early $(FLOW_BUILD)/$*/5_place.def $(call early_vars,$*) --out $(SIGNOFF_OUT)/$*.early
 
 ci-check: check-floorplan-bad $(addprefix check-floorplan-,$(LEVELS)) \
           check-slack-bad $(addprefix check-slack-,$(LEVELS))

@@ -134,6 +134,16 @@ set_input_delay  {*}$apb_edge  -min 0 $scan_apb_inputs
 set_output_delay {*}$apb_edge  -max $scan_delay $scan_apb_outputs
 set_output_delay {*}$apb_edge  -min 0 $scan_apb_outputs
 
+if {$timing_mode eq "func"} {
+    # Functional mode holds scan_en at 0, so scan_in reaches no register, while the chain ports at the west end
+    # lie up to 900 um from their cells. Setup is cut from these ports alone, and hold stays timed. The
+    # equivalence checks of the top and of each partition, with scan_en held at 0, prove that no register
+    # depends on scan_in.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    # With scan_en at 0 the scan outputs carry no functional data, so setup to these ports alone is cut
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------

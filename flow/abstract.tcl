@@ -13,5 +13,4 @@ estimate_parasitics -placement
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }
-set view [string tolower $corner]
-write_timing_model -library_name ${level}_$view $out_dir/${level}_$view.lib
+write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib

@@ -1,6 +1,6 @@
 # ============================================================================
 # detail_place.tcl
-# Design repair, legal placement and placed reports
+# Design and timing repair, legal placement, reports
 # ============================================================================
 
 source [file join [file dirname [info script]] read_design.tcl]
@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 
 # ----------------------------------------------------------------------------
-# Repair and legalization
+# Design repair and legalization
 # ----------------------------------------------------------------------------
 # The shift enable reaches every scan cell, so a fanout limit makes repair
 # build a buffer tree for it
@@ -20,10 +20,18 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 save_stage 5_place
+write_verilog -remove_cells $physical_cells $out_dir/5_place.v
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -43,6 +51,8 @@ set dbu     [$block getDbUnitsPerMicron]
 set core_um2 [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_um2 0.0
 set macro_um2 0.0
+set cell_count 0
+set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -50,6 +60,10 @@ foreach inst [$block getInsts] {
     set macro_um2 [expr {$macro_um2 + $area}]
   } else {
     set cell_um2 [expr {$cell_um2 + $area}]
+    incr cell_count
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_count
+    }
   }
 }
 set file [open $report_file w]
@@ -62,6 +76,8 @@ puts $file [format "%-22s %.2f" utilization_pct [expr {100.0 * ($cell_um2 + $mac
 puts $file [format "%-22s %.2f" free_utilization_pct [expr {100.0 * $cell_um2 / ($core_um2 - $macro_um2)}]]
 puts $file [format "%-22s %.1f" setup_wns_ps [sta::worst_slack -max]]
 puts $file [format "%-22s %.1f" setup_tns_ps [sta::total_negative_slack -max]]
+puts $file [format "%-22s %.1f" hold_wns_ps [sta::worst_slack -min]]
+puts $file [format "%-22s %.2f" slvt_pct [expr {100.0 * $slvt_count / max($cell_count, 1)}]]
 close $file
 
 # Congestion estimate from a global route of the placed cells

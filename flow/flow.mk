@@ -16,7 +16,7 @@ flow_netlist   = $(or $(FLOW_NETLIST_$(1)),$(SYNTH_BUILD)/$(1)/netlist.v)
 flow_sdc       = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 flow_settings  = flow/settings/common.tcl flow/settings/$(1).tcl
 flow_blocks    = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/$(p).lef))
-flow_block_libs = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/$(p)_ss.lib))
+flow_block_libs = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/$(p)_SS.lib))
 
 flow_env = DESIGN_NAME=$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_NETLIST_FILES="$(call flow_netlist,$(1))" SDC_FILE=$(call flow_sdc,$(1)) \
@@ -46,7 +46,7 @@ $(FLOW_BUILD)/%/3_scan.odb: $(FLOW_BUILD)/%/2_power.odb flow/scan_swap.tcl flow/
 $(FLOW_BUILD)/%/4_global_place.odb: $(FLOW_BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_util.tcl
 	$(call flow_run,$*,global_place)
 
-$(FLOW_BUILD)/%/5_place.odb: $(FLOW_BUILD)/%/4_global_place.odb flow/detail_place.tcl
+$(FLOW_BUILD)/%/5_place.odb $(FLOW_BUILD)/%/5_place.v: $(FLOW_BUILD)/%/4_global_place.odb flow/detail_place.tcl
 	$(call flow_run,$*,detail_place)
 	@cat $(FLOW_BUILD)/$*/place.rpt
 
@@ -57,9 +57,10 @@ $(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/5_place.odb flow/picture.
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/picture.log; exit 1; }
 	test -s $$@
 
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib &: \
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_SS.lib $(FLOW_BUILD)/$(1)/$(1)_TT.lib $(FLOW_BUILD)/$(1)/$(1)_FF.lib &: \
     $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
 	$$(call flow_run,$(1),abstract)
+	$$(call flow_run,$(1),abstract,CORNER=TT,_tt)
 	$$(call flow_run,$(1),abstract,CORNER=FF,_ff)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
@@ -75,7 +76,7 @@ $(foreach level,$(PARTITIONS),$(eval abstract-$(level): $(FLOW_BUILD)/$(level)/$
 .PHONY: $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) picture-$(level)) \
         $(foreach level,$(PARTITIONS),abstract-$(level))
 .PRECIOUS: $(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan 2_power 3_scan 4_global_place 5_place,\
-  $(FLOW_BUILD)/$(level)/$(stage).odb))
+  $(FLOW_BUILD)/$(level)/$(stage).odb) $(FLOW_BUILD)/$(level)/5_place.v)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

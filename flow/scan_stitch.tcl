@@ -128,47 +128,28 @@ proc output_net {inst} {
   return $net
 }
 
-# Removes the tie or buffer that drove a net, and so on up its inputs, once
-# the net has no load left
-proc drop_dead_net {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return
-    }
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {![regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} {
-      return
-    }
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend inputs [$input getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-  }
-  odb::dbNet_destroy $net
-  foreach input $inputs {
-    drop_dead_net $input
-  }
-}
-
-# The RTL ties each scan output low: the port leaves its tie for the last
-# cell of its chain
-proc join_scan_out {name net} {
-  global block
+# The RTL ties each scan output low: the port leaves its tie for a buffer
+# behind the last cell of its chain. That cell often drives a functional
+# output too, and without the buffer the scan port's load would slow that
+# output in the layout and in the partition's timing view. The buffer is
+# kept from later repairs, which could otherwise take it out again.
+proc join_scan_out {name net tail} {
+  global block scan_out_buffer
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
     drop_dead_net $old
   }
-  $bterm connect $net
+  set base   [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] ${base}_buffer]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${base}_port]
+  [$buffer findITerm Y] connect $out
+  $bterm connect $out
+  $buffer setLocation {*}[$tail getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 
 set report [open $out_dir/scan_chains.rpt w]
@@ -181,7 +162,7 @@ foreach {bit domain chain} $chains {
     set previous [output_net $inst]
     puts $order "$bit [$inst getName]"
   }
-  join_scan_out "$scan_out_port\[$bit\]" $previous
+  join_scan_out "$scan_out_port\[$bit\]" $previous [lindex $chain end]
   puts $report [format "%-6d %-8d %-10s %-14s %-14s" $bit [llength $chain] $domain \
     "$scan_in_port\[$bit\]" "$scan_out_port\[$bit\]"]
 }

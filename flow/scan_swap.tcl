@@ -37,9 +37,38 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
+
+# Clock gates that synthesis inferred come with their test enable tied low,
+# and the registers behind them would not shift: they take the shift enable
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm $clock_gate_test_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq $enable_net || ![tie_driven $net]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $enable_net
+  drop_dead_net $net
+  incr gates
+}
+
 global_connect
 
 puts "Scan swap: $swapped flip-flops to scan cells, $kept left out by name"
+puts "Scan swap: $gates clock gates take the shift enable"
 set plain 0
 foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]]} {

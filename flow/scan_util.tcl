@@ -61,3 +61,33 @@ proc clock_source {net {depth 0}} {
   }
   return ""
 }
+
+# Removes the tie or buffer that drove a net, and so on up its inputs, once
+# the net has no load left
+proc drop_dead_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    drop_dead_net $input
+  }
+}

@@ -60,6 +60,9 @@ set origin_step_y 2.160
 set tap_master    TAPCELL_ASAP7_75t_R
 set tap_distance  25.0
 
+# Cells without a timing view stay out of the written netlist
+set physical_cells [list $tap_master]
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -68,6 +71,7 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC* DFFHQx4* DFFLQx4*}
 set place_density      0.68
 set clock_wire_layer   M5
 set max_fanout         24
+set setup_margin       10.0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -83,9 +87,12 @@ set scan_swap_map {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
-set scan_enable_port  scan_en
-set scan_in_port      scan_in
-set scan_out_port     scan_out
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_out_buffer     BUFx4_ASAP7_75t_R
+set clock_gate_pattern  ICG*
+set clock_gate_test_pin SE
 
 # Reset synchronizer flops stay out of the chains, and no chain ends on the
 # first stage of a two-flop synchronizer
