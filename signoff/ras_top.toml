@@ -7,6 +7,10 @@ include  = "signoff/ras_top.limits.toml"
 design   = "designs/ras_top.json"
 patience = 3
 
+# The partitions' views; before routing, make passes the placed views of the flow
+[vars]
+views = "build/handoff"
+
 [files]
 synth = "build/synth/ras_top/netlist.v"
 def   = "build/flow/ras_top/final.def"
@@ -27,15 +31,15 @@ vars = { SIGNOFF_MODE = "shift" }
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "ras_channel_group"
-lef  = "build/handoff/ras_channel_group/ras_channel_group.lef"
+lef  = "$views/ras_channel_group/ras_channel_group.lef"
 gds  = "build/flow/ras_channel_group/final.gds"
-lib  = { slow = "build/handoff/ras_channel_group/ras_channel_group_SS.lib", typical = "build/handoff/ras_channel_group/ras_channel_group_TT.lib", fast = "build/handoff/ras_channel_group/ras_channel_group_FF.lib" }
+lib  = { slow = "$views/ras_channel_group/ras_channel_group_SS.lib", typical = "$views/ras_channel_group/ras_channel_group_TT.lib", fast = "$views/ras_channel_group/ras_channel_group_FF.lib" }
 
 [[macro]]
 name = "ras_stack"
-lef  = "build/handoff/ras_stack/ras_stack.lef"
+lef  = "$views/ras_stack/ras_stack.lef"
 gds  = "build/flow/ras_stack/final.gds"
-lib  = { slow = "build/handoff/ras_stack/ras_stack_SS.lib", typical = "build/handoff/ras_stack/ras_stack_TT.lib", fast = "build/handoff/ras_stack/ras_stack_FF.lib" }
+lib  = { slow = "$views/ras_stack/ras_stack_SS.lib", typical = "$views/ras_stack/ras_stack_TT.lib", fast = "$views/ras_stack/ras_stack_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Memories inside the partitions
