@@ -103,7 +103,7 @@ handoff:
 # ----------------------------------------------------------------------------
 SIGNOFF      := signoff
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff
-CI_CHECKS    ?= lock,design,bench
+CI_CHECKS    ?= lock,design,bench,mutants
 
 .PHONY: ci ci-bench ci-flow ci-early ci-check ci-equiv \
         $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
