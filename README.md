@@ -52,7 +52,7 @@ and 25 ps setup uncertainty, scan flops and clock gates, before the clock tree.
 
 The test command, which `.ci/run` runs, is
 
-    make -j3 ci
+    make -k -j3 ci
 
 It runs the sign-off command's lock, design and bench checks (and mutants) at
 every level, synthesizes and places every level at full size, holds each placed
