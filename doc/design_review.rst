@@ -211,8 +211,9 @@ following table.
      - An APB remap write marks its spare used, its slot used and its
        error-map bit in the same admission. Firmware marks failed spares used
        before it enables traffic.
-     - |reset_core|, with a restore followed by a new failure in a restored
-       bank
+     - |reset_apb|, with a restore of a bank with a failed spare by a
+       free-mask read-modify-write and a new failure that must take the next
+       spare, and |reset_core|, with a restore followed by traffic
    * - S3
      - Clearing traffic enable with reads outstanding hung the
        pseudo-channel, because statuses were discarded whenever the enable
@@ -248,8 +249,8 @@ following table.
      - serious
      - A read loaded into the command register counts as issued, so the
        match marks it for reissue whether it is presented or transferred.
-     - |model|. No directed case of the testbench holds a read at the pin
-       across the match yet.
+     - |model| and |latency|, with a read held at the pin across the
+       match
    * - M2
      - A write selected behind a presented read was rewritten to the spare at
        the match and reached it before the read's reissue, which then
@@ -257,9 +258,9 @@ following table.
      - serious
      - A selected command not yet presented is withdrawn at the match and
        selected again with the new row, after the row's reissues.
-     - |model| and |retire_a|, with writes at every stage of a stalled
-       egress. The read-then-write case of the protocol models document
-       (section 7) is not yet a directed case.
+     - |model|, |retire_a|, with writes at every stage of a stalled
+       egress, and |latency|, with the read-then-write case of the protocol
+       models document (section 7)
    * - M3
      - A remap written over APB while traffic ran released a hold row before
        its event was answered, and the event's own broadcast then found no
@@ -267,8 +268,9 @@ following table.
      - serious
      - A ``TABLE_CMD`` remap write outside discard mode completes with
        PSLVERR and changes nothing.
-     - |model|, which restores in discard mode only, and |reset_core|. No
-       directed case checks the refused write yet.
+     - |model|, which restores in discard mode only, |reset_core|, and
+       |registers|, with refused remap writes while traffic is enabled and
+       while an event of the row is in flight
    * - M4
      - With the hold phase, marked reads went in the order of their owed
        statuses, not of acceptance, and a phase row waiting for an owed
@@ -277,11 +279,11 @@ following table.
      - The phase is kept, but the marked entries are reissued oldest first
        and never wait for a status, so the phase ends once they are loaded
        into the command register. The hold then drains as long as the
-       scheduler takes commands while its statuses are held back. The
-       pipeline model does not yet contain this variant, so the case is
-       open in the models.
-     - |retire_a|, with reissues answered out of order, |retire_b|, with a
-       full hold, and |random|
+       scheduler takes commands while its statuses are held back.
+     - |model|, whose pipeline model follows this variant,
+       |retire_a|, with reissues answered out of order, |retire_b|, with a
+       full hold, |latency|, with the hold drained while statuses are
+       withheld, and |random|
    * - M5
      - ``sch_sts_ready`` on free hold rows alone admitted a fifth hold row,
        because a status is decoded in the cycle after its transfer.
