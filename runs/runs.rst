@@ -46,6 +46,9 @@ P4    working tree after 0619ebf          top     placement  +60.9    0         
 P5    working tree after 3909207          stack   placement  +95.4    0         0.0      0         --   1,143     place_timing_repair
 P6    working tree after 3909207          top     placement  +60.9    0         -6.2     --        --   1,213     top_scan_exception
 P7    working tree after 3909207          top     placement  +60.9    0         -6.2     0         --   1,213     top_scan_exception
+C1    dcd63f5, clean checkout             group   placement  +31.4    0         -7.4     0         --   --        --
+C1    dcd63f5, clean checkout             stack   placement  +95.4    0         0.0      0         --   --        --
+C1    dcd63f5, clean checkout             top     placement  +60.9    0         -6.2     0         --   --        --
 ====  ==================================  ======  =========  =======  ========  =======  ========  ===  ========  ===================
 
 2 Notes
@@ -66,3 +69,9 @@ stack floorplan of 3909207. P6 and P7 differ only in the timing views that the
 partitions give the top (a typical view added, then the files renamed), and
 their figures are the same. The group run P2 was repeated once with extra
 report lines, with the same result.
+
+C1 is ``make -k -j3 ci-flow`` on a clean checkout of dcd63f5 with an empty
+home folder: synthesis, placement, the floorplan and slack checks, the early
+sign-off and equivalence of every level, in 7 min 42 s. It repeats P2, P5 and
+P7 exactly. Every early sign-off ended PARTIAL with every judged item passed,
+and every placed netlist was proved equal to the RTL.
