@@ -98,3 +98,21 @@ check-floorplan-bad:
 	  --scan-report tests/cases/floorplan_bad/scan_chains.rpt $(call check_lefs,ras_channel_group)
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)) check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Clock tree and global route of the partitions
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/%/6_cts.odb: $(FLOW_BUILD)/%/5_place.odb flow/cts.tcl
+	$(call flow_run,$*,cts)
+	@cat $(FLOW_BUILD)/$*/cts.rpt
+
+$(FLOW_BUILD)/%/7_groute.odb: $(FLOW_BUILD)/%/6_cts.odb flow/global_route.tcl
+	$(call flow_run,$*,global_route)
+	@cat $(FLOW_BUILD)/$*/groute.rpt
+	@sed -n '/Final congestion report/,/^Total/p' $(call flow_log,$*,global_route)
+
+$(foreach level,$(PARTITIONS),$(eval cts-$(level): $(FLOW_BUILD)/$(level)/6_cts.odb))
+$(foreach level,$(PARTITIONS),$(eval groute-$(level): $(FLOW_BUILD)/$(level)/7_groute.odb))
+
+.PHONY: $(foreach level,$(PARTITIONS),cts-$(level) groute-$(level))
+.PRECIOUS: $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/6_cts.odb $(FLOW_BUILD)/$(level)/7_groute.odb)
