@@ -17,9 +17,12 @@ the spine channel that holds the top's own logic.
 ## Status
 
 The design is **not signed off**. Every level is synthesized at full size and
-placed; clock trees, routing, GDS and the whole sign-off run are not done yet.
-The testbench passes all nine runs on the RTL. Open items are listed in
-`signoff/pending`.
+placed, and CI runs the flow that far. A first trial of the partitions' clock
+trees and global route (run record `runs/cts_trial.rst`) is not part of CI
+yet; the top's H-tree, detailed routing, GDS and the whole sign-off run are
+not done. The testbench passes all nine runs on the RTL, and the mutant scores
+of the channel group and the top are under the bar (`runs/mutants.rst`). Open
+items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,9 +40,9 @@ and 25 ps setup uncertainty, scan flops and clock gates, before the clock tree.
 | Plain channels | 12 um at most | 4.32 um between partitions | top floorplan, run P7 | met |
 | SLVT share | 32% of cells at most | group 5.1%, stack 0%, top 5.9%, placed | runs P2, P5, P7 | met at placement |
 | H-tree tap spread | 15 ps at most | not built |  | open |
-| Insertion from the clock pin | 650 ps at most | not built |  | open |
+| Insertion from the clock pin | 650 ps at most | partitions' own trees 364 ps mean at SS; H-tree not built | runs S3, G2 of `runs/cts_trial.rst` | open |
 | Core-domain skew | 120 ps at most | not built |  | open |
-| Hold buffers | under 7% of cell area | no hold repair yet |  | open |
+| Hold buffers | under 7% of cell area | stack 2.87%, group 1.08% after the partitions' trial trees | runs S3, G2 of `runs/cts_trial.rst` | open: top not built, not signed off |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | not run |  | open |
 | NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency`, 2ee4376 | met |
 | Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency`, 2ee4376 | met |
