@@ -47,7 +47,33 @@ completion slots; the hold and queue compares of single channel instances;
 TABLE_RDATA captured on a write; the top bit of single per-channel counters;
 retired-table slot bits; and macro enables in test mode.
 
-3 Follow-up
+3 Second round
+==============
+
+The bench of 04dffcc added directed cases for the survivors above. A
+clean-checkout run of ``make -k -j3 ci-bench`` at that commit (19 min 36 s,
+three levels side by side) gave the scores below.
+
+==================  =====================  =====================
+Level               All modules (bar 85%)  Control (bar 70%)
+==================  =====================  =====================
+ras_stack           96.7%, 29 of 30        95%, 19 of 20
+ras_channel_group   73.3%, 22 of 30        passed
+ras_top             73.3%, 22 of 30        passed
+==================  =====================  =====================
+
+Of the survivors that remain, some change nothing that the pins can show with
+the rest of the design as it is (an extra read of the other free-mask macro,
+table-access back-pressure that the top never exercises, TABLE_RDATA captured
+on a write, an error-map macro enabled while idle). Others depend on behaviour
+that the specification leaves free (the uplink's first priority, read data
+outside an access, test mode with traffic running), and the top bit of a
+16-bit counter needs 32,768 statuses. The rest are reachable and need new
+cases: a refusal on a full channel of another pseudo-channel, four or more
+marked reads in one reissue phase, a reissue phase with other rows queued, and
+three or four hold rows of one channel in use at once.
+
+4 Follow-up
 ===========
 
 The two scores under the bar stand in the open-item list

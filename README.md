@@ -44,9 +44,9 @@ and 25 ps setup uncertainty, scan flops and clock gates, before the clock tree.
 | Core-domain skew | 120 ps at most | not built |  | open |
 | Hold buffers | under 7% of cell area | stack 2.87%, group 1.08% after the partitions' trial trees | runs S3, G2 of `runs/cts_trial.rst` | open: top not built, not signed off |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | not run |  | open |
-| NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency`, 2ee4376 | met |
-| Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency`, 2ee4376 | met |
-| Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,908 (D = 18) | bench `+test=workload`, 2ee4376 | met |
+| NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency`, 04dffcc | met |
+| Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency`, 04dffcc | met |
+| Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload`, 04dffcc | met |
 | Cells, channel group | estimate 68,000 | 70,151 synthesized at D = 18 | synthesis of bb8da78 | estimate |
 | Cells, stack and top | estimates 32,000 and 18,000 | 6,107 and 4,912 synthesized, with nothing padded or cut | synthesis of 55f2839 | estimates corrected in the specification |
 | Equivalence of the placed netlists | proved | exit 0 at all three levels | `make eqcheck-LEVEL`, 89ca7e3 | met |
