@@ -8,3 +8,6 @@ PNR         ?= laypnr
 PNR_FLAGS   ?= -no_splash -threads $(PNR_THREADS) -exit
 VIEWER      ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PNR_THREADS) -exit
 PYTHON      ?= python3
+
+# Stage scripts source these hooks for the tool's own commands
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
