@@ -28,10 +28,14 @@ set spine_skew   120.0
 # Buffered chain wire of up to 900 um from the west end of the strip
 set scan_wire    500.0
 
-# NoC: block budget plus the top's wire, 375 + 30
-set noc_delay    [expr {375.0 + $top_wire}]
-# Scheduler: block budget plus the top's port buffer and wire, 300 + 30
-set sch_delay    [expr {300.0 + $top_wire}]
+# The top times its ports against the mean arrival of its own registers and
+# derates the H-tree's part of the latency (about 215 ps) on both edges with
+# no common-path credit, 5% twice
+set tree_ocv     25.0
+# NoC: block budget plus the top's wire and the tree's derate, 375 + 30 + 25
+set noc_delay    [expr {375.0 + $top_wire + $tree_ocv}]
+# Scheduler: block budget plus the top's port buffer, wire and the tree's derate, 300 + 30 + 25
+set sch_delay    [expr {300.0 + $top_wire + $tree_ocv}]
 # Spine: each side keeps half the period less the skew (833 / 2 - 120), so the port delay is 833 / 2 + 120
 set spine_delay  [expr {$core_period / 2.0 + $spine_skew}]
 # Group number: tied at the top and never switching, a token tenth of the period
@@ -81,7 +85,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_256x
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without the port driver, because the view would
+# otherwise count the driver's delay into every arc, the clock's included
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -73,7 +73,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_256x
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without the port driver, because the view would
+# otherwise count the driver's delay into every arc, the clock's included
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

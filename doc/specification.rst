@@ -664,6 +664,12 @@ path budgeted this way holds 25 ps more than the flat run needs.
 input delay of a tenth of the period, 83.3 ps. Scan ports add a buffered chain
 wire of up to 900 um from the west end of the strip, written as 500 ps.
 
+The top times a NoC or scheduler port against the mean clock arrival of its
+own registers, and derates the H-tree's part of that latency (about 215 ps at
+SS) by 5% on both edges with no common-path credit. That costs about 22 ps,
+written as 25 ps into the top share of those ports, next to 30 ps for the
+top's port buffer and wire.
+
 The budgets are given in the following table. Every figure in its top-share
 column is an estimate, to be replaced by the wire delays of the first routed
 top. Minimum input and output delays are 0 for every port.
@@ -671,10 +677,10 @@ top. Minimum input and output delays are 0 for every port.
 ===== ====================================================== === ============ ========= ===============
 Level Ports                                                  Dir Block budget Top share Partition delay
 ===== ====================================================== === ============ ========= ===============
-group ``noc_req_valid``, ``noc_req_data``, ``noc_cpl_ready`` in  375 ps       30 ps     405 ps
-group ``noc_req_ready``, ``noc_cpl_valid``, ``noc_cpl_data`` out 375 ps       30 ps     405 ps
-group ``sch_cmd_ready``, ``sch_sts_valid``, ``sch_sts_data`` in  300 ps       30 ps     330 ps
-group ``sch_cmd_valid``, ``sch_cmd_data``, ``sch_sts_ready`` out 300 ps       30 ps     330 ps
+group ``noc_req_valid``, ``noc_req_data``, ``noc_cpl_ready`` in  375 ps       55 ps     430 ps
+group ``noc_req_ready``, ``noc_cpl_valid``, ``noc_cpl_data`` out 375 ps       55 ps     430 ps
+group ``sch_cmd_ready``, ``sch_sts_valid``, ``sch_sts_data`` in  300 ps       55 ps     355 ps
+group ``sch_cmd_valid``, ``sch_cmd_data``, ``sch_sts_ready`` out 300 ps       55 ps     355 ps
 group ``spine_group_id``                                     in  static                 83.3 ps
 both  every other ``spine_*`` input                          in  spine                  536.5 ps
 both  every ``spine_*`` output                               out spine                  536.5 ps

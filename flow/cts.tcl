@@ -177,6 +177,20 @@ foreach {iterm loads} $macro_clocks {
 set insertion_target  350.0
 set pad_buffer        BUFx2_ASAP7_75t_L
 set pad_limit         24
+set pad_step          16.0
+
+# A partition that follows another takes that one's mean insertion
+if {[info exists insertion_reference]} {
+  set reference_report [file join [file dirname $out_dir] $insertion_reference cts.rpt]
+  set file [open $reference_report]
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "flop_mean_ps"} {
+      set insertion_target [lindex $line 1]
+    }
+  }
+  close $file
+  puts "Insertion target from $insertion_reference: $insertion_target ps"
+}
 
 set clock_port  [get_ports core_clk]
 set pad_count   0
@@ -186,13 +200,15 @@ puts [format "Tree built: flops %.1f to %.1f ps, mean %.1f" {*}[lrange $flop_arr
 set port_location [[lindex [[sta::sta_to_db_port $clock_port] getBPins] 0] getBBox]
 set pad_x [expr {([$port_location xMin] + [$port_location xMax]) / 2.0 / $dbu}]
 set pad_y [expr {[$port_location yMin] / $dbu - 2.0}]
-while {[lindex $flop_arrivals 2] < $insertion_target && $pad_count < $pad_limit} {
+while {[lindex $flop_arrivals 2] + $pad_step / 2.0 < $insertion_target && $pad_count < $pad_limit} {
+  set mean_before [lindex $flop_arrivals 2]
   set root_net [get_nets -of_objects $clock_port]
   insert_buffer -buffer_cell $pad_buffer -net $root_net -location [list $pad_x $pad_y] \
     -buffer_name clock_pad -net_name clock_pad
   incr pad_count
   estimate_parasitics -placement
   set flop_arrivals [clock_arrivals flop]
+  set pad_step [expr {max(1.0, [lindex $flop_arrivals 2] - $mean_before)}]
 }
 puts [format "Padded by %d buffers: flops %.1f to %.1f ps, mean %.1f" $pad_count {*}[lrange $flop_arrivals 0 2]]
 
@@ -206,8 +222,6 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-set hold_margin 5.0
-
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
@@ -215,7 +229,9 @@ set cells_before_hold {}
 foreach inst [$block getInsts] {
   dict set cells_before_hold [$inst getName] 1
 }
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set hold_count 0
 set hold_um2   0.0
 foreach inst [$block getInsts] {
@@ -262,6 +278,15 @@ foreach inst [$block getInsts] {
 set flop_arrivals  [clock_arrivals flop]
 set macro_arrivals [clock_arrivals macro]
 
+# Arrival at the tree's first cell, which the port's driver sets; a timing
+# view has no driver, so the top adds the mean insertion behind this point
+set clock_entry 0.0
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]]] {
+  if {[get_property $pin direction] eq "input"} {
+    set clock_entry [expr {max($clock_entry, [get_property $pin arrival_max_rise])}]
+  }
+}
+
 set file [open $out_dir/cts.rpt w]
 puts $file [format "%-22s %s" level $level]
 puts $file [format "%-22s %d" instances [llength [$block getInsts]]]
@@ -270,6 +295,8 @@ puts $file [format "%-22s %d" flop_clock_pins [lindex $flop_arrivals 3]]
 puts $file [format "%-22s %.1f" flop_early_ps [lindex $flop_arrivals 0]]
 puts $file [format "%-22s %.1f" flop_late_ps [lindex $flop_arrivals 1]]
 puts $file [format "%-22s %.1f" flop_mean_ps [lindex $flop_arrivals 2]]
+puts $file [format "%-22s %.1f" clock_entry_ps $clock_entry]
+puts $file [format "%-22s %.1f" flop_internal_mean_ps [expr {[lindex $flop_arrivals 2] - $clock_entry}]]
 puts $file [format "%-22s %.1f" flop_spread_ps [expr {[lindex $flop_arrivals 1] - [lindex $flop_arrivals 0]}]]
 puts $file [format "%-22s %d" macro_clock_pins [lindex $macro_arrivals 3]]
 puts $file [format "%-22s %.1f" macro_early_ps [lindex $macro_arrivals 0]]

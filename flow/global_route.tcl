@@ -1,6 +1,6 @@
 # ============================================================================
 # global_route.tcl
-# Global route of a partition and timing on its routes
+# Global route, repair on routed wires and reports
 # ============================================================================
 
 source [file join [file dirname [info script]] read_design.tcl]
@@ -11,13 +11,42 @@ read_constraints
 read_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
+source_hooks global_route_setup
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Overflow is accepted so that the congestion report and the timing below
-# are written in every case
+# are written in every case; the reports judge it
 global_route -allow_congestion -congestion_report_file $out_dir/groute_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set cells_before_repair {}
+foreach inst [$block getInsts] {
+  dict set cells_before_repair [$inst getName] 1
+}
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/groute_congestion.rpt
+check_placement -verbose
+
+set repair_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before_repair [$inst getName]]} {
+    incr repair_count
+  }
+}
+
 write_guides $out_dir/7_groute.guide
 save_stage 7_groute
 
@@ -33,7 +62,6 @@ report_checks -path_delay max -group_path_count 5 -format full -fields {fanout c
 report_checks -path_delay min -group_path_count 5 -format full -fields {fanout cap slew} \
   > $out_dir/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/groute_electrical.rpt
-report_wire_length -summary -global_route > $out_dir/groute_wire.rpt
 
 set file [open $out_dir/groute.rpt w]
 puts $file [format "%-22s %s" level $level]
@@ -41,5 +69,6 @@ puts $file [format "%-22s %.1f" setup_wns_ps [sta::worst_slack -max]]
 puts $file [format "%-22s %.1f" setup_tns_ps [sta::total_negative_slack -max]]
 puts $file [format "%-22s %.1f" hold_wns_ps [sta::worst_slack -min]]
 puts $file [format "%-22s %.1f" hold_tns_ps [sta::total_negative_slack -min]]
+puts $file [format "%-22s %d" repair_cells $repair_count]
 puts $file [format "%-22s %.1f" groute_wall_s [expr {([clock milliseconds] - $start_ms) / 1000.0}]]
 close $file

@@ -48,4 +48,8 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
 # ----------------------------------------------------------------------------
 pins_on_edge [ports_matching {spine_* scan_en test_mode}] top $spine_low $spine_high
 
+# Pins a row long, so that the top can reach each from several of its own
+# tracks rather than crowding the one at the edge; longer pins come within
+# spacing of the M5 straps' ends at the core edge
+set_pin_length -hor_length [lindex $pin_size_hor 0] -ver_length [lindex $pin_size_ver 1]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -28,4 +28,8 @@ foreach {side groups low high} [list west {0 1} 1.0 [expr {$third - 0.5}] \
 pins_on_edge [ports_matching {spine_bcast_* spine_reg_* spine_init_done spine_log_ptr* spine_reset scan_en test_mode}] \
   top [expr {$third + 0.5}] [expr {2 * $third - 0.5}]
 
+# Pins a row long, so that the top can reach each from several of its own
+# tracks rather than crowding the one at the edge; longer pins come within
+# spacing of the M5 straps' ends at the core edge
+set_pin_length -hor_length [lindex $pin_size_hor 0] -ver_length [lindex $pin_size_ver 1]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

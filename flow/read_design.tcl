@@ -8,6 +8,10 @@ set level     $::env(DESIGN_NAME)
 set out_dir   $::env(RESULTS_DIR)
 source $flow_dir/settings/common.tcl
 source $flow_dir/settings/$level.tcl
+# A thread count on the command line wins over the settings' default
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 set_thread_count $thread_count
 
 # ----------------------------------------------------------------------------
@@ -25,13 +29,28 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
     read_lef $lef
   }
 }
-# One corner a session, so that a timing view holds that corner alone
+# One corner a session, so that a timing view holds that corner alone;
+# repair stages load the slow and fast corners together for hold
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : [list $corner]}]
+proc block_libs {corner} {
+  set libs {}
+  if {[info exists ::env(ADDITIONAL_LIBS)]} {
+    foreach lib $::env(ADDITIONAL_LIBS) {
+      lappend libs [regsub {_SS\.lib$} $lib "_$corner.lib"]
+    }
+  }
+  return $libs
 }
-if {[info exists ::env(ADDITIONAL_LIBS)]} {
-  foreach lib $::env(ADDITIONAL_LIBS) {
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach each_corner $corners {
+    foreach lib [concat [corner_libs $each_corner] [block_libs $each_corner]] {
+      read_liberty -corner $each_corner $lib
+    }
+  }
+} else {
+  foreach lib [concat [corner_libs $corner] [block_libs $corner]] {
     read_liberty $lib
   }
 }
@@ -84,4 +103,17 @@ proc read_wire_values {} {
     set_layer_rc -layer $layer -resistance $resistance
   }
   set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# Commands of the place-and-route tool beyond OpenROAD's stand in hook
+# files that the tool's make include names; without them a stage runs plain
+proc source_hooks {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $hook]} {
+    puts "Hook $name"
+    uplevel #0 [list source $hook]
+  }
 }

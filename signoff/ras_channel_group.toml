@@ -60,16 +60,16 @@ reason = "scan flops are swapped and stitched by location after placement"
 [[timing.port]]
 name      = "noc_*"
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.405]
-output_ns = [0.0, 0.405]
+input_ns  = [0.0, 0.43]
+output_ns = [0.0, 0.43]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "sch_*"
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.33]
-output_ns = [0.0, 0.33]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

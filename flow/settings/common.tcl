@@ -19,16 +19,17 @@ set cell_lefs     [list \
 set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32 fakeram7_256x34}
 
 # Slow corner only: placement is judged at SS
+# The kit's release of each family is named, since one family holds a second,
+# later fast-corner view that the platform's corner lists leave out
 set vt_flavors    {RVT LVT SLVT}
-set cell_families {AO INVBUF OA SIMPLE}
+set cell_families {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 proc corner_libs {corner} {
   global lib_dir vt_flavors cell_families macro_masters
   set libs {}
   foreach vt $vt_flavors {
-    foreach family $cell_families {
-      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib.gz]
+    foreach {family release} $cell_families {
+      lappend libs $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$release
     }
-    lappend libs {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
   }
   foreach macro $macro_masters {
     lappend libs $lib_dir/$macro.lib
@@ -72,6 +73,13 @@ set place_density      0.68
 set clock_wire_layer   M5
 set max_fanout         24
 set setup_margin       10.0
+# Flat timing reads hold inside a partition a few ps worse than alone
+set hold_margin        8.0
+# Hold is repaired at both corners once the tree is built, with the delay
+# cells that the placement's list bars, which give about twice the delay of
+# a buffer for the area
+set repair_corners     {SS FF}
+set hold_cells         {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -98,3 +106,16 @@ set clock_gate_test_pin SE
 # first stage of a two-flop synchronizer
 set scan_exclude_pattern   {*_reset_sync.*}
 set sync_first_pattern     {*_sync.stage1*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_iterations   64
+set rcx_rules          $platform_dir/rcx_patterns.rules
+# Fillers of every threshold voltage, since each fills next to its own implant
+set fill_cells         {}
+foreach vt {R L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}

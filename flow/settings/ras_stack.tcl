@@ -55,11 +55,18 @@ set strap_offset     1.080
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-set pin_size_ver     {0.024 0.500}
-set pin_size_hor     {0.500 0.024}
+set pin_size_ver     {0.024 0.270}
+set pin_size_hor     {0.270 0.024}
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set scan_chain_shape columns
 set scan_chain_plan  {core_clk 0 4}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Registers on either side of a spine path see one latency, so the stack's
+# shorter tree is padded to the channel group's mean insertion
+set insertion_reference ras_channel_group
