@@ -61,6 +61,7 @@ macro_libs   = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 # The flow comes first, because the equivalence rules check its placed netlist
 -include flow/flow.mk
 include tools/tools.mk
+-include tb/tb.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -75,9 +76,9 @@ $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD_DIR)/synth/$(level)/net
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS))
+.PHONY: equiv $(addprefix equiv-,$(LEVELS))
 
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -92,11 +93,24 @@ sim:
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
+# GDS, abstracts and timing views of every level, the partitions' budgets and
+# the H-tree with its tap report, gathered in one folder
+HANDOFF_DIR := $(BUILD_DIR)/release
+
 .PHONY: handoff
 
-handoff:
-	@echo "handoff: no routed database yet; the hand-off views are written from the routed levels"
-	@exit 1
+handoff: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds) \
+         $(foreach level,$(PARTITIONS),$(VIEW_BUILD)/$(level)/$(level).lef) flat-timing
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/views $(HANDOFF_DIR)/budgets $(HANDOFF_DIR)/clock
+	for level in $(LEVELS); do cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF_DIR)/gds/$$level.gds; done
+	cp -r $(foreach level,$(PARTITIONS),$(VIEW_BUILD)/$(level)) $(HANDOFF_DIR)/views/
+	cp $(foreach level,$(LEVELS),constraints/$(level).sdc) $(HANDOFF_DIR)/budgets/
+	cp flow/htree.tcl $(FLOW_BUILD)/ras_top/cts.rpt $(HANDOFF_DIR)/clock/
+	for corner in $(FLAT_CORNERS); do \
+	  grep '^tap' $(FLAT_BUILD)/$${corner}_func/clock_arrival.txt > $(HANDOFF_DIR)/clock/taps_$$corner.txt || exit 1; \
+	done
+	@echo "handoff: $(HANDOFF_DIR)"
 
 # ----------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -115,30 +129,56 @@ ci-bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$*.bench
 
-ci-flow: ci-early ci-check ci-equiv
+ci-flow: ci-early ci-check ci-equiv ci-sim
 
 ci-early: $(addprefix early-,$(LEVELS))
 
-# A configuration with [vars] views reads the partitions' views from there,
-# which before routing are the placed views of the flow
-early_vars = $(if $(shell grep -s '^views *=' signoff/$(1).toml),-D views=$(FLOW_BUILD))
+early_vars =
 
 $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/5_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(FLOW_BUILD)/$*/5_place.def $(call early_vars,$*) --out $(SIGNOFF_OUT)/$*.early
 
 ci-check: check-floorplan-bad $(addprefix check-floorplan-,$(LEVELS)) \
-          check-slack-bad $(addprefix check-slack-,$(LEVELS))
+          check-slack-bad $(addprefix check-slack-,$(LEVELS)) \
+          check-route-bad $(addprefix check-route-,$(LEVELS)) \
+          measure-bad gds-bad
 
-# Negative placed slack fails unless signoff/pending lists it
-.PHONY: check-slack-bad $(addprefix check-slack-,$(LEVELS))
+# Negative slack, router DRC violations and unrouted nets fail unless
+# signoff/pending lists them; unrouted nets fail always
+.PHONY: check-slack-bad check-route-bad $(addprefix check-slack-,$(LEVELS)) $(addprefix check-route-,$(LEVELS))
 
 $(addprefix check-slack-,$(LEVELS)): check-slack-%: $(FLOW_BUILD)/%/5_place.odb
 	$(PYTHON) scripts/check_slack.py --report $(FLOW_BUILD)/$*/place.rpt --pending signoff/pending
 
+$(addprefix check-route-,$(LEVELS)): check-route-%: $(FLOW_BUILD)/%/8_route.odb
+	$(PYTHON) scripts/check_slack.py --stage routed --report $(FLOW_BUILD)/$*/route.rpt --pending signoff/pending
+
 check-slack-bad:
 	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack_bad/place.rpt --pending tests/cases/slack_bad/pending
 
-ci-equiv: $(addprefix eqcheck-,$(LEVELS))
+check-route-bad:
+	! $(PYTHON) scripts/check_slack.py --stage routed --report tests/cases/route_bad/route.rpt --pending tests/cases/route_bad/pending
+
+# Scan shift through every chain of the routed netlists, and the reset check
+ci-sim: scan-sim scan-sim-bad reset-sim reset-sim-bad
+
+ci-equiv: $(addprefix equiv-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Every level to GDS, then one whole sign-off run at a time, partitions first,
+# then the project's own scripts
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-scripts
+
+signoff:
+	$(MAKE) $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds)
+	$(MAKE) -k signoff-ras_channel_group signoff-ras_stack signoff-ras_top signoff-scripts
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(FLOW_BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+signoff-scripts: measure-summary flat-timing scan-sim reset-sim
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -150,8 +190,8 @@ rtl-files:
 	@printf '%s\n' $(RTL_FILES)
 
 clean::
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/eqcheck $(BUILD_DIR)/sim $(BUILD_DIR)/signoff_early
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/equiv $(BUILD_DIR)/sim $(BUILD_DIR)/signoff_early
 
 help:
-	@echo "targets: synth synth-LEVEL eqcheck eqcheck-LEVEL sim TEST=NAME handoff rtl-files clean"
+	@echo "targets: synth synth-LEVEL equiv equiv-LEVEL sim TEST=NAME handoff rtl-files clean"
 	@echo "levels:  $(LEVELS)"

@@ -6,6 +6,7 @@
 -include tools/pnr.mk
 
 FLOW_BUILD    ?= build/flow
+VIEW_BUILD    ?= build/handoff
 SYNTH_BUILD   ?= build/synth
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LEVELS   := ras_channel_group ras_stack ras_top
@@ -15,10 +16,10 @@ PARTITIONS    := ras_channel_group ras_stack
 flow_netlist   = $(or $(FLOW_NETLIST_$(1)),$(SYNTH_BUILD)/$(1)/netlist.v)
 flow_sdc       = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 flow_settings  = flow/settings/common.tcl flow/settings/$(1).tcl
-flow_blocks    = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/$(p).lef))
-flow_block_libs = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/$(p)_SS.lib))
+flow_blocks    = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(VIEW_BUILD)/$(p)/$(p).lef))
+flow_block_libs = $(if $(filter ras_top,$(1)),$(foreach p,$(PARTITIONS),$(VIEW_BUILD)/$(p)/$(p)_SS.lib))
 
-flow_env = DESIGN_NAME=$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+flow_env = DESIGN_NAME=$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES="$(call flow_netlist,$(1))" SDC_FILE=$(call flow_sdc,$(1)) \
   ADDITIONAL_LEFS="$(call flow_blocks,$(1))" ADDITIONAL_LIBS="$(call flow_block_libs,$(1))"
 
@@ -57,11 +58,13 @@ $(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/5_place.odb flow/picture.
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/picture.log; exit 1; }
 	test -s $$@
 
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_SS.lib $(FLOW_BUILD)/$(1)/$(1)_TT.lib $(FLOW_BUILD)/$(1)/$(1)_FF.lib &: \
-    $(FLOW_BUILD)/$(1)/5_place.odb flow/abstract.tcl
-	$$(call flow_run,$(1),abstract)
-	$$(call flow_run,$(1),abstract,CORNER=TT,_tt)
-	$$(call flow_run,$(1),abstract,CORNER=FF,_ff)
+# Each corner's timing view is written in a session of its own, so that the
+# fast view holds no slow delays
+$(VIEW_BUILD)/$(1)/$(1).lef $(VIEW_BUILD)/$(1)/$(1)_SS.lib $(VIEW_BUILD)/$(1)/$(1)_TT.lib $(VIEW_BUILD)/$(1)/$(1)_FF.lib &: \
+    $(FLOW_BUILD)/$(1)/8_route.odb $(FLOW_BUILD)/$(1)/final.spef flow/abstract.tcl constraints/$(1).sdc
+	$$(call flow_run,$(1),abstract,VIEW_DIR=$(VIEW_BUILD)/$(1))
+	$$(call flow_run,$(1),abstract,CORNER=TT VIEW_DIR=$(VIEW_BUILD)/$(1),_tt)
+	$$(call flow_run,$(1),abstract,CORNER=FF VIEW_DIR=$(VIEW_BUILD)/$(1),_ff)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 
@@ -71,7 +74,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 $(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): $(FLOW_BUILD)/$(level)/2_power.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval place-$(level): $(FLOW_BUILD)/$(level)/5_place.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval picture-$(level): $(FLOW_BUILD)/$(level)/$(level)_placed.png))
-$(foreach level,$(PARTITIONS),$(eval abstract-$(level): $(FLOW_BUILD)/$(level)/$(level).lef))
+$(foreach level,$(PARTITIONS),$(eval abstract-$(level): $(VIEW_BUILD)/$(level)/$(level).lef))
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) picture-$(level)) \
         $(foreach level,$(PARTITIONS),abstract-$(level))
@@ -102,17 +105,43 @@ check-floorplan-bad:
 # ----------------------------------------------------------------------------
 # Clock tree and global route of the partitions
 # ----------------------------------------------------------------------------
+# Hold is repaired at the slow and fast corners together from the tree on
+REPAIR_CORNERS := SS FF
+
+# The stack's tree is padded to the channel group's mean insertion
+$(FLOW_BUILD)/ras_stack/6_cts.odb: $(FLOW_BUILD)/ras_channel_group/6_cts.odb
+
+# The top's tree is the H-tree to the partitions' clock pins, with the top's
+# registers on a branch built to the partitions' insertion
+$(FLOW_BUILD)/ras_top/6_cts.odb: $(FLOW_BUILD)/ras_top/5_place.odb flow/htree.tcl $(FLOW_BUILD)/ras_channel_group/6_cts.odb
+	$(call flow_run,ras_top,htree,FLOW_CORNERS="$(REPAIR_CORNERS)")
+	@cat $(FLOW_BUILD)/ras_top/cts.rpt
+
 $(FLOW_BUILD)/%/6_cts.odb: $(FLOW_BUILD)/%/5_place.odb flow/cts.tcl
-	$(call flow_run,$*,cts)
+	$(call flow_run,$*,cts,FLOW_CORNERS="$(REPAIR_CORNERS)")
 	@cat $(FLOW_BUILD)/$*/cts.rpt
 
 $(FLOW_BUILD)/%/7_groute.odb: $(FLOW_BUILD)/%/6_cts.odb flow/global_route.tcl
-	$(call flow_run,$*,global_route)
+	$(call flow_run,$*,global_route,FLOW_CORNERS="$(REPAIR_CORNERS)")
 	@cat $(FLOW_BUILD)/$*/groute.rpt
-	@sed -n '/Final congestion report/,/^Total/p' $(call flow_log,$*,global_route)
+	@sed -n '/Final congestion report/,/^Total/p' $(call flow_log,$*,global_route) | tail -n 12
 
-$(foreach level,$(PARTITIONS),$(eval cts-$(level): $(FLOW_BUILD)/$(level)/6_cts.odb))
-$(foreach level,$(PARTITIONS),$(eval groute-$(level): $(FLOW_BUILD)/$(level)/7_groute.odb))
+$(FLOW_BUILD)/%/8_route.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef &: \
+    $(FLOW_BUILD)/%/7_groute.odb flow/detail_route.tcl
+	$(call flow_run,$*,detail_route)
+	@cat $(FLOW_BUILD)/$*/route.rpt
 
-.PHONY: $(foreach level,$(PARTITIONS),cts-$(level) groute-$(level))
-.PRECIOUS: $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/6_cts.odb $(FLOW_BUILD)/$(level)/7_groute.odb)
+$(foreach level,$(FLOW_LEVELS),$(eval cts-$(level): $(FLOW_BUILD)/$(level)/6_cts.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval groute-$(level): $(FLOW_BUILD)/$(level)/7_groute.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval route-$(level): $(FLOW_BUILD)/$(level)/8_route.odb))
+
+.PHONY: $(foreach level,$(FLOW_LEVELS),cts-$(level) groute-$(level) route-$(level))
+.PRECIOUS: $(foreach level,$(FLOW_LEVELS),$(foreach stage,6_cts 7_groute 8_route,$(FLOW_BUILD)/$(level)/$(stage).odb) \
+  $(FLOW_BUILD)/$(level)/final.def $(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.spef)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+-include flow/gds.mk
+
+-include flow/measure.mk
