@@ -1,0 +1,120 @@
+# ============================================================================
+# measure.mk
+# Flat timing and the project's own target figures
+# ============================================================================
+
+FLAT_BUILD     ?= build/flat
+MEASURE_BUILD  ?= build/measure
+MEASURE_STAGE  ?= final
+FLAT_THREADS   ?= 4
+FLAT_TOP       := ras_top
+FLAT_CORNERS   := SS FF
+FLAT_MODES     := func shift
+FLAT_SESSIONS  := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
+MEASURE        := $(PYTHON) scripts/measure.py
+MEASURE_CASES  := tests/cases/measure_bad
+
+# Routed netlists are timed with their parasitics, and placed ones without
+flat_levels    := $(FLAT_TOP) $(PARTITIONS)
+flat_netlists   = $(foreach level,$(flat_levels),$(FLOW_BUILD)/$(level)/$(MEASURE_STAGE).v)
+FLAT_SPEFS     ?= $(if $(filter final,$(MEASURE_STAGE)),$(foreach level,$(flat_levels),$(level) $(FLOW_BUILD)/$(level)/final.spef))
+measure_def     = $(FLOW_BUILD)/$(1)/$(MEASURE_STAGE).def
+
+# ----------------------------------------------------------------------------
+# Flat timing, one session for each corner and mode
+# ----------------------------------------------------------------------------
+define flat_session
+flat-timing-$(1): PNR_THREADS = $(FLAT_THREADS)
+flat-timing-$(1):
+	@rm -rf $(FLAT_BUILD)/$(1)
+	@mkdir -p $(FLAT_BUILD)/$(1)
+	DESIGN_NAME=$(FLAT_TOP) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(FLAT_TOP).sdc \
+	  CORNER=$(word 1,$(subst _, ,$(1))) SIGNOFF_MODE=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(FLAT_BUILD)/$(1) \
+	  FLAT_NETLISTS="$(flat_netlists)" FLAT_SPEFS="$(FLAT_SPEFS)" \
+	  $$(PNR) $$(PNR_FLAGS) flow/flat_timing.tcl > $(FLAT_BUILD)/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLAT_BUILD)/$(1).log; exit 1; }
+	@cat $(FLAT_BUILD)/$(1)/summary.txt
+endef
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(session))))
+
+# Sessions run one at a time, to keep to the thread count
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+.NOTPARALLEL: flat-timing
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# $(1): level, $(2): figure, $(3): script arguments, $(4): prerequisites
+define measure_check
+measure-$(1)-$(2): $(4)
+	@mkdir -p $(MEASURE_BUILD)
+	@$(MEASURE) $(3) --key $(1).$(2) --record $(MEASURE_BUILD)/$(1).$(2).txt
+MEASURE_CHECKS_$(1) += measure-$(1)-$(2)
+endef
+
+define measure_level
+$(call measure_check,$(1),slvt_share,slvt --def $(call measure_def,$(1)) $(call check_lefs,$(1)))
+$(call measure_check,$(1),hold_buffer_share,hold-buffers --def $(call measure_def,$(1)) $(call check_lefs,$(1)))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call measure_level,$(level))))
+
+$(foreach level,$(PARTITIONS),$(eval $(call measure_check,$(level),utilization,\
+  utilization --def $(call measure_def,$(level)) $(call check_lefs,$(level)))))
+
+$(eval $(call measure_check,$(FLAT_TOP),channel_width,channels --def $(call measure_def,$(FLAT_TOP)) $(call check_lefs,$(FLAT_TOP))))
+$(eval $(call measure_check,$(FLAT_TOP),block_slvt_share,slvt --def $(call measure_def,$(FLAT_TOP)) \
+  $(call check_lefs,$(FLAT_TOP)) $(foreach level,$(PARTITIONS),--partition-def $(level)=$(call measure_def,$(level)))))
+
+# Clock figures from the functional sessions, flat timing from every session;
+# all wait for the four sessions, which run one at a time to keep to the
+# thread count
+define measure_corner
+$(call measure_check,$(FLAT_TOP),tap_spread_$(1),taps --label $(1) --arrivals $(FLAT_BUILD)/$(1)_func/clock_arrival.txt \
+  --summary $(FLAT_BUILD)/$(1)_func/summary.txt,flat-timing)
+$(call measure_check,$(FLAT_TOP),insertion_$(1),insertion --label $(1) --arrivals $(FLAT_BUILD)/$(1)_func/clock_arrival.txt \
+  --summary $(FLAT_BUILD)/$(1)_func/summary.txt,flat-timing)
+$(call measure_check,$(FLAT_TOP),skew_$(1),skew --label $(1) --arrivals $(FLAT_BUILD)/$(1)_func/clock_arrival.txt \
+  --summary $(FLAT_BUILD)/$(1)_func/summary.txt,flat-timing)
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call measure_corner,$(corner))))
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call measure_check,$(FLAT_TOP),flat_$(session),\
+  flat --summary $(FLAT_BUILD)/$(session)/summary.txt,flat-timing)))
+
+# ----------------------------------------------------------------------------
+# Level targets and the table
+# ----------------------------------------------------------------------------
+$(foreach level,$(FLOW_LEVELS),$(eval measure-$(level): $(MEASURE_CHECKS_$(level))))
+
+measure: $(addprefix measure-,$(FLOW_LEVELS))
+
+# Every figure in one table, met or not; a figure without a record shows as unmeasured
+measure-summary:
+	@rm -rf $(MEASURE_BUILD)
+	-@$(MAKE) --no-print-directory -k measure
+	@$(MEASURE) table $(foreach level,$(FLOW_LEVELS),$(patsubst measure-$(level)-%,$(MEASURE_BUILD)/$(level).%.txt,$(MEASURE_CHECKS_$(level))))
+
+.PHONY: measure measure-summary $(addprefix measure-,$(FLOW_LEVELS)) \
+        $(foreach level,$(FLOW_LEVELS),$(MEASURE_CHECKS_$(level)))
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# A missed target must exit 1, and an input that cannot be read must exit 2
+measure-bad:
+	$(MEASURE) utilization --def $(MEASURE_CASES)/partition.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
+	$(MEASURE) slvt --def $(MEASURE_CASES)/partition.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
+	$(MEASURE) hold-buffers --def $(MEASURE_CASES)/partition.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
+	$(MEASURE) channels --def $(MEASURE_CASES)/top.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
+	$(MEASURE) taps --arrivals $(MEASURE_CASES)/clock_arrival.txt; test $$? -eq 1
+	$(MEASURE) insertion --arrivals $(MEASURE_CASES)/clock_arrival.txt; test $$? -eq 1
+	$(MEASURE) skew --arrivals $(MEASURE_CASES)/clock_arrival.txt; test $$? -eq 1
+	$(MEASURE) flat --summary $(MEASURE_CASES)/summary.txt; test $$? -eq 1
+	$(MEASURE) utilization --def $(MEASURE_CASES)/truncated.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 2
+	$(MEASURE) slvt --def $(MEASURE_CASES)/top.def --lef $(MEASURE_CASES)/cells.lef \
+	  --partition-def ras_channel_group=$(MEASURE_CASES)/partition.def; test $$? -eq 2
+	$(MEASURE) skew --arrivals $(MEASURE_CASES)/garbled_arrival.txt; test $$? -eq 2
+	$(MEASURE) taps --arrivals $(MEASURE_CASES)/missing_arrival.txt; test $$? -eq 2
+
+.PHONY: measure-bad
