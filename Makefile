@@ -150,8 +150,8 @@ ci-check: check-floorplan-bad $(addprefix check-floorplan-,$(LEVELS)) \
 $(addprefix check-slack-,$(LEVELS)): check-slack-%: $(FLOW_BUILD)/%/5_place.odb
 	$(PYTHON) scripts/check_slack.py --report $(FLOW_BUILD)/$*/place.rpt --pending signoff/pending
 
-$(addprefix check-route-,$(LEVELS)): check-route-%: $(FLOW_BUILD)/%/8_route.odb
-	$(PYTHON) scripts/check_slack.py --stage routed --report $(FLOW_BUILD)/$*/route.rpt --pending signoff/pending
+$(addprefix check-route-,$(LEVELS)): check-route-%: $(FLOW_BUILD)/%/9_eco.odb
+	$(PYTHON) scripts/check_slack.py --stage routed --report $(FLOW_BUILD)/$*/eco.rpt --pending signoff/pending
 
 check-slack-bad:
 	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack_bad/place.rpt --pending tests/cases/slack_bad/pending

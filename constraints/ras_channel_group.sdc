@@ -60,8 +60,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 set test_value [expr {$timing_mode eq "shift" ? 1 : 0}]
 
-# Scan enable is 0 in functional mode and 1 while shifting
-set_case_analysis $test_value [get_ports scan_en]
+# The layout flow leaves scan enable free, so that repair buffers its tree
+# and mends hold on the shift paths in both modes at once
+if {![info exists ::flow_scan_free]} {
+    # Scan enable is 0 in functional mode and 1 while shifting
+    set_case_analysis $test_value [get_ports scan_en]
+} else {
+    # Free in the flow only: the enable's setup belongs to the shift mode's
+    # 10 ns period, which sign-off times with the case analysis above
+    set_false_path -setup -from [get_ports scan_en]
+}
 # Test mode is 0 in functional mode and 1 while shifting (macros idle)
 set_case_analysis $test_value [get_ports test_mode]
 

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] read_design.tcl]
-open_stage 8_route
+open_stage 9_eco
 set ::clock_tree_built 1
 set ::env(TIMING_VIEW) 1
 read_constraints

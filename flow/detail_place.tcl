@@ -17,6 +17,8 @@ set_routing_layers -signal $routing_layers
 # The shift enable reaches every scan cell, so a fanout limit makes repair
 # build a buffer tree for it
 set_max_fanout $max_fanout [current_design]
+# Every switching port gets its own buffer, as sign-off asks
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement

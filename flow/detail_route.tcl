@@ -35,17 +35,15 @@ check_placement -verbose
 global_connect
 
 save_stage 8_route
-file copy -force $out_dir/8_route.def $out_dir/final.def
-write_verilog -remove_cells [concat $physical_cells $fill_cells] $out_dir/final.v
-source_hooks detail_route_done
+write_verilog -remove_cells [concat $physical_cells $fill_cells] $out_dir/8_route.v
 
 # ----------------------------------------------------------------------------
 # Extraction and timing
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+write_spef $out_dir/8_route.spef
+read_spef $out_dir/8_route.spef
 
 report_clock_latency > $out_dir/route_latency.rpt
 report_checks -path_delay max -group_path_count 5 -format full -fields {fanout cap slew} \

@@ -61,7 +61,7 @@ $(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/5_place.odb flow/picture.
 # Each corner's timing view is written in a session of its own, so that the
 # fast view holds no slow delays
 $(VIEW_BUILD)/$(1)/$(1).lef $(VIEW_BUILD)/$(1)/$(1)_SS.lib $(VIEW_BUILD)/$(1)/$(1)_TT.lib $(VIEW_BUILD)/$(1)/$(1)_FF.lib &: \
-    $(FLOW_BUILD)/$(1)/8_route.odb $(FLOW_BUILD)/$(1)/final.spef flow/abstract.tcl constraints/$(1).sdc
+    $(FLOW_BUILD)/$(1)/9_eco.odb $(FLOW_BUILD)/$(1)/final.spef flow/abstract.tcl constraints/$(1).sdc
 	$$(call flow_run,$(1),abstract,VIEW_DIR=$(VIEW_BUILD)/$(1))
 	$$(call flow_run,$(1),abstract,CORNER=TT VIEW_DIR=$(VIEW_BUILD)/$(1),_tt)
 	$$(call flow_run,$(1),abstract,CORNER=FF VIEW_DIR=$(VIEW_BUILD)/$(1),_ff)
@@ -126,18 +126,26 @@ $(FLOW_BUILD)/%/7_groute.odb: $(FLOW_BUILD)/%/6_cts.odb flow/global_route.tcl
 	@cat $(FLOW_BUILD)/$*/groute.rpt
 	@sed -n '/Final congestion report/,/^Total/p' $(call flow_log,$*,global_route) | tail -n 12
 
-$(FLOW_BUILD)/%/8_route.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef &: \
-    $(FLOW_BUILD)/%/7_groute.odb flow/detail_route.tcl
+$(FLOW_BUILD)/%/8_route.odb $(FLOW_BUILD)/%/8_route.spef &: $(FLOW_BUILD)/%/7_groute.odb flow/detail_route.tcl
 	$(call flow_run,$*,detail_route)
 	@cat $(FLOW_BUILD)/$*/route.rpt
 
+# Hold and setup repair on the extracted wires of the routed level, at every
+# corner that sign-off times, and an incremental reroute
+ECO_CORNERS := SS TT FF
+
+$(FLOW_BUILD)/%/9_eco.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef &: \
+    $(FLOW_BUILD)/%/8_route.odb $(FLOW_BUILD)/%/8_route.spef flow/eco.tcl
+	$(call flow_run,$*,eco,FLOW_CORNERS="$(ECO_CORNERS)")
+	@cat $(FLOW_BUILD)/$*/eco.rpt
+
 $(foreach level,$(FLOW_LEVELS),$(eval cts-$(level): $(FLOW_BUILD)/$(level)/6_cts.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval groute-$(level): $(FLOW_BUILD)/$(level)/7_groute.odb))
-$(foreach level,$(FLOW_LEVELS),$(eval route-$(level): $(FLOW_BUILD)/$(level)/8_route.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval route-$(level): $(FLOW_BUILD)/$(level)/9_eco.odb))
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),cts-$(level) groute-$(level) route-$(level))
-.PRECIOUS: $(foreach level,$(FLOW_LEVELS),$(foreach stage,6_cts 7_groute 8_route,$(FLOW_BUILD)/$(level)/$(stage).odb) \
-  $(FLOW_BUILD)/$(level)/final.def $(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.spef)
+.PRECIOUS: $(foreach level,$(FLOW_LEVELS),$(foreach stage,6_cts 7_groute 8_route 9_eco,$(FLOW_BUILD)/$(level)/$(stage).odb) \
+  $(FLOW_BUILD)/$(level)/8_route.spef $(FLOW_BUILD)/$(level)/final.def $(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.spef)
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -113,9 +113,12 @@ set_propagated_clock [all_clocks]
 # H-tree
 # ----------------------------------------------------------------------------
 # Buffers stand in the spine channel one row above the partitions. The outer
-# partitions pair up under a branch buffer halfway between their pins; the
-# middle partition's branch runs out along the trunk and back by the same
-# length, so that every tap sees the same wire and the same three buffers.
+# partitions pair up under a branch buffer halfway between their pins, fed
+# by a repeater halfway along the trunk, since an unbroken trunk of 260 um
+# alone took 156 ps at SS. The middle partition's path has the same three
+# buffers after the root and the same length of wire: its repeater stands
+# further out along the trunk and its branch buffer comes back to within half
+# a branch of its tap.
 set htree_cell       BUFx16f_ASAP7_75t_L
 set htree_tap_cell   BUFx12f_ASAP7_75t_L
 
@@ -138,10 +141,14 @@ foreach iterm $trunk_loads {
 }
 [input_iterm $root] connect $clock_net
 
-set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
-set east_x [expr {([lindex $pin_x 3] + [lindex $pin_x 4]) / 2.0}]
-set branch_length [expr {abs($root_x - $west_x) + abs($west_x - [lindex $pin_x 0])}]
-set middle_x [expr {$root_x - $branch_length / 2.0}]
+set west_x        [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
+set east_x        [expr {([lindex $pin_x 3] + [lindex $pin_x 4]) / 2.0}]
+set west_repeat_x [expr {($root_x + $west_x) / 2.0}]
+set east_repeat_x [expr {($root_x + $east_x) / 2.0}]
+set trunk_half    [expr {abs($root_x - $west_repeat_x)}]
+set branch_half   [expr {abs($west_x - [lindex $pin_x 0]) / 2.0}]
+set middle_repeat_x [expr {$root_x - $trunk_half - $branch_half}]
+set middle_x        [expr {[lindex $pin_x 2] - $branch_half}]
 
 set taps {}
 foreach iterm $partition_pins x $pin_x {
@@ -158,13 +165,20 @@ htree_net htree_west   $west   [list [input_iterm [lindex $taps 0]] [input_iterm
 htree_net htree_east   $east   [list [input_iterm [lindex $taps 3]] [input_iterm [lindex $taps 4]]]
 htree_net htree_middle $middle [list [input_iterm [lindex $taps 2]]]
 
+set west_repeat   [htree_buffer htree_west_trunk $htree_cell $west_repeat_x $buffer_y]
+set east_repeat   [htree_buffer htree_east_trunk $htree_cell $east_repeat_x $buffer_y]
+set middle_repeat [htree_buffer htree_middle_trunk $htree_cell $middle_repeat_x $buffer_y]
+htree_net htree_west_trunk   $west_repeat   [list [input_iterm $west]]
+htree_net htree_east_trunk   $east_repeat   [list [input_iterm $east]]
+htree_net htree_middle_trunk $middle_repeat [list [input_iterm $middle]]
+
 # The register tree's root hangs on the middle branch beside the stack's
 # tap, so that it sees the same wire and buffers as every tap and follows
 # them from corner to corner
 set registers [htree_buffer htree_registers $htree_tap_cell [lindex $pin_x 2] [expr {$buffer_y + 2.0 * $row_height}]]
 htree_net htree_registers $registers $trunk_loads
 [input_iterm $registers] connect [[output_iterm $middle] getNet]
-htree_net htree_trunk $root [list [input_iterm $west] [input_iterm $east] [input_iterm $middle]]
+htree_net htree_trunk $root [list [input_iterm $west_repeat] [input_iterm $east_repeat] [input_iterm $middle_repeat]]
 
 # ----------------------------------------------------------------------------
 # Routing rule
@@ -216,11 +230,26 @@ estimate_parasitics -placement
 while {[mean_arrival $outer_pins] - [mean_arrival [list $middle_pin]] > 4.0 && $trim_count < 6} {
   set tap_input [input_iterm [lindex $taps 2]]
   unset_dont_touch [get_nets [[$tap_input getNet] getName]]
+  unset_dont_touch [get_cells [[lindex $taps 2] getName]]
   insert_buffer -buffer_cell $trim_cell \
     -load_pins [list [get_pins [[lindex $taps 2] getName]/[[$tap_input getMTerm] getName]]] \
     -location [list [lindex $pin_x 2] [expr {$buffer_y + $row_height}]] \
     -buffer_name htree_trim -net_name htree_trim
   incr trim_count
+  estimate_parasitics -placement
+}
+
+# Should it come out late instead, from the register branch that it also
+# carries, its repeater is moved in along the trunk, a step at a time
+set move_step  [to_dbu 8.0]
+set move_count 0
+while {[mean_arrival [list $middle_pin]] - [mean_arrival $outer_pins] > 4.0 && $move_count < 20} {
+  lassign [$middle_repeat getLocation] x y
+  $middle_repeat setPlacementStatus PLACED
+  $middle_repeat setLocation [expr {$x + ($root_x > $middle_repeat_x ? $move_step : -$move_step)}] $y
+  detailed_placement
+  $middle_repeat setPlacementStatus FIRM
+  incr move_count
   estimate_parasitics -placement
 }
 foreach pin $tap_pins {
@@ -319,6 +348,7 @@ foreach pin $tap_pins {
   puts $file [format "%-22s %.1f" tap_[get_full_name [get_cells -of_objects $pin]]_ps [get_property $pin arrival_max_rise]]
 }
 puts $file [format "%-22s %d" tap_trim_buffers $trim_count]
+puts $file [format "%-22s %d" middle_branch_steps $move_count]
 puts $file [format "%-22s %.1f" register_mean_ps [mean_arrival $register_pins]]
 puts $file [format "%-22s %.1f" register_target_ps $register_target]
 puts $file [format "%-22s %d" register_delay_buffers $delay_count]

@@ -79,6 +79,7 @@ proc save_stage {name} {
 # Constraints of the level, or a plain clock where none are written yet
 proc read_constraints {} {
   global out_dir level
+  set ::flow_scan_free 1
   if {[info exists ::env(SDC_FILE)] && [file exists $::env(SDC_FILE)]} {
     read_sdc $::env(SDC_FILE)
     return

@@ -72,6 +72,7 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC* DFFHQx4* DFFLQx4*}
 set place_density      0.68
 set clock_wire_layer   M5
 set max_fanout         24
+set port_buffer        BUFx4_ASAP7_75t_R
 set setup_margin       10.0
 # Flat timing reads hold inside a partition a few ps worse than alone
 set hold_margin        8.0
@@ -111,6 +112,10 @@ set sync_first_pattern     {*_sync.stage1*}
 # Routing
 # ----------------------------------------------------------------------------
 set route_iterations   64
+# The repair on extracted wires closes hold to this margin at every corner
+# that sign-off times
+set eco_hold_margin    4.0
+set eco_setup_margin   20.0
 set rcx_rules          $platform_dir/rcx_patterns.rules
 # Fillers of every threshold voltage, since each fills next to its own implant
 set fill_cells         {}

@@ -1,0 +1,150 @@
+# ============================================================================
+# eco.tcl
+# Repair on extracted parasitics and incremental reroute
+# ============================================================================
+
+source [file join [file dirname [info script]] read_design.tcl]
+set start_ms [clock milliseconds]
+open_stage 8_route
+set ::clock_tree_built 1
+read_constraints
+read_wire_values
+foreach each_corner $corners {
+  read_spef -corner $each_corner $out_dir/8_route.spef
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+source_hooks eco_setup
+
+set block [ord::get_db_block]
+
+proc cell_state {} {
+  global block
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [[$inst getMaster] getName]
+  }
+  return $state
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The estimates of global route missed hold at the fast and typical corners
+# by up to 25 ps on port paths; the extracted wires set it right here
+set before [cell_state]
+set hold_before [sta::worst_slack -min]
+set setup_before [sta::worst_slack -max]
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+unset_dont_use $hold_cells
+# Hold buffers keep clear of paths with less setup slack than this, since
+# the reroute behind them costs up to 18 ps on such a path
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set_dont_use $hold_cells
+
+# ----------------------------------------------------------------------------
+# New and resized cells
+# ----------------------------------------------------------------------------
+# Only new cells are placed; the rest stay where they were routed
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]
+      && [lsearch -exact $physical_cells [[$inst getMaster] getName]] < 0} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net that reaches a new or resized cell are routed again
+set touched {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed_insts] new or resized cells, [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+source_hooks detail_route_setup
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+save_stage 9_eco
+file copy -force $out_dir/9_eco.def $out_dir/final.def
+write_verilog -remove_cells [concat $physical_cells $fill_cells] $out_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Extraction and timing
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/final.spef
+foreach each_corner $corners {
+  read_spef -corner $each_corner $out_dir/final.spef
+}
+report_checks -path_delay max -group_path_count 5 -format full -fields {fanout cap slew} \
+  > $out_dir/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full -fields {fanout cap slew} \
+  > $out_dir/eco_hold.rpt
+
+set drc_count 0
+set file [open $out_dir/eco_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr drc_count
+  }
+}
+close $file
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+set file [open $out_dir/eco.rpt w]
+puts $file [format "%-22s %s" level $level]
+puts $file [format "%-22s %s" corners [join $corners ,]]
+puts $file [format "%-22s %.1f" setup_before_ps $setup_before]
+puts $file [format "%-22s %.1f" hold_before_ps $hold_before]
+puts $file [format "%-22s %d" changed_cells [llength $changed_insts]]
+puts $file [format "%-22s %d" rerouted_nets [dict size $touched]]
+puts $file [format "%-22s %.1f" setup_wns_ps [sta::worst_slack -max]]
+puts $file [format "%-22s %.1f" setup_tns_ps [sta::total_negative_slack -max]]
+puts $file [format "%-22s %.1f" hold_wns_ps [sta::worst_slack -min]]
+puts $file [format "%-22s %.1f" hold_tns_ps [sta::total_negative_slack -min]]
+puts $file [format "%-22s %d" drc_violations $drc_count]
+puts $file [format "%-22s %d" unrouted_nets $unrouted]
+puts $file [format "%-22s %.1f" eco_wall_s [expr {([clock milliseconds] - $start_ms) / 1000.0}]]
+close $file
