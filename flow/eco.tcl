@@ -27,12 +27,134 @@ proc cell_state {} {
   return $state
 }
 
+set before [cell_state]
+
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no $direction"
+}
+
+proc pin_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# ----------------------------------------------------------------------------
+# H-tree taps on routed wires
+# ----------------------------------------------------------------------------
+# The routed branches differ in coupling more than in length (the west
+# branch carried a quarter more capacitance for the same 228 um), so a
+# branch whose taps come out early gets delay buffers ahead of its branch
+# buffer, one at a time, until it is within half a step of the latest
+set trim_count 0
+if {[info exists tap_balance] && $tap_balance} {
+  set trim_cell BUFx2_ASAP7_75t_L
+  set trim_step 17.0
+  set branches {}
+  foreach branch {htree_west htree_east htree_middle} {
+    set taps {}
+    foreach iterm [[[[$block findInst $branch] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set tap_net [[signal_iterm [$iterm getInst] output] getNet]
+        foreach load [$tap_net getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} {
+            lappend taps [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+          }
+        }
+      }
+    }
+    dict set branches $branch $taps
+  }
+  set latest 0.0
+  dict for {branch taps} $branches {
+    foreach pin $taps {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  dict for {branch taps} $branches {
+    set early [expr {$latest - [pin_mean $taps]}]
+    puts [format "Branch %-14s taps %.1f ps, %.1f ps before the latest" $branch [pin_mean $taps] $early]
+    set inst [$block findInst $branch]
+    lassign [$inst getLocation] x y
+    while {$early > $trim_step / 2.0} {
+      set input [signal_iterm $inst input]
+      unset_dont_touch [get_nets [[$input getNet] getName]]
+      unset_dont_touch [get_cells $branch]
+      insert_buffer -buffer_cell $trim_cell -load_pins [list [get_pins $branch/[[$input getMTerm] getName]]] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron] + 0.27}]] \
+        -buffer_name htree_trim -net_name htree_trim
+      set_dont_touch [get_cells $branch]
+      set early [expr {$early - $trim_step}]
+      incr trim_count
+    }
+  }
+  puts "H-tree taps: $trim_count delay buffers added"
+}
+
+# ----------------------------------------------------------------------------
+# Register branch on routed wires
+# ----------------------------------------------------------------------------
+# The top's register branch was padded on estimated wires at the tree. The
+# routed H-tree on M6 and M7 comes out faster than estimated and the
+# register tree slower, so delay buffers of the branch are taken out again
+# until the registers' mean arrival meets the taps' plus the partitions' own
+set balance_removed 0
+if {[info exists register_branch_balance] && $register_branch_balance} {
+  set partition_insertion 0.0
+  set file [open [file join [file dirname $out_dir] $insertion_reference cts.rpt]]
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "flop_internal_mean_ps"} {
+      set partition_insertion [lindex $line 1]
+    }
+  }
+  close $file
+  set tap_pins {}
+  set register_pins {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend tap_pins $pin
+    } else {
+      lappend register_pins $pin
+    }
+  }
+  set target [expr {[pin_mean $tap_pins] + $partition_insertion}]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match htree_delay* [$inst getName]]} {
+      lappend delays [$inst getName]
+    }
+  }
+  set delays [lsort -dictionary $delays]
+  set late [expr {[pin_mean $register_pins] - $target}]
+  puts [format "Register branch: mean %.1f ps, target %.1f ps, %d delay buffers" \
+    [pin_mean $register_pins] $target [llength $delays]]
+  set step 26.0
+  while {$late > $step / 2.0 && [llength $delays] > 0} {
+    set name [lindex $delays end]
+    set delays [lrange $delays 0 end-1]
+    unset_dont_touch [get_cells $name]
+    foreach pin [get_pins $name/*] {
+      unset_dont_touch [get_nets -of_objects $pin]
+    }
+    remove_buffers [list $name]
+    incr balance_removed
+    set late [expr {$late - $step}]
+  }
+  puts "Register branch: $balance_removed delay buffers taken out"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The estimates of global route missed hold at the fast and typical corners
 # by up to 25 ps on port paths; the extracted wires set it right here
-set before [cell_state]
 set hold_before [sta::worst_slack -min]
 set setup_before [sta::worst_slack -max]
 
@@ -66,8 +188,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net that reaches a new or resized cell are routed again
+# Wires of every net that reaches a new or resized cell are routed again,
+# and those of the register branch if buffers were taken out of it
 set touched {}
+if {$balance_removed} {
+  foreach inst [$block getInsts] {
+    if {[string match htree_delay* [$inst getName]] || [$inst getName] eq "htree_registers"} {
+      lappend changed_insts $inst
+    }
+  }
+}
 foreach inst $changed_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -139,6 +269,8 @@ puts $file [format "%-22s %s" corners [join $corners ,]]
 puts $file [format "%-22s %.1f" setup_before_ps $setup_before]
 puts $file [format "%-22s %.1f" hold_before_ps $hold_before]
 puts $file [format "%-22s %d" changed_cells [llength $changed_insts]]
+puts $file [format "%-22s %d" tap_trim_buffers $trim_count]
+puts $file [format "%-22s %d" branch_delays_removed $balance_removed]
 puts $file [format "%-22s %d" rerouted_nets [dict size $touched]]
 puts $file [format "%-22s %.1f" setup_wns_ps [sta::worst_slack -max]]
 puts $file [format "%-22s %.1f" setup_tns_ps [sta::total_negative_slack -max]]

@@ -116,9 +116,10 @@ set_propagated_clock [all_clocks]
 # partitions pair up under a branch buffer halfway between their pins, fed
 # by a repeater halfway along the trunk, since an unbroken trunk of 260 um
 # alone took 156 ps at SS. The middle partition's path has the same three
-# buffers after the root and the same length of wire: its repeater stands
-# further out along the trunk and its branch buffer comes back to within half
-# a branch of its tap.
+# buffers after the root and the same length of wire: its repeater stands at
+# the root, so that the root's net stays even on both sides, and its branch
+# buffer stands half that length out along the trunk, so that the wire runs
+# out and back.
 set htree_cell       BUFx16f_ASAP7_75t_L
 set htree_tap_cell   BUFx12f_ASAP7_75t_L
 
@@ -145,10 +146,9 @@ set west_x        [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
 set east_x        [expr {([lindex $pin_x 3] + [lindex $pin_x 4]) / 2.0}]
 set west_repeat_x [expr {($root_x + $west_x) / 2.0}]
 set east_repeat_x [expr {($root_x + $east_x) / 2.0}]
-set trunk_half    [expr {abs($root_x - $west_repeat_x)}]
-set branch_half   [expr {abs($west_x - [lindex $pin_x 0]) / 2.0}]
-set middle_repeat_x [expr {$root_x - $trunk_half - $branch_half}]
-set middle_x        [expr {[lindex $pin_x 2] - $branch_half}]
+set path_length [expr {abs($root_x - $west_x) + abs($west_x - [lindex $pin_x 0])}]
+set middle_repeat_x [expr {$root_x + 2.0}]
+set middle_x        [expr {[lindex $pin_x 2] - $path_length / 2.0}]
 
 set taps {}
 foreach iterm $partition_pins x $pin_x {
@@ -240,15 +240,15 @@ while {[mean_arrival $outer_pins] - [mean_arrival [list $middle_pin]] > 4.0 && $
 }
 
 # Should it come out late instead, from the register branch that it also
-# carries, its repeater is moved in along the trunk, a step at a time
+# carries, its branch buffer is moved in towards the tap, a step at a time
 set move_step  [to_dbu 8.0]
 set move_count 0
 while {[mean_arrival [list $middle_pin]] - [mean_arrival $outer_pins] > 4.0 && $move_count < 20} {
-  lassign [$middle_repeat getLocation] x y
-  $middle_repeat setPlacementStatus PLACED
-  $middle_repeat setLocation [expr {$x + ($root_x > $middle_repeat_x ? $move_step : -$move_step)}] $y
+  lassign [$middle getLocation] x y
+  $middle setPlacementStatus PLACED
+  $middle setLocation [expr {$x + $move_step}] $y
   detailed_placement
-  $middle_repeat setPlacementStatus FIRM
+  $middle setPlacementStatus FIRM
   incr move_count
   estimate_parasitics -placement
 }
@@ -263,7 +263,7 @@ foreach pin $tap_pins {
 # tap arrival plus the partitions' own mean insertion, so that spine paths
 # see no skew from the two levels' trees
 set partition_insertion 0.0
-set file [open [file join [file dirname $out_dir] ras_channel_group cts.rpt]]
+set file [open [file join [file dirname $out_dir] $insertion_reference cts.rpt]]
 foreach line [split [read $file] "\n"] {
   if {[lindex $line 0] eq "flop_internal_mean_ps"} {
     set partition_insertion [lindex $line 1]

@@ -12,7 +12,10 @@ set partition_order  {u_group0 u_group1 u_stack u_group2 u_group3}
 set partition_height 136.080
 set channel_width    4.320
 set edge_margin      4.320
-set south_margin     2.160
+# Rows along the south edge hold the scheduler ports' buffers. With a margin
+# of 2.16 um the rows there were cut away with the partitions' halo, and the
+# buffers went to the channels, up to 120 ps away from their ports
+set south_margin     6.480
 set spine_height     15.120
 set core_margin      0.540
 set routing_layers   M2-M7
@@ -49,3 +52,12 @@ set pin_size_hor     {0.500 0.024}
 # ----------------------------------------------------------------------------
 set scan_chain_shape rows
 set scan_chain_plan  {core_clk 36 3 apb_clk 39 1}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The register branch follows the channel group's mean insertion, and is set
+# again on the routed wires in the repair stage
+set insertion_reference     ras_channel_group
+set register_branch_balance 1
+set tap_balance             1
