@@ -74,7 +74,9 @@
       "+test=retire_b",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=registers"
+      "+test=registers",
+      "+test=entries",
+      "+test=completion"
     ]
   },
   "spec": "doc/specification.rst",

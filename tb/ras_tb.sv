@@ -237,6 +237,29 @@ module ras_tb;
   int          released_at [NUM_PC][4];
   longint      en_cyc       = 0;
 
+  // Macro words as the pins show them: the payload fields of the last command
+  // presented, those last presented for each entry, and each completion slot
+  bit [37:0] last_payload  [NUM_PC];
+  bit [37:0] entry_payload [NUM_PC][64];
+  bit [30:0] order_word    [NUM_PC][CPL_SLOTS];
+  bit        order_known   [NUM_PC][CPL_SLOTS];
+  int        slot_base     [NUM_PC];
+
+  // Test mode for one macro edge: 1 the payload write edge, 2 the payload read edge
+  int        tm_edge        = 0;
+  bit        tm_armed       [NUM_PC];
+  int        tm_seq         [NUM_PC];
+  bit        tm_cmd_check   [NUM_PC];
+  bit [37:0] tm_cmd_expect  [NUM_PC];
+  bit        tm_fix_on      [NUM_PC];
+  bit [37:0] tm_fix         [NUM_PC];
+  bit        tm_cpl_check   [NUM_PC];
+  bit [30:0] tm_cpl_expect  [NUM_PC];
+  longint    tm_hs_cyc      = -1;
+  longint    tm_drive_cyc   = -1;
+  bit        tm_driving     = 1'b0;
+  logic      drv_test_mode  = 1'b0;
+
   // Figures
   int     trace_pc         = -1;
   int     measure_redirect = 0;
@@ -345,8 +368,36 @@ module ras_tb;
       held_lb[pc]++;
     else
       fmt_open[pc]++;
+    note_order_word(pc, seq, {r[REQ_OP], txn[pc][i].fmt_err, 1'b0, txn[pc][i].tag, txn[pc][i].rid});
     next_acc[pc]++;
     accepts[pc]++;
+  endfunction
+
+  // Completion-order word of an accepted request. With the write edge in test
+  // mode the slot keeps its old word, which the completion then carries.
+  function automatic void note_order_word(int pc, int seq, bit [30:0] word);
+    int slot;
+    slot = (seq - slot_base[pc]) % CPL_SLOTS;
+    if (tm_armed[pc]) begin
+      tm_armed[pc] = 1'b0;
+      tm_seq[pc]   = seq;
+      if (tm_hs_cyc < 0)
+        tm_hs_cyc = cyc;
+      else if (tm_hs_cyc != cyc)
+        fail($sformatf("bench: test-mode request of pc %0d taken in cycle %0d, the others in %0d", pc, cyc, tm_hs_cyc));
+      tm_drive_cyc = tm_hs_cyc + ((tm_edge == 2) ? 1 : 0);
+      tm_cmd_check[pc]  = 1'b1;
+      tm_cmd_expect[pc] = last_payload[pc];
+      if (tm_edge == 1) begin
+        if (!order_known[pc][slot])
+          fail($sformatf("bench: completion slot %0d of pc %0d never written before the test-mode case", slot, pc));
+        tm_cpl_check[pc]  = 1'b1;
+        tm_cpl_expect[pc] = order_word[pc][slot];
+        return;
+      end
+    end
+    order_word[pc][slot]  = word;
+    order_known[pc][slot] = 1'b1;
   endfunction
 
   // ==========================================================================
@@ -505,6 +556,14 @@ module ras_tb;
       req_valid[p]  = 1'b0;
       cpl_prev[p]   = '0;
       cmd_prev[p]   = '0;
+      slot_base[p]  = 0;
+      tm_armed[p]   = 1'b0;
+      tm_cmd_check[p] = 1'b0;
+      tm_fix_on[p]  = 1'b0;
+      tm_cpl_check[p] = 1'b0;
+      last_payload[p] = '0;
+      for (int s = 0; s < CPL_SLOTS; s++)
+        order_known[p][s] = 1'b0;
       sq[p].delete();
     end
   endfunction
@@ -517,6 +576,7 @@ module ras_tb;
       for (int i = 0; i < RING; i++)
         txn[p][i].live = 1'b0;
       next_cpl[p] = next_acc[p];
+      slot_base[p] = next_acc[p];
       held_lb[p]  = 0;
       fmt_open[p] = 0;
       for (int k = 0; k < 4; k++)
@@ -808,6 +868,34 @@ module ras_tb;
   endfunction
 
   // ==========================================================================
+  // Model: commands and completions of the test-mode cases
+  // ==========================================================================
+  // With the read edge in test mode the payload macro keeps the word of its
+  // last read, and with the write edge the entry keeps its earlier word
+  function automatic void test_mode_command(int pc, bit [CMD_W-1:0] c);
+    bit [37:0] expected;
+    int i;
+    tm_cmd_check[pc] = 1'b0;
+    i = tm_seq[pc] % RING;
+    expected = (tm_edge == 2) ? tm_cmd_expect[pc] : entry_payload[pc][c[CMD_ENTRY_LSB +: ENTRY_W]];
+    if (c[CMD_COL_LSB +: 38] != expected)
+      fail($sformatf("pc %0d: command with the payload %0s in test mode carries %h, expected %h", pc,
+                     (tm_edge == 2) ? "read" : "write", c[CMD_COL_LSB +: 38], expected));
+    tm_fix[pc]    = {txn[pc][i].tag, txn[pc][i].rid, txn[pc][i].len, txn[pc][i].col};
+    tm_fix_on[pc] = 1'b1;
+  endfunction
+
+  function automatic bit [CPL_W-1:0] test_mode_completion(int pc, bit [CPL_W-1:0] d);
+    int i;
+    tm_cpl_check[pc] = 1'b0;
+    i = tm_seq[pc] % RING;
+    if (d[30:0] != tm_cpl_expect[pc])
+      fail($sformatf("pc %0d: completion after the order write in test mode carries %h, expected the slot's old word %h",
+                     pc, d, tm_cpl_expect[pc]));
+    return {1'b0, txn[pc][i].op, 1'b0, 1'b0, txn[pc][i].tag, txn[pc][i].rid};
+  endfunction
+
+  // ==========================================================================
   // Scheduler model: poison decision for random traffic
   // ==========================================================================
   function automatic void decide_status(int pc, int k);
@@ -939,23 +1027,29 @@ module ras_tb;
       if (req_hs)
         req_valid[p] = 1'b0;
 
+      // A completion or command presented while core_rst_n is low is withdrawn
+      // without a transfer, and from power-up the block may present anything
+      // until its reset has taken effect (interface, section 6.1)
       cd = noc_cpl_data[p*CPL_W +: CPL_W];
-      if (quiet) begin
-        if (noc_cpl_valid[p] !== 1'b0)
+      if (rst_low) begin
+        if (quiet && noc_cpl_valid[p] !== 1'b0)
           fail($sformatf("pc %0d: noc_cpl_valid high during core reset", p));
         cpl_wait[p] = 1'b0;
       end else begin
         if (cpl_wait[p] && !rst_low && !(noc_cpl_valid[p] === 1'b1 && cd == cpl_prev[p]))
           fail($sformatf("pc %0d: completion withdrawn or changed before it was taken (%h -> %h)", p, cpl_prev[p], cd));
-        if (noc_cpl_valid[p] === 1'b1 && noc_cpl_ready[p])
+        if (noc_cpl_valid[p] === 1'b1 && noc_cpl_ready[p]) begin
+          if (tm_cpl_check[p] && next_cpl[p] == tm_seq[p])
+            cd = test_mode_completion(p, cd);
           model_cpl_taken(p, cd);
+        end
         cpl_wait[p] = noc_cpl_valid[p] && !noc_cpl_ready[p];
         cpl_prev[p] = cd;
       end
 
       md = sch_cmd_data[p*CMD_W +: CMD_W];
-      if (quiet) begin
-        if (sch_cmd_valid[p] !== 1'b0)
+      if (rst_low) begin
+        if (quiet && sch_cmd_valid[p] !== 1'b0)
           fail($sformatf("pc %0d: sch_cmd_valid high during core reset", p));
         cmd_wait[p] = 1'b0;
       end else begin
@@ -963,12 +1057,22 @@ module ras_tb;
           if (!rst_low && !(sch_cmd_valid[p] === 1'b1 && md == cmd_prev[p]))
             fail($sformatf("pc %0d: command withdrawn or changed before it was taken (%h -> %h)", p, cmd_prev[p], md));
         end else if (sch_cmd_valid[p] === 1'b1) begin
+          if (tm_cmd_check[p])
+            test_mode_command(p, md);
+          last_payload[p] = md[CMD_COL_LSB +: 38];
+          entry_payload[p][md[CMD_ENTRY_LSB +: ENTRY_W]] = md[CMD_COL_LSB +: 38];
+          if (tm_fix_on[p])
+            md[CMD_COL_LSB +: 38] = tm_fix[p];
           model_cmd_present(p, md);
         end
-        if (sch_cmd_valid[p] === 1'b1 && sch_cmd_ready[p])
+        if (tm_fix_on[p])
+          md[CMD_COL_LSB +: 38] = tm_fix[p];
+        if (sch_cmd_valid[p] === 1'b1 && sch_cmd_ready[p]) begin
           model_cmd_taken(p, md);
+          tm_fix_on[p] = 1'b0;
+        end
         cmd_wait[p] = sch_cmd_valid[p] && !sch_cmd_ready[p];
-        cmd_prev[p] = md;
+        cmd_prev[p] = sch_cmd_data[p*CMD_W +: CMD_W];
       end
       if (!sch_cmd_ready[p])
         last_stall[p] = cyc;
@@ -1060,6 +1164,7 @@ module ras_tb;
       drv_sts_valid[p] = sts_valid[p];
       drv_sts_data[p*STS_W +: STS_W] = {14'(rng.next()), sts_cur[p].ce, sts_cur[p].ue, sts_cur[p].gen, sts_cur[p].entry};
     end
+    drv_test_mode = (cyc == tm_drive_cyc);
   endtask
 
   // Pins are sampled at the falling edge, which shows what the next rising edge takes, and the
@@ -1082,6 +1187,8 @@ module ras_tb;
     sch_cmd_ready = drv_cmd_ready;
     sch_sts_valid = drv_sts_valid;
     sch_sts_data  = drv_sts_data;
+    if (tm_driving)
+      test_mode = drv_test_mode;
   end
 
   realtime apb_edge_time = 0;
@@ -1093,10 +1200,24 @@ module ras_tb;
     apb_rst_edges = apb_rst_n ? 0 : apb_rst_edges + 1;
   end
 
-  // The APB domain in reset holds its outputs low
-  always @(negedge apb_clk)
+  // The APB domain in reset holds its outputs low, also through the two edges
+  // that release it
+  int      apb_release_edges = 0;
+  bit      reset_applied_apb = 1'b0;
+
+  always @(posedge apb_clk) begin
+    apb_release_edges = apb_rst_n ? apb_release_edges + 1 : 0;
+    if (!apb_rst_n)
+      reset_applied_apb = 1'b1;
+  end
+
+  always @(negedge apb_clk) begin
     if (apb_rst_edges >= 1 && !apb_rst_n && (apb_pready !== 1'b0 || ras_irq !== 1'b0))
       fail($sformatf("apb_pready %b or ras_irq %b high during an APB reset", apb_pready, ras_irq));
+    if (apb_rst_n && reset_applied_apb && apb_release_edges <= 2 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready high %0d apb_clk edges after the APB reset, which lasts 2", apb_release_edges));
+  end
+
 
   // ==========================================================================
   // APB master
@@ -2969,6 +3090,479 @@ module ras_tb;
       fail($sformatf("%s: remap slot %0d reads %h after a refused write", what, index, data));
   endtask
 
+  // ==========================================================================
+  // Test: every entry and every pseudo-channel
+  // ==========================================================================
+  // One payload macro edge in test mode, for the requests that every
+  // pseudo-channel takes in one cycle
+  task automatic test_mode_case(input int edge_kind);
+    string  what;
+    int     a [NUM_PC];
+    int     b [NUM_PC];
+    longint t;
+    what = (edge_kind == 2) ? "payload read in test mode" : "payload write in test mode";
+    for (int p = 0; p < NUM_PC; p++) begin
+      a[p] = dpush(p, 1'b1, 2, 15'h0123 + 15'(p), 5, cyc + 1);
+      a[p] = dpush(p, 1'b1, 3, 15'h0321 + 15'(p), 9, cyc + 2);
+    end
+    for (int p = 0; p < NUM_PC; p++)
+      wait_done(p, a[p], 300, what);
+    tick(16);
+    t = cyc + 4;
+    tm_hs_cyc    = -1;
+    tm_drive_cyc = -1;
+    tm_edge      = edge_kind;
+    for (int p = 0; p < NUM_PC; p++) begin
+      tm_armed[p] = 1'b1;
+      b[p] = dpush(p, 1'b1, 4, 15'h0456 + 15'(p), 13, t);
+    end
+    tm_driving = 1'b1;
+    for (int p = 0; p < NUM_PC; p++)
+      wait_done(p, b[p], 300, what);
+    tm_driving = 1'b0;
+    test_mode  = 1'b0;
+    tm_edge    = 0;
+    for (int p = 0; p < NUM_PC; p++)
+      if (tm_armed[p] || tm_cmd_check[p] || tm_cpl_check[p])
+        fail($sformatf("%s: pc %0d request, command or completion not seen", what, p));
+  endtask
+
+  // Requests that fail the format check, so that every completion slot holds a known word
+  task automatic fill_slots(input int count);
+    dreq_t d;
+    int    last [NUM_PC];
+    for (int p = 0; p < NUM_PC; p++) begin
+      for (int n = 0; n < count; n++) begin
+        d.data = make_req(1'b0, 4'(n % 16), 15'(n), 6'(n % 64), 4'(n % 16), 12'(p * 128 + n), 16'h0);
+        d.data[REQ_RSVD_LSB + n % (REQ_W - REQ_RSVD_LSB)] = 1'b1;
+        d.not_before = cyc + 1;
+        dq[p].push_back(d);
+      end
+      last[p] = next_acc[p] + count - 1;
+    end
+    for (int p = 0; p < NUM_PC; p++)
+      wait_done(p, last[p], 600, "slot fill");
+  endtask
+
+  // Every entry of a full queue holds a read of its own row. The reads held in
+  // entries first to last return poison, each one on a row that is not retired.
+  task automatic entry_round(input int pc, input int first, input int last);
+    string what;
+    int    rd [QUEUE_DEPTH];
+    int    wr [$];
+    int    entry;
+    bit    ue;
+    bit [14:0] row;
+    what = "entry round";
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      rd[i] = dpush(pc, 1'b0, i % 16, 15'h1000 + 15'(i * 37 + pc * 3), i, cyc + 1);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      wait_cmds(pc, rd[i], 1, 400, what);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry = txn[pc][rd[i] % RING].entry;
+      ue    = entry >= first && entry <= last;
+      row   = 15'h1000 + 15'(i * 37 + pc * 3);
+      void'(release_status(pc, rd[i], ue, 1'b0, cyc + 2 + i));
+      if (ue)
+        wr.push_back(dpush(pc, 1'b1, i % 16, row, i, cyc + 4 + i));
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      wait_done(pc, rd[i], 1500, what);
+    foreach (wr[k])
+      wait_done(pc, wr[k], 1500, what);
+  endtask
+
+  task automatic entry_rounds(input int first, input int last);
+    for (int p = 0; p < NUM_PC; p++) begin
+      automatic int pp = p;
+      forks_active++;
+      fork
+        begin
+          entry_round(pp, first, last);
+          forks_active--;
+        end
+      join_none
+    end
+    wait (forks_active == 0);
+  endtask
+
+  // Many reads of one retired row when its spare fails, with another row queued beside them
+  task automatic long_phase(input int pc);
+    string what;
+    int    key;
+    int    bank;
+    int    rd [$];
+    int    other [$];
+    int    w;
+    longint x;
+    bit [14:0] orig;
+    what = "long reissue phase";
+    key  = -1;
+    foreach (rows[k])
+      if ((k >> 19) == pc && rows[k].slotted && !rows[k].pend && key < 0)
+        key = k;
+    if (key < 0) begin
+      fail($sformatf("bench: %s: pc %0d has no retired row", what, pc));
+      return;
+    end
+    bank = (key >> 15) & 15;
+    orig = key[14:0];
+    for (int i = 0; i < 8; i++) begin
+      rd.push_back(dpush(pc, 1'b0, bank, orig, i, cyc + 1));
+      if (i < 5)
+        other.push_back(dpush(pc, i[0], (bank + 1) % 16, 15'h0777, i, cyc + 1));
+    end
+    foreach (rd[i])
+      wait_cmds(pc, rd[i], 1, 300, what);
+    x = cyc + 3;
+    void'(release_status(pc, rd[0], 1'b1, 1'b0, x));
+    w = dpush(pc, 1'b1, bank, orig, 12, x + 2);
+    for (int i = 1; i < rd.size(); i++)
+      wait_cmds(pc, rd[i], 2, 300, what);
+    foreach (rd[i])
+      wait_until_done_releasing(pc, rd[i], 600, what);
+    foreach (other[i])
+      wait_until_done_releasing(pc, other[i], 600, what);
+    wait_done(pc, w, 600, what);
+  endtask
+
+  // A new row in a full channel is refused and keeps its own row
+  task automatic refusal_case(input int pc);
+    string  what;
+    int     r;
+    int     w;
+    longint x;
+    bit [14:0] row;
+    what = "refusal in a full channel";
+    row  = 15'h3000 + 15'(pc * 5);
+    r = dpush(pc, 1'b0, 14, row, 1, cyc + 1);
+    wait_cmds(pc, r, 1, 300, what);
+    x = cyc + 3;
+    void'(release_status(pc, r, 1'b1, 1'b0, x));
+    w = dpush(pc, 1'b1, 14, row, 2, x + 2);
+    wait_done(pc, w, 600, what);
+    wait_done(pc, r, 600, what);
+  endtask
+
+  // A second row of the pseudo-channel enters the hold in the cycle in which
+  // the first one's hold row is released, with a write to it in entry 11
+  // behind eleven reads. The write must reach the spare once its own row is
+  // released.
+  task automatic hold_reuse(input int pc, input int offset, input bit [14:0] row);
+    string  what;
+    int     filler [$];
+    int     first;
+    int     second;
+    int     w;
+    longint x;
+    what = "hold row reused";
+    for (int i = 0; i < 11; i++)
+      filler.push_back(dpush(pc, 1'b0, 12, 15'h0650 + 15'(i), i, cyc + 1));
+    first  = dpush(pc, 1'b0, 13, row, 1, cyc + 1);
+    second = dpush(pc, 1'b0, 14, row + 15'h0100, 2, cyc + 1);
+    foreach (filler[i])
+      wait_cmds(pc, filler[i], 1, 300, what);
+    wait_cmds(pc, first, 1, 300, what);
+    wait_cmds(pc, second, 1, 300, what);
+    x = cyc + 3;
+    void'(release_status(pc, first, 1'b1, 1'b0, x));
+    void'(release_status(pc, second, 1'b1, 1'b0, x + offset));
+    w = dpush(pc, 1'b1, 14, row + 15'h0100, 3, x + offset);
+    wait_cmds(pc, w, 1, 300, what);
+    foreach (filler[i])
+      wait_until_done_releasing(pc, filler[i], 300, what);
+    wait_done(pc, first, 300, what);
+    wait_done(pc, second, 300, what);
+    wait_done(pc, w, 300, what);
+  endtask
+
+  // Four rows of one channel in their replay phases while the command port is
+  // stalled. No marked read can be loaded, so the four hold rows stay in use
+  // and both status readies of the channel stay low. The only marked read of
+  // the fourth row waits in entry 16.
+  task automatic replay_hold(input int pc);
+    string  what;
+    int     first [4];
+    int     marked [$];
+    int     filler [$];
+    longint x;
+    bit [14:0] row [4];
+    what = "four rows in replay";
+    for (int k = 0; k < 4; k++)
+      row[k] = 15'h6000 + 15'(pc * 8 + k);
+    first[0] = dpush(pc, 1'b0, 3, row[0], 0, cyc + 1);
+    marked.push_back(dpush(pc, 1'b0, 3, row[0], 1, cyc + 1));
+    marked.push_back(dpush(pc, 1'b0, 3, row[0], 2, cyc + 1));
+    for (int k = 1; k < 4; k++) begin
+      first[k] = dpush(pc, 1'b0, 3 + k, row[k], 0, cyc + 1);
+      if (k < 3)
+        marked.push_back(dpush(pc, 1'b0, 3 + k, row[k], 1, cyc + 1));
+    end
+    for (int i = 0; i < 8; i++)
+      filler.push_back(dpush(pc, 1'b0, 12, 15'h0680 + 15'(i), i, cyc + 1));
+    marked.push_back(dpush(pc, 1'b0, 6, row[3], 1, cyc + 1));
+    foreach (marked[i])
+      wait_cmds(pc, marked[i], 1, 300, what);
+    foreach (filler[i])
+      wait_cmds(pc, filler[i], 1, 300, what);
+    cmd_ready_force_low[pc] = 1'b1;
+    x = cyc + 3;
+    for (int k = 0; k < 4; k++)
+      void'(release_status(pc, first[k], 1'b1, 1'b0, x + 3 * k));
+    tick(80);
+    for (int n = 0; n < 40; n++) begin
+      if (sch_sts_ready[pc] !== 1'b0 || sch_sts_ready[pc + 1] !== 1'b0)
+        fail($sformatf("%s: sch_sts_ready of pc %0d or %0d high with every hold row of the channel in a replay phase",
+                       what, pc, pc + 1));
+      tick(1);
+    end
+    cmd_ready_force_low[pc] = 1'b0;
+    foreach (marked[i])
+      wait_until_done_releasing(pc, marked[i], 600, what);
+    foreach (filler[i])
+      wait_until_done_releasing(pc, filler[i], 600, what);
+    for (int k = 0; k < 4; k++)
+      wait_done(pc, first[k], 600, what);
+  endtask
+
+  // Task per pseudo-channel, started a few cycles apart
+  task automatic every_pc(input int kind, input int spacing);
+    for (int p = 0; p < NUM_PC; p++) begin
+      automatic int pp = p;
+      forks_active++;
+      fork
+        begin
+          tick(1 + spacing * pp);
+          case (kind)
+            0: refusal_case(pp);
+            1: long_phase(pp);
+            2: if (pp % 2 == 0)
+                 replay_hold(pp);
+            default: hold_reuse(pp, kind - 10, 15'h4400 + 15'(pp * 2));
+          endcase
+          forks_active--;
+        end
+      join_none
+    end
+    wait (forks_active == 0);
+  endtask
+
+  // A request allocated in the cycle in which the broadcast of its row rewrites
+  // the queue, into each entry in turn. The row is a spare that fails again
+  // for each entry.
+  // The request is taken 5 cycles after the poisoned status, and the second
+  // row's status 7 cycles after the first, for an idle stack
+  localparam int SWEEP_PERIOD = 102;
+  localparam int SWEEP_OFFSET = 5;
+  localparam int REUSE_OFFSET = 7;
+
+  task automatic new_entry_sweep(input int pc, input longint start);
+    string  what;
+    int     filler [$];
+    int     r1;
+    int     q;
+    int     hold;
+    longint x;
+    bit [14:0] row;
+    what = "new entry meets the broadcast";
+    row  = 15'h5000 + 15'(pc * 8);
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      while (cyc < start + e * SWEEP_PERIOD)
+        tick(1);
+      filler.delete();
+      hold = -1;
+      if (e == 0)
+        hold = dpush(pc, 1'b1, 12, 15'h0600, 0, cyc + 1);
+      for (int j = 0; j + 1 < e; j++)
+        filler.push_back(dpush(pc, 1'b0, 12, 15'h0600 + 15'(j), j, cyc + 1));
+      r1 = dpush(pc, 1'b0, 11, row, 1, cyc + 1);
+      x = start + e * SWEEP_PERIOD + 30;
+      wait_cmds(pc, r1, 1, 28, what);
+      void'(release_status(pc, r1, 1'b1, 1'b0, x));
+      q = dpush(pc, 1'b1, 11, row, 2, x + SWEEP_OFFSET);
+      wait_cmds(pc, q, 1, 200, what);
+      foreach (filler[j])
+        wait_until_done_releasing(pc, filler[j], 200, what);
+      wait_done(pc, q, 200, what);
+      wait_done(pc, r1, 200, what);
+      if (hold >= 0)
+        wait_done(pc, hold, 200, what);
+    end
+  endtask
+
+  // Every entry holds a read of one row when the row's spare fails, the
+  // reissues are answered first, and new requests wait for the old statuses
+  task automatic owed_entries(input int pc, input int round);
+    string what;
+    int    rd [QUEUE_DEPTH];
+    int    later [$];
+    int    first;
+    what = "entries owing a status";
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      rd[i] = dpush(pc, 1'b0, 8, 15'h5400 + 15'(pc), i, cyc + 1);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      wait_cmds(pc, rd[i], 1, 300, what);
+    first = rd[round % QUEUE_DEPTH];
+    void'(release_status(pc, first, 1'b1, 1'b0, cyc + 2));
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (rd[i] != first) begin
+        wait_cmds(pc, rd[i], 2, 300, what);
+        void'(release_gen(pc, rd[i], cur_gen(pc, rd[i]), 1'b0, cyc + 2));
+      end
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      wait_done(pc, rd[i], 300, what);
+    for (int i = 0; i < 4; i++)
+      later.push_back(dpush(pc, 1'b0, 7, 15'h5500 + 15'(i), i, cyc + 1));
+    tick(30);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (rd[i] != first)
+        void'(release_gen(pc, rd[i], cur_gen(pc, rd[i]) - 2'd1, 1'b0, cyc + 2 + i));
+    foreach (later[i])
+      wait_until_done_releasing(pc, later[i], 300, what);
+  endtask
+
+  task automatic replay_sweeps();
+    longint start;
+    for (int p = 0; p < NUM_PC; p++) begin
+      automatic int pp = p;
+      forks_active++;
+      fork
+        begin
+          tick(1 + 3 * pp);
+          retire_once(pp, 11, 15'h5000 + 15'(pp * 8), "new entry sweep");
+          retire_once(pp, 8, 15'h5400 + 15'(pp), "owed entries");
+          owed_entries(pp, 0);
+          owed_entries(pp, 1);
+          forks_active--;
+        end
+      join_none
+    end
+    wait (forks_active == 0);
+    start = cyc + 10;
+    for (int p = 0; p < NUM_PC; p++) begin
+      automatic int pp = p;
+      forks_active++;
+      fork
+        begin
+          new_entry_sweep(pp, start + 3 * pp);
+          forks_active--;
+        end
+      join_none
+    end
+    wait (forks_active == 0);
+  endtask
+
+  task automatic core_reset_enable(input string what);
+    core_rst_n = 1'b0;
+    tick(12);
+    #(377.0);
+    core_rst_n = 1'b1;
+    en_state = 0;
+    wait_init(what);
+    apb_wr(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic test_entries();
+    set_mode_all(MODE_DIRECTED);
+    sts_hold_all = 1'b1;
+    $display("entries: sweeps from cycle %0d", cyc);
+    replay_sweeps();
+    $display("entries: entries 16 to 17 from cycle %0d", cyc);
+    entry_rounds(16, QUEUE_DEPTH - 1);
+    $display("entries: hold rows reused from cycle %0d", cyc);
+    every_pc(10 + REUSE_OFFSET, 20);
+    $display("entries: replay phases from cycle %0d", cyc);
+    every_pc(2, 6);
+    sts_hold_all = 1'b0;
+    drain(3000, "entries sweep");
+    $display("entries: test mode from cycle %0d", cyc);
+    test_mode_case(2);
+    fill_slots(CPL_SLOTS);
+    test_mode_case(1);
+    check_events("entries sweep", 0);
+
+    // Channels filled by entries 0 to 7, then a refusal in each pseudo-channel
+    $display("entries: entries 0 to 7 from cycle %0d", cyc);
+    sts_hold_all = 1'b1;
+    core_reset_enable("entries");
+    entry_rounds(0, 7);
+    $display("entries: refusals from cycle %0d", cyc);
+    every_pc(0, 4);
+    sts_hold_all = 1'b0;
+    drain(3000, "entries 0 to 7");
+    check_events("entries 0 to 7", 0);
+
+    $display("entries: entries 8 to 15 from cycle %0d", cyc);
+    sts_hold_all = 1'b1;
+    core_reset_enable("entries");
+    entry_rounds(8, 15);
+    $display("entries: long phases from cycle %0d", cyc);
+    every_pc(1, 4);
+    sts_hold_all = 1'b0;
+    drain(3000, "entries 8 to 15");
+    $display("entries: checks from cycle %0d", cyc);
+    check_events("entries 8 to 15", 2);
+  endtask
+
+  // ==========================================================================
+  // Test: poisoned completions waiting in every completion slot
+  // ==========================================================================
+  // An older clean read holds the order, so each poisoned read behind it is
+  // done early and its poison waits in its slot. The first poisoned status of
+  // a round raises the event, and the others merge into its hold row.
+  task automatic poison_round(input int pc, input int round);
+    string what;
+    int    older;
+    int    rd [$];
+    bit [14:0] row;
+    what  = "poison behind an older read";
+    row   = 15'h2200 + 15'(pc * 16 + round);
+    older = dpush(pc, 1'b0, 9, 15'h2100 + 15'(pc), 0, cyc + 1);
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+      rd.push_back(dpush(pc, 1'b0, 10, row, i + 1, cyc + 1));
+    wait_cmds(pc, older, 1, 300, what);
+    foreach (rd[i])
+      wait_cmds(pc, rd[i], 1, 300, what);
+    foreach (rd[i])
+      void'(release_status(pc, rd[i], 1'b1, 1'b0, cyc + 2 + i));
+    tick(QUEUE_DEPTH + 12);
+    void'(release_status(pc, older, 1'b0, 1'b0, cyc + 2));
+    wait_done(pc, older, 600, what);
+    foreach (rd[i])
+      wait_until_done_releasing(pc, rd[i], 600, what);
+  endtask
+
+  task automatic test_completion();
+    dreq_t d;
+    set_mode_all(MODE_DIRECTED);
+    sts_hold_all = 1'b1;
+
+    // Each pseudo-channel starts its rounds at another slot
+    for (int p = 0; p < NUM_PC; p++)
+      for (int n = 0; n < (p * 7) % QUEUE_DEPTH; n++) begin
+        d.data = make_req(1'b1, 4'd1, 15'(n), 6'd1, 4'd1, 12'(p), 16'h0);
+        d.data[REQ_W - 1] = 1'b1;
+        d.not_before = cyc + 1;
+        dq[p].push_back(d);
+      end
+    for (int p = 0; p < NUM_PC; p++) begin
+      automatic int pp = p;
+      forks_active++;
+      fork
+        begin
+          tick(1 + 2 * pp);
+          for (int round = 0; round < CPL_SLOTS / (QUEUE_DEPTH - 1) + 1; round++)
+            poison_round(pp, round);
+          forks_active--;
+        end
+      join_none
+    end
+    wait (forks_active == 0);
+    sts_hold_all = 1'b0;
+    drain(3000, "completion");
+    check_events("completion", 0);
+  endtask
+
   bit test_go   = 1'b0;
   bit test_done = 1'b0;
 
@@ -3036,10 +3630,26 @@ module ras_tb;
     end
   end
 
+  initial begin : run_entries
+    wait (test_go);
+    if (test_name == "entries") begin
+      test_entries();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_completion
+    wait (test_go);
+    if (test_name == "completion") begin
+      test_completion();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_unknown
     wait (test_go);
     if (!(test_name inside {"workload", "latency", "random", "retire_a", "retire_b", "reset_core", "reset_apb",
-                            "registers"})) begin
+                            "registers", "entries", "completion"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
