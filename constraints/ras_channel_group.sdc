@@ -36,6 +36,13 @@ set tree_ocv     25.0
 set noc_delay    [expr {375.0 + $top_wire + $tree_ocv}]
 # Scheduler: block budget plus the top's port buffer, wire and the tree's derate, 300 + 30 + 25
 set sch_delay    [expr {300.0 + $top_wire + $tree_ocv}]
+# Outputs leave from registers, and flat timing derates the whole latency of
+# both the launching register and the top's reference register (about 600 ps
+# each, with only the root in common), which took 12 ps more than the budget
+# above on the first routed block; outputs keep 20 ps more
+set output_ocv   20.0
+set noc_out_delay [expr {$noc_delay + $output_ocv}]
+set sch_out_delay [expr {$sch_delay + $output_ocv}]
 # Spine: each side keeps half the period less the skew (833 / 2 - 120), so the port delay is 833 / 2 + 120
 set spine_delay  [expr {$core_period / 2.0 + $spine_skew}]
 # Group number: tied at the top and never switching, a token tenth of the period
@@ -111,7 +118,7 @@ set noc_outputs [get_ports {noc_req_ready* noc_cpl_valid* noc_cpl_data*}]
 
 set_input_delay  {*}$core_edge -max $noc_delay $noc_inputs
 set_input_delay  {*}$core_edge -min 0 $noc_inputs
-set_output_delay {*}$core_edge -max $noc_delay $noc_outputs
+set_output_delay {*}$core_edge -max $noc_out_delay $noc_outputs
 set_output_delay {*}$core_edge -min 0 $noc_outputs
 
 # ----------------------------------------------------------------------------
@@ -122,7 +129,7 @@ set sch_outputs [get_ports {sch_cmd_valid* sch_cmd_data* sch_sts_ready*}]
 
 set_input_delay  {*}$core_edge -max $sch_delay $sch_inputs
 set_input_delay  {*}$core_edge -min 0 $sch_inputs
-set_output_delay {*}$core_edge -max $sch_delay $sch_outputs
+set_output_delay {*}$core_edge -max $sch_out_delay $sch_outputs
 set_output_delay {*}$core_edge -min 0 $sch_outputs
 
 # ----------------------------------------------------------------------------

@@ -78,7 +78,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_256x
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing model is written without the port driver, because the
+# model would otherwise count the driver's delay into every arc
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -668,7 +668,11 @@ The top times a NoC or scheduler port against the mean clock arrival of its
 own registers, and derates the H-tree's part of that latency (about 215 ps at
 SS) by 5% on both edges with no common-path credit. That costs about 22 ps,
 written as 25 ps into the top share of those ports, next to 30 ps for the
-top's port buffer and wire.
+top's port buffer and wire. Flat timing derates the whole latency of both a
+partition's launching register and the top's reference register, about
+600 ps each with only the root in common, and the first routed block missed
+the output budgets by 12 ps, so the group's outputs, which leave from
+registers, keep 20 ps more.
 
 The budgets are given in the following table. Every figure in its top-share
 column is an estimate, to be replaced by the wire delays of the first routed
@@ -678,9 +682,9 @@ top. Minimum input and output delays are 0 for every port.
 Level Ports                                                  Dir Block budget Top share Partition delay
 ===== ====================================================== === ============ ========= ===============
 group ``noc_req_valid``, ``noc_req_data``, ``noc_cpl_ready`` in  375 ps       55 ps     430 ps
-group ``noc_req_ready``, ``noc_cpl_valid``, ``noc_cpl_data`` out 375 ps       55 ps     430 ps
+group ``noc_req_ready``, ``noc_cpl_valid``, ``noc_cpl_data`` out 375 ps       75 ps     450 ps
 group ``sch_cmd_ready``, ``sch_sts_valid``, ``sch_sts_data`` in  300 ps       55 ps     355 ps
-group ``sch_cmd_valid``, ``sch_cmd_data``, ``sch_sts_ready`` out 300 ps       55 ps     355 ps
+group ``sch_cmd_valid``, ``sch_cmd_data``, ``sch_sts_ready`` out 300 ps       75 ps     375 ps
 group ``spine_group_id``                                     in  static                 83.3 ps
 both  every other ``spine_*`` input                          in  spine                  536.5 ps
 both  every ``spine_*`` output                               out spine                  536.5 ps

@@ -38,12 +38,44 @@ proc signal_iterm {inst direction} {
   error "[$inst getName] has no $direction"
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
 proc pin_mean {pins} {
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / max(1, [llength $pins])}]
+}
+
+# A whole delay buffer is a coarse step, so the last one is tried in each
+# of a few drive strengths, and the one that brings the pins' mean arrival
+# nearest its target stays
+set tune_cells {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc tune_buffer {name pins target} {
+  global tune_cells
+  unset_dont_touch [get_cells $name]
+  set best ""
+  set best_error 1e9
+  foreach cell $tune_cells {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    set error [expr {abs([pin_mean $pins] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $cell
+    }
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+  set_dont_touch [get_cells $name]
+  puts [format "Tuned %s to %s: mean %.1f ps, target %.1f ps" $name $best [pin_mean $pins] $target]
 }
 
 # ----------------------------------------------------------------------------
@@ -83,6 +115,7 @@ if {[info exists tap_balance] && $tap_balance} {
     puts [format "Branch %-14s taps %.1f ps, %.1f ps before the latest" $branch [pin_mean $taps] $early]
     set inst [$block findInst $branch]
     lassign [$inst getLocation] x y
+    set last_trim ""
     while {$early > $trim_step / 2.0} {
       set input [signal_iterm $inst input]
       unset_dont_touch [get_nets [[$input getNet] getName]]
@@ -93,6 +126,10 @@ if {[info exists tap_balance] && $tap_balance} {
       set_dont_touch [get_cells $branch]
       set early [expr {$early - $trim_step}]
       incr trim_count
+      set last_trim [net_driver [[signal_iterm $inst input] getNet]]
+    }
+    if {$last_trim ne ""} {
+      tune_buffer $last_trim $taps $latest
     }
   }
   puts "H-tree taps: $trim_count delay buffers added"
@@ -136,7 +173,7 @@ if {[info exists register_branch_balance] && $register_branch_balance} {
   puts [format "Register branch: mean %.1f ps, target %.1f ps, %d delay buffers" \
     [pin_mean $register_pins] $target [llength $delays]]
   set step 26.0
-  while {$late > $step / 2.0 && [llength $delays] > 0} {
+  while {$late > $step && [llength $delays] > 1} {
     set name [lindex $delays end]
     set delays [lrange $delays 0 end-1]
     unset_dont_touch [get_cells $name]
@@ -146,6 +183,9 @@ if {[info exists register_branch_balance] && $register_branch_balance} {
     remove_buffers [list $name]
     incr balance_removed
     set late [expr {$late - $step}]
+  }
+  if {[llength $delays]} {
+    tune_buffer [lindex $delays end] $register_pins $target
   }
   puts "Register branch: $balance_removed delay buffers taken out"
 }

@@ -84,7 +84,7 @@ reason = "scan flops are swapped and stitched by location after placement"
 name      = "noc_*"
 modes     = ["func", "shift"]
 input_ns  = [0.0, 0.43]
-output_ns = [0.0, 0.43]
+output_ns = [0.0, 0.45]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
@@ -92,7 +92,7 @@ load_ff   = 5.0
 name      = "sch_*"
 modes     = ["func", "shift"]
 input_ns  = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+output_ns = [0.0, 0.375]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

@@ -12,7 +12,10 @@
 set die_height         136.080
 set min_die_width      200.016
 set target_utilization 0.62
-set layout_growth      1.20
+# Growth from the scan netlist to the routed layout, as measured: the first
+# routed group grew from 11,763 um2 of cells and scan to 13,150 um2 and stood
+# at 58.7% with 1.20; 1.09 gave 63.1%
+set layout_growth      1.11
 set core_margin        0.540
 set routing_layers     M2-M5
 set slice_count        8
