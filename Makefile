@@ -93,22 +93,27 @@ sim:
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# GDS, abstracts and timing views of every level, the partitions' budgets and
-# the H-tree with its tap report, gathered in one folder
+# GDS, netlists and parasitics of every level, the abstracts and timing
+# views of the block and its partitions, the partitions' budgets and the
+# H-tree with its tap report, gathered in one folder
 HANDOFF_DIR := $(BUILD_DIR)/release
 
 .PHONY: handoff
 
-handoff: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds) \
-         $(foreach level,$(PARTITIONS),$(VIEW_BUILD)/$(level)/$(level).lef) flat-timing
+handoff: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds $(VIEW_BUILD)/$(level)/$(level).lef) flat-timing
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/views $(HANDOFF_DIR)/budgets $(HANDOFF_DIR)/clock
-	for level in $(LEVELS); do cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF_DIR)/gds/$$level.gds; done
-	cp -r $(foreach level,$(PARTITIONS),$(VIEW_BUILD)/$(level)) $(HANDOFF_DIR)/views/
+	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/views \
+	  $(HANDOFF_DIR)/budgets $(HANDOFF_DIR)/clock
+	for level in $(LEVELS); do \
+	  cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF_DIR)/gds/$$level.gds && \
+	  cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF_DIR)/netlist/$$level.v && \
+	  cp $(FLOW_BUILD)/$$level/final.spef $(HANDOFF_DIR)/spef/$$level.spef && \
+	  cp -r $(VIEW_BUILD)/$$level $(HANDOFF_DIR)/views/ || exit 1; \
+	done
 	cp $(foreach level,$(LEVELS),constraints/$(level).sdc) $(HANDOFF_DIR)/budgets/
-	cp flow/htree.tcl $(FLOW_BUILD)/ras_top/cts.rpt $(HANDOFF_DIR)/clock/
+	cp flow/htree.tcl $(FLOW_BUILD)/ras_top/cts.rpt $(FLOW_BUILD)/ras_top/eco.rpt $(HANDOFF_DIR)/clock/
 	for corner in $(FLAT_CORNERS); do \
-	  grep '^tap' $(FLAT_BUILD)/$${corner}_func/clock_arrival.txt > $(HANDOFF_DIR)/clock/taps_$$corner.txt || exit 1; \
+	  grep -w tap $(FLAT_BUILD)/$${corner}_func/clock_arrival.txt > $(HANDOFF_DIR)/clock/taps_$$corner.txt || exit 1; \
 	done
 	@echo "handoff: $(HANDOFF_DIR)"
 

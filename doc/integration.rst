@@ -135,19 +135,23 @@ rail covers the block from its M9 straps to its cells, 2.5% in the top and
 ================
 
 The hand-off views are built by the flow from the routed levels.
-``make handoff`` writes them into ``build/handoff``, and none of them is
-committed. They are listed in the following table.
+``make handoff`` writes them into ``build/release``, and none of them is
+committed. Each timing model is written in a session of its own corner, from
+constraints without the port driver, so that a fast model holds no slow
+delays and no arc carries the driver's delay. They are listed in the
+following table.
 
 ================== ===================================================================
 View               Content
 ================== ===================================================================
-GDS                layout of the whole block, partitions merged
-LEF                abstract of ``ras_top``, with its signal pins and its M9 power pins
-Liberty            timing model of ``ras_top``, one for each corner (slow and fast)
-netlist            Verilog netlist of the routed block and its partitions
-SPEF               parasitics of each level, for each corner
-SDC                constraints of the block, one for each mode (func and shift)
+GDS                layout of each level; that of ``ras_top`` holds the partitions
+LEF                abstract of ``ras_top`` and of each partition
+Liberty            timing model of ``ras_top`` and of each partition, at SS, TT and FF
+netlist            Verilog netlist of each routed level
+SPEF               extracted parasitics of each routed level
+SDC                constraints of each level, both modes in one file (``SIGNOFF_MODE``)
 partition budgets  port delays of each partition (specification, section 12.2)
-H-tree script      the script that builds the ``core_clk`` tree of the top
-tap-arrival report arrival of ``core_clk`` at each partition tap, for each corner
+H-tree script      ``flow/htree.tcl``, which builds the ``core_clk`` tree of the top
+tap-arrival report arrival of ``core_clk`` at each partition tap at SS and FF, from
+                   flat timing with the extracted parasitics of every level
 ================== ===================================================================

@@ -1,6 +1,6 @@
-==============
-Placement runs
-==============
+===============
+Runs of the flow
+===============
 
 1 Runs
 ======
@@ -75,3 +75,44 @@ home folder: synthesis, placement, the floorplan and slack checks, the early
 sign-off and equivalence of every level, in 7 min 42 s. It repeats P2, P5 and
 P7 exactly. Every early sign-off ended PARTIAL with every judged item passed,
 and every placed netlist was proved equal to the RTL.
+
+3 Routing runs
+==============
+
+From the working tree after 89039db every level goes on from legal placement
+through the clock tree, global route with repair, detailed route with fill and
+extraction, and the repair on extracted parasitics (``make route-LEVEL``).
+Figures come from ``cts.rpt``, ``groute.rpt``, ``route.rpt`` and ``eco.rpt``
+of each run. Setup is at SS; hold is at SS and FF from the tree on, and at SS,
+TT and FF in the repair stage, with estimated wires up to global route and the
+extracted SPEF after detailed route. DRC is the router's count of markers.
+Overflow is the global router's at the end of its stage. The run record
+``route_first_pass`` gives the causes and fixes of R1 to R9.
+
+====  ==================================  ======  ===========  =======  ========  =======  ========  ===  ========  ================
+Run   Commit                              Level   Stage        WNS ps   TNS ps    Hold ps  Overflow  DRC  Cell um2  Record
+====  ==================================  ======  ===========  =======  ========  =======  ========  ===  ========  ================
+R1    working tree after 89039db          group   detail route +5.8     0         +19.3    --        0    12,952    route_first_pass
+R1    working tree after 89039db          stack   detail route +20.3    0         +27.6    2         0    1,251     route_first_pass
+R1    working tree after 89039db          top     detail route --       --        --       1         106  --        route_first_pass
+R2    working tree after 89039db          group   detail route --       --        --       --        554  --        route_first_pass
+R2    working tree after 89039db          stack   detail route +8.4     0         +25.0    --        105  --        route_first_pass
+R3    b2c9869                             group   detail route +2.8     0         +12.1    --        0    12,818    route_first_pass
+R3    b2c9869                             stack   detail route -0.6     --        +39.7    --        0    --        route_first_pass
+R3    b2c9869                             top     detail route -109.1   -13,125   +2.1     12        0    1,694     route_first_pass
+R4    working tree after b2c9869          group   detail route -25.1    --        +8.9     0         0    --        route_first_pass
+R5    working tree after b2c9869          group   repair       -11.7    -20.4     +9.0     --        0    --        route_first_pass
+R5    working tree after b2c9869          stack   repair       +10.2    0         +8.3     --        0    --        route_first_pass
+R6    1428edb                             group   repair       +6.2     0         +6.6     --        0    13,022    route_first_pass
+R6    1428edb                             stack   repair       +10.2    0         +8.3     --        0    1,220     route_first_pass
+R6    1428edb                             top     clock tree   -112.4   -6,654    +8.2     --        --   --        route_first_pass
+R7    working tree after 699b0bb          top     repair       -47.9    -6,706    +8.2     37        0    --        route_first_pass
+R8    working tree after 699b0bb          top     repair       -20.9    -792      +2.0     --        0    --        route_first_pass
+R9    e23fc53                             top     repair       +0.9     0         +8.0     --        0    2,322     route_first_pass
+U1    e23fc53, trial with growth 1.09     group   repair       +1.9     0         +6.1     --        0    13,164    route_first_pass
+====  ==================================  ======  ===========  =======  ========  =======  ========  ===  ========  ================
+
+R9 is the top of e23fc53 on the partitions of R6, with its repair stage run
+once more by hand after the hook of ea7d17c was added; make would have run
+it from the floorplan, since the settings had changed. U1 ran in a separate
+checkout with only the channel group's growth setting changed.

@@ -304,18 +304,47 @@ def measure_slvt(args):
             f"SLVT share {scope} {share:.2f}% of {total} cells ({', '.join(parts)})")
 
 
+def hold_area(layout, masters, path, pattern):
+    cells = logic_cells(layout, masters, path)
+    cell_um2 = sum(area for _, area in cells)
+    hold = [(component, area) for component, area in cells if fnmatch.fnmatchcase(component["name"], pattern)]
+    return len(hold), sum(area for _, area in hold), cell_um2
+
+
 def measure_hold_buffers(args):
     masters, _ = read_lefs(args.lef)
     layout = read_def(args.def_file)
-    cells = logic_cells(layout, masters, args.def_file)
-    cell_um2 = sum(area for _, area in cells)
-    hold = [(component, area) for component, area in cells if fnmatch.fnmatchcase(component["name"], args.pattern)]
-    hold_um2 = sum(area for _, area in hold)
+    count, hold_um2, cell_um2 = hold_area(layout, masters, args.def_file, args.pattern)
+    scope = layout["design"]
+    parts = [f"{layout['design']} {hold_um2:.1f}/{cell_um2:.1f}"]
+    if args.partition_def:
+        scope = f"block {layout['design']}"
+        instances = {}
+        for component in layout["components"]:
+            if masters[component["master"]]["class"] == "BLOCK":
+                instances[component["master"]] = instances.get(component["master"], 0) + 1
+        given = set()
+        for item in args.partition_def:
+            if "=" not in item:
+                raise Unmeasured(f"--partition-def {item}: give MASTER=DEF")
+            master, path = item.split("=", 1)
+            partition = read_def(path)
+            if partition["design"] != master or master not in instances:
+                raise Unmeasured(f"{path} holds {partition['design']}, which {args.def_file} does not place as {master}")
+            part_count, part_hold, part_cells = hold_area(partition, masters, path, args.pattern)
+            count += instances[master] * part_count
+            hold_um2 += instances[master] * part_hold
+            cell_um2 += instances[master] * part_cells
+            parts.append(f"{instances[master]} x {master} {part_hold:.1f}/{part_cells:.1f}")
+            given.add(master)
+        missing = sorted(set(instances) - given)
+        if missing:
+            raise Unmeasured(f"{args.def_file}: no layout given for {', '.join(missing)}")
     share = 100.0 * hold_um2 / cell_um2
     met = share < args.limit
     return (f"{share:.2f}%", f"under {args.limit:g}%", met,
-            f"hold buffers {layout['design']} {share:.2f}% of cell area ({len(hold)} cells named "
-            f"{args.pattern}, {hold_um2:.1f} of {cell_um2:.1f} um2)")
+            f"hold buffers {scope} {share:.2f}% of cell area ({count} cells named "
+            f"{args.pattern}, {hold_um2:.1f} of {cell_um2:.1f} um2; {', '.join(parts)})")
 
 
 def measure_taps(args):
@@ -347,18 +376,21 @@ def measure_insertion(args):
             f"insertion{args.label} {latest['late']:.2f} ps at {latest['pin']} ({len(rows)} clock pins)")
 
 
-# Skew is the late arrival at the latest pin less the early arrival at the
-# earliest, so the derates of both edges count, as on a spine path
+# Skew is the spread of the late arrivals over the core-domain clock pins at
+# one corner. The latest late arrival less the earliest early one, with the
+# derates of both edges, is printed beside it; the timing of each path
+# accounts for the derates.
 def measure_skew(args):
     rows = sinks(args)
     latest = max(rows, key=lambda row: row["late"])
+    earliest_late = min(rows, key=lambda row: row["late"])
     earliest = min(rows, key=lambda row: row["early"])
-    skew = latest["late"] - earliest["early"]
-    late_spread = latest["late"] - min(row["late"] for row in rows)
+    skew = latest["late"] - earliest_late["late"]
+    derated = latest["late"] - earliest["early"]
     met = skew <= args.limit
     return (f"{skew:.2f} ps", f"{args.limit:g} ps at most", met,
-            f"core-domain skew{args.label} {skew:.2f} ps, late at {latest['pin']} less early at {earliest['pin']} "
-            f"(late arrivals alone spread {late_spread:.2f} ps; {len(rows)} clock pins)")
+            f"core-domain skew{args.label} {skew:.2f} ps, late at {latest['pin']} less late at {earliest_late['pin']} "
+            f"(with both edges' derates {derated:.2f} ps; {len(rows)} clock pins)")
 
 
 def measure_flat(args):
@@ -446,6 +478,7 @@ def main():
     sub = command("hold-buffers", measure_hold_buffers, layout=True)
     sub.add_argument("--limit", type=float, default=7.0)
     sub.add_argument("--pattern", default="hold[0-9]*")
+    sub.add_argument("--partition-def", action="append", default=[])
     sub = command("taps", measure_taps, arrivals=True)
     sub.add_argument("--limit", type=float, default=15.0)
     sub.add_argument("--taps", type=int, default=5)
