@@ -62,7 +62,7 @@ of one pseudo-channel (16 cells):
 
 The worst stack path of P5 is a scan output (``scan_out[3]``, +95 ps), whose
 functional-mode budget in the stack's constraints is 583 ps. The placed
-netlists of P2 and P5 were proved equal to the RTL (``make eqcheck-LEVEL``,
+netlists of P2 and P5 were proved equal to the RTL (``make equiv-LEVEL``,
 exit 0, with 33 s and 4 s in the checker).
 
 4 Not checked

@@ -31,7 +31,7 @@ reaches no register and ``scan_out`` carries nothing of use.
 comment above each exception. Hold stays timed on these ports, and shift mode
 is unchanged. The proof that no register depends on ``scan_in`` in functional
 mode is the equivalence check of the top and of each partition, run on the
-placed netlists with ``scan_en`` held at 0 (``make eqcheck-LEVEL``, exit 0 at
+placed netlists with ``scan_en`` held at 0 (``make equiv-LEVEL``, exit 0 at
 every level).
 
 3 Results
