@@ -122,7 +122,7 @@ if {[info exists tap_balance] && $tap_balance} {
       unset_dont_touch [get_cells $branch]
       insert_buffer -buffer_cell $trim_cell -load_pins [list [get_pins $branch/[[$input getMTerm] getName]]] \
         -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron] + 0.27}]] \
-        -buffer_name htree_trim -net_name htree_trim
+        -buffer_name htree_trim -net_name htree_trim_clock
       set_dont_touch [get_cells $branch]
       set early [expr {$early - $trim_step}]
       incr trim_count

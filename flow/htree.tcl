@@ -53,9 +53,11 @@ proc htree_buffer {name cell x y} {
   return $inst
 }
 
+# Nets take their driver's name with a suffix, since a netlist reader
+# refuses a cell and a net of one name
 proc htree_net {name driver loads} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [output_iterm $driver] connect $net
   foreach load $loads {
@@ -234,7 +236,7 @@ while {[mean_arrival $outer_pins] - [mean_arrival [list $middle_pin]] > 4.0 && $
   insert_buffer -buffer_cell $trim_cell \
     -load_pins [list [get_pins [[lindex $taps 2] getName]/[[$tap_input getMTerm] getName]]] \
     -location [list [lindex $pin_x 2] [expr {$buffer_y + $row_height}]] \
-    -buffer_name htree_trim -net_name htree_trim
+    -buffer_name htree_trim -net_name htree_trim_clock
   incr trim_count
   estimate_parasitics -placement
 }
@@ -288,12 +290,12 @@ set delay_step      18.0
 set branch_loads    [lmap iterm $trunk_loads {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }]
-unset_dont_touch [get_nets htree_registers]
+unset_dont_touch [get_nets htree_registers_clock]
 while {[mean_arrival $register_pins] + $delay_step / 2.0 < $register_target && $delay_count < $delay_limit} {
   set before [mean_arrival $register_pins]
   insert_buffer -buffer_cell $delay_cell -load_pins $branch_loads \
     -location [list $root_x [expr {$buffer_y + 4.0 * $row_height}]] \
-    -buffer_name htree_delay -net_name htree_delay
+    -buffer_name htree_delay -net_name htree_delay_clock
   incr delay_count
   estimate_parasitics -placement
   set delay_step [expr {max(1.0, [mean_arrival $register_pins] - $before)}]
