@@ -122,7 +122,7 @@ handoff: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds $(VIEW_BUILD
 # ----------------------------------------------------------------------------
 SIGNOFF      := signoff
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff
-CI_CHECKS    ?= lock,design,bench,mutants
+CI_CHECKS    ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-bench ci-flow ci-early ci-check ci-equiv \
         $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))

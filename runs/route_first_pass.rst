@@ -144,7 +144,8 @@ derates of both edges).
 The routed group stood at 58.7% against the specification's 62%, since it
 grew only 12% from the scan netlist, not the 20% the floorplan allowed. U1
 set the growth to 1.09 and routed at 63.1% with +1.9 ps setup and +6.1 ps
-hold; the flow now takes 1.11.
+hold; the flow now takes 1.11, and R10 routed at 61.9% with +6.5 ps setup
+and +7.6 ps hold.
 
 8 Figures
 =========

@@ -110,9 +110,50 @@ R7    working tree after 699b0bb          top     repair       -47.9    -6,706  
 R8    working tree after 699b0bb          top     repair       -20.9    -792      +2.0     --        0    --        route_first_pass
 R9    e23fc53                             top     repair       +0.9     0         +8.0     --        0    2,322     route_first_pass
 U1    e23fc53, trial with growth 1.09     group   repair       +1.9     0         +6.1     --        0    13,164    route_first_pass
+R10   working tree that became 6850b31    group   repair       +6.5     0         +7.6     --        0    13,150    route_first_pass
+R10   working tree that became 6850b31    stack   repair       +10.2    0         +8.3     --        0    1,220     route_first_pass
+R10   working tree that became 6850b31    top     repair       -14.9    -68       +6.7     --        0    2,262     route_first_pass
+R11   ddb4783                             top     repair       -14.9    -68       +6.7     --        0    2,262     signoff_first
 ====  ==================================  ======  ===========  =======  ========  =======  ========  ===  ========  ================
 
 R9 is the top of e23fc53 on the partitions of R6, with its repair stage run
 once more by hand after the hook of ea7d17c was added; make would have run
 it from the floorplan, since the settings had changed. U1 ran in a separate
 checkout with only the channel group's growth setting changed.
+
+R10 is the layout that the working tree gave once the group's growth and
+output budgets of 6850b31 and the top's tuned delay buffers were in; its
+top's repair stage was run by hand on the routed database, and its figures
+are those of the stage's report. R11 repeats the top of R10 from the
+floorplan with the H-tree's nets renamed, and gives the same figures.
+
+4 Flat timing and measurement runs
+==================================
+
+Flat timing (``make flat-timing``) times the block across both levels at SS
+and FF in both modes, with every level's routed netlist and SPEF, and
+``make measure-summary`` takes the project's own target figures from it and
+from the routed DEFs. Setup and hold are the worst slack over the block.
+
+====  =======  ==========  ======  =====  ========  =======  ===========  ==========
+Run   Layout   Commit      Corner  Mode   Setup ps  Hold ps  Spine setup  Spine hold
+====  =======  ==========  ======  =====  ========  =======  ===========  ==========
+F1    R9, R6   ea7d17c     SS      func   -11.9     +23.6    +51.8        +85.5
+F1    R9, R6   ea7d17c     FF      func   +169.8    +7.0     +332.4       +21.9
+F2    R10      6850b31     SS      func   -22.1     +24.0    --           --
+F2    R10      6850b31     FF      func   +182.8    +6.9     --           --
+F3    R11      ddb4783     SS      func   -22.1     +24.0    --           --
+F3    R11      ddb4783     SS      shift  +57.8     +24.0    --           --
+F3    R11      ddb4783     FF      func   +182.8    +6.9     --           --
+F3    R11      ddb4783     FF      shift  +391.1    +7.8     --           --
+====  =======  ==========  ======  =====  ========  =======  ===========  ==========
+
+The shift runs of F1 gave +77.1 / +23.6 ps (SS) and +404.8 / +8.3 ps (FF).
+The spine columns of F2 and F3 are in ``build/flat/CORNER_MODE/summary.txt``
+of those runs and were not copied here.
+
+5 Whole sign-off runs
+=====================
+
+The whole sign-off runs S1 to S4 are described in the run record
+``signoff_first``.

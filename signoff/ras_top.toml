@@ -65,6 +65,49 @@ name  = "fakeram7_256x34"
 model = ["rtl/macros/fakeram7_256x34.sv"]
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge_apb.request", "u_bridge_core.acknowledge", "u_bridge_core.busy", "u_bridge_core.reset_state",
+          "u_refusal_crossing.acknowledge", "u_refusal_crossing.request",
+          "u_remap_crossing.acknowledge", "u_remap_crossing.request"]
+reason = "request, acknowledge, busy and reset-state levels of the APB bridge and the two event handshakes, each taken through a two-flop synchronizer (specification, section 12)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "core_reset_pipe"]
+modes  = ["func"]
+reason = "core reset, asserted at once and released through the two-flop synchronizer and the spine's two pipeline stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes  = ["func"]
+reason = "APB reset, asserted at once and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_apb.request_write", "u_bridge_apb.request_wdata", "u_bridge_apb.request_address"]
+to     = ["u_bridge_core.access_write", "u_bridge_core.access_wdata", "u_bridge_core.access_address"]
+reason = "held by the APB half from request to acknowledge, and taken by the core half on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_core.acknowledge_error", "u_bridge_core.acknowledge_rdata"]
+to     = ["u_bridge_apb.response_error", "u_bridge_apb.response_data"]
+reason = "held by the core half until the request falls, and taken by the APB half on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_group*.scan_in", "u_stack.scan_in"]
+modes  = ["func"]
+reason = "scan inputs, asynchronous in the func mode by the constraints' setup false path; scan_en at 0 holds every scan mux on its functional input, so no register takes them, as equivalence with scan_en at 0 proves"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

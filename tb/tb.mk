@@ -75,8 +75,9 @@ define scan_prepare
 	printf '%s\n' $(3) tb/scan/ras_scan_dut_$(1).sv tb/scan/ras_scan_tb.sv >> $(2)/files.f
 endef
 
+# The netlists are prerequisites, so that the flow routes the levels first
 define scan_sim_rule
-scan-sim-$(1): $(SCAN_SIM_DIR)/cells/models.f
+scan-sim-$(1): $(SCAN_SIM_DIR)/cells/models.f $(call scan_netlists,$(1))
 	$$(call scan_prepare,$(1),$(SCAN_SIM_DIR)/$(1),$(call scan_netlists,$(1)))
 	$$(call sim_netlist_check,$(SCAN_SIM_DIR)/$(1)/files.f,ras_scan_tb,+expected=$(SCAN_SIM_DIR)/$(1)/expected.txt,$(SCAN_SIM_DIR)/$(1)/sim.log); \
 	  status=$$$$?; grep -E "^SCAN|wall" $(SCAN_SIM_DIR)/$(1)/sim.log; \
@@ -91,7 +92,7 @@ scan-sim: $(addprefix scan-sim-,$(LEVELS))
 # that chain's length
 SCAN_BAD_DIR := $(SCAN_SIM_DIR)/bad
 
-scan-sim-bad:
+scan-sim-bad: $(SCAN_FLOW_DIR)/ras_stack/$(SCAN_NETLIST)
 	@mkdir -p $(SCAN_BAD_DIR)/ras_stack
 	test -s $(SCAN_FLOW_DIR)/ras_stack/$(SCAN_NETLIST)
 	awk -f tb/scan/skip_flop.awk -v after=100 $(SCAN_FLOW_DIR)/ras_stack/$(SCAN_NETLIST) \
