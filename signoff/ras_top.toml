@@ -77,9 +77,19 @@ reason = "request, acknowledge, busy and reset-state levels of the APB bridge an
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "core_reset_pipe"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
 modes  = ["func"]
-reason = "core reset, asserted at once and released through the two-flop synchronizer and the spine's two pipeline stages"
+reason = "core reset, asserted at once and released through the two-flop synchronizer"
+
+# The spine's two reset pipeline stages are set by the synchronized reset as
+# it is asserted, which the crossing search traces back to the pin; they are
+# set together and released in step with the synchronizer, one a cycle
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["core_reset_pipe"]
+modes  = ["func"]
+reason = "the spine's reset pipeline, set together with the synchronizer's output as the reset is asserted and released from it one stage a cycle"
 
 [[crossing]]
 scheme = "reset"
