@@ -535,6 +535,14 @@ stays within its limit of 12 um. The top's own logic, 4,300 x 0.14 x 1.2 =
 722 um2, takes about 5% of the spine channel. The floorplan script rounds
 these sizes to the placement grid.
 
+The routed levels replace these figures. The channel group routed with 12%
+growth from its scan netlist, not 20%, so its floorplan takes a growth of
+1.11 and its die is 206.5 x 136.08 um, at 61.9% routed (run R10). The
+stack's die is 76.0 x 136.08 um, which its macros set, at 57.8%. The block's
+die is 927.9 x 157.7 um (5.9 to 1): 4.32 um plain channels and end margins,
+the 15.12 um spine channel along the north edge, and a 6.48 um strip along
+the south edge whose rows hold the buffers of the scheduler ports.
+
 9.3 Placement inside the partitions
 -----------------------------------
 
@@ -594,20 +602,32 @@ share at its level.
 11 Clock tree
 =============
 
-The ``core_clk`` H-tree is a script that places its buffers in the spine
-channel and routes on M6 and M7 with double width and spacing, from the root
-under the clock pin to one tap at each partition's clock pin. The branches are
-balanced by length, and the stack's short branch is matched by delay cells, to
-a tap arrival spread of 15 ps or less at every corner. The script writes a
-report of the tap arrivals.
+The ``core_clk`` H-tree is a script (``flow/htree.tcl``) that places its
+buffers in the spine channel, one row above the partitions, and routes on M6
+and M7 with double width and spacing, from the root under the clock pin to
+one tap above each partition's clock pin. The outer partitions pair up under
+a branch buffer halfway between their clock pins, fed by a repeater halfway
+along the trunk. The stack's path has the same three buffers after the root
+and the same length of wire: its repeater stands at the root and its branch
+buffer half that length out along the trunk, so that its wire runs out and
+back. Every path is thus balanced by length. The routed branches still
+differ by up to 30 ps at SS through their coupling, so the repair stage on
+the routed wires puts delay cells ahead of an early branch buffer, to a tap
+arrival spread of 15 ps or less at every corner. Flat timing writes the tap
+arrivals at SS and FF.
 
 Each partition's own tree is built to one common insertion target, the
-stack's padded to the groups', so that partition registers on both sides of a
-spine path see the same latency. The top's own registers hang on a branch
-built to that latency. The targets at the slow corner are 150 ps for the
-H-tree and 350 ps inside a partition, 500 ps in all against the limit of 650 ps
-from the block's clock pin. Core-domain skew across the block is held to
-120 ps, and residual skew on spine paths is closed by hold buffers in the top.
+stack's padded to the group's mean, so that partition registers on both
+sides of a spine path see the same latency. The top's own registers hang on
+the stack's branch beside its tap, so that they follow the taps from corner
+to corner, and their tree is padded by delay buffers to the taps' arrival
+plus the group's mean insertion, then set again on the routed wires. The
+targets at the slow corner are 150 ps for the H-tree and 350 ps inside a
+partition, 500 ps in all against the limit of 650 ps from the block's clock
+pin; the routed block reaches about 240 ps at the taps and 620 ps at its
+latest clock pin (flat run F3). Core-domain skew across the block is held
+to 120 ps, and residual skew on spine paths is closed by hold buffers in the
+top.
 
 12 Timing budgets
 =================

@@ -8,48 +8,63 @@ writes. The block is built in ASAP7 for a 1.2 GHz core clock as four
 channel-group partitions and one stack partition under a top level, with 72
 SRAM macros.
 
-![Placed top level](doc/images/ras_top_placed.png)
+![Routed top level](doc/images/ras_top_routed.png)
 
-The picture shows the placed top level (run P7 of the runs table, flow of 89ca7e3): from west to east
-`u_group0`, `u_group1`, `u_stack`, `u_group2` and `u_group3` as abstracts, under
-the spine channel that holds the top's own logic.
+The picture shows the routed top level (run R11 of the runs table, flow of
+ddb4783), drawn from its merged GDS: from west to east `u_group0`,
+`u_group1`, `u_stack`, `u_group2` and `u_group3`, under the spine channel
+that holds the top's own logic and the `core_clk` H-tree, with the rows for
+the scheduler ports' buffers along the south edge.
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized at full size and
-placed, and CI runs the flow that far. A first trial of the partitions' clock
-trees and global route (run record `runs/cts_trial.rst`) is not part of CI
-yet; the top's H-tree, detailed routing, GDS and the whole sign-off run are
-not done. The testbench passes all nine runs on the RTL, and the mutant scores
-of the channel group and the top are under the bar (`runs/mutants.rst`). Open
-items are listed in `signoff/pending`.
+The design is **not signed off**. Every level is taken at full size through
+synthesis, placement with scan, its clock tree (the top's is the scripted
+H-tree), global and detailed routing, fill, extraction and a repair on the
+extracted parasitics, and the merged GDS is written. CI runs the flow through
+detailed routing and the repair at every level. Whole sign-off runs and their
+open items are described below; every miss stands in `signoff/pending`.
+
+RTL freeze is declared at 0f1c3e0: the RTL is that of bb8da78, unchanged
+since. From then on an RTL change needs a reason from a report, a review or
+a failing test, named in its commit, and coverage runs in CI.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Placement figures are at
-the slow corner (SS, 0.63 V, 100 C) with ideal clocks, the constraints' 5% OCV
-and 25 ps setup uncertainty, scan flops and clock gates, before the clock tree.
+Each figure names the run and commit that gave it. Timing is with extracted
+parasitics, 5% OCV on cells and nets, 25 ps setup and 8 ps hold uncertainty.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS, 0.833 ns | WNS >= 0 | group +31.4 ps, stack +95.4 ps, top +60.9 ps, placed | runs P2, P5, P7; flow of 89ca7e3 | open: no clock tree or routing yet |
-| Hold at SS and FF | slack >= 0 | not judged; ideal-clock placement gives -7.4 ps (group) and -6.2 ps (top) at SS | runs P2, P7 | open |
-| Uncertainty | setup 25 ps, hold 8 ps | set in every level's constraints | early sign-off, sdc check | set |
-| Port delays | NoC 375 ps, scheduler 300 ps, APB 5 ns | set from the mean clock arrival; early sign-off PARTIAL with every item passed | `make early-LEVEL`, 89ca7e3 | set |
-| Partition utilization | 62% | group 55.9%, stack 56.7% placed (about 59% with routing growth) | runs P2, P5 | open: the stack's width is set by its macros |
-| Plain channels | 12 um at most | 4.32 um between partitions | top floorplan, run P7 | met |
-| SLVT share | 32% of cells at most | group 5.1%, stack 0%, top 5.9%, placed | runs P2, P5, P7 | met at placement |
-| H-tree tap spread | 15 ps at most | not built |  | open |
-| Insertion from the clock pin | 650 ps at most | partitions' own trees 364 ps mean at SS; H-tree not built | runs S3, G2 of `runs/cts_trial.rst` | open |
-| Core-domain skew | 120 ps at most | not built |  | open |
-| Hold buffers | under 7% of cell area | stack 2.87%, group 1.08% after the partitions' trial trees | runs S3, G2 of `runs/cts_trial.rst` | open: top not built, not signed off |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | not run |  | open |
+| Setup at SS, 0.833 ns | WNS >= 0 | group +6.5 ps, stack +10.2 ps, top -14.9 ps (flow); sign-off: group and stack pass, top -10.5 ps | runs R10, R11 (repair stage); whole runs S2, S3, S4 | open at the top |
+| Hold at SS, TT and FF | slack >= 0 | group +7.6 ps, stack +8.3 ps, top +6.7 ps (flow); sign-off: group and stack pass, top -1.3 ps at FF | runs R10, R11; whole runs S2, S3, S4 | open at the top |
+| Flat timing, both levels | setup and hold >= 0 | SS func -22.1 / +24.0 ps, SS shift +57.8 / +24.0 ps, FF func +182.8 / +6.9 ps, FF shift +391.1 / +7.8 ps (setup / hold) | flat run F3, ddb4783 | open: SS func setup |
+| Router DRC | 0 markers | 0 at every level | run R10 | met |
+| Partition utilization | 62% | group 61.9%, stack 57.8% | `make measure`, run R10 | met for the group; open for the stack, whose macros set its width |
+| Plain channels | 12 um at most | 4.32 um between partitions | `make measure`, run R10 | met |
+| SLVT share | 32% of cells at most | group 6.4%, stack 5.4%, top 6.5%, whole block 6.4% | `make measure`, run R10 | met |
+| Hold buffers | under 7% of cell area | group +7.6 ps, stack +8.3 ps, top +6.7 ps (flow); sign-off: group and stack pass, top -1.3 ps at FFBUF | `make measure`, run R10 | group +7.6 ps, stack +8.3 ps, top +6.7 ps (flow); sign-off: group and stack pass, top -1.3 ps at FFBUF_STATE |
+| H-tree tap spread | 15 ps at most | 8.67 ps at SS, 10.94 ps at FF | `make measure`, flat run F2 | met |
+| Insertion from the clock pin | 650 ps at most | 620.4 ps at SS, 382.6 ps at FF | `make measure`, flat run F2 | met |
+| Core-domain skew | 120 ps at most | 60.9 ps at SS (136.5 ps with both edges' derates), 35.2 ps at FF | `make measure`, flat run F2 | met |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | group 0.80% VDD, 0.75% VSS (layout R6); stack within 0.5%; top SIGNOFF_IR_TOP | whole runs S2, S3, S4 | open in the group |
 | NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency`, 04dffcc | met |
 | Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency`, 04dffcc | met |
 | Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload`, 04dffcc | met |
 | Cells, channel group | estimate 68,000 | 70,151 synthesized at D = 18 | synthesis of bb8da78 | estimate |
 | Cells, stack and top | estimates 32,000 and 18,000 | 6,107 and 4,912 synthesized, with nothing padded or cut | synthesis of 55f2839 | estimates corrected in the specification |
-| Equivalence of the placed netlists | proved | exit 0 at all three levels | `make eqcheck-LEVEL`, 89ca7e3 | met |
+| Equivalence of the routed netlists | proved | exit 0 at all three levels | `make equiv-LEVEL`, clean-checkout CI run of 60c84c6 | met |
+
+Skew is the spread of the late clock arrivals over every core-domain
+register and macro clock pin of the block at one corner; the latest late
+arrival less the earliest early one, with the derates of both edges, is
+given beside it. Hold buffers are counted for each partition and for the
+whole block; the top's own cells are few, and its hold buffers close the
+spine and port paths of the whole block.
+
+## Sign-off
+
+SIGNOFF_SECTION
 
 ## Building and testing
 
@@ -58,16 +73,27 @@ The test command, which `.ci/run` runs, is
     make -k -j3 ci
 
 It runs the sign-off command's lock, design and bench checks (and mutants) at
-every level, synthesizes and places every level at full size, holds each placed
-level to the floorplan and scan targets, runs the early sign-off on each placed
-DEF and proves each placed netlist equal to the RTL. Other targets:
+every level; synthesizes, places and routes every level at full size through
+the repair on extracted parasitics; holds each placed level to the floorplan
+and scan targets and each routed level to its slack, DRC and routing; runs
+the early sign-off on each placed DEF; proves each routed netlist equal to
+the RTL; shifts every scan chain of the routed netlists; runs the four-state
+reset check; and refuses the bad inputs of the project's own checks. Other
+targets:
 
 | Target | Result |
 |---|---|
 | `make synth-LEVEL` | netlist in `build/synth/LEVEL/` |
 | `make place-LEVEL` | placed database and DEF in `build/flow/LEVEL/` |
-| `make picture-LEVEL` | layout picture of the placed level |
-| `make eqcheck-LEVEL` | equivalence of the placed netlist with the RTL |
+| `make route-LEVEL` | routed, repaired and extracted level (`final.def`, `final.v`, `final.spef`) |
+| `make gds-LEVEL` | merged GDS of the routed level |
+| `make abstract-LEVEL` | LEF and Liberty views at SS, TT and FF in `build/handoff/LEVEL/` |
+| `make flat-timing` | flat timing of both levels at SS and FF in both modes, in `build/flat/` |
+| `make measure-summary` | the project's own target figures, in one table |
+| `make scan-sim-LEVEL`, `make reset-sim` | scan shift through every chain, four-state reset check |
+| `make handoff` | the hand-off views in `build/release/` |
+| `make signoff` | every level to GDS, one whole sign-off run each, then the own scripts |
+| `make equiv-LEVEL` | equivalence of the routed netlist with the RTL |
 | `make sim TEST=NAME` | one testbench run in the simulator |
 | `make model` | both protocol models (outside CI) |
 
