@@ -198,5 +198,6 @@ clean::
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/equiv $(BUILD_DIR)/sim $(BUILD_DIR)/signoff_early
 
 help:
-	@echo "targets: synth synth-LEVEL equiv equiv-LEVEL sim TEST=NAME handoff rtl-files clean"
+	@echo "targets: synth-LEVEL place-LEVEL route-LEVEL gds-LEVEL abstract-LEVEL equiv-LEVEL"
+	@echo "         flat-timing measure-summary scan-sim reset-sim sim TEST=NAME handoff signoff ci clean"
 	@echo "levels:  $(LEVELS)"

@@ -47,7 +47,7 @@ parasitics, 5% OCV on cells and nets, 25 ps setup and 8 ps hold uncertainty.
 | H-tree tap spread | 15 ps at most | 8.67 ps at SS, 10.94 ps at FF | `make measure`, flat run F2 | met |
 | Insertion from the clock pin | 650 ps at most | 620.4 ps at SS, 382.6 ps at FF | `make measure`, flat run F2 | met |
 | Core-domain skew | 120 ps at most | 60.9 ps at SS (136.5 ps with both edges' derates), 35.2 ps at FF | `make measure`, flat run F2 | met |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | group 0.80% VDD, 0.75% VSS (layout R6); stack within 0.5%; top SIGNOFF_IR_TOP | whole runs S2, S3, S4 | open in the group |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | group 0.80% VDD, 0.75% VSS (layout R6); stack within 0.5% (S3); top within 2.5% (S4) | whole runs S2, S3, S4 | open in the group |
 | NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency`, 04dffcc | met |
 | Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency`, 04dffcc | met |
 | Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload`, 04dffcc | met |
@@ -64,7 +64,30 @@ spine and port paths of the whole block.
 
 ## Sign-off
 
-SIGNOFF_SECTION
+Each level has had one whole `signoff run` in both modes at SS, TT and FF
+with extracted parasitics (run record `runs/signoff_first.rst`). Every
+failing item stands in `signoff/pending` with its figure and cause.
+
+| Level | Run | Layout | Verdict | Failing items |
+|---|---|---|---|---|
+| `ras_channel_group` | S2, 699b0bb | R6 | FAIL | gatesim (bench fixed since), DRC on the fakeregfile pins, IR drop at the payload macros, mutants (raised to 90% since) |
+| `ras_stack` | S3, 60c84c6 | R10 | FAIL | DRC on the fakeram pins; no row yet in `runs/signoff.csv` |
+| `ras_top` | S4, ddb4783 | R11 | S4_VERDICT | S4_ITEMS |
+
+The M4 DRC markers of both partitions lie on the 24 nm pin squares of the
+kit's memory macros, which the kit ships as abstracts without a layout, so
+the wires that end on them are judged without the pin metal. The top's
+timing misses lie in one window shared by the NoC inputs and the east
+groups' outputs, a few ps short after the routed taps and register branch
+are balanced. Flat timing (run F3) misses by 22.1 ps at SS on those
+outputs, since it derates the whole latency of the launching and the
+reference register.
+
+The project's own checks stand in for what the command does not measure:
+`make measure-summary` (utilization, channels, SLVT, hold buffers, tap
+spread, insertion, skew, flat timing), `make scan-sim` (every chain of the
+routed netlists, seen to fail on a broken chain by `make scan-sim-bad`) and
+`make reset-sim` (seen to fail without reset by `make reset-sim-bad`).
 
 ## Building and testing
 
