@@ -11,7 +11,9 @@ SRAM macros.
 ![Routed top level](doc/images/ras_top_routed.png)
 
 The picture shows the routed top level (run R11 of the runs table, flow of
-ddb4783), drawn from its merged GDS: from west to east `u_group0`,
+ddb4783), drawn from its merged GDS by `scripts/picture_gds.py`; the
+partitions' pictures of run R10 are `doc/images/ras_channel_group_routed.png`
+and `doc/images/ras_stack_routed.png`. From west to east it shows `u_group0`,
 `u_group1`, `u_stack`, `u_group2` and `u_group3`, under the spine channel
 that holds the top's own logic and the `core_clk` H-tree, with the rows for
 the scheduler ports' buffers along the south edge.
