@@ -1,4 +1,17 @@
 name,figure,value
+ras_channel_group,bench_noc_to_cmd_cycles,4
+ras_channel_group,bench_poison_to_redirect_cycles,10
+ras_channel_group,bench_queue_depth,18
+ras_channel_group,bench_sustained_accepts,1904
+ras_channel_group,cell_area_um2,12917.4
+ras_channel_group,core_area_um2,27731.2
+ras_channel_group,die_area_um2,28100
+ras_channel_group,hold_slack_ns,0.008838
+ras_channel_group,period_ns,0.833
+ras_channel_group,power_mw,160.298
+ras_channel_group,setup_slack_ns,0.006867
+ras_channel_group,synth_cells,70378
+ras_channel_group,wire_length_um,649807
 ras_stack,bench_noc_to_cmd_cycles,4
 ras_stack,bench_poison_to_redirect_cycles,10
 ras_stack,bench_queue_depth,18
@@ -12,3 +25,16 @@ ras_stack,power_mw,49.7544
 ras_stack,setup_slack_ns,0.017761
 ras_stack,synth_cells,6099
 ras_stack,wire_length_um,96826.1
+ras_top,bench_noc_to_cmd_cycles,4
+ras_top,bench_poison_to_redirect_cycles,10
+ras_top,bench_queue_depth,18
+ras_top,bench_sustained_accepts,1904
+ras_top,cell_area_um2,2262.39
+ras_top,core_area_um2,145146
+ras_top,die_area_um2,146317
+ras_top,hold_slack_ns,-0.001273
+ras_top,period_ns,0.833
+ras_top,power_mw,3.59561
+ras_top,setup_slack_ns,-0.01053
+ras_top,synth_cells,4907
+ras_top,wire_length_um,268217
