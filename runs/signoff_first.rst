@@ -17,7 +17,8 @@ Run   Commit                  Level               Layout                    Verd
 S1    b2c9869, working tree   ras_channel_group   R3                        FAIL, timing items not valid (see below)
 S2    699b0bb                 ras_channel_group   R6                        FAIL: gatesim, drc, ir; mutants open
 S3    60c84c6                 ras_stack           R10                       FAIL: drc, record
-S4    SIGNOFF_S4_COMMIT       ras_top             R11                       SIGNOFF_S4
+S4    ddb4783                 ras_top             R11                       FAIL: crossings, slack, drc, levels, record
+S5    767de12                 ras_channel_group   R10                       not finished; every check that ended passed
 ====  ======================  ==================  ========================  ==============================================
 
 S1 read a constraints file that was being edited while it ran, so only the
@@ -80,4 +81,56 @@ then recorded with ``--record`` on the same layout
 4 Top, S4
 =========
 
-SIGNOFF_S4_TEXT
+The top was timed through its partitions' views at SS, TT and FF. Placement,
+size, structure, equivalence, register tracing, parasitics, electrical,
+corners, macros, routing, bench (15 of 15), gate-level simulation (22 of
+22), power, coverage, static IR drop, clocks, constraints and LVS passed.
+The failures:
+
+::
+
+    FAIL  crossings    fail unlisted/func: 128 crossings with no [[crossing]] entry: apb_rst_n (asynchronous)
+                       to u_apb_reset_sync.stage2 (apb_clk), core_rst_n (asynchronous) to ...
+    FAIL  slack        fail setup/func/SS: -0.01053 ns (at least 0), noc_cpl_ready[7] to u_group0/noc_cpl_ready[7]
+                       fail hold/func/FF: -0.001273 ns (at least 0), noc_cpl_ready[23] to u_group2/noc_cpl_ready[7]
+                       fail hold/shift/FF: -0.001273 ns (at least 0), noc_cpl_ready[23] to u_group2/noc_cpl_ready[7]
+
+The top's configuration had no crossing entries. The bridge and event
+handshakes' synchronizers, both resets, the bridge's held access and
+response and the scan inputs in the func mode now each have one; the
+spine's reset pipeline, which the synchronized reset sets as it is
+asserted, is listed as a scheme of its own, and ``--only crossings`` on the
+same layout then passed 9 of 9. The slack misses lie in the window that the
+NoC inputs and the east groups' outputs share at the top, and stay open.
+
+The mutants passed (2 of 2). DRC, on 298 of the die's 1,488 windows, failed
+four rules:
+
+::
+
+    fail rule/M4.S.2: 280 of 'Min. horizontal spacing between M4 : 40nm' at (443.16, 140.46)
+    fail rule/M4.W.5: 342 of 'Min. horizontal width of M4 : 44nm' at (905.60, 65.39)
+    fail rule/M6.W.2: 1436 of 'Max. vertical width of M6 : 640nm' at (478.96, 148.50), (483.28, 148.50) ...
+    fail rule/V7.M7.EN.1: 407 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+
+The M4 markers lie on the memory abstracts' pins inside the partitions. The
+M6 and V7 markers repeat on the 4.32 um strap pitch in the spine channel:
+the grid's via stacks from the partitions' M5 straps to the 1.6 um M8
+straps land on M6 pads wider than M6 allows, and their V7 cuts lack M7
+enclosure. They are open, for a grid with its own M6 and M7 straps or
+narrower stacks. The levels item failed because the top's run found no run
+of the partitions' own in its checkout (those runs were made on checkouts of
+their own); ``make signoff`` runs every level in one build folder. The
+record item was answered by ``--record`` runs afterwards.
+
+5 Channel group on its final layout, S5
+=======================================
+
+S5 was a whole run of the group's final layout R10 on 767de12. It was still
+running when this record was written: placement, design, size, structure,
+grid, macros, crossings, equivalence, register tracing, bench, parasitics,
+slack (36 of 36), corners, coverage and LVS had passed, and its later
+checks (DRC, IR drop, gate-level simulation, mutants) had not ended. A first
+start of S5 beside other runs was stopped by the kernel for lack of memory.
+The group's R10 figures were recorded with ``--record``, and its slack
+passed there too.
