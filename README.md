@@ -79,7 +79,9 @@ failing item stands in `signoff/pending` with its figure and cause.
 
 The M4 DRC markers of both partitions lie on the 24 nm pin squares of the
 kit's memory macros, which the kit ships as abstracts without a layout, so
-the wires that end on them are judged without the pin metal. The top's
+the wires that end on them are judged without the pin metal. At the top,
+the grid's via stacks from the partitions' M5 straps to the M8 straps break
+the M6 width and V7 enclosure rules on the strap pitch. The top's
 timing misses lie in one window shared by the NoC inputs and the east
 groups' outputs, a few ps short after the routed taps and register branch
 are balanced. Flat timing (run F3) misses by 22.1 ps at SS on those
