@@ -18,7 +18,7 @@ S1    b2c9869, working tree   ras_channel_group   R3                        FAIL
 S2    699b0bb                 ras_channel_group   R6                        FAIL: gatesim, drc, ir; mutants open
 S3    60c84c6                 ras_stack           R10                       FAIL: drc, record
 S4    ddb4783                 ras_top             R11                       FAIL: crossings, slack, drc, levels, record
-S5    767de12                 ras_channel_group   R10                       not finished; every check that ended passed
+S5    767de12                 ras_channel_group   R10                       not finished; drc on the memory pins
 ====  ======================  ==================  ========================  ==============================================
 
 S1 read a constraints file that was being edited while it ran, so only the
@@ -129,8 +129,10 @@ record item was answered by ``--record`` runs afterwards.
 S5 was a whole run of the group's final layout R10 on 767de12. It was still
 running when this record was written: placement, design, size, structure,
 grid, macros, crossings, equivalence, register tracing, bench, parasitics,
-slack (36 of 36), corners, coverage and LVS had passed, and its later
-checks (DRC, IR drop, gate-level simulation, mutants) had not ended. A first
+slack (36 of 36), corners, coverage, LVS and gate-level simulation (22 of
+22) had passed; DRC failed only on the fakeregfile pins (44 markers of
+M4.S.2 and 66 of M4.W.5 on the windows drawn), and IR drop and mutants had
+not ended. A first
 start of S5 beside other runs was stopped by the kernel for lack of memory.
 The group's R10 figures were recorded with ``--record``, and its slack
 passed there too.

@@ -74,7 +74,7 @@ failing item stands in `signoff/pending` with its figure and cause.
 |---|---|---|---|---|
 | `ras_channel_group` | S2, 699b0bb | R6 | FAIL | gatesim (bench fixed since), DRC on the fakeregfile pins, IR drop at the payload macros, mutants (raised to 90% since) |
 | `ras_stack` | S3, 60c84c6 | R10 | FAIL | DRC on the fakeram pins; no row yet in `runs/signoff.csv` |
-| `ras_channel_group` | S5, 767de12 | R10 | not finished | none of the checks that ended (slack 36 of 36, bench, coverage, equivalence, crossings, LVS) |
+| `ras_channel_group` | S5, 767de12 | R10 | not finished | DRC on the fakeregfile pins; slack 36 of 36, bench, gatesim 22 of 22, coverage, equivalence, crossings and LVS passed; IR and mutants had not ended |
 | `ras_top` | S4, ddb4783 | R11 | FAIL | crossings (listed since, 9 of 9 pass), slack (-10.5 ps setup, -1.3 ps hold), DRC (memory pins; grid via stacks on M6/V7), levels (separate checkouts), record (recorded since) |
 
 The M4 DRC markers of both partitions lie on the 24 nm pin squares of the
