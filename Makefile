@@ -249,16 +249,24 @@ ci-equiv: $(addprefix equiv-,$(LEVELS))
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, then one whole sign-off run at a time, partitions first,
-# then the project's own scripts
+# Every level to GDS; then the partitions' whole runs and the project's own
+# scripts, side by side under make -j; then the top's whole run, which begins
+# only once both partitions' runs have ended, since its levels check reads
+# their reports. SIGNOFF_FLAGS=--release applies the release bars. Every
+# step runs even after a failure, and the exit status is that of the worst.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-scripts
 
 signoff:
 	$(MAKE) $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds)
-	$(MAKE) -k signoff-ras_channel_group signoff-ras_stack signoff-ras_top signoff-scripts
+	status=0; \
+	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) signoff-scripts || status=1; \
+	$(MAKE) -k signoff-ras_top || status=1; \
+	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(FLOW_BUILD)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 signoff-scripts: measure-summary flat-timing scan-sim reset-sim
 

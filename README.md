@@ -28,8 +28,7 @@ synthesis, placement with scan, its clock tree (the top's is the scripted
 H-tree), global and detailed routing, fill, extraction and a repair on the
 extracted parasitics, and the merged GDS is written. CI runs the flow through
 detailed routing and the repair at every level. The whole sign-off runs and
-their open items are described below; every miss stands in
-`signoff/pending`.
+their open items are described below.
 
 RTL freeze is declared at 0f1c3e0: the RTL is that of bb8da78, unchanged
 since. From then on an RTL change needs a reason from a report, a review or
@@ -96,7 +95,10 @@ folder (run record `runs/signoff_second.rst`). Both partitions are signed
 off. The top passed every item but `levels`, because its run began before the
 partitions' runs had ended; a run of that item alone has since passed 2 of
 2, and a whole run of the top after them is still to be made. The runs are
-listed below; the open item stands in `signoff/pending` with its cause.
+listed below. `make signoff` now begins the top's whole run only once both
+partitions' runs have ended, and the row that listed `levels` is taken out
+of `signoff/pending`, so that the next whole run of the top judges it with
+nothing pending.
 
 | Level | Run | Layout | Verdict | Failing items |
 |---|---|---|---|---|
@@ -148,7 +150,7 @@ targets:
 | `make bump-sources` | the chip's bump feed points in the top's sign-off configuration, from its routed DEF |
 | `make scan-sim-LEVEL`, `make reset-sim` | scan shift through every chain, four-state reset check |
 | `make handoff` | the hand-off views in `build/release/` |
-| `make signoff` | every level to GDS, one whole sign-off run each, then the own scripts |
+| `make signoff` | every level to GDS; the partitions' whole sign-off runs and the own scripts, side by side under `-j`; then the top's whole run (`SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make equiv-LEVEL` | equivalence of the routed netlist with the RTL |
 | `make sim TEST=NAME` | one testbench run in the simulator |
 | `make model` | both protocol models (outside CI) |
