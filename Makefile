@@ -252,7 +252,7 @@ ci-equiv: $(addprefix equiv-,$(LEVELS))
 # Every level to GDS; then the partitions' whole runs and the project's own
 # scripts, side by side under make -j; then the top's whole run, which begins
 # only once both partitions' runs have ended, since its levels check reads
-# their reports. SIGNOFF_FLAGS=--release applies the release bars. Every
+# their reports; then the top's IR with the partitions' current spread. SIGNOFF_FLAGS=--release applies the release bars. Every
 # step runs even after a failure, and the exit status is that of the worst.
 SIGNOFF_FLAGS ?=
 
@@ -263,12 +263,37 @@ signoff:
 	status=0; \
 	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) signoff-scripts || status=1; \
 	$(MAKE) -k signoff-ras_top || status=1; \
+	$(MAKE) -k ir-spread ir-spread-bad || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(FLOW_BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 signoff-scripts: measure-summary flat-timing scan-sim reset-sim
+
+# Static IR drop of the top's grid with each partition's current spread over
+# the crossings of the top's M6 straps with its supply pins, which stands in
+# for the sign-off command's top-level figure (see signoff/pending). It reads
+# the power that the whole sign-off runs wrote: the top's cells from its own
+# run, each partition's total from its run's report.
+IR_SPREAD_BUILD ?= $(BUILD_DIR)/ir_spread
+IR_SPREAD_LIMIT := 2.5
+ir_block_mw = $(foreach level,$(PARTITIONS),$(level)=$$($(PYTHON) -c "import json; print(json.load(open('$(SIGNOFF_OUT)/$(level)/report.json'))['figures']['power_mw'])"))
+# $(1): net, $(2): output folder, $(3): further settings
+ir_spread_run = $(call flow_env,ras_top) IR_ODB=$(FLOW_BUILD)/ras_top/9_eco.odb IR_CONFIG=signoff/ras_top.toml \
+  IR_POWER=$(SIGNOFF_OUT)/ras_top/power/instances.tsv IR_BLOCK_MW="$(ir_block_mw)" IR_NET=$(1) \
+  IR_LIMIT=$(IR_SPREAD_LIMIT) IR_VOLTS=0.7 IR_OUT=$(2) $(3) $(PNR) $(PNR_FLAGS) flow/ir_spread.tcl > $(2)/$(1).log 2>&1
+
+.PHONY: ir-spread ir-spread-bad
+ir-spread: $(FLOW_BUILD)/ras_top/9_eco.odb flow/ir_spread.tcl
+	mkdir -p $(IR_SPREAD_BUILD)
+	status=0; $(foreach net,VDD VSS,$(call ir_spread_run,$(net),$(IR_SPREAD_BUILD)) || status=1; tail -n 1 $(IR_SPREAD_BUILD)/$(net).log;) exit $$status
+
+# The same grid and loads with 20% more power must miss the limit
+ir-spread-bad: $(FLOW_BUILD)/ras_top/9_eco.odb flow/ir_spread.tcl
+	mkdir -p $(IR_SPREAD_BUILD)/bad
+	$(call ir_spread_run,VDD,$(IR_SPREAD_BUILD)/bad,IR_SCALE=1.2); test $$? -eq 1
+	tail -n 1 $(IR_SPREAD_BUILD)/bad/VDD.log
 
 # ----------------------------------------------------------------------------
 # Housekeeping
