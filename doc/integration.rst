@@ -9,8 +9,10 @@ One Srirangam-RAS instance serves each of the accelerator's eight HBM3E
 stacks. The block is a strip of 923.184 x 147.96 um (6.24 to 1) between the
 stack's controller and PHY on its south side and the NoC on its north side
 (specification, section 9.1). Unless a table names another run, the figures
-of these notes are those of the layouts that stand, run R12 for the
-partitions and run R15 for the top, and of flat run F5 on them. The partitions stand in one row, all in R0, with
+of these notes are those of release run V1 (run record ``release``), which
+rebuilt the layouts that stand from a clean checkout: run R12 for the
+channel group, R16 for the stack and R17 for the top, and flat timing on
+them, equal to flat run F6. The partitions stand in one row, all in R0, with
 their origins at the following places.
 
 ============== ===================== ===========
@@ -78,28 +80,29 @@ The NoC and scheduler budgets of 375 ps and 300 ps of external delay count
 from the mean clock arrival at the block's registers, not from the clock pin
 (specification, section 12.1). The chip's tree must therefore reach the
 block's ``core_clk`` pin earlier than the registers of the NoC and the
-schedulers that face the block, by the block's mean insertion. Flat run F5
-gives the arrivals of the following table, in ps from the block's clock pin,
-with 5% OCV on both edges, and the hand-off's own flat run repeats them.
+schedulers that face the block, by the block's mean insertion. The flat
+timing of release run V1 gives the arrivals of the following table, in ps
+from the block's clock pin, with 5% OCV on both edges (the hand-off's tap
+reports, ``clock/taps_SS.txt`` and ``clock/taps_FF.txt``).
 
 ===================================== ================ ================
 Figure                                SS               FF
 ===================================== ================ ================
-late tap arrival, five taps           191.6 to 198.0   112.0 to 117.1
-tap spread (limit 15 ps)              6.37             5.03
-mean flip-flop arrival, whole block   393.7            249.6
-mean flip-flop arrival, each group    392.5 to 393.7   248.7 to 251.1
-mean flip-flop arrival, stack         409.5            244.5
-mean flip-flop arrival, top registers 398.5            244.5
-earliest early arrival                352.2            222.4
-latest late arrival (limit 650 ps)    485.9            305.4
+late tap arrival, five taps           202.8 to 207.7   118.0 to 122.8
+tap spread (limit 15 ps)              4.95             4.81
+mean flip-flop arrival, whole block   400.1            253.2
+mean flip-flop arrival, each group    398.4 to 400.2   252.0 to 254.2
+mean flip-flop arrival, stack         424.7            254.4
+mean flip-flop arrival, top registers 410.2            255.3
+earliest early arrival                357.9            225.8
+latest late arrival (limit 650 ps)    492.7            308.7
 ===================================== ================ ================
 
-The chip's tree should match the mean of 393.7 ps at SS and 249.6 ps at FF.
+The chip's tree should match the mean of 400.1 ps at SS and 253.2 ps at FF.
 The latest arrival is at a memory's clock pin, whose load comes from the
 kit's typical-only memory views, so the insertion figures are estimates to
-that extent. The block's core-domain skew is 77.8 ps at SS and 52.8 ps at FF
-(flat run F5, limit 120 ps).
+that extent. The block's core-domain skew is 78.3 ps at SS and 48.9 ps at FF
+(release run V1, limit 120 ps).
 
 3.2 APB clock and shift mode
 ----------------------------
@@ -206,24 +209,36 @@ The top's IR analysis is fed in that way: each bump is given as feed points
 every 2 um over its 16 um footprint on the M9 strap under it, 486 points for
 ``VDD`` and 513 for ``VSS``, written from the routed DEF by
 ``scripts/bump_sources.py`` into the top's sign-off configuration (``make
-bump-sources``, checked by ``make bump-sources-check``). Whole run S10 of the
-top (layout R17) gave a static drop of 0.57% on ``VDD`` and 0.62% on ``VSS``
-in the top, against its 2.5%, and whole run S6 of the channel group 0.44% and
-0.41% against the partition's 0.5%. The drops of the two levels add.
+bump-sources``, checked by ``make bump-sources-check``). In release run V1
+the sign-off command counted each partition at the top with the power of its
+own run, 692.4 mW in all, and read 6.12% on ``VDD`` and 5.54% on ``VSS``
+against the top's 2.5%. It gives each partition's whole current to one node
+on the centre line of the partition's supply pins, so that figure carries the
+current along the partitions' own 0.12 um M5 pins to a line where it does not
+flow. ``make ir-spread`` gives each partition's power in equal shares to the
+11,600 crossings of the top's M6 straps with its pins, and reads 2.28% on
+``VDD`` and 1.65% on ``VSS``; on the same loads it reads above the command
+(run record ``top_ir``). The worst point is at the west edge of
+``u_group0``, west of the first ``VDD`` bump column. In the same run the
+channel group read 0.44% and 0.41% and the stack 0.17% and 0.28% against the
+partition's 0.5%. The drops of the two levels add, to about 2.7% on the
+worst path. These figures hold for the bumps as the feed points give them;
+another bump plan was not analysed. The earlier figure of 0.57% and 0.62% (whole run S10) counted the top's own cells
+alone and is withdrawn.
 
 The current that the chip must supply follows from the power figures of the
-whole sign-off runs on the layouts that stand, at TT (0.70 V) with the
-activity of the testbench's workload, as given in the following table. The
-memories' share is that of the earlier records (layouts R10 and R11), whose
-memories and per-macro figures are the same.
+whole sign-off runs of release run V1, at TT (0.70 V) with the activity of
+the testbench's workload, as given in the following table. The memories'
+share is that of the earlier records (layouts R10 and R11), whose memories
+and per-macro figures are the same.
 
 ========================================= ======= ========== ============= ============
 Level                                     Run     Power (mW) Memories (mW) Current (mA)
 ========================================= ======= ========== ============= ============
-``ras_channel_group``, each               S6      159.8      134.3         228
-``ras_stack``                             S9      49.8       46.9          71
-``ras_top``, its own cells                S10     3.5        0             5
-whole block, four groups, stack and top           692.4      584.1         989
+``ras_channel_group``, each               V1      159.8      134.3         228
+``ras_stack``                             V1      49.8       46.9          71
+``ras_top``, its own cells                V1      3.5        0             5
+whole block, four groups, stack and top   V1      692.4      584.1         989
 ========================================= ======= ========== ============= ============
 
 About 0.99 A therefore flows into ``VDD`` and out of ``VSS``. The memories
@@ -255,7 +270,8 @@ Chains   Level        Clock   Flip-flops per chain
 
 A full load takes 2,067 shift cycles, 20.7 us at 100 MHz. The reset
 synchronizers' flip-flops are not scanned. The shift simulation of every
-chain (``make scan-sim``) has not been run on R12 and R15.
+chain of the routed netlists (``make scan-sim``) passed in release run V1:
+the group's 8 chains, the stack's 4 and the top's 40 through both levels.
 
 7 Partition budgets
 ===================
@@ -280,35 +296,40 @@ as their own timing models. ``make model-check`` times sample port paths of
 every interface twice, once in that way and once flat through both levels
 with every level's parasitics, at SS and at FF in the func mode, and splits
 each difference into the move of the port reference register, the change of
-common clock credit and the rest. Its results on R12 and R15 are given in the
-following table, as model slack less flat slack in ps, so that a positive
-difference is optimistic.
+common clock credit and the rest. Its results in release run V1 (layouts
+R12, R16 and R17; run record ``release``) are given in the following table,
+as model slack less flat slack in ps, so that a positive difference is
+optimistic.
 
 ======================================= ======== ======== ======== ========
 Sample path                             SS setup SS hold  FF setup FF hold
 ======================================= ======== ======== ======== ========
-``noc_req_data[0]`` into ``u_group0``   -2.56    +6.93    +6.74    -3.53
-``noc_req_valid[0]`` into ``u_group0``  -2.56    +6.92    +6.74    -3.53
-``noc_cpl_ready[7]`` into ``u_group0``  -2.56    +6.92    +6.74    -3.54
-``u_group0`` to ``noc_cpl_data[0]``     +6.54    -2.50    -11.05   -0.76
-``u_group0`` to ``noc_req_ready[0]``    +6.68    -2.65    -11.11   -0.81
-``sch_sts_data[0]`` into ``u_group0``   -2.57    +6.92    +6.74    -3.53
-``sch_cmd_ready[0]`` into ``u_group0``  -2.57    +6.93    +6.73    -3.52
-``u_group0`` to ``sch_cmd_data[0]``     +6.54    -2.62    -11.11   -0.78
-``u_group0`` to ``u_stack``, event      -0.44    +0.14    -0.46    +0.31
-``u_stack`` to ``u_group3``, broadcast  -1.39    +0.14    -0.82    -0.08
-``u_stack`` register write data         0.00     -0.02    -0.01    -0.01
+``noc_req_data[0]`` into ``u_group0``   -7.59    +12.38   -0.62    +3.59
+``noc_req_valid[0]`` into ``u_group0``  -7.59    +12.37   -0.62    +3.60
+``noc_cpl_ready[7]`` into ``u_group0``  -7.59    +12.37   -0.61    +3.59
+``u_group0`` to ``noc_cpl_data[0]``     -8.70    -28.23   +3.47    -0.72
+``u_group0`` to ``noc_req_ready[0]``    -8.63    -28.42   +3.42    -0.78
+``sch_sts_data[0]`` into ``u_group0``   -7.60    +12.37   -0.62    +3.59
+``sch_cmd_ready[0]`` into ``u_group0``  -7.59    +12.38   -0.62    +3.60
+``u_group0`` to ``sch_cmd_data[0]``     -8.65    -28.32   +3.34    -0.77
+``u_group0`` to ``u_stack``, event      -0.32    -0.09    -0.24    -0.06
+``u_stack`` to ``u_group3``, broadcast  -1.11    -0.26    -0.83    -0.06
+``u_stack`` register write data         +0.02    -0.03    +0.02    -0.02
 ``apb_pwdata[0]``, ``apb_prdata[0]``    0.00     0.00     0.00     0.00
 ======================================= ======== ======== ======== ========
 
 On the NoC and scheduler ports almost all of each difference is the port
 reference: with the partitions as models the port delays count from a top
 register near the mean arrival, and flat timing counts them from a partition
-register, whose early and late arrivals lie up to 7 ps apart from it at SS
-and FF. At FF the output paths also lose 7.4 ps of common clock credit in the
-models. What remains is within 0.5 ps on every sample but the broadcast from
-the stack, whose model is 1.4 ps pessimistic at SS and 0.8 ps at FF. No
-sample changes sign between the two runs. The ``noc_cpl_ready`` path ends at a completion-order
+register, whose arrival lies 7.6 ps (late) and 12.4 ps (early) from it at SS
+and 0.6 and 3.6 ps at FF. At SS the output paths also lose 20.7 ps of common
+clock credit in the models, which makes them pessimistic. What remains is
+within 0.5 ps on every sample but the broadcast from the stack, whose model
+is 1.1 ps pessimistic at SS and 0.8 ps at FF. No sample changes sign between
+the two runs. Hold at the block's inputs is where the models are optimistic,
+by 12.4 ps at SS and 3.6 ps at FF, so the chip should time input hold of the
+NoC and scheduler ports with that margin, or flat; the flat run's worst hold
+is +24.1 ps at SS and +7.6 ps at FF. The ``noc_cpl_ready`` path ends at a completion-order
 memory, so its figures are estimates. The check compares the partitions'
 models within the top, from which the block's model is written, and the
 block's model itself was not compared arc by arc with flat timing.
@@ -321,8 +342,12 @@ block's model itself was not compared arc by arc with flat timing.
 
 ``make handoff`` builds every view from the routed levels and gathers them in
 ``build/release``. None of them is committed, and the release folder's
-``files.txt`` lists every file with its size and SHA-256. The block is not
-signed off.
+``files.txt`` lists every file with its size and SHA-256. Release run V1
+wrote them from a clean checkout of 7f33000 (tag ``v1.0``); the file list
+of that run, with sizes and hashes, is in the run record ``release``. The
+block is not signed off: the partitions give SIGNOFF PASS, and the top fails
+the sign-off command's IR item, which stands open as a fault of the
+command's model (section 5).
 
 - GDS. The merged block: the top's routed layout with both partitions'
   layouts inserted and the kit's cell layouts, streamed with the platform's
@@ -355,8 +380,9 @@ signed off.
   timer evaluated ``constraints/ras_top.sdc`` on the routed top with its
   parasitics at SS, TT and FF (``flow/constraints_view.tcl``). Port delays
   count from the top register nearest the mean arrival at every corner, as
-  the top's sign-off counts them. Read back on the flat netlist at SS, they
-  gave the flat run's hold slack and a setup slack 1.6 ps lower in the func
+  the top's sign-off counts them. Read back on the flat netlist at SS on the
+  layouts of R12 and R15 (not repeated on R17), they gave the flat run's hold
+  slack and a setup slack 1.6 ps lower in the func
   mode (2.69 against 4.29 ps) and 0.1 ps lower in the shift mode, from that
   choice of reference register. Time is in ps.
 - Partition budgets. One file for each partition, from its func-mode

@@ -649,6 +649,17 @@ A partition's own drop is small because its M5 straps are fed from the M6
 grid above at every crossing. The power and IR runs of sign-off check each
 share at its level.
 
+At the top, the sign-off command counts each partition with the power of its
+own run, 692.4 mW for the block in all (release run V1), and gives a
+partition's whole current to one node on the centre line of its supply pins.
+Its figure for the top, 6.12% on ``VDD`` and 5.54% on ``VSS``, thus carries
+the current along the partitions' own M5 pins, which the partitions' own
+runs judge with their load spread. The project's check ``make ir-spread``
+gives each partition's power in equal shares to the crossings of the top's
+M6 straps with its pins, where the current leaves the top's grid, and reads
+2.28% and 1.65% against the top's 2.5% (run record ``top_ir``). With the
+partitions' 0.44% the worst path from bump to cell is about 2.7% of the 3%.
+
 11 Clock tree
 =============
 

@@ -195,4 +195,36 @@ of those runs and were not copied here.
 
 The whole sign-off runs S1 to S5 are described in the run record
 ``signoff_first``, and S6 to S11, on the floorplan for the outline limits, in
-``signoff_second``.
+``signoff_second``. The runs after them are listed in the following table.
+
+===  =======  =====  ======  =============  ===================================  ===========
+Run  Commit   Level  Layout  Flags          Verdict                              Record
+===  =======  =====  ======  =============  ===================================  ===========
+V1   7f33000  group  R12     ``--release``  SIGNOFF PASS (29 passed)             ``release``
+V1   7f33000  stack  R16     ``--release``  SIGNOFF PASS (29 passed)             ``release``
+V1   7f33000  top    R17     ``--release``  FAIL: ir (6.12% / 5.54%), record     ``release``
+S12  1db373a  top    R17     ``--record``   SIGNOFF OPEN: ir listed (28 passed)  ``top_ir``
+===  =======  =====  ======  =============  ===================================  ===========
+
+6 Release run and IR runs
+=========================
+
+Release run V1 is ``make -j3 signoff SIGNOFF_FLAGS=--release`` and ``make
+handoff`` on a clean checkout of 7f33000 (tag ``v1.0``), in a new build
+folder (run record ``release``). It rebuilt every level from its RTL to the
+same routed layouts as R12, R16 and R17 and to the flat timing of F6. The IR
+runs below are on its database (run record ``top_ir``); I1 is a copy of it
+rebuilt from the power stage with a stronger top grid.
+
+===  =======  ======================================================  =============  ===========
+Run  Commit   Case                                                    VDD            VSS
+===  =======  ======================================================  =============  ===========
+V1   7f33000  sign-off command, partitions on their pins' centre      6.12%          5.54%
+I1   7f33000  command's power and ir, M8 2.0 um on 5.4 um, M9 2.0 um  4.23%          4.05%
+P1   1db373a  ``make ir-spread``, partitions spread                   2.28% (met)    1.65% (met)
+P2   1db373a  ``make ir-spread-bad``, 20% more power                  2.74% (fails)  --
+P3   1db373a  own check, loads on the centre crossings                7.11%          --
+P4   1db373a  own check, the top's cells alone                        0.68%          0.70%
+===  =======  ======================================================  =============  ===========
+
+I1 left 53 router markers in its repair stage and was not taken.

@@ -44,7 +44,7 @@ ras_top,exceptions,12
 ras_top,hold_slack_ns,0.007266
 ras_top,max_delays_ns,0.833
 ras_top,period_ns,0.833
-ras_top,power_mw,3.48826
+ras_top,power_mw,692.432
 ras_top,setup_slack_ns,0.005805
 ras_top,synth_cells,4907
 ras_top,throughput_excess,104

@@ -11,7 +11,8 @@ SRAM macros.
 ![Routed top level](doc/images/ras_top_routed.png)
 
 The picture shows the routed top level of run R17 (layout of 47ee3c6 on the
-channel groups of run R12 and the stack of run R16), drawn from its merged GDS by `scripts/picture_gds.py`;
+channel groups of run R12 and the stack of run R16, all three rebuilt
+unchanged by release run V1), drawn from its merged GDS by `scripts/picture_gds.py`;
 the partitions' pictures are `doc/images/ras_channel_group_routed.png` and
 `doc/images/ras_stack_routed.png`. From west to east it shows `u_group0`,
 `u_group1`, `u_stack`, `u_group2` and `u_group3`, under the 7.56 um spine
@@ -21,14 +22,19 @@ memories are drawn as outlines, since the kit has no layout of them.
 
 ## Status
 
-The design is **not signed off**: `ras_channel_group` and `ras_stack` give
-SIGNOFF PASS, and `ras_top` fails only its `levels` item (see Sign-off). Every
-level is taken at full size through
-synthesis, placement with scan, its clock tree (the top's is the scripted
-H-tree), global and detailed routing, fill, extraction and a repair on the
-extracted parasitics, and the merged GDS is written. CI runs the flow through
-detailed routing and the repair at every level. The whole sign-off runs and
-their open items are described below.
+Release 1.0 (tag `v1.0`, commit 7f33000) is made from the best routed
+database and is **not signed off**. Release run V1, made from a clean
+checkout of that commit with the release bars, gave SIGNOFF PASS at
+`ras_channel_group` and `ras_stack`; `ras_top` passed every item but `ir`
+and `record` (see Release 1.0). The top's IR item stands in
+`signoff/pending` as a fault of the command's model of a hardened
+partition, with the project's own check standing in for it (2.28% against
+2.5%); with the release bars a listed item still fails. Every level is taken
+at full size through synthesis, placement with scan, its clock tree (the
+top's is the scripted H-tree), global and detailed routing, fill,
+extraction and a repair on the extracted parasitics, and the merged GDS is
+written. CI runs the flow through detailed routing and the repair at every
+level.
 
 RTL freeze is declared at 0f1c3e0: the RTL is that of bb8da78, unchanged
 since. From then on an RTL change needs a reason from a report, a review or
@@ -36,43 +42,50 @@ a failing test, named in its commit, and coverage runs in CI.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. The layouts that stand
-are the channel group of run R12 (d4901a6), the stack of run R16 (ba58a78)
-and the top of run R17 (47ee3c6), and F6 is the flat run on them. Timing is
-with extracted parasitics, 5% OCV on cells and nets, 25 ps setup and 8 ps
-hold uncertainty.
+Each figure names the run and commit that gave it. Release run V1 (commit
+7f33000, run record `runs/release.rst`) rebuilt every level from its RTL on
+a clean checkout; its routed layouts equal those of runs R12 (channel group,
+d4901a6), R16 (stack, ba58a78) and R17 (top, 47ee3c6), and its flat timing
+equals flat run F6 on them. Timing is with extracted parasitics, 5% OCV on
+cells and nets, 25 ps setup and 8 ps hold uncertainty.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS, 0.833 ns | WNS >= 0 | flow: group +4.6 ps, stack +30.4 ps, top +13.9 ps; sign-off: group +17.6 ps, stack +29.6 ps, top +5.8 ps | R12, R16, R17; whole runs S11, S9, S10 | met |
-| Hold at SS, TT and FF | slack >= 0 | flow: group +9.7 ps, stack +9.9 ps, top +8.8 ps; sign-off: group +9.1 ps, stack +9.3 ps, top +7.3 ps | R12, R16, R17; whole runs S11, S9, S10 | met |
-| Flat timing, both levels | setup and hold >= 0 | SS func +14.0 / +24.1 ps, SS shift +205.3 / +24.1 ps, FF func +195.4 / +7.6 ps, FF shift +470.8 / +7.6 ps (setup / hold) | F6 on R12, R16, R17 | met |
-| Router DRC | 0 markers | 0 at every level | R12, R16, R17 | met |
-| Die area, channel group | 28,400 um2 at most | 206.496 x 136.08 um, 28,100 um2 | R12 | met |
-| Die area, stack | 9,800 um2 at most | 71.280 x 136.08 um, 9,700 um2 | R16 | met |
-| Die area, top | 142,000 um2 at most | 923.184 x 147.96 um, 136,594 um2 | R17 | met |
-| Top aspect ratio | 6.2 to 6.8 | 6.24 | R17 | met |
-| Partition utilization | 62% (+-1 in the project's check) | group 61.35%, stack 61.59% | `make measure-summary`, R12, R16 | met |
-| Plain channels | 12 um at most | 4.32 um between partitions | `make measure-summary`, R17 | met |
-| SLVT share | 32% of cells at most | group 8.06%, stack 1.05%, top 9.67%, whole block 7.99% | `make measure-summary`, R12, R16, R17 | met |
-| Hold buffers | under 7% of cell area | group 1.93%, stack 4.14%, top's own cells 6.31%, whole block 2.13% | `make measure-summary` and `make measure-top-hold`, R12, R16, R17 | met |
-| H-tree tap spread | 15 ps at most | 4.95 ps at SS, 4.81 ps at FF | `make measure-summary`, F6 | met |
-| Insertion from the clock pin | 650 ps at most | 492.7 ps at SS, 308.7 ps at FF | `make measure-summary`, F6 | met |
-| Core-domain skew | 120 ps at most | 78.3 ps at SS, 48.9 ps at FF | `make measure-summary`, F6 | met |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | top 0.57% VDD, 0.62% VSS, fed at the chip's bumps (S10); group 0.44% VDD, 0.41% VSS (S11); stack 0.17% VDD, 0.28% VSS (S9) | whole runs S9, S10, S11 | met |
-| NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency`, 04dffcc | met |
-| Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency`, 04dffcc | met |
-| Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload`, 04dffcc | met |
-| Equivalence of the routed netlists | proved | passed at every level | whole runs S9, S10, S11; `make equiv-LEVEL` in the clean-checkout CI run of bf4d3f3 | met |
+| Setup at SS, 0.833 ns | WNS >= 0 | flow: group +4.6 ps, stack +30.4 ps, top +13.9 ps; sign-off: group +17.6 ps, stack +29.6 ps, top +5.8 ps | V1, 7f33000 (layouts R12, R16, R17) | met |
+| Hold at SS, TT and FF | slack >= 0 | flow: group +9.7 ps, stack +9.9 ps, top +8.8 ps; sign-off: group +9.1 ps, stack +9.3 ps, top +7.3 ps | V1, 7f33000 | met |
+| Flat timing, both levels | setup and hold >= 0 | SS func +14.0 / +24.1 ps, SS shift +205.3 / +24.1 ps, FF func +195.4 / +7.6 ps, FF shift +470.8 / +7.6 ps (setup / hold) | V1, 7f33000 (equal to F6) | met |
+| Router DRC | 0 markers | 0 at every level | V1, 7f33000 | met |
+| Sign-off DRC | judged rules pass | pass at every level | V1, 7f33000 | met |
+| Die area, channel group | 28,400 um2 at most | 206.496 x 136.08 um, 28,100 um2 | V1, 7f33000 | met |
+| Die area, stack | 9,800 um2 at most | 71.280 x 136.08 um, 9,700 um2 | V1, 7f33000 | met |
+| Die area, top | 142,000 um2 at most | 923.184 x 147.96 um, 136,594 um2 | V1, 7f33000 | met |
+| Top aspect ratio | 6.2 to 6.8 | 6.24 | V1, 7f33000 | met |
+| Partition utilization | 62% (+-1 in the project's check) | group 61.35%, stack 61.59% | `make measure-summary` in V1, 7f33000 | met |
+| Plain channels | 12 um at most | 4.32 um between partitions | `make measure-summary` in V1, 7f33000 | met |
+| SLVT share | 32% of cells at most | group 8.06%, stack 1.05%, top 9.67%, whole block 7.99% | `make measure-summary` in V1, 7f33000 | met |
+| Hold buffers | under 7% of cell area | group 1.93%, stack 4.14%, top's own cells 6.31%, whole block 2.13% | `make measure-summary` and `make measure-top-hold` in V1, 7f33000 | met |
+| H-tree tap spread | 15 ps at most | 4.95 ps at SS, 4.81 ps at FF | `make measure-summary` in V1, 7f33000 | met |
+| Insertion from the clock pin | 650 ps at most | 492.7 ps at SS, 308.7 ps at FF | `make measure-summary` in V1, 7f33000 | met |
+| Core-domain skew | 120 ps at most | 78.3 ps at SS, 48.9 ps at FF | `make measure-summary` in V1, 7f33000 | met |
+| Static IR drop, partitions | 0.5% per rail | group 0.44% VDD, 0.41% VSS; stack 0.17% VDD, 0.28% VSS | V1, 7f33000 | met |
+| Static IR drop, top | 2.5% per rail, fed at the chip's bumps | sign-off command: 6.12% VDD, 5.54% VSS, with each partition's current on the centre line of its pins; own check with that current spread over the pin crossings: 2.28% VDD, 1.65% VSS | V1, 7f33000; `make ir-spread` on V1's database, 1db373a | open: `tool:` row, own check met |
+| NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency` in V1, 7f33000 | met |
+| Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency` in V1, 7f33000 | met |
+| Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload` in V1, 7f33000 | met |
+| Mutants | 85% (all), 70% (control) | group 90% / 85%, stack 96.7% / 95%, top 86.7% / 80% | V1, 7f33000 | met |
+| Equivalence of the routed netlists | proved | passed at every level | V1, 7f33000 | met |
+| Scan shift and reset | every chain shifts, reset clean | 8 + 4 + 40 chains pass; 650 samples of 7 outputs | `make scan-sim`, `make reset-sim` in V1, 7f33000 | met |
 
 Skew is the spread of the late clock arrivals over every core-domain
 register and macro clock pin of the block at one corner. Hold buffers are the
 cells named as such by the repair; the top's own share is that of its own
-cells alone, the whole block's that of all levels together.
+cells alone, the whole block's that of all levels together. The power and
+IR figures rest on the kit's typical-only memory views and the
+specification's per-macro power, and are estimates.
 
 The mission counts about 322,000 cells and 72 macros. The routed databases
-(runs R12, R16 and R17) hold the following placed cells, without fillers,
-decap cells and taps.
+(runs R12, R16 and R17, rebuilt unchanged by V1) hold the following placed
+cells, without fillers, decap cells and taps.
 
 | Level | Synthesized | Placed, routed | Copies | Block total |
 |---|---|---|---|---|
@@ -89,38 +102,67 @@ level table gives these sizes.
 
 ## Sign-off
 
-Each level has had a whole `signoff run` in both modes at SS, TT and FF with
-extracted parasitics on the layouts that stand, all three in one build
-folder (run record `runs/signoff_second.rst`). Both partitions are signed
-off. The top passed every item but `levels`, because its run began before the
-partitions' runs had ended; a run of that item alone has since passed 2 of
-2, and a whole run of the top after them is still to be made. The runs are
-listed below. `make signoff` now begins the top's whole run only once both
-partitions' runs have ended, and the row that listed `levels` is taken out
-of `signoff/pending`, so that the next whole run of the top judges it with
-nothing pending.
+Every level has had whole `signoff run`s in both modes at SS, TT and FF with
+extracted parasitics; the runs are listed below, with their records
+(`runs/signoff_second.rst`, `runs/release.rst`, `runs/top_ir.rst`). In V1
+the top's run began after both partitions' runs had ended, so for the first
+time it found them (`levels` passed 2 of 2) and counted their power at the
+top: 692.4 mW where S10 had counted the top's own 3.5 mW. That made the two
+failures of the top. The IR figures of S10 (0.57% and 0.62%) carried none of
+the partitions' current.
 
 | Level | Run | Layout | Verdict | Failing items |
 |---|---|---|---|---|
-| `ras_channel_group` | S6, 05e1d9d | R12 | FAIL | record only: three figures new to the command were not yet in `runs/signoff.csv`; 27 items passed |
-| `ras_channel_group` | S11, bf4d3f3 | R12 | **SIGNOFF PASS** | none; 27 items passed, with IR at 0.44% on VDD and 0.41% on VSS |
+| `ras_channel_group` | S11, bf4d3f3 | R12 | **SIGNOFF PASS** | none |
 | `ras_stack` | S9, 5155daa | R16 | **SIGNOFF PASS** | none |
-| `ras_top` | S10, bcb296c | R17 | FAIL | levels only: the run began while the partitions' runs S9 and S11 were still going, and found no finished run of theirs; 27 items passed, among them slack (39 of 39, +5.8 ps setup, +7.3 ps hold), DRC, IR and goals (area 136,594 um2, ratio 6.24) |
+| `ras_top` | S10, bcb296c | R17 | FAIL | levels: the run began before the partitions' runs had ended |
+| `ras_channel_group` | V1, 7f33000, `--release` | R12 | **SIGNOFF PASS** | none; 29 items passed, the lock among them |
+| `ras_stack` | V1, 7f33000, `--release` | R16 | **SIGNOFF PASS** | none; 29 items passed |
+| `ras_top` | V1, 7f33000, `--release` | R17 | FAIL | ir (6.12% VDD, 5.54% VSS against 2.5%) and record (power 692.4 mW, recorded 3.5 mW); 28 items passed, levels, slack (39 of 39), DRC, LVS and goals among them |
+| `ras_top` | S12, 1db373a, `--record` | R17 | SIGNOFF OPEN | ir only, listed in `signoff/pending` (6.12% VDD, 5.54% VSS); 28 items passed, record N/A as it wrote the top's figures, power 692.4 mW among them |
 
-The memory-pin DRC markers of the earlier runs came from the project's GDS
-merge, which drew the kit's LEF abstracts into the memories; the memories are
-now outlines, and sign-off takes them as black boxes (run record
-`runs/memory_pin_drc.rst`). The top's grid joins each metal from M5 up only
-to its neighbours, so the M6 width and V7 enclosure markers of the M5-to-M8
-stacks are gone. The top's IR analysis is fed at the chip's bumps.
+The command gives each hardened partition's whole current to one node on
+the centre line of its supply pins, so its top-level figure carries 689 mW
+along the partitions' own 0.12 um M5 pins to that line. `make ir-spread`
+(`flow/ir_spread.tcl`) gives each partition's power in equal shares to the
+11,600 crossings of the top's M6 straps with its pins instead, and reads
+2.28% on VDD and 1.65% on VSS; the same script reads above the command on
+the same loads (7.11% against 6.12% with the loads on the centre line). The
+item stands in `signoff/pending` with a reason that begins with 'tool:', and
+`make ir-spread-bad` shows the check failing at 20% more power. One stronger
+top grid (M8 and M9 at 2.0 um, the widest allowed) was tried and not taken:
+the command still read 4.23%, and the router left 53 markers.
 
 The project's own checks stand in for what the command does not measure:
 `make measure-summary` (utilization, channels, SLVT, hold buffers, tap
-spread, insertion, skew, flat timing), `make model-check` (the partitions'
-timing models against flat timing), `make hold-classes` (the top's hold
-buffers by path), `make scan-sim` (every chain of the routed netlists, seen
-to fail on a broken chain by `make scan-sim-bad`) and `make reset-sim` (seen
-to fail without reset by `make reset-sim-bad`).
+spread, insertion, skew, flat timing), `make ir-spread` (the top's IR with
+the partitions' current spread), `make model-check` (the partitions' timing
+models against flat timing), `make hold-classes` (the top's hold buffers by
+path), `make scan-sim` (every chain of the routed netlists, seen to fail on a
+broken chain by `make scan-sim-bad`) and `make reset-sim` (seen to fail
+without reset by `make reset-sim-bad`).
+
+## Release 1.0
+
+Tag `v1.0` (annotated) marks commit 7f33000, from which release run V1 was
+made on a clean checkout: `make -j3 signoff SIGNOFF_FLAGS=--release`, then
+`make handoff` (run record `runs/release.rst`). This README, the release
+record and the stand-in IR check came in later commits, which change no
+input of the layouts.
+
+- Contents: the RTL (frozen at bb8da78), the constraints, the flow from
+  synthesis to the merged GDS, the testbench, the protocol models, and the
+  hand-off views that `make handoff` writes from a clean checkout: the merged
+  GDS, the block's LEF, Liberty at SS, TT and FF, the routed netlist, SPEF of
+  every level, the constraints in both modes, the partition budgets and the
+  H-tree with its tap reports (doc/integration.rst lists each view).
+- Verdicts with the release bars: `ras_channel_group` SIGNOFF PASS,
+  `ras_stack` SIGNOFF PASS, `ras_top` FAIL on `ir` and `record`.
+- Open: `ras_top:ir`, 6.12% VDD and 5.54% VSS by the command against 2.5%,
+  caused by the command's model of a partition's current (a `tool:` row);
+  the own check reads 2.28% and 1.65%. The record item of the release was
+  mended after it by S12. The memory views are typical only, so memory
+  timing, power and IR are estimates.
 
 ## Building and testing
 
@@ -150,7 +192,8 @@ targets:
 | `make bump-sources` | the chip's bump feed points in the top's sign-off configuration, from its routed DEF |
 | `make scan-sim-LEVEL`, `make reset-sim` | scan shift through every chain, four-state reset check |
 | `make handoff` | the hand-off views in `build/release/` |
-| `make signoff` | every level to GDS; the partitions' whole sign-off runs and the own scripts, side by side under `-j`; then the top's whole run (`SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | every level to GDS; the partitions' whole sign-off runs and the own scripts, side by side under `-j`; then the top's whole run (`SIGNOFF_FLAGS=--release` applies the release bars); then `make ir-spread` and `make ir-spread-bad` |
+| `make ir-spread`, `make ir-spread-bad` | the top's IR with each partition's current spread over its pin crossings, from the whole runs' power; the bad case must fail |
 | `make equiv-LEVEL` | equivalence of the routed netlist with the RTL |
 | `make sim TEST=NAME` | one testbench run in the simulator |
 | `make model` | both protocol models (outside CI) |
