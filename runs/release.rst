@@ -97,9 +97,13 @@ power                   159.8 mW               49.8 mW             692.4 mW with
 record                  18 of 18 within 2%     18 of 18 within 2%  20 of 21 (fail)
 ======================  =====================  ==================  ============================
 
-Every recorded figure equalled its row in ``runs/signoff.csv``, which runs
-S9, S10 and S11 wrote. The mutant survivors are those of the mutants record:
-group 4, 6, 28, 93, 97 and 106, stack 31 and 97 (control), TOP_SURVIVORS.
+Every recorded figure of the partitions equalled its row in
+``runs/signoff.csv``, which runs S9, S10 and S11 wrote; the top's power did
+not (section 7). The partitions' mutant survivors are those of the mutants
+record: group 4, 6, 28, 93, 97 and 106, stack 31 and 97 (control). The top's
+report of V1 is no longer at hand; run S13 (section 8), on the same layouts
+and bench, named the top's survivors of the mutants record: 12, 15, 17 and 28
+(all), 90, 93, 94 and 97 (control).
 
 5 The project's own scripts
 ===========================
@@ -157,4 +161,48 @@ the partitions' LEFs, and the tap reports give 4.95 ps of spread and
 7 Open items
 ============
 
-TOP_OPEN
+- ``ras_top:ir``: 6.12% on ``VDD`` and 5.54% on ``VSS`` against 2.5%. The
+  command gives each hardened partition's whole current to one node on the
+  centre line of its supply pins; the project's own check, which spreads that
+  current over the pin crossings (``make ir-spread``), reads 2.28% and 1.65%.
+  The item stands in ``signoff/pending`` as a 'tool:' row (run record
+  ``top_ir``). With the release bars a listed item fails, so the top is not
+  signed off.
+- ``ras_top:record``: V1 counted the partitions' power at the top for the
+  first time (692.4 mW), against the 3.49 mW that S10 had recorded for the
+  top's own cells. Whole run S12 (1db373a, ``--record``) wrote the new
+  figures, and run S13 passed the item (21 of 21).
+- The memories have typical views only, so memory timing, power and IR are
+  estimates.
+
+8 Repeat on a new machine: run S13
+==================================
+
+The build folder of V1 was lost with its machine. Run S13 repeated the
+release commands on a clean checkout of 7a1773e (which changes no input of
+the layouts from 7f33000, only records, documents and the stand-in IR check)
+in a new, empty build folder, with the sign-off command's version 1.6d:
+
+::
+
+    make -j3 signoff SIGNOFF_FLAGS=--release     08:32:40 to 09:27:18 UTC, 2026-12-22
+    make handoff                                 exit 0
+
+Results:
+
+- The 16 hand-off files have the SHA-256 sums of V1's (section 6), the GDS,
+  netlist and SPEF of every level among them, so the layouts are V1's.
+- ``ras_channel_group`` SIGNOFF PASS (29 passed, record 18 of 18),
+  ``ras_stack`` SIGNOFF PASS (29 passed, record 18 of 18), ``ras_top`` FAIL on
+  ``ir`` alone (29 passed, ``record`` 21 of 21 and ``levels`` 2 of 2 among
+  them). Every figure of section 4 repeated: slack +17.6 / +9.1, +29.6 / +9.3
+  and +5.8 / +7.3 ps; top power 692.43 mW; ``ir`` 6.1214% at ``u_group0``
+  (108.06, 72.36) on ``VDD`` and 5.5384% at ``u_group2`` (604.332, 72.36) on
+  ``VSS``.
+- The own scripts repeated section 5: ``measure-summary`` 20 figures, 0 not
+  met, flat timing equal to F6; ``scan-sim`` and ``reset-sim`` pass;
+  ``make ir-spread`` 2.279% ``VDD`` and 1.650% ``VSS`` (met), and
+  ``make ir-spread-bad`` 2.735% (not met, as it must).
+
+The top's ``ir`` item thus reads the same with version 1.6d of the command as
+with the version that ran V1, and the 'tool:' row stands.

@@ -204,7 +204,14 @@ V1   7f33000  group  R12     ``--release``  SIGNOFF PASS (29 passed)            
 V1   7f33000  stack  R16     ``--release``  SIGNOFF PASS (29 passed)             ``release``
 V1   7f33000  top    R17     ``--release``  FAIL: ir (6.12% / 5.54%), record     ``release``
 S12  1db373a  top    R17     ``--record``   SIGNOFF OPEN: ir listed (28 passed)  ``top_ir``
+S13  7a1773e  group  R12     ``--release``  SIGNOFF PASS (29 passed)             ``release``
+S13  7a1773e  stack  R16     ``--release``  SIGNOFF PASS (29 passed)             ``release``
+S13  7a1773e  top    R17     ``--release``  FAIL: ir (6.12% / 5.54%), 29 passed  ``release``
 ===  =======  =====  ======  =============  ===================================  ===========
+
+S13 repeated the release commands on a clean checkout, in a new build folder,
+with the sign-off command's version 1.6d; its hand-off files equal V1's
+(run record ``release``, section 8).
 
 6 Release run and IR runs
 =========================
@@ -225,6 +232,8 @@ P1   1db373a  ``make ir-spread``, partitions spread                   2.28% (met
 P2   1db373a  ``make ir-spread-bad``, 20% more power                  2.74% (fails)  --
 P3   1db373a  own check, loads on the centre crossings                7.11%          --
 P4   1db373a  own check, the top's cells alone                        0.68%          0.70%
+S13  7a1773e  sign-off command 1.6d, layouts rebuilt equal to V1's     6.12%          5.54%
+S13  7a1773e  ``make ir-spread`` (``-bad``: 2.74%, fails)             2.28% (met)    1.65% (met)
 ===  =======  ======================================================  =============  ===========
 
 I1 left 53 router markers in its repair stage and was not taken.

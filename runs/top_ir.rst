@@ -120,3 +120,24 @@ and wrote the top's figures to ``runs/signoff.csv``, in which only the power
 changed (692.432 mW for 3.48826). With the release bars the listed item
 still fails, so a release run of the top fails until the command models a
 partition's current where it flows, or the item is otherwise closed.
+
+6 Retry with the command's version 1.6d
+=======================================
+
+Run S13 (run record ``release``, section 8) rebuilt every level on a clean
+checkout of 7a1773e, to hand-off files with the SHA-256 sums of V1's, and ran
+the top's whole run with the release bars on version 1.6d of the sign-off
+command. Its ``ir`` item read the same figures as V1 and S12:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 415 s
+          fail drop/VDD: 6.1214 % (at most 2.5), 42.8 mV at u_group0 (108.06, 72.36) [open: tool: ...]
+          fail drop/VSS: 5.5384 % (at most 2.5), 38.8 mV at u_group2 (604.332, 72.36) [open: tool: ...]
+          note: static, with ideal supplies: VDD at the 486 points of power.sources; VSS at the 513 points of power.sources
+    SIGNOFF FAIL ras_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The command's help on ``ir`` and on hardened blocks (version 1.6d) offers no
+setting that spreads a block's current: ``power.macro_mw`` sets how much, not
+where. ``make ir-spread`` read 2.279% and 1.650% in the same run, and
+``make ir-spread-bad`` 2.735%. The 'tool:' row stands.

@@ -29,7 +29,11 @@ checkout of that commit with the release bars, gave SIGNOFF PASS at
 and `record` (see Release 1.0). The top's IR item stands in
 `signoff/pending` as a fault of the command's model of a hardened
 partition, with the project's own check standing in for it (2.28% against
-2.5%); with the release bars a listed item still fails. Every level is taken
+2.5%); with the release bars a listed item still fails. Run S13 repeated the
+release commands on a clean checkout of 7a1773e in a new build folder, with
+version 1.6d of the sign-off command: its hand-off files have V1's SHA-256
+sums, both partitions passed again, and the top failed on `ir` alone with the
+same 6.12% and 5.54% (`runs/release.rst`, section 8). Every level is taken
 at full size through synthesis, placement with scan, its clock tree (the
 top's is the scripted H-tree), global and detailed routing, fill,
 extraction and a repair on the extracted parasitics, and the merged GDS is
@@ -68,7 +72,7 @@ cells and nets, 25 ps setup and 8 ps hold uncertainty.
 | Insertion from the clock pin | 650 ps at most | 492.7 ps at SS, 308.7 ps at FF | `make measure-summary` in V1, 7f33000 | met |
 | Core-domain skew | 120 ps at most | 78.3 ps at SS, 48.9 ps at FF | `make measure-summary` in V1, 7f33000 | met |
 | Static IR drop, partitions | 0.5% per rail | group 0.44% VDD, 0.41% VSS; stack 0.17% VDD, 0.28% VSS | V1, 7f33000 | met |
-| Static IR drop, top | 2.5% per rail, fed at the chip's bumps | sign-off command: 6.12% VDD, 5.54% VSS, with each partition's current on the centre line of its pins; own check with that current spread over the pin crossings: 2.28% VDD, 1.65% VSS | V1, 7f33000; `make ir-spread` on V1's database, 1db373a | open: `tool:` row, own check met |
+| Static IR drop, top | 2.5% per rail, fed at the chip's bumps | sign-off command: 6.12% VDD, 5.54% VSS, with each partition's current on the centre line of its pins; own check with that current spread over the pin crossings: 2.28% VDD, 1.65% VSS | V1, 7f33000, repeated by S13, 7a1773e (command 1.6d); `make ir-spread` on V1's database, 1db373a, and in S13 | open: `tool:` row, own check met |
 | NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency` in V1, 7f33000 | met |
 | Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency` in V1, 7f33000 | met |
 | Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload` in V1, 7f33000 | met |
@@ -120,6 +124,9 @@ the partitions' current.
 | `ras_stack` | V1, 7f33000, `--release` | R16 | **SIGNOFF PASS** | none; 29 items passed |
 | `ras_top` | V1, 7f33000, `--release` | R17 | FAIL | ir (6.12% VDD, 5.54% VSS against 2.5%) and record (power 692.4 mW, recorded 3.5 mW); 28 items passed, levels, slack (39 of 39), DRC, LVS and goals among them |
 | `ras_top` | S12, 1db373a, `--record` | R17 | SIGNOFF OPEN | ir only, listed in `signoff/pending` (6.12% VDD, 5.54% VSS); 28 items passed, record N/A as it wrote the top's figures, power 692.4 mW among them |
+| `ras_channel_group` | S13, 7a1773e, `--release`, command 1.6d | R12 | **SIGNOFF PASS** | none; 29 items passed |
+| `ras_stack` | S13, 7a1773e, `--release`, command 1.6d | R16 | **SIGNOFF PASS** | none; 29 items passed |
+| `ras_top` | S13, 7a1773e, `--release`, command 1.6d | R17 | FAIL | ir (6.12% VDD, 5.54% VSS, listed in `signoff/pending`, which the release bars fail); 29 items passed, record (21 of 21) and levels among them |
 
 The command gives each hardened partition's whole current to one node on
 the centre line of its supply pins, so its top-level figure carries 689 mW
@@ -158,6 +165,8 @@ input of the layouts.
   H-tree with its tap reports (doc/integration.rst lists each view).
 - Verdicts with the release bars: `ras_channel_group` SIGNOFF PASS,
   `ras_stack` SIGNOFF PASS, `ras_top` FAIL on `ir` and `record`.
+- Repeated by run S13 (7a1773e, command 1.6d): the same hand-off files by
+  SHA-256, the same verdicts but for `record`, which then passed.
 - Open: `ras_top:ir`, 6.12% VDD and 5.54% VSS by the command against 2.5%,
   caused by the command's model of a partition's current (a `tool:` row);
   the own check reads 2.28% and 1.65%. The record item of the release was
@@ -199,7 +208,7 @@ targets:
 | `make model` | both protocol models (outside CI) |
 
 `LEVEL` is `ras_channel_group`, `ras_stack` or `ras_top`. The project needs
-the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is
+the installed `signoff` command (version 1.6d in run S13), which is its sign-off: only SIGNOFF PASS is
 signed off. The design tools, their versions and which one runs each step are
 listed in [tools/README.rst](tools/README.rst). `build/` is a scratch folder
 and may be a link to a cache.
