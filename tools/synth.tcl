@@ -50,7 +50,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-set_clock_gating -cells $clock_gate
+# A functional ECO takes no new clock gates, since the routed clock tree has
+# no branch for their gated clocks, and may aim for more setup margin, since
+# its new cells are placed into a routed spine
+if {[setting SYNTH_CLOCK_GATING 1]} {
+    set_clock_gating -cells $clock_gate
+}
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -67,6 +72,9 @@ link_design $top
 # ----------------------------------------------------------------------------
 set SIGNOFF_MODE [setting SIGNOFF_MODE func]
 read_sdc -read_dir /opt/signoff $sdc_file
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)]} {
+    set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis
