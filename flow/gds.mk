@@ -50,14 +50,13 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call gds_trial_rule,$(level))))
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-GDS_LYP := $(PLATFORM_DIR)/KLayout/asap7.lyp
-
+# Fill left out, H-tree wires taken from the DEF
 define gds_picture_rule
-$(FLOW_BUILD)/$(1)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/final.gds scripts/picture_gds.py
-	$(GDS_PYTHON) scripts/picture_gds.py --gds $$< --lyp $(GDS_LYP) --out $$@
+$(FLOW_BUILD)/$(1)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.def scripts/picture_gds.py
+	$(GDS_PYTHON) scripts/picture_gds.py --gds $$< --def $(FLOW_BUILD)/$(1)/final.def --lyt $(GDS_LYT) --out $$@
 
 $(GDS_TEST_BUILD)/$(1)/$(1)_placed.png: $(GDS_TEST_BUILD)/$(1)/final.gds scripts/picture_gds.py
-	$(GDS_PYTHON) scripts/picture_gds.py --gds $$< --lyp $(GDS_LYP) --out $$@
+	$(GDS_PYTHON) scripts/picture_gds.py --gds $$< --lyt $(GDS_LYT) --out $$@
 
 picture-gds-$(1): $(FLOW_BUILD)/$(1)/$(1)_routed.png
 picture-gds-placed-$(1): $(GDS_TEST_BUILD)/$(1)/$(1)_placed.png
