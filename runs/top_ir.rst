@@ -141,3 +141,99 @@ The command's help on ``ir`` and on hardened blocks (version 1.6d) offers no
 setting that spreads a block's current: ``power.macro_mw`` sets how much, not
 where. ``make ir-spread`` read 2.279% and 1.650% in the same run, and
 ``make ir-spread-bad`` 2.735%. The 'tool:' row stands.
+
+7 Drop along the partitions' M5 straps
+======================================
+
+A partition's own ``ir`` run feeds each rail on its M5 strap pins over their
+whole length, and ``make ir-spread`` takes the partition's current out of the
+top's grid on the M6 strap at each crossing. Between two crossings the M5
+strap itself carries the current down to the cells, and neither run puts a
+resistance there. ``scripts/m5_strap_drop.py`` works out that drop from the
+routed DEFs of release 1.0 (``build/flow/*/final.def``, the layout whose top
+GDS has V1's SHA-256 ``b66c94eb66a76bbe``). It reads each partition's M5
+stripes and the top's M5-M6 vias inside each partition, which are the feed
+points. The run was:
+
+::
+
+    scripts/m5_strap_drop.py --top-def build/flow/ras_top/final.def \
+      --partition ras_channel_group=build/flow/ras_channel_group/final.def \
+      --partition ras_stack=build/flow/ras_stack/final.def \
+      --power ras_channel_group=159.796/134.316 --power ras_stack=build/signoff/ras_stack/report.json \
+      --rc $PLATFORM_DIR/setRC.tcl --tech-lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef \
+      --macro-lef ... (the five memory LEFs of the kit)
+
+The inputs are listed below:
+
+- Straps: 0.120 um wide, 1.920 um pitch for each net, from y = 0.531 to
+  135.549 um. The group has 107 of each net. The stack has 36 on ``VDD`` and
+  37 on ``VSS``.
+- Feed points: the top's M6 straps cross each strap every 5.400 um, with
+  2,675 vias for each net and group and 900 or 925 in the stack. The last
+  crossing stands 4.329 um (``VDD``) or 3.803 um (``VSS``) from the strap's
+  end, so that end piece is fed from one side only.
+- Sheet resistance: M5 is 0.463 ohm a square. This is the kit's RC script
+  (``set_layer_rc -layer M5 -resistance 1.93005E-02``, kohm/um at the
+  technology LEF's minimum width of 0.024 um), so 3.86 ohm/um on a strap.
+  The technology LEF gives no resistance.
+- Power: the group's 159.796 mW of V1 (``runs/signoff.csv``), with
+  134.316 mW in its register files. That memory share is the 105.516 mW of the
+  memories in the current whole run's ``power/instances.tsv`` plus 16 x 1.8 mW
+  of the limits' ``macro_mw``. The same sum gives the group's 159.796 mW and
+  the stack's report figures. For the stack, 49.759 mW with 46.864 mW in its
+  memories, from ``build/signoff/ras_stack/report.json`` of the current whole
+  run, command 1.6d. Both are taken at 0.7 V.
+
+The load is first spread evenly along every strap of a net. In the memory
+case each memory's share is put on the straps over it, and the rest is spread
+evenly. Every memory gets an equal share, since the specification gives each
+the same power. A span fed from both ends drops I x R / 8 at its middle, and
+an end piece drops I x R / 2 at its free end. The M1 and M2 rails that join
+neighbouring straps are left out, which errs high.
+
+The following table gives the worst piece of strap for each case. A span is
+5.4 um of strap (20.8 ohm) between two crossings.
+
+==========================  ==========  ===============  ========  ========
+Partition, rail, load       Load        Worst piece      Drop      % of
+                            (uA/um)                                0.7 V
+==========================  ==========  ===============  ========  ========
+Group ``VDD``, even         15.8        end, 4.33 um     0.57 mV   0.082%
+Group ``VSS``, even         15.8        end, 3.80 um     0.44 mV   0.063%
+Stack ``VDD``, even         14.6        end, 4.33 um     0.53 mV   0.076%
+Stack ``VSS``, even         14.2        end, 3.80 um     0.40 mV   0.057%
+Group, both, memories       109.6       span, 5.4 um     1.54 mV   0.220%
+Stack ``VDD``, memories     25.8        end, 4.33 um     0.93 mV   0.133%
+Stack ``VSS``, memories     50.6        end, 3.80 um     1.40 mV   0.200%
+==========================  ==========  ===============  ========  ========
+
+With the even load, a group strap carries 2.13 mA and a span 85 uA, which
+drops 0.22 mV at its middle. In the memory case a register file takes
+12.0 mA on its four or five straps of each net, and a span over it carries
+592 uA.
+
+The drop counts in neither the partition's own figure nor the top's
+``make ir-spread`` figure. The command's top ``ir`` item does count the
+partitions' M5 pins, but with all of a partition's current running along them
+to its centre line (section 2). That counts a far larger drop on them (about
+10 mV on one 1.62 um piece of ``u_group0``), so this figure must not be added
+to the command's 6.12%. Nor does it add to the top's own ``ir-spread``
+figure, which ends at the M6 crossing. It adds to the block's path from bump
+to cell, between the two figures. The sums below put the three worst figures
+together. They stand at different places (the top's worst sink lies at the
+west edge of ``u_group0``), so the sums are upper bounds:
+
+- Group ``VDD``: 2.279% + 0.220% + 0.44% = 2.94% of the 3% per rail.
+- Group ``VSS``: 1.650% + 0.220% + 0.41% = 2.28%.
+- Stack ``VDD``: at most 2.279% + 0.133% + 0.17% = 2.58%.
+
+The V5 vias at each crossing (two 0.024 x 0.288 um cuts) are outside both
+figures as well, and their value is open. The RC script gives 11.8 ohm a cut
+for V5 and says nothing of the cut's size. Taken at that value, a crossing
+over a register file drops up to 3.49 mV (0.50%), and the group's ``VDD``
+sum would pass 3%. Scaled to the bar cut's twelve-fold area, the drop is
+0.29 mV (0.04%). The kit gives no figure for this cut, and none was measured.
+A solved grid of a partition fed at its crossings was not run. The script
+fails on a DEF without the M5 stripes of a net, and on a top DEF without the
+M5-M6 vias, and it was run once with each.
