@@ -65,7 +65,8 @@
       "+test=reset_apb",
       "+test=registers",
       "+test=entries",
-      "+test=completion"
+      "+test=completion",
+      "+test=survivors"
     ]
   },
   "spec": "doc/specification.rst",

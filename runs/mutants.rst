@@ -162,3 +162,172 @@ design. The rows ``ras_channel_group:mutants:all`` and ``ras_top:mutants:all``
 of the open-item list are no longer needed. The bench's runs take 56 s
 together at the channel group and 57 s at the stack in the sign-off bench
 check, against 38.5 s before, so the mutant runs take longer.
+
+6 Release 1.0 survivors
+=======================
+
+The survivors of the released 1.0 RTL are answered by a twelfth run of the
+testbench, ``+test=survivors``, which all three levels list. The RTL is
+unchanged. Before the run was added, the mutant check was repeated on the
+released RTL and bench on 2026-12-22, with ``signoff run
+signoff/ras_top.toml --only mutants -j 2 --out build/signoff/m_top`` and
+``signoff run signoff/ras_channel_group.toml --only mutants -j 2 --out
+build/signoff/m_group`` side by side. It gave the scores of the third round
+and the same survivors. With the new run, both levels were scored
+again on 2026-12-22, with ``signoff run signoff/ras_top.toml --only mutants -j
+2 --out build/signoff/m_top_new`` and ``signoff run
+signoff/ras_channel_group.toml --only mutants -j 2 --out
+build/signoff/m_group_new``, side by side on a machine shared with other runs.
+The scores are listed in the following table.
+
+==================  =====================  =====================  ======================  ======================
+Level               All modules, before    Control, before        All modules, after      Control, after
+==================  =====================  =====================  ======================  ======================
+ras_channel_group   90%, 27 of 30          85%, 17 of 20          93.3%, 28 of 30         100%, 20 of 20
+ras_top             86.7%, 26 of 30        80%, 16 of 20          90%, 27 of 30           95%, 19 of 20
+==================  =====================  =====================  ======================  ======================
+
+The check took 1,181 s at the channel group and 2,648 s at the top before,
+and 1,040 s and 2,172 s after.
+
+6.1 Cases of the survivors run
+------------------------------
+
+The run has three phases, with a core reset before the second and the third.
+
+* Writes beside held rows. In every pseudo-channel, reads wait in entries 0
+  to 13 with their statuses held, and a read of row R (bit 7 set) in entry 5
+  is poisoned. A write to R with bit 7 cleared, in the same bank, is taken at
+  offsets of -2 to 2 cycles from the poisoned status. At offset 0 it is the
+  newest entry, in entry 14, in the cycle in which the new hold row is
+  compared with the queue. It is not held, so it must be presented within
+  the NoC-to-scheduler limit of 7 cycles (specification, section 4). The
+  read in entry 12 is to the first R in another bank, which no broadcast may
+  rewrite.
+* One row in two entries. In every pseudo-channel a write and a read to one
+  row wait in entries 3 and 13, both selectable behind two writes on a stalled
+  command port, once with entry 3 older and once with entry 13 older. The
+  older one must be issued first.
+* Spare failure from a hold row. In each group, pseudo-channel 1 of channel 2
+  poisons a fresh row, which takes hold row 3, and one cycle later the spare of
+  an even original row, which takes hold row 2. Pseudo-channels 0 and 2 of the
+  group poison rows in the same cycle, so the spare's event waits in its hold
+  row and leaves from it. A write to the original row must then reach the new
+  spare, and the remap table of channel 2 is read back.
+* Read owing a status across a spare failure. In pseudo-channel 0 of channel 2
+  of each group, a read in entry 2 is marked by the remap of its row and
+  reissued to the first spare while its first status is held. That spare
+  fails, the owed status comes in, and then the second spare fails. The read's
+  command went to the first spare, so the second failure must not mark it
+  (specification, sections 6.3 and 6.4), and it must have exactly two
+  commands.
+* Hold row entered in a broadcast cycle. In the same pseudo-channels, one at a
+  time, the poisoned status of a second row is released 4 or 5 cycles after
+  that of a first, so that the second row enters the hold in the cycle in
+  which the first row's broadcast rewrites the queue. A write to the second
+  row waits behind 7 or 8 writes on a command port that is released 3 cycles
+  before the first status, so that it would reach the pins between the second
+  status and its broadcast. It must not (section 6.1).
+* Stray statuses. Every pseudo-channel offers a status naming entry 63, with
+  both error bits, whenever its ready allows, until each channel has counted
+  32,800. Such statuses are stray and counted only (section 6.4), and every
+  ``UE_COUNT`` and ``CE_COUNT`` must read the model's figure. This takes about
+  27,300 cycles, because the status ready rule reserves hold rows for
+  uncorrectable statuses.
+
+The run takes 36,368 core cycles and about 22 s in Verilator on this machine,
+so it has a watchdog of 70,000 cycles of its own, and the other runs keep
+40,000. The twelve runs now take longer than 40 s together, which lengthens
+the mutant and gate-level checks.
+
+Before the sign-off runs, each case was tried on a local copy of the RTL into
+which the mutation was written by hand in every instance, one mutation at a
+time, with Verilator and the same flags as the bench check. Each of the eight
+mutations of section 6.2 made the run fail from a start of all ones, the
+age-matrix pair also from a start of zeros, and the run passed without them
+from both starts.
+
+6.2 Survivors killed
+--------------------
+
+The survivors that the new run kills are listed in the following table, with
+the text of the mutant check's report.
+
+======  ===  ============================================================================  =============================================
+Level   No.  Mutant                                                                        Case that kills it
+======  ===  ============================================================================  =============================================
+group   28   ``ras_retiring_hold.sv:226``: g_channel[2].u_hold.row_orig_row[30] stuck at   spare failure from a hold row: the write goes
+             1 (pin Q, bit 0 of the original row of hold row 2)                            to the original row, not the new spare
+group   93   ``ras_txn_queue.sv:534``: g_channel[2].g_pc[0] queue, issued_q[2] stuck at 0  read owing a status across a spare failure:
+             in 'issued_q[i] & owed_q[i]', the row gate of entry 2                         the read is reissued a second time
+group   97   ``ras_txn_queue.sv:217``: g_channel[2].g_pc[0] queue, 'bc_redirect |          hold row entered in a broadcast cycle: the
+             held_valid_q' stuck at 0 in enter_deferred                                    write reaches its row before the broadcast
+group   106  ``ras_txn_queue.sv:280``: g_channel[2].g_pc[0] queue, 'bank_q[i] ==           writes beside held rows: the read in entry 12,
+             key_bank[i / HALF]' stuck at 1 in row_match                                   in another bank, is rewritten to the spare
+top     28   ``ras_txn_queue.sv:272``: u_group2.g_channel[3].g_pc[0] queue, new_row_q[7]   writes beside held rows: the write is held and
+             stuck at 1 in 'new_row_q == key_row[0]'                                       presented 10 cycles after its request
+top     90   ``ras_txn_queue.sv:586``: u_group2.g_channel[0].g_pc[1] queue, 'allocate[i]   one row in two entries: the younger request
+             || allocate[j]' stuck at 0 as the condition of 'older_q[pair(i, j)] <=        is issued first
+             allocate[j];'
+top     94   ``ras_saturating_counter.sv:36``: u_error_counters.g_channel[6].u_ue,         stray statuses: ``UE_COUNT[6]`` wraps to a
+             count[15] stuck at 0 in 'count[4*k +: 4] + 4'(carry[k])'                      small figure after 0x8000
+top     97   ``ras_txn_queue.sv:281``: u_group1.g_channel[1].g_pc[0] queue, new_row_match  writes beside held rows: the write in entry 14
+             stuck at 1 in 'new_q[i] ? new_row_match : (row_q[i] == key_row[i / HALF])'    is held and presented 10 cycles late
+======  ===  ============================================================================  =============================================
+
+The report names the instance but not the entry. The mutated netlists show
+entry 12 for group 106, the pair of entries 3 and 13 for top 90 (bit 57 of
+the age matrix) and entry 14 for top 97, which the cases were written for.
+The reasoning of section 4 for top 28 covered only a missed compare. The
+stuck bit also gives a false match, for a newest entry whose row differs from
+the held row in bit 7 alone, and that entry is then held by a row that is not
+its own.
+
+6.3 Survivors that remain
+-------------------------
+
+The survivors that remain are listed in the following table. Each changes
+no pin with the rest of the design as it is. The reasons of the first five
+are those of section 4.
+
+======  ===  =========================================================  ==============================================================================
+Level   No.  Place                                                      Reason
+======  ===  =========================================================  ==============================================================================
+group   4    ``ras_channel_group.sv:377``, hold_active[2] of one queue  The applied rows of a broadcast always belong to the broadcast's own
+                                                                        pseudo-channel, so the AND with hold_active changes nothing.
+group   6    ``ras_status_ingress.sv:91``, enable of ce_q               ce_q is read only with valid_q, which only a transfer sets, so loading it in
+                                                                        other cycles changes no output.
+top     12   ``ras_bridge_apb.sv:135``, psel of local_read              It changes ``apb_prdata`` only outside an access, which the interface does
+                                                                        not specify.
+top     15   ``ras_event_uplink.sv:80``, one round-robin priority bit   It changes only the order of events of different rows, which the interface
+                                                                        leaves free.
+top     17   ``ras_sram_256x64.sv:20``, error-map enable                It adds reads while idle whose data no output uses.
+top     93   ``ras_core_regs.sv:140``, 'table_busy && table_read'       TABLE_RDATA is also loaded at the done pulse of a table write, with the value
+             stuck at 1 in the load of table_rdata                      it already holds. This is reasoned below, not proved.
+======  ===  =========================================================  ==============================================================================
+
+For top 93, the stack loads ``spine_reg_rdata`` only in the decision cycle
+of a table read (``ras_stack.sv:657``), and its done pulse follows two cycles
+later, from the write stage. The core registers load ``table_rdata`` from it
+in that done cycle. Only one table access is in flight, because a
+``TABLE_CMD`` write completes only with the done pulse and the APB bridge
+carries one access at a time, so no other access is decided between a read's
+decision and its done. From the done of each read to the decision of the
+next read, the two registers are therefore equal. The done of a write falls
+in such an interval, so the mutant loads the value that ``table_rdata``
+already holds. Both registers are cleared by resets taken from
+``spine_reset`` in the same cycle, and the stack admits no access before its
+initialization ends, so they are equal from a core reset to the first read
+as well. A done pulse comes only for an access that the core registers
+started. No cycle therefore gives another ``apb_prdata``.
+
+6.4 Bench check
+---------------
+
+The bench check passed every run at all three levels on 2026-12-22, with
+``signoff run signoff/LEVEL.toml --only bench -j 2 --out build/signoff/b_top``
+and the folders ``b_group`` and ``b_stack`` for the partitions. By the
+check's count the runs took 56 s together at the top, 52 s at the channel
+group and 60 s at the stack, of which the survivors run took 20 s to 22 s.
+The check notes that runs over 40 s together slow the gate-level and mutant
+checks. The gate-level check was not run with the new bench.

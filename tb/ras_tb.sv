@@ -994,6 +994,8 @@ module ras_tb;
       ce_cnt[ch]++;
     if (s.ue)
       last_ue_cyc[ch] = cyc;
+    if (s.seq < 0)
+      return;
     if (log_on[pc])
       sts_log[pc].push_back('{taken: cyc, seq: s.seq, gen: s.gen, ue: s.ue});
     i = s.seq % RING;
@@ -3806,6 +3808,312 @@ module ras_tb;
     check_events("completion", 0);
   endtask
 
+  // ==========================================================================
+  // Test: rare corners of the hold, the uplink and the counters
+  // ==========================================================================
+  // A write to a row that differs from a newly held row in bit 7 alone. At
+  // offset 0 it is allocated in the cycle before the held row is compared
+  // with the queue, so it is the newest entry in that compare, and it takes
+  // entry 14 because reads wait in the entries below it. It is not held, so
+  // it must be presented within the NoC-to-scheduler limit.
+  task automatic near_row_case(input int pc, input int offset);
+    string     what;
+    int        r;
+    int        w;
+    int        i;
+    longint    x;
+    bit [14:0] row;
+    what = "write beside a held row";
+    row  = 15'h1880 + 15'((offset + 2) << 8);
+    r = dpush(pc, 1'b0, 11, row, 1, cyc + 1);
+    wait_cmds(pc, r, 1, 300, what);
+    x = cyc + 4;
+    void'(release_status(pc, r, 1'b1, 1'b0, x));
+    w = dpush(pc, 1'b1, 11, row & ~15'h0080, 2, x + offset);
+    wait_cmds(pc, w, 1, 300, what);
+    i = w % RING;
+    if (txn[pc][i].seq != w)
+      fail($sformatf("bench: %s of pc %0d no longer tracked", what, pc));
+    else if (txn[pc][i].cmd_pres_cyc - txn[pc][i].acc_cyc > NOC_TO_CMD_MAX)
+      fail($sformatf("%s: pc %0d row %0h presented %0d cycles after its request, %0d cycles after row %0h was held",
+                     what, pc, row & ~15'h0080, txn[pc][i].cmd_pres_cyc - txn[pc][i].acc_cyc,
+                     txn[pc][i].cmd_pres_cyc - x, row));
+    wait_resolved(pc, 11, row, 3000, what);
+  endtask
+
+  // Reads wait in entries 0 to 4 and 6 to 13 with their statuses held, so the
+  // held row's read takes entry 5. The read in entry 12 is to the first held
+  // row in another bank, so the broadcast must leave it alone.
+  task automatic near_rows(input int pc);
+    string what;
+    int    filler [$];
+    int    spacer;
+    what = "write beside a held row";
+    for (int e = 0; e < 14; e++)
+      filler.push_back(dpush(pc, 1'b0, 12, (e == 12) ? 15'h1880 : 15'h1700 + 15'(e), e, cyc + 1));
+    foreach (filler[e])
+      wait_cmds(pc, filler[e], 1, 300, what);
+    spacer = filler[5];
+    filler.delete(5);
+    void'(release_status(pc, spacer, 1'b0, 1'b0, cyc + 2));
+    tick(4);
+    for (int k = -2; k <= 2; k++)
+      near_row_case(pc, k);
+    foreach (filler[e])
+      wait_until_done_releasing(pc, filler[e], 600, what);
+  endtask
+
+  // Two requests to one row in entries 3 and 13, in either order of age. Reads
+  // wait in the other entries with their statuses held and two writes hold the
+  // stalled command port, so both requests are selectable at once when the
+  // port is released, and the older must be issued first.
+  task automatic age_pair_case(input int pc, input int first_entry, input int second_entry);
+    string     what;
+    int        rd [$];
+    int        blocker [2];
+    int        w;
+    int        r;
+    bit [14:0] row;
+    what = "one row in two entries";
+    row  = 15'h2800 + 15'(first_entry);
+    for (int e = 0; e < 16; e++)
+      rd.push_back(dpush(pc, 1'b0, 4, 15'h2600 + 15'(e), e, cyc + 1));
+    foreach (rd[e])
+      wait_cmds(pc, rd[e], 1, 300, what);
+    cmd_ready_force_low[pc] = 1'b1;
+    blocker[0] = dpush(pc, 1'b1, 5, 15'h2700, 0, cyc + 1);
+    blocker[1] = dpush(pc, 1'b1, 5, 15'h2701, 1, cyc + 1);
+    tick(12);
+    void'(release_status(pc, rd[first_entry], 1'b0, 1'b0, cyc + 2));
+    tick(6);
+    w = dpush(pc, 1'b1, 6, row, 7, cyc + 1);
+    tick(6);
+    void'(release_status(pc, rd[second_entry], 1'b0, 1'b0, cyc + 2));
+    tick(6);
+    r = dpush(pc, 1'b0, 6, row, 7, cyc + 1);
+    tick(8);
+    cmd_ready_force_low[pc] = 1'b0;
+    wait_cmds(pc, r, 1, 300, what);
+    foreach (rd[e])
+      wait_until_done_releasing(pc, rd[e], 600, what);
+    wait_until_done_releasing(pc, r, 600, what);
+  endtask
+
+  // A spare that fails while the uplink is busy, so that its event leaves
+  // from the hold row. In each group, pseudo-channel 1 of channel 2 holds a
+  // fresh row in hold row 3 when its spare fails one cycle later, and the
+  // spare's event takes hold row 2. The events of pseudo-channels 0 and 2,
+  // decoded in the same cycle, take the uplink first. The original row is
+  // even, and a write to it must reach the new spare.
+  task automatic spare_event_case(input int group, input bit [14:0] orig);
+    string  what;
+    int     base;
+    int     pc;
+    int     fresh;
+    int     spare;
+    int     other [2];
+    int     w;
+    longint x;
+    what  = "spare failure from a hold row";
+    base  = group * PC_PER_GROUP;
+    pc    = base + 5;
+    retire_once(pc, 6, orig, what);
+    fresh    = dpush(pc, 1'b0, 7, orig + 15'h0040, 1, cyc + 1);
+    spare    = dpush(pc, 1'b0, 6, orig, 2, cyc + 1);
+    other[0] = dpush(base, 1'b0, 7, orig + 15'h0050, 3, cyc + 1);
+    other[1] = dpush(base + 2, 1'b0, 7, orig + 15'h0060, 4, cyc + 1);
+    wait_cmds(pc, fresh, 1, 300, what);
+    wait_cmds(pc, spare, 1, 300, what);
+    wait_cmds(base, other[0], 1, 300, what);
+    wait_cmds(base + 2, other[1], 1, 300, what);
+    x = cyc + 4;
+    void'(release_status(pc, fresh, 1'b1, 1'b0, x));
+    void'(release_status(pc, spare, 1'b1, 1'b0, x + 1));
+    void'(release_status(base, other[0], 1'b1, 1'b0, x + 1));
+    void'(release_status(base + 2, other[1], 1'b1, 1'b0, x + 1));
+    wait_done(pc, spare, 600, what);
+    wait_resolved(pc, 6, orig, 600, what);
+    w = dpush(pc, 1'b1, 6, orig, 5, cyc + 1);
+    wait_done(pc, w, 600, what);
+    wait_done(pc, fresh, 600, what);
+    wait_done(base, other[0], 600, what);
+    wait_done(base + 2, other[1], 600, what);
+  endtask
+
+  // A row entered into the hold in the cycle in which the broadcast of another
+  // row of the pseudo-channel rewrites the queue. Its compare waits one cycle,
+  // and must still hold the write to that row that waits in the queue behind
+  // a backlog of writes, which would otherwise reach the scheduler before the
+  // row's broadcast.
+  task automatic deferred_case(input int pc, input int offset, input int writes);
+    string     what;
+    int        first;
+    int        second;
+    int        backlog [$];
+    int        w;
+    longint    t;
+    bit [14:0] row;
+    what = "hold row entered in a broadcast cycle";
+    row  = 15'h3000 + 15'((offset * 16 + writes) << 4);
+    first  = dpush(pc, 1'b0, 8, row, 1, cyc + 1);
+    second = dpush(pc, 1'b0, 9, row, 2, cyc + 1);
+    wait_cmds(pc, first, 1, 300, what);
+    wait_cmds(pc, second, 1, 300, what);
+    cmd_ready_force_low[pc] = 1'b1;
+    for (int n = 0; n < writes; n++)
+      backlog.push_back(dpush(pc, 1'b1, 10, row + 15'(n), 3, cyc + 1));
+    w = dpush(pc, 1'b1, 9, row, 4, cyc + 1);
+    while (next_acc[pc] <= w)
+      tick(1);
+    t = cyc + 8;
+    void'(release_status(pc, first, 1'b1, 1'b0, t));
+    void'(release_status(pc, second, 1'b1, 1'b0, t + offset));
+    tick(int'(t - cyc) - 3);
+    cmd_ready_force_low[pc] = 1'b0;
+    wait_done(pc, w, 600, what);
+    wait_resolved(pc, 8, row, 600, what);
+    wait_resolved(pc, 9, row, 600, what);
+  endtask
+
+  // A read that owes a status across a spare failure keeps the row of its
+  // command, the failed spare. It waits in entry 2, is marked by the remap of
+  // its row and reissued to the first spare while its first status is held.
+  // That spare then fails. Once the owed status is in, the failure of the
+  // second spare must not mark it, so it has two commands only.
+  task automatic owed_spare_case(input int pc);
+    string     what;
+    int        filler [2];
+    int        x;
+    int        y;
+    int        z;
+    int        v;
+    bit [14:0] row;
+    what = "read owing a status across a spare failure";
+    row  = 15'h3A00 + 15'(pc);
+    start_record(pc);
+    filler[0] = dpush(pc, 1'b0, 12, 15'h3900, 0, cyc + 1);
+    filler[1] = dpush(pc, 1'b0, 12, 15'h3901, 1, cyc + 1);
+    x = dpush(pc, 1'b0, 13, row, 2, cyc + 1);
+    y = dpush(pc, 1'b0, 13, row, 3, cyc + 1);
+    wait_cmds(pc, x, 1, 300, what);
+    wait_cmds(pc, y, 1, 300, what);
+    void'(release_status(pc, y, 1'b1, 1'b0, cyc + 3));
+    wait_cmds(pc, x, 2, 300, what);
+    wait_resolved(pc, 13, row, 600, what);
+
+    z = dpush(pc, 1'b0, 13, row, 4, cyc + 1);
+    wait_cmds(pc, z, 1, 300, what);
+    void'(release_status(pc, z, 1'b1, 1'b0, cyc + 3));
+    wait_resolved(pc, 13, row, 600, what);
+    tick(10);
+    void'(release_gen(pc, x, 2'd0, 1'b0, cyc + 2));
+    tick(10);
+
+    v = dpush(pc, 1'b0, 13, row, 5, cyc + 1);
+    wait_cmds(pc, v, 1, 300, what);
+    void'(release_status(pc, v, 1'b1, 1'b0, cyc + 3));
+    wait_resolved(pc, 13, row, 600, what);
+    tick(20);
+    if (find_cmd(pc, x, 2) >= 0)
+      fail($sformatf("%s: pc %0d seq %0d reissued after the second spare failed, though its command was to the first spare",
+                     what, pc, x));
+    log_on[pc] = 1'b0;
+    for (int k = 0; k < 2; k++)
+      wait_until_done_releasing(pc, filler[k], 600, what);
+    wait_until_done_releasing(pc, x, 600, what);
+    wait_until_done_releasing(pc, z, 600, what);
+    wait_until_done_releasing(pc, v, 600, what);
+  endtask
+
+  // Statuses that name an entry beyond the queue depth are stray, and are
+  // counted alone. Every pseudo-channel offers one, uncorrectable and
+  // correctable, in every cycle until every channel has counted past 0x8000.
+  localparam int STRAY_COUNT = 32800;
+
+  task automatic stray_counts();
+    status_t s;
+    bit      short_of;
+    s         = '{default: 0};
+    s.entry   = 6'd63;
+    s.seq     = -1;
+    s.decided = 1'b1;
+    s.ue      = 1'b1;
+    s.ce      = 1'b1;
+    short_of  = 1'b1;
+    while (short_of) begin
+      short_of = 1'b0;
+      for (int p = 0; p < NUM_PC; p++) begin
+        if (ue_cnt[p / 2] >= STRAY_COUNT)
+          continue;
+        short_of = 1'b1;
+        while (sq[p].size() < 2) begin
+          s.due = cyc;
+          sq[p].push_back(s);
+        end
+      end
+      tick(1);
+    end
+    drain(300, "stray statuses");
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      check_counts("stray statuses", c);
+  endtask
+
+  task automatic test_survivors();
+    set_mode_all(MODE_DIRECTED);
+    sts_hold_all = 1'b1;
+    $display("survivors: writes beside held rows from cycle %0d", cyc);
+    for (int p = 0; p < NUM_PC; p++) begin
+      automatic int pp = p;
+      forks_active++;
+      fork
+        begin
+          tick(1 + 7 * pp);
+          near_rows(pp);
+          age_pair_case(pp, 3, 13);
+          age_pair_case(pp, 13, 3);
+          forks_active--;
+        end
+      join_none
+    end
+    wait (forks_active == 0);
+    sts_hold_all = 1'b0;
+    drain(3000, "writes beside held rows");
+    check_events("writes beside held rows", 0);
+
+    $display("survivors: hold rows and spare failures from cycle %0d", cyc);
+    sts_hold_all = 1'b1;
+    core_reset_enable("survivors");
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      automatic int gg = g;
+      forks_active++;
+      fork
+        begin
+          tick(1 + 40 * gg);
+          spare_event_case(gg, 15'h0C00 + 15'(gg * 2));
+          owed_spare_case(gg * PC_PER_GROUP + 4);
+          forks_active--;
+        end
+      join_none
+    end
+    wait (forks_active == 0);
+
+    // One group at a time, so that no other event delays the broadcasts
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      deferred_case(g * PC_PER_GROUP + 4, 4, 7);
+      deferred_case(g * PC_PER_GROUP + 4, 5, 7);
+      deferred_case(g * PC_PER_GROUP + 4, 4, 8);
+    end
+    sts_hold_all = 1'b0;
+    drain(3000, "hold rows and spare failures");
+    check_events("hold rows and spare failures", 0);
+    check_remap_channel(2, "hold rows and spare failures", 1);
+
+    $display("survivors: stray statuses from cycle %0d", cyc);
+    core_reset_enable("survivors");
+    stray_counts();
+    $display("survivors: done at cycle %0d", cyc);
+  endtask
+
   bit test_go   = 1'b0;
   bit test_done = 1'b0;
 
@@ -3881,6 +4189,14 @@ module ras_tb;
     end
   end
 
+  initial begin : run_survivors
+    wait (test_go);
+    if (test_name == "survivors") begin
+      test_survivors();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_completion
     wait (test_go);
     if (test_name == "completion") begin
@@ -3892,7 +4208,7 @@ module ras_tb;
   initial begin : run_unknown
     wait (test_go);
     if (!(test_name inside {"workload", "latency", "random", "retire_a", "retire_b", "reset_core", "reset_apb",
-                            "registers", "entries", "completion"})) begin
+                            "registers", "entries", "completion", "survivors"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -3946,10 +4262,17 @@ module ras_tb;
 
   // Watchdog
   localparam longint WATCHDOG_CYCLES = 40000;
+  localparam longint SURVIVOR_CYCLES = 70000;
 
+  longint watchdog_limit = WATCHDOG_CYCLES;
+
+  // The survivors run counts past 0x8000 statuses, so it has a longer limit
   initial begin : watchdog
-    wait (cyc >= WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: run did not end in %0d core cycles", WATCHDOG_CYCLES));
+    string text;
+    if ($value$plusargs("test=%s", text) && text == "survivors")
+      watchdog_limit = SURVIVOR_CYCLES;
+    wait (cyc >= watchdog_limit);
+    fail($sformatf("watchdog: run did not end in %0d core cycles", watchdog_limit));
     $finish;
   end
 
