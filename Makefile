@@ -63,6 +63,7 @@ macro_libs   = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -136,13 +137,27 @@ $(foreach level,$(PARTITIONS),$(eval $(call constraints_view,$(level),func)))
 $(BUDGET_VIEWS): $(BLOCK_VIEW_BUILD)/budgets/%.txt: $(BLOCK_VIEW_BUILD)/sdc/%_func.sdc $$(VIEW_BUILD)/$$*/$$*.lef scripts/port_budgets.py
 	$(PYTHON) scripts/port_budgets.py --cell $* --lef $(VIEW_BUILD)/$*/$*.lef --sdc $< --mode func --out $@
 
-.PHONY: handoff abstract-$(BLOCK) handoff-bad
+.PHONY: handoff handoff-levels abstract-$(BLOCK) handoff-bad
 
 abstract-$(BLOCK): $(BLOCK_VIEW_BUILD)/$(BLOCK).lef $(BLOCK_LIBS)
 
+# make handoff writes the views of the latest release, 1.1, whose top is the
+# ECO database; HANDOFF_RELEASE=1.0 writes those of release 1.0
+HANDOFF_RELEASE ?= 1.1
+
+ifeq ($(HANDOFF_RELEASE),1.0)
+handoff: handoff-levels
+else ifeq ($(HANDOFF_RELEASE),1.1)
+handoff: $(ECO_LEVELS)/.made
+	$(MAKE) --no-print-directory handoff-levels $(ECO_SCRIPT_VARS) BLOCK_VIEW_BUILD=$(ECO_BUILD)/block_views
+else
+handoff:
+	@echo "handoff: HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE)"; exit 1
+endif
+
 # The levels' netlists and parasitics are copied, not prerequisites, since the
 # repair stage that writes them also writes the database that the views read
-handoff: $(FLOW_BUILD)/$(BLOCK)/final.gds $(BLOCK_VIEW_BUILD)/$(BLOCK).lef $(BLOCK_LIBS) $(BLOCK_SDC_VIEWS) $(BUDGET_VIEWS) flat-timing
+handoff-levels: $(FLOW_BUILD)/$(BLOCK)/final.gds $(BLOCK_VIEW_BUILD)/$(BLOCK).lef $(BLOCK_LIBS) $(BLOCK_SDC_VIEWS) $(BUDGET_VIEWS) flat-timing
 	$(PYTHON) scripts/check_abstract.py --abstract $(BLOCK_VIEW_BUILD)/$(BLOCK).lef --def $(FLOW_BUILD)/$(BLOCK)/final.def \
 	  $(foreach level,$(PARTITIONS),--lef $(VIEW_BUILD)/$(level)/$(level).lef)
 	rm -rf $(HANDOFF_DIR)
@@ -204,12 +219,22 @@ CI_CHECKS    ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-bench ci-flow ci-early ci-check ci-equiv \
         $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
-ci: ci-bench ci-flow
+ci: ci-bench ci-flow ci-eco
 
 ci-bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$*.bench
+
+# Release 1.1: the ECO stage through the detailed route, and the ECO top's
+# bench with mutants
+ECO_CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci-eco bench-$(ECO_NAME)
+ci-eco: eco-route bench-$(ECO_NAME)
+
+bench-$(ECO_NAME): $(ECO_SRC)/rtl/.applied $(ECO_SRC)/tb/.applied
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only $(ECO_CI_CHECKS) --out $(SIGNOFF_OUT)/$(ECO_NAME).bench
 
 ci-flow: ci-early ci-check ci-equiv ci-sim
 
@@ -249,25 +274,30 @@ ci-equiv: $(addprefix equiv-,$(LEVELS))
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS; then the partitions' whole runs and the project's own
-# scripts, side by side under make -j; then the top's whole run, which begins
-# only once both partitions' runs have ended, since its levels check reads
-# their reports; then the top's IR with the partitions' current spread. SIGNOFF_FLAGS=--release applies the release bars. Every
-# step runs even after a failure, and the exit status is that of the worst.
+# Every level to GDS, the ECO top of release 1.1 included; then the
+# partitions' whole runs and the project's own scripts on both tops, side by
+# side under make -j; then the released top's and the ECO top's whole runs,
+# which begin only once both partitions' runs have ended, since their levels
+# check reads those reports; then each top's IR with the partitions' current
+# spread. SIGNOFF_FLAGS=--release applies the release bars. Every step runs
+# even after a failure, and the exit status is that of the worst.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-scripts
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) signoff-$(ECO_NAME) signoff-scripts
 
 signoff:
-	$(MAKE) $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds)
+	$(MAKE) $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.gds) $(ECO_FLOW)/final.gds
 	status=0; \
-	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) signoff-scripts || status=1; \
-	$(MAKE) -k signoff-ras_top || status=1; \
-	$(MAKE) -k ir-spread ir-spread-bad || status=1; \
+	$(MAKE) -k $(addprefix signoff-,$(PARTITIONS)) signoff-scripts eco-scripts eco-equiv || status=1; \
+	$(MAKE) -k signoff-ras_top signoff-$(ECO_NAME) || status=1; \
+	$(MAKE) -k ir-spread ir-spread-bad eco-ir-spread || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(FLOW_BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+
+signoff-$(ECO_NAME): $(ECO_FLOW)/final.gds $(ECO_SRC)/rtl/.applied $(ECO_SRC)/tb/.applied
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_NAME)
 
 signoff-scripts: measure-summary flat-timing scan-sim reset-sim
 

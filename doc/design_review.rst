@@ -454,3 +454,251 @@ none), every macro's pin centre on an M5 track and its pins on M4 tracks,
 mirrored copies included, the H-tree's path lengths (354.05 and 354.00 um to
 the outer taps), and, on paper, the top grid's strap widths and via arrays
 against the width tables and the cut spacing and enclosure rules.
+
+5 Uncorrectable-count limit of release 1.1
+==========================================
+
+The limit change of release 1.1 (``UE_LIMIT``, ``UE_LIMIT_HIT``,
+``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``) was reviewed in the same way. The
+requirements, the change's written rules, its RTL patch, the released top (``rtl/top``, the two-flop and reset
+synchronizers and the package) and the interface (sections 6, 7 and 9) were
+read. The following were worked through: the crossing of the limit event into
+the APB domain, each reset alone at several points of a handshake, saturation
+and the small limits, the register races, the register access through the
+bridge, X at power-up, lint, the compare path's timing, and scan. Most cases
+were simulated cycle by cycle in a review bench outside the repository. It
+contains ``ras_top`` with the patched RTL and stand-ins for the partitions,
+which drive the spine's counter pulses and broadcasts. The release 1.0 cases
+were simulated with the released event handshake swapped in. The OR of the
+read data, metastability, scan and the ECO's layout were reasoned only. The
+timing figures come from a trial synthesis of the patched top at SS, which is
+compared with the released top's synthesis. Lint is Verilator 5.046 with
+``-Wall`` on both trees. The limit tests of the release, ``+test=ue_limit``
+and its variants, were being written, so they are named in the table below
+without having been run.
+
+.. |ue_limit| replace:: ``+test=ue_limit*``
+
+The cases, what was found and the tests that will cover them are listed in
+the following table. A case marked agrees works as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Case worked and finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Crossing of one hit (limit 3, channel 0), simulated. UE_COUNT[0]
+       steps to 3, and ``UE_LIMIT_HIT[0]`` and the event register are set
+       at the same edge (892.6 ns). The request rises one core cycle later.
+       The first synchronizer flop takes it at the next ``apb_clk`` edge
+       (901.2 ns), the event is high in the following APB cycle,
+       ``IRQ_STATUS[2]`` is set at 921.2 ns and ``ras_irq`` at 931.2 ns.
+       The handshake is idle again after 59 ns, about six ``apb_clk``
+       cycles.
+     - agrees
+     - None needed.
+     - |ue_limit|
+   * - L2
+     - Hits while the handshake is busy, simulated. Channel 1 hits, then
+       channel 2 hits 20 ns later and channels 3 and 4 together 30 ns
+       later. The later hits are gathered in ``pending`` and launched when
+       the first handshake ends (1,313 ns), which gives two settings of
+       ``IRQ_STATUS[2]`` and flags 0x1E. Channels 5 and 6 hitting in one
+       cycle set both flags and make one event. Hits in two consecutive
+       core cycles give two settings, the second one gathered.
+     - agrees
+     - None needed.
+     - |ue_limit|
+   * - L3
+     - APB reset of 60 ns, one hit with an idle handshake, swept from 50 ns
+       before to 20 ns after ``apb_rst_n`` rises in 5 ns steps, simulated.
+       The bit stays clear when the synchronizer takes the request at an
+       edge before the rise (2 ns before it), and is set when it takes it at
+       the first edge after the rise (8 ns after) or later. The APB domain
+       leaves reset only after the second edge after the rise, so a request
+       that reaches the domain in either of the last two cycles of its reset
+       sets the bit. The change's rule names only the last cycle.
+     - minor
+     - Written in the interface, section 6.2, against the pin. With the fix
+       of L4 the core side drops an event until it sees the APB domain out of
+       reset. An event up to the second ``apb_clk`` edge after ``apb_rst_n``
+       rises sets no bit, one within about 2 ns after that edge can go
+       either way, and a later one sets its bit.
+     - |ue_limit|
+   * - L4
+     - APB reset with the handshake busy, simulated. Two hits 5 ns apart
+       during a 200 ns reset set ``IRQ_STATUS[2]`` after the reset whenever
+       the first hit came 60 ns or less before ``apb_rst_n`` rose, and
+       never from 70 ns on. The second hit waits in ``pending`` and is
+       launched when the first handshake ends, after the reset. With a
+       60 ns reset every such pair set the bit, and a first event raised just
+       before the reset has the same effect on a hit in it. The remap and
+       refusal handshakes are the same module, so a broadcast gathered during
+       an APB reset sets its bit as well. This breaks the interface's rule
+       that broadcasts during an APB reset set no bit, and the change's rule
+       that a hit during it sets none.
+     - serious
+     - Fixed in the patch. The core side of each of the three event
+       handshakes takes the APB reset state through a two-flop synchronizer
+       on ``core_clk`` and, while it is high, launches no request and clears
+       ``pending``, so events new and gathered are dropped. The window of L3
+       remains (interface, section 6.2). The review's simulations predate
+       the fix.
+     - ``ue_limit_reset`` of |ue_limit| for one hit in flight and for events
+       during the reset, open for a busy pair across an APB reset
+   * - L5
+     - Release 1.0's handshake (acknowledge held low during an APB reset)
+       with the same sweeps, simulated. Every hit during the reset set its
+       bit after the reset, a busy pair set it twice, and a remap
+       broadcast in the middle of an APB reset left ``IRQ_STATUS`` at 0x2.
+       Release 1.0 therefore breaks section 6.2 for a broadcast during an
+       APB reset. Its |reset_apb| run stops traffic 100 cycles before the
+       reset, so it never raised one.
+     - serious
+     - Fixed by the change for an idle handshake. The busy case is L4.
+     - |ue_limit| for the limit event, open for the broadcasts
+   * - L6
+     - Core reset alone at seven points of one hit's handshake, simulated,
+       with ``IRQ_STATUS[1]`` set beforehand. When ``core_rst_n`` falls as
+       the request rises, or 4 ns after, the request is dropped before the
+       APB side takes it (2.5 ns after the rise in the first case), and the
+       event is lost. When it falls after the
+       first synchronizer flop has taken the request, or at any later point
+       (acknowledge high, request low), the bit is set once. A hit gathered
+       behind a running handshake is lost with ``pending``. In every case
+       ``IRQ_STATUS[1]`` stays set, ``UE_LIMIT`` and ``UE_LIMIT_HIT`` read 0
+       after the reset, the handshake is idle, and a new hit sets the bit
+       once. The change's rule limits the loss to a hit in the few cycles
+       before the reset, but a gathered hit can be lost up to one handshake
+       (about 60 ns, 72 core cycles) before it.
+     - minor
+     - Written in the interface, section 6.1, with the bound of about one
+       handshake (60 ns) and ``IRQ_STATUS[2]`` set while ``UE_LIMIT_HIT``
+       reads 0 after a core reset.
+     - |ue_limit|
+   * - L7
+     - Saturation and small limits, simulated. With limit 0xFFFF, 0xFFFD
+       plus two and 0xFFFE plus two (saturating) hit, a saturated count and
+       0xFFFC plus two do not, and 0xFFFE plus one then hits. Writing the
+       limit over saturated counts sets nothing, and saturated counts that
+       keep counting set no second flag. With limit 0xFFFE, 0xFFFC plus two
+       (onto), 0xFFFD plus two (over) and 0xFFFD plus one hit, and 0xFFFE
+       plus two (from the limit) does not. With limit 1, 0 plus one and 0
+       plus two hit and 1 plus two does not. With limit 2, 0 plus two, 1
+       plus two and 1 plus one hit and 0 plus one does not. Limit 0 gives
+       no hit, and a count cleared through ``UE_COUNT`` hits again.
+     - agrees
+     - None needed.
+     - |ue_limit|
+   * - L8
+     - The change's register table sets the bit when the count steps to a
+       value equal to the limit. Its rule for a step of two, which the RTL
+       follows (L7, 1 plus two with limit 2), also sets it on the step from
+       the limit less one to the limit plus one.
+     - minor
+     - Written in the interface, sections 7 and 7.1. A hit is the step by
+       which the count reaches or passes the limit.
+     - |ue_limit|
+   * - L9
+     - Register races, simulated with the step placed in the cycle of
+       ``access_start``. A ``UE_LIMIT`` write to 9 in the cycle of the step
+       from 4 to 5 is judged against the old limit 5 and hits. A write of 5
+       in the cycle of that step sets nothing, and later steps set nothing.
+       A ``UE_COUNT`` write in the cycle of the step clears the count with
+       no hit. A ``UE_LIMIT_HIT`` clear in the cycle of a hit leaves the
+       flag set. An ``IRQ_STATUS`` clear in the APB cycle in which the event
+       arrives leaves the bit set.
+     - agrees
+     - None needed.
+     - |ue_limit|
+   * - L10
+     - Register access through the bridge, simulated. Both addresses are
+       decoded as core-domain registers. Partial writes and the addresses
+       0x14C, 0x152 and 0x158 end with PSLVERR and read 0, and bits [31:16]
+       are ignored on writes and read 0. A read starts in core cycle S, the
+       registered select and ``access_done`` follow in S + 1 with the
+       limit's value, and the acknowledge takes it at the end of S + 1.
+       Reads during a core reset end with PSLVERR and 0. After the core
+       reset one read was refused, and the next read 0. The first access
+       after an APB reset completed normally. The read data of the limit is
+       ORed into the bridge's read data. Its selects are registered from
+       the same held address as those of the other core registers, so only
+       one source is non-zero (reasoned).
+     - agrees
+     - None needed.
+     - |ue_limit| and |registers|
+   * - L11
+     - The interface does not yet describe the change. Section 7 lacks
+       ``UE_LIMIT``, ``UE_LIMIT_HIT``, ``IRQ_STATUS[2]`` and the width of
+       ``IRQ_ENABLE``. Sections 6.1 to 6.3 lack the resets' effect on them
+       and the changed APB reset behaviour of the event handshakes, and
+       section 9 names only the remap and refusal broadcasts.
+     - serious
+     - Written in the interface, sections 6.1 to 6.3, 7, 7.1 and 9, with the
+       findings L3, L4, L6 and L8.
+     - interface, sections 6, 7 and 9
+   * - L12
+     - X at power-up, simulated in four states. The APB-side acknowledge
+       now has no reset. It is known at the third ``apb_clk`` edge (31 ns)
+       and the core's synchronized copy 2 ns later, while both resets are
+       still asserted. ``IRQ_STATUS`` and ``ras_irq`` are never unknown, and
+       the project's reset simulation passes on the patched RTL (650 samples
+       of 7 outputs). An event before the acknowledge is known is not
+       possible, because ``UE_LIMIT`` is 0 and traffic is disabled after a
+       core reset.
+     - agrees
+     - None needed.
+     - ``make reset-sim``
+   * - L13
+     - Lint of the patched and the released top, with the macros' models.
+       Neither has a warning.
+     - agrees
+     - None needed.
+     - open, the project runs no lint of its own
+   * - L14
+     - Compare path timing. In the trial synthesis the top's worst path
+       becomes ``u_ue_limit.limit[1]`` to ``hit_flags[15]``, at 76.9 ps
+       slack at SS against 151.9 ps in the released top's synthesis. The
+       synthesis estimate with wires and clock tree falls from 146 ps to
+       23 ps, on ``limit[1]`` to ``hit_event``. The path runs through the
+       limit's decrement (fan-out 23), a 16-bit equality and the OR of the
+       16 hits. The ECO places it in the routed spine.
+     - minor
+     - The compare was restructured in the ECO. Each channel's count as it
+       stands is compared with the limit, one 16-bit compare per channel,
+       and a flop per channel holds the compare of the cycle before, so
+       the hit comes from flops one cycle after the step (L16). Two other
+       forms were laid out first: the registered limit less one and less
+       two of this finding, with two equality compares a channel, did not
+       route in the released spine, and a compare of the next count missed
+       setup by 407 ps after repair (ECO record).
+     - ECO timing, ECO record
+   * - L15
+     - Scan and area. The change adds 44 flip-flops (39 in the core domain,
+       5 in the APB domain) and 967 cells, and the top's cell area grows from
+       696.2 to 815.8 um2 in the trial synthesis. They must be placed in the
+       spine, where section 4 (F6) found little room, and stitched into
+       chains 36 to 38 and 39. ``test_mode`` is unaffected, and the three
+       acknowledges no longer load the APB reset's shift-mode bypass. The
+       layout steps of the change's ECO were not read.
+     - minor
+     - The layout ECO is to place and stitch the new cells, and the
+       floorplan check and scan simulation are to be run on it.
+     - open, |floorplan| and scan simulation of the ECO
+   * - L16
+     - The final compare of L14, reasoned from the patch. A hit sets
+       ``UE_LIMIT_HIT[c]`` one core cycle after the edge at which the count
+       takes the stepped value, not at that edge, and a step that takes
+       effect at the edge at which a ``UE_LIMIT`` write takes effect sets no
+       hit, then or later.
+     - minor
+     - Accepted and documented in the interface, section 7.1, as a
+       deviation from the change's register table, which asks for the bit
+       in the cycle of the step. Both come from the compare that the ECO
+       layout could route and time.
+     - |ue_limit|

@@ -447,3 +447,64 @@ File                                Content
 ``clock/taps_FF.txt``               tap arrivals, spread and insertion at FF
 ``files.txt``                       size and SHA-256 of every other file
 =================================== =================================================================
+
+10 Release 1.1
+==============
+
+10.1 Registers
+--------------
+
+Release 1.1 adds an interrupt on the uncorrectable count of a channel, and
+changes no pin. ``UE_LIMIT`` (0x150) holds a 16-bit limit, 0 for none, and
+``UE_LIMIT_HIT`` (0x154) holds one RW1C bit per channel, set by the step by
+which the channel's ``UE_COUNT`` reaches or passes the limit. Each cycle with
+such a hit sets ``IRQ_STATUS[2]``, which ``IRQ_ENABLE[2]`` passes to
+``ras_irq``. The bit is set one core cycle after the count's step. A count
+that steps onto or past the limit at the edge at which a ``UE_LIMIT`` write
+takes effect is not reported, so firmware writes the limit before it
+sets traffic enable (step 5 of section 4.2) where it can, and otherwise
+compares the counts with the new limit after the write. The rules are given
+in the interface, section 7.1. Both new registers are 0 after a core reset,
+so with no limit written the registers behave as in release 1.0.
+
+A core reset clears ``UE_LIMIT`` and ``UE_LIMIT_HIT`` and leaves
+``IRQ_STATUS``, so firmware writes the limit again after every core reset,
+and ``IRQ_STATUS[2]`` can be found set with ``UE_LIMIT_HIT`` at 0. An event
+raised up to about 60 ns before a core reset can be lost. An APB reset
+clears ``IRQ_STATUS`` and ``IRQ_ENABLE``, and in release 1.1 an event raised
+during it, a remap or refusal broadcast as well as a limit event, sets no bit,
+also after the reset. In release 1.0 such a broadcast set its bit once the
+reset ended. The windows against the pins are given in the interface,
+sections 6.1 and 6.2.
+
+10.2 Views
+----------
+
+The change was made as a functional ECO on the routed database of release
+1.0's top. The partitions were not touched, and the top's new cells,
+1,343 cells with the repair's buffers and 70 flip-flops (sign-off
+command's frozen check on the ECO database of run E5), are placed in the spine
+channel beside the error counters. The ECO keeps every scan cell and chain of
+release 1.0, so the chain lengths of section 6 stand, and the flip-flops that
+it adds are not scanned. The views of release 1.1 are given in the following
+table.
+
+=================================== ==========================================================================
+View                                Release 1.1
+=================================== ==========================================================================
+GDS                                 the ECO top's layout with the partitions' GDS of release 1.0 inserted
+LEF                                 written from the ECO database, the same outline and pins as release 1.0
+Liberty                             written from the ECO database at SS, TT and FF
+netlist                             the ECO top's routed netlist with the partitions' netlists of release 1.0
+SPEF                                the ECO top's file, and the partitions' files of release 1.0
+SDC                                 evaluated on the ECO database in the func and the shift mode
+partition budgets                   those of release 1.0
+H-tree script                       that of release 1.0, and the ECO keeps the clock tree's wires
+=================================== ==========================================================================
+
+The ECO top misses setup at SS by 284.6 ps on the limit unit's own paths
+and meets hold with 4.2 ps to spare (ECO repair stage of run E5, all three
+corners), so release 1.1's top is not timing-clean. Its sign-off verdicts
+and the tap reports of the H-tree on the ECO database are given in the run
+record of the ECO and the README. The H-tree's wires are those of release
+1.0.

@@ -554,6 +554,15 @@ performed, or was undone by the reset, and an access that ends without error
 was performed. An access pending when the reset begins completes with PSLVERR
 (case R7). The APB-domain registers and ``ras_irq`` are not affected.
 
+In release 1.1 a core reset also clears ``UE_LIMIT`` and ``UE_LIMIT_HIT``
+(section 7.1) and leaves ``IRQ_STATUS`` as it is. It clears the core side of
+the three event handshakes of section 9, so an event gathered behind a running
+handshake, or one whose request the APB domain has not yet taken, is lost.
+Such an event was raised at most about one handshake (about 60 ns, some 72
+``core_clk`` cycles) before the reset. ``IRQ_STATUS[2]`` can therefore stay
+set while ``UE_LIMIT_HIT`` reads 0 after the reset, and a hit shortly before
+the reset can leave neither bit set.
+
 6.2 APB reset
 -------------
 
@@ -566,35 +575,69 @@ access after the reset completes normally. It waits, if needed, until the core
 half of the bridge is idle, so a write after an APB reset during
 initialization is performed before it completes (cases R7 and S5).
 
+The rest of this section is the behaviour of release 1.1. An event raised
+while the APB domain is in reset (a remap or refusal broadcast, or a limit
+event of section 7.1) sets no ``IRQ_STATUS`` bit, neither during the reset nor
+after it. The time of an event is the ``core_clk`` edge at which the top
+registers it, which for a hit is the second edge after the one at which
+``UE_COUNT`` takes the stepped value (section 7.1). Inside the block the APB domain is in reset from the fall of
+``apb_rst_n`` until the second rising edge of ``apb_clk`` after its rise,
+which comes 10 to 20 ns after the rise, or one edge later when the rise meets
+an edge. The core side of each event handshake sees that state through a
+two-flop synchronizer on ``core_clk`` (section 9), about two ``core_clk``
+cycles late. The outcome of an event near an APB reset is given against the
+pin in the following table.
+
+=============================================================================== =====================================================
+Event raised                                                                    ``IRQ_STATUS`` bit after the reset
+=============================================================================== =====================================================
+before ``apb_rst_n`` falls                                                      0, set before the reset and cleared by it, or dropped
+from the fall of ``apb_rst_n`` until the second ``apb_clk`` edge after its rise 0, dropped
+within about 2 ns after that edge                                               0 or 1, decided by the synchronizer
+later                                                                           1
+=============================================================================== =====================================================
+
+The first two rows hold for an ``apb_rst_n`` pulse of at least about one
+``apb_clk`` cycle. After a shorter pulse, an event raised within about one
+``apb_clk`` cycle before the pulse, or early in it, can set its bit after the
+reset, because its request reaches the APB domain only after the reset. In
+release 1.0 the APB side held its acknowledge low during its reset, so a
+broadcast raised during an APB reset set its bit just after the reset ended.
+
 6.3 Summary
 -----------
 
-The effect of each reset alone is summarized in the following table.
+The effect of each reset alone is summarized in the following table. The
+last two rows are the behaviour of release 1.1.
 
-=================================================== ============================================ ==================
+=================================================== ============================================ ==============================================
 Item                                                Core reset alone                             APB reset alone
-=================================================== ============================================ ==================
+=================================================== ============================================ ==============================================
 NoC and scheduler ports                             ready and valid low, requests in flight lost unaffected
 queues, holds, retired-row tables, stack pipeline   cleared                                      unaffected
 stack macros                                        initialized to 0 (256 cycles)                unaffected
 ``CTRL``, table registers, counters                 reset values, discard mode set               unaffected
 ``ID``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``ras_irq`` unaffected                                   reset values
 APB accesses                                        PSLVERR to core-domain registers             ``apb_pready`` low
-=================================================== ============================================ ==================
+``UE_LIMIT``, ``UE_LIMIT_HIT``                      reset values                                 unaffected
+events in the crossing handshakes                   lost within about 60 ns before (6.1)         dropped while in reset, also after it (6.2)
+=================================================== ============================================ ==============================================
 
 7 Registers
 ===========
 
 The registers are listed in the following table. Addresses are byte
 addresses. Unused bits read 0 and are ignored on writes. A write to a
-read-only register is ignored and completes without error.
+read-only register is ignored and completes without error. ``UE_LIMIT``,
+``UE_LIMIT_HIT`` and bit [2] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are new in
+release 1.1.
 
 ========== ============================ ====== ====== ========== ====================================================== =========================================================================================
 Address    Name                         Domain Access Reset      Fields                                                 Side effects
 ========== ============================ ====== ====== ========== ====================================================== =========================================================================================
 0x000      ``ID``                       APB    RO     0x52415301 [31:0] identification
-0x004      ``IRQ_STATUS``               APB    RW1C   0          [0] refusal seen, [1] remap done                       set by each refusal or remap broadcast, a set wins over a clear
-0x008      ``IRQ_ENABLE``               APB    RW     0          [1:0] enables                                          ``ras_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered
+0x004      ``IRQ_STATUS``               APB    RW1C   0          [0] refusal seen, [1] remap done, [2] limit hit        set by each refusal or remap broadcast and each limit event, a set wins over a clear
+0x008      ``IRQ_ENABLE``               APB    RW     0          [2:0] enables                                          ``ras_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered
 0x100      ``CTRL``                     core   RW     0          [0] traffic enable                                     the first set after a core reset ends discard mode
 0x104      ``STATUS``                   core   RO     0x2        [0] initialization done, [1] discard mode
 0x108      ``EVENT_LOG_PTR``            core   RO     0          [7:0] next event-log index
@@ -607,6 +650,8 @@ Address    Name                         Domain Access Reset      Fields         
 0x140      ``REMAP_COUNT``              core   RO     0          [15:0] remap broadcasts, saturating                    spare failures and APB remap writes included
 0x144      ``REFUSAL_COUNT``            core   RO     0          [15:0] refusal broadcasts, saturating
 0x148      ``REPEAT_COUNT``             core   RO     0          [15:0] repeat broadcasts, saturating
+0x150      ``UE_LIMIT``                 core   RW     0          [15:0] uncorrectable-count limit, 0 for none           a hit of a channel sets its bit of ``UE_LIMIT_HIT`` (section 7.1)
+0x154      ``UE_LIMIT_HIT``             core   RW1C   0          [15:0] bit c, channel c has hit the limit              set by each hit of channel c, a set wins over a clear
 0x200 + 4c ``UE_COUNT[c]``, c = 0 to 15 core   RW     0          [15:0] uncorrectable statuses of channel c, saturating any write clears
 0x240 + 4c ``CE_COUNT[c]``, c = 0 to 15 core   RW     0          [15:0] correctable statuses of channel c, saturating   any write clears
 ========== ============================ ====== ====== ========== ====================================================== =========================================================================================
@@ -624,6 +669,62 @@ a write with ``apb_pstrb`` other than 4'b1111                               part
 a core-domain register while the APB half sees the core domain in reset     section 6.1
 a ``TABLE_CMD`` write naming table 0 with bit [8] set, outside discard mode section 8.1
 =========================================================================== ==========================
+
+7.1 Uncorrectable-count limit
+-----------------------------
+
+Release 1.1 raises an interrupt when the uncorrectable count of a channel
+reaches a limit set by firmware. ``UE_COUNT[c]`` counts the uncorrectable
+statuses of pseudo-channels 2c and 2c+1 and can step by 0, 1 or 2 in one
+cycle. A hit of channel c is the step by which ``UE_COUNT[c]`` reaches or
+passes a non-zero ``UE_LIMIT``, from below the limit to the limit or above
+it, so a step of two from the limit less one to the limit plus one is a hit.
+With ``UE_LIMIT`` at 0 there is no hit. A hit sets ``UE_LIMIT_HIT[c]`` at the
+``core_clk`` edge after the one at which ``UE_COUNT[c]`` takes the stepped
+value, so for one core cycle the count reads at or above the limit while the
+bit still reads 0. Every cycle with at least one hit makes one limit event,
+registered at the edge after that, which sets ``IRQ_STATUS[2]`` through its
+own handshake (section 9). Hits of several channels in one cycle therefore
+set each channel's bit and ``IRQ_STATUS[2]`` once, and ``ras_irq`` follows
+``IRQ_STATUS[2]`` when ``IRQ_ENABLE[2]`` is set.
+
+A hit is a step of the count, never a comparison alone. A limit written at
+or below a count sets nothing for that channel until the count is cleared. A
+count saturated at 0xFFFF does not step, so it sets its bit at most once. A
+count cleared by a write to ``UE_COUNT[c]`` hits again when it next reaches
+the limit, whether or not ``UE_LIMIT_HIT[c]`` was cleared.
+
+A write to ``UE_LIMIT`` takes effect at the end of the core cycle in which
+the bridge performs it. A step that takes effect at that same edge, so that
+the count and the limit change together, sets no hit in any channel, whether
+it reaches the old limit or the new one, and a count that so reaches or
+passes the new limit is not reported later either, because it is already at
+or above it. Steps at earlier edges are judged against the old limit and at
+later edges against the new one. This is a limitation of release 1.1.
+Firmware that writes ``UE_LIMIT`` while statuses arrive can compare each
+``UE_COUNT`` with the new limit after the write to find such a channel.
+
+Both the one-cycle delay of the bit and this limitation come from the unit's
+compare, which takes each count as it stands and keeps the result of the
+cycle before in a flop per channel. A compare of the count's next value, or
+two equality compares a channel, gave the bit in the cycle of the step but
+missed setup or did not route in the released top (ECO record of release 1.1).
+
+The outcomes when a hit meets another change are given in the following
+table. The step takes effect at edge n, and the hit sets the bit at edge
+n+1. The ``IRQ_STATUS`` write falls in the ``apb_clk`` cycle in which the
+limit event sets the bit.
+
+================================================================= =====================================================
+Change                                                            Outcome
+================================================================= =====================================================
+``UE_LIMIT_HIT`` write with bit c set, taking effect at edge n+1  bit c stays set, the set wins
+``UE_LIMIT_HIT`` write with bit c set, taking effect at edge n    bit c is cleared, then set by the hit
+``IRQ_STATUS`` write with bit [2] set, as the limit event sets it bit [2] stays set, the set wins
+``UE_LIMIT`` write taking effect at edge n                        no hit, the step is not reported (limitation above)
+``UE_LIMIT`` write taking effect at edge n+1 or later             the step is judged against the limit before the write
+``UE_COUNT[c]`` write taking effect at edge n                     the count is 0, no hit
+================================================================= =====================================================
 
 8 Stack tables
 ==============
@@ -742,11 +843,24 @@ until it has seen it idle, and the APB half sends no request until busy and
 acknowledge are both low. The core domain's reset state is synchronized into
 the APB domain for the PSLVERR rule of section 6.1.
 
-Each remap or refusal broadcast is carried into the APB domain, where it sets
-its ``IRQ_STATUS`` bit, by a four-phase level handshake of its own, not by a
+Each remap or refusal broadcast, and in release 1.1 each limit event
+(section 7.1), is carried into the APB domain, where it sets its
+``IRQ_STATUS`` bit, by a four-phase level handshake of its own, not by a
 toggle, so a reset of either domain alone cannot show an event that did not
-happen. Broadcasts of one kind that arrive while its handshake is busy are
-gathered into one more setting of the bit.
+happen. The core side raises the request for an event, the APB side takes it
+through two ``apb_clk`` flip-flops, sets the bit and raises its acknowledge,
+and the core side drops the request when it sees the acknowledge through two
+``core_clk`` flip-flops. One event takes about 60 ns from its request until
+the handshake is idle again. Events of one kind that arrive while its
+handshake is busy are gathered into one more setting of the bit.
+
+In release 1.1 the core side of each of the three handshakes also takes the
+APB domain's reset state through a two-flop synchronizer on ``core_clk``.
+While that copy is high, the core side launches no request and drops its
+events, new and gathered alike. The APB side acknowledges every request that
+it sees, also during its own reset, so a request in flight when an APB reset
+begins is answered and dropped. The outcome at the pins is given in
+section 6.2.
 
 10 Partition ports
 ==================

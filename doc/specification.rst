@@ -19,6 +19,13 @@ command clock of 9.6 Gb/s HBM3E. It holds about 281,000 cells at synthesis
 and 72 SRAM macros. The ports, field layouts and registers are specified in the
 interface, and the notes for chip integration in the integration notes.
 
+Release 1.1 adds an interrupt on the uncorrectable count of a channel
+(interface, section 7.1). It was made as a functional ECO on the routed
+database of release 1.0's top. The new cells are placed in the spine channel
+beside the error counters with the released cells kept in place, and the
+signal nets are routed again. The partitions are unchanged. The figures of
+this specification are those of release 1.0 unless they name release 1.1.
+
 2 Levels and units
 ==================
 
@@ -98,6 +105,22 @@ the retirement pipeline, a sequencer that initializes every macro word after a
 core reset (256 cycles), and a register port for table access. The top holds
 the APB bridge and registers, the error counters, the reset synchronizers and
 pipeline, and the spine wiring between the partitions.
+
+In release 1.1 the top also holds the limit unit ``ras_ue_limit`` with the
+registers ``UE_LIMIT`` and ``UE_LIMIT_HIT``. The unit compares each channel's
+``UE_COUNT`` as it stands with the limit, one 16-bit compare per channel, and
+a flop per channel holds the compare of the cycle before. A hit is a channel
+at or above a non-zero limit that was below it a cycle earlier, so it is
+known from flops one cycle after the count's step, and ``UE_LIMIT_HIT`` is
+set one edge after the count. The flags are set by a core reset. In the
+cycle after a ``UE_LIMIT`` write the flags still hold the old limit's view,
+so the unit sets no hit in that cycle and loads the flags against the new
+limit, which gives the limitation of the interface, section 7.1. The OR of
+the cycle's hits is registered as the limit event, which drives a
+third event handshake into the APB domain, beside those of
+the remap and refusal broadcasts, which sets ``IRQ_STATUS[2]``. The unit's
+read data is ORed into that of the other core-domain registers, and its
+selects are registered from the held address as theirs are.
 
 3 Memories
 ==========
@@ -480,7 +503,9 @@ to a core-domain register that finds the core domain in reset completes with
 PSLVERR, by the rule of the interface, section 6.1, and an access pending when
 the reset begins completes with PSLVERR and is withdrawn through the bridge's
 handshake. The APB domain, its registers and the
-interrupt are not affected.
+interrupt are not affected. In release 1.1 a core reset also clears
+``UE_LIMIT``, ``UE_LIMIT_HIT`` and the core side of each event handshake, so
+an event not yet taken by the APB domain is lost (interface, section 6.1).
 
 8.3 Discard mode
 ----------------
@@ -498,6 +523,15 @@ ignores the other until it has seen it idle. The APB half sends no request
 until both the busy and the acknowledge levels of the core half, synchronized,
 are low, so an access that the core half still holds is finished before the
 next one starts.
+
+In release 1.1 the core side of each event handshake takes the APB domain's
+reset state through a two-flop synchronizer on ``core_clk`` and drops its
+events, new and gathered, while it sees the state high. The handshake's APB
+side has no reset and acknowledges every request that it sees, also during
+the APB reset. An event raised during an
+APB reset therefore sets no ``IRQ_STATUS`` bit, also after the reset
+(interface, section 6.2). Release 1.0's APB side held its acknowledge low in
+its reset, so such a broadcast set its bit once the reset ended.
 
 9 Floorplan
 ===========
@@ -718,7 +752,8 @@ Every clock-domain crossing and both asynchronous resets are bounded by
 ``set_max_delay -ignore_clock_latency`` of 0.833 ns with ``set_false_path
 -hold``. The crossings are the bridge's request, acknowledge and busy levels,
 the copied access and its read data, the core reset state, the request and
-acknowledge levels of the interrupt handshake, and the paths from ``core_rst_n`` and ``apb_rst_n`` into their
+acknowledge levels of the event handshakes, the APB reset state that release
+1.1 synchronizes into each of them, and the paths from ``core_rst_n`` and ``apb_rst_n`` into their
 synchronizers. Each is sampled only behind a two-flop synchronizer or while
 held stable by the handshake, so hold does not apply, and the bound keeps the
 skew of a bus within one core cycle.
@@ -816,6 +851,9 @@ domain, that every scan cell is stitched and that the chains of a domain are
 balanced. ``make scan-sim`` shifts a pattern through every chain of the
 routed netlists, with the chain lengths from the stitching reports, and
 fails on a cell that is skipped or doubled.
+
+The ECO of release 1.1 keeps every scan cell and chain of release 1.0. The
+flip-flops that it adds to the top are not scanned and stand on no chain.
 
 14 Sign-off names
 =================

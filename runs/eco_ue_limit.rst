@@ -1,0 +1,131 @@
+=======================================================
+ECO of release 1.1: uncorrectable-count limit interrupt
+=======================================================
+
+1 Change
+========
+
+Release 1.1 adds ``UE_LIMIT`` (0x150), ``UE_LIMIT_HIT`` (0x154) and bit [2]
+of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (interface, sections 6, 7 and 9). The
+change was made as a functional ECO on the routed database of release 1.0's
+top (``build/flow/ras_top/9_eco.odb`` of commit 7f33000's flow, rebuilt
+equal by run S14). The partitions, their GDS, abstracts and timing views
+are those of release 1.0. The released RTL, bench, constraints and flow are
+unchanged; the change is kept in ``eco/``:
+
+=========================  ====================================================================
+File                       Contents
+=========================  ====================================================================
+``eco/rtl.patch``          the RTL change, applied to a copy of ``rtl/`` under ``build/eco/src``
+``eco/tb.patch``           the bench change, applied to a copy of ``tb/``
+``eco/eco_netlist.py``     target netlist of the update: the patched RTL's netlist with the
+                           released layout's scan cells, shift enables and scan paths
+``eco/eco_route.tcl``      netlist update, placement beside the counters, route, fill,
+                           extraction
+``eco/eco_repair.tcl``     setup and hold repair on the extracted wires, released cells untouched
+``eco/eco.mk``             the make rules (``make eco-route``, ``eco-repair``, ``eco-gds``,
+                           ``eco-equiv``, ``eco-scripts``, ``eco-ir-spread``)
+=========================  ====================================================================
+
+The RTL change adds the unit ``ras_ue_limit``, a third event handshake for
+the limit event, bit [2] of the APB interrupt registers and the two
+addresses in the bridge's decode. The event handshakes (remap, refusal and
+limit) also change for the interface's APB-reset rule (design review,
+findings L4 and L5).
+
+2 Method
+========
+
+``make eco-route`` synthesizes the patched RTL (the top, with the
+partitions as black boxes) and writes the target netlist of the update with
+``eco/eco_netlist.py``: the synthesized netlist with the released layout's
+scan cells, shift enables and scan paths, each taken back through the
+layout's buffers to its driving pin (1,199 scan cells, 41 clock gates on the
+shift enable, 4 scan outputs). The stage then opens the released routed
+database, and the router's netlist update brings it to the target: cells and
+wires that still serve stay, and nets that it proves equal are kept (ECO-0020
+to ECO-0023 in ``build/eco/flow/logs/eco_route.log``). Each new cell is moved
+to the mean place of the cells it connects to, a few rounds over, and kept
+to the top's rows; the released cells are LOCKED while the legalizer places
+the new ones; every new clock sink goes to its nearest leaf buffer of the
+released tree; fill is taken out and put back after the route. ``make
+eco-repair`` repairs setup and hold on the extracted wires at SS, TT and FF
+with the released cells given as dont-touch, routes again and extracts.
+``make eco-gds`` merges the GDS with the partitions' GDS of release 1.0.
+
+3 Layouts tried
+===============
+
+The stage first routed only the nets whose pins changed, as a block owner's
+ECO does. The spine over the counters holds the traffic of every group to
+the stack, and its global route had needed 126,172 tracks of first overflow
+to close in release 1.0; it had no room for the new wires beside the
+released ones. The layouts below were made on S14's rebuild of the released
+top (d6c4981's flow), in this order. "Nets" is the count routed again, and
+overflow is the global route's after its incremental pass.
+
+====  ===================================================  =====  ======  ======  ========  ============================
+Run   Compare and placement                                Cells  Nets    Route   Overflow  Detailed route or timing
+====  ===================================================  =====  ======  ======  ========  ============================
+T1    count = limit-1 / limit-2, cells on the spine line   1,049  1,798   change  14,031    32,945 markers, stopped
+T2    T1 with the router's own incremental command         1,049  1,798   change  14,134    33,031 markers
+T3    T1, each cell at the mean place of its neighbours    1,049  1,798   change  22,059    50,618 markers
+T4    next count >= limit, two compares a channel          1,050  1,429   change  14,064    36,233 markers
+T5    T4 with one site of room beside each new cell        1,050  1,429   change  16,591    38,716 markers
+T6    next count >= limit, one compare a channel           667    1,061   change  7,700     17,686 markers, 9 rounds
+T7    T6, new cells kept off the spine over the stack      667    1,061   change  8,733     25,591 markers
+T8    T6, signal nets of the region routed again           667    6,370   region  5,735     49,471 markers
+T9    T6, every signal net, incremental global route       667    25,227  all     3,554     37,261 markers
+E1    T6, every signal net, full global route, no fill     667    25,227  all     78        0 markers; repair -453 ps
+E2    count = registered limit-1 / limit-2 (review L14)    1,168  25,663  all     993       43,874 markers
+E3    E2, new cells beside the spine's ends                1,168  --      all     2,289     22,235 markers
+E4    count >= limit, flag, read with the hits             784    24,872  all     --        stopped for time
+E5    count >= limit, flag, synthesis aim 225 ps           608    25,112  all     --        0 markers; repair -284.6 ps
+====  ===================================================  =====  ======  ======  ========  ============================
+
+A check of the method on the released top alone, with the wires of 1,400
+signal nets of the spine taken off and routed again, left an overflow of 60,
+so the incremental route itself works; it is the new wiring that does not
+fit. With the new cells placed 100 um east of the counters the overflow rose
+to 75,697. The compare of the next count (T4 to E1) routes, but its path
+runs from the counters' adders through the compare and misses setup by
+453 ps after repair. Two equality compares a channel on a registered limit
+less one and less two (review finding L14) time from flops but did not
+route in any placement. E5 compares each count as it stands with the limit
+and holds the compare of the cycle before in a flop per channel; it routes,
+with the cost that ``UE_LIMIT_HIT`` is set one core cycle after the count's
+step and that a step at the edge of a ``UE_LIMIT`` write is not reported
+(interface, section 7.1; review, finding L16). E5 is the layout of release
+1.1.
+
+4 Result
+========
+
+The figures of E5 are given in the following table, from
+``build/eco/flow/eco_route.rpt``, ``eco.rpt`` and the sign-off command's
+frozen check (``signoff run signoff/ras_top_ue_limit.toml --only frozen``).
+
+=========================================  ==========================================================
+Figure                                     E5
+=========================================  ==========================================================
+netlist update                             166 of 12,647 register, block and port inputs changed;
+                                           608 cells come, 66 go (30 names taken over by new gates)
+new cells, area                            608 cells, 76.6 um2 before repair; 74 of them in the
+                                           channels between partitions, the rest in the spine over
+                                           x 336.6 to 601.6 um (4.1% of that part of the spine, 1.2% of
+                                           the whole spine channel)
+repair                                     764 buffers and 538 resized new cells; setup -1,198.9 ->
+                                           -284.6 ps, hold -9.3 -> +4.2 ps (SS, TT, FF)
+router markers, unrouted nets              0, 0
+sign-off frozen check                      ports, pins, pin order, outline, clock tree (with the new
+                                           sinks excepted): pass; placement: 288 changes (fail)
+cells added, moved, removed, resized       1,343, 252, 36, 30 (goals: at most 800, 0; see pending)
+nets routed again                          16,530 by the command (goal: at most 1,100)
+=========================================  ==========================================================
+
+The 252 moved cells moved by one site: the repair resized 30 released cells
+although they were given as dont-touch, and the legalizer moved their
+neighbours. The goals were written before the first whole layout run (E1)
+and after the trials T1 to T9; none was widened.
+
+[[RELEASE]]

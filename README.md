@@ -10,19 +10,28 @@ SRAM macros.
 
 ![Routed top level](doc/images/ras_top_routed.png)
 
-The picture shows the routed top level of run R17 (layout of 47ee3c6 on the
-channel groups of run R12 and the stack of run R16, all three rebuilt
-unchanged by release run V1), drawn from its merged GDS by `scripts/picture_gds.py`;
-the partitions' pictures are `doc/images/ras_channel_group_routed.png` and
+The picture shows the routed top level of release 1.0 (run R17's layout,
+rebuilt unchanged by run S14 from d6c4981), drawn from its merged GDS and
+routed DEF by `scripts/picture_gds.py` without fill: partitions as white
+outlines, their cells in blue, the memories in teal, the top's own cells in
+amber and the `core_clk` H-tree's M6/M7 wires in red. The partitions'
+pictures are `doc/images/ras_channel_group_routed.png` and
 `doc/images/ras_stack_routed.png`. From west to east it shows `u_group0`,
 `u_group1`, `u_stack`, `u_group2` and `u_group3`, under the 7.56 um spine
-channel that holds the top's own logic and the `core_clk` H-tree, with the
-4.32 um strip of the scheduler ports' buffers along the south edge. The
-memories are drawn as outlines, since the kit has no layout of them.
+channel that holds the top's own logic and the H-tree, with the 4.32 um
+strip of the scheduler ports' buffers along the south edge. The memories are
+drawn as outlines, since the kit has no layout of them.
+
+| Release | Commit | `ras_channel_group` | `ras_stack` | `ras_top` | Open |
+|---|---|---|---|---|---|
+| 1.0 | 7f33000 (run V1; repeated by S13 on 7a1773e) | SIGNOFF PASS | SIGNOFF PASS | FAIL on `ir` (a `tool:` row) | top IR by the command; memory views typical only |
+| 1.1 | see Release 1.1 (run V2) | SIGNOFF PASS (1.0's partitions) | SIGNOFF PASS (1.0's partitions) | ECO top: see Release 1.1 | see Release 1.1 |
+
+Releases are named by commit; the repository holds no tags.
 
 ## Status
 
-Release 1.0 (tag `v1.0`, commit 7f33000) is made from the best routed
+Release 1.0 (commit 7f33000) is made from the best routed
 database and is **not signed off**. Release run V1, made from a clean
 checkout of that commit with the release bars, gave SIGNOFF PASS at
 `ras_channel_group` and `ras_stack`; `ras_top` passed every item but `ir`
@@ -91,6 +100,14 @@ The mission counts about 322,000 cells and 72 macros. The routed databases
 (runs R12, R16 and R17, rebuilt unchanged by V1) hold the following placed
 cells, without fillers, decap cells and taps.
 
+The synthesized column is the `cells` line of the synthesis report
+(`build/synth/LEVEL/cells.rpt`), which counts every instance of the netlist,
+the memory macros and, at the top, the five partition instances among them.
+The sign-off command's `synth_cells` counts only the kit's standard cells of
+the same netlist: 70,392, 6,099 and 4,907, less by the 16 register files,
+8 SRAMs and 5 partitions (run S14 on d6c4981, and V1). The placed column
+leaves macros out and equals the command's `placed_cells`.
+
 | Level | Synthesized | Placed, routed | Copies | Block total |
 |---|---|---|---|---|
 | `ras_channel_group` | 70,408 | 82,437 | 4 | 329,748 |
@@ -151,8 +168,7 @@ without reset by `make reset-sim-bad`).
 
 ## Release 1.0
 
-Tag `v1.0` (annotated) marks commit 7f33000, from which release run V1 was
-made on a clean checkout: `make -j3 signoff SIGNOFF_FLAGS=--release`, then
+Release 1.0 is commit 7f33000, from which release run V1 was made on a clean checkout: `make -j3 signoff SIGNOFF_FLAGS=--release`, then
 `make handoff` (run record `runs/release.rst`). This README, the release
 record and the stand-in IR check came in later commits, which change no
 input of the layouts.
