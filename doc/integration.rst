@@ -343,7 +343,7 @@ block's model itself was not compared arc by arc with flat timing.
 ``make handoff`` builds every view from the routed levels and gathers them in
 ``build/release``. None of them is committed, and the release folder's
 ``files.txt`` lists every file with its size and SHA-256. Release run V1
-wrote them from a clean checkout of 7f33000 (tag ``v1.0``); the file list
+wrote them from a clean checkout of 7f33000 (release 1.0); the file list
 of that run, with sizes and hashes, is in the run record ``release``. The
 block is not signed off: the partitions give SIGNOFF PASS, and the top fails
 the sign-off command's IR item, which stands open as a fault of the

@@ -5,8 +5,9 @@ Run record: release run V1 (release 1.0)
 1 What was run
 ==============
 
-Release run V1 was made on a clean checkout of 7f33000, the release commit
-tagged ``v1.0``: a new working tree of that commit, beside the reference
+Release run V1 was made on a clean checkout of 7f33000, the commit of
+release 1.0 (the repository holds no tags; releases are named by commit in
+the README): a new working tree of that commit, beside the reference
 lock, whose build folder was a new, empty folder. Nothing was copied into it
 from earlier runs. The commands, in the order given, were:
 

@@ -207,17 +207,26 @@ S12  1db373a  top    R17     ``--record``   SIGNOFF OPEN: ir listed (28 passed) 
 S13  7a1773e  group  R12     ``--release``  SIGNOFF PASS (29 passed)             ``release``
 S13  7a1773e  stack  R16     ``--release``  SIGNOFF PASS (29 passed)             ``release``
 S13  7a1773e  top    R17     ``--release``  FAIL: ir (6.12% / 5.54%), 29 passed  ``release``
+S14  d6c4981  group  R12     none           SIGNOFF PASS (29 passed)             ``eco_ue_limit``
+S14  d6c4981  stack  R16     none           SIGNOFF PASS (29 passed)             ``eco_ue_limit``
+S14  d6c4981  top    R17     none           SIGNOFF OPEN: ir listed (29 passed)  ``eco_ue_limit``
 ===  =======  =====  ======  =============  ===================================  ===========
 
 S13 repeated the release commands on a clean checkout, in a new build folder,
 with the sign-off command's version 1.6d; its hand-off files equal V1's
 (run record ``release``, section 8).
 
+S14 is ``make -j3 signoff`` on d6c4981 in a new build folder on this
+machine (16:02 to 17:24), which rebuilt the released layouts as the start of
+release 1.1's ECO; its IR runs read 2.28% / 1.65% by ``make ir-spread`` and
+2.74% by ``make ir-spread-bad``. The ECO's layouts T1 to T9 and E1 to E5 and
+the release run V2 of 1.1 are listed in the run record ``eco_ue_limit``.
+
 6 Release run and IR runs
 =========================
 
 Release run V1 is ``make -j3 signoff SIGNOFF_FLAGS=--release`` and ``make
-handoff`` on a clean checkout of 7f33000 (tag ``v1.0``), in a new build
+handoff`` on a clean checkout of 7f33000 (release 1.0), in a new build
 folder (run record ``release``). It rebuilt every level from its RTL to the
 same routed layouts as R12, R16 and R17 and to the flat timing of F6. The IR
 runs below are on its database (run record ``top_ir``); I1 is a copy of it

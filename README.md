@@ -189,6 +189,42 @@ input of the layouts.
   mended after it by S12. The memory views are typical only, so memory
   timing, power and IR are estimates.
 
+## Release 1.1
+
+Release 1.1 adds an interrupt on each channel's uncorrectable count:
+`UE_LIMIT` (0x150), `UE_LIMIT_HIT` (0x154) and bit 2 of `IRQ_STATUS` and
+`IRQ_ENABLE` (interface, section 7.1). It also makes the three event
+handshakes drop an event raised during an APB reset, which release 1.0 set
+after the reset, against the interface's reset section (design review, L4
+and L5). It was made as a functional ECO on the routed database of release
+1.0's top, with the partitions, their GDS and their views unchanged; the
+released RTL, bench, constraints and flow are unchanged, and the change
+lives in `eco/` (run record `runs/eco_ue_limit.rst`). `make handoff` writes
+the 1.1 views from the ECO database, `make handoff HANDOFF_RELEASE=1.0`
+those of 1.0.
+
+Against the change's register table, `UE_LIMIT_HIT` is set one core cycle
+after the count's step, and a step at the edge of a `UE_LIMIT` write is not
+reported. These come from the only compare structure of three laid out that
+both routed in the released spine and came near timing (interface, section
+7.1; review, L16).
+
+The ECO top's own targets and the top's targets on the ECO database are
+given in the following table (layout E5 of commit f31b420's flow).
+
+| Target | Bar | ECO top | From | Status |
+|---|---|---|---|---|
+| Setup, SS/TT/FF, extracted, 5% OCV | 0 ps | -284.6 ps at SS on `u_ue_limit` paths | ECO repair stage, E5 | **missed** (`signoff/pending`) |
+| Hold | 0 ps | +4.2 ps | ECO repair stage, E5 | met |
+| Router DRC, unrouted nets | 0 | 0, 0 | ECO repair stage, E5 | met |
+| Frozen ports, pins, pin order, outline | no change | no change | sign-off `frozen`, E5 | met |
+| Frozen clock tree | no change but listed | only the listed new sinks | sign-off `frozen`, E5 | met |
+| Frozen placement | no released cell moved or removed | 288 changes (36 removed, 252 moved one site) | sign-off `frozen`, E5 | **missed** |
+| Cells added | 800 at most | 1,343 | sign-off `frozen`, E5 | **missed** (764 repair buffers) |
+| Released cells moved | 0 | 252 | sign-off `frozen`, E5 | **missed** |
+| Nets routed again | 1,100 at most | 16,530 | sign-off `frozen`, E5 | **missed**: every signal net was routed again |
+| Whole sign-off with the release bars | SIGNOFF PASS | [[V2_ECO]] | run V2, f31b420 | see `runs/eco_ue_limit.rst` |
+
 ## Building and testing
 
 The test command, which `.ci/run` runs, is
@@ -201,7 +237,9 @@ the repair on extracted parasitics; holds each placed level to the floorplan
 and scan targets and each routed level to its slack, DRC and routing; runs
 the early sign-off on each placed DEF; proves each routed netlist equal to
 the RTL; shifts every scan chain of the routed netlists; runs the four-state
-reset check; and refuses the bad inputs of the project's own checks. Other
+reset check; refuses the bad inputs of the project's own checks; and takes
+release 1.1's ECO through the netlist update and the detailed route and runs
+the ECO top's lock, design and bench checks with mutants. Other
 targets:
 
 | Target | Result |
@@ -216,8 +254,10 @@ targets:
 | `make model-check`, `make hold-classes` | the partitions' models against flat timing at SS and FF, the top's hold buffers by path |
 | `make bump-sources` | the chip's bump feed points in the top's sign-off configuration, from its routed DEF |
 | `make scan-sim-LEVEL`, `make reset-sim` | scan shift through every chain, four-state reset check |
-| `make handoff` | the hand-off views in `build/release/` |
-| `make signoff` | every level to GDS; the partitions' whole sign-off runs and the own scripts, side by side under `-j`; then the top's whole run (`SIGNOFF_FLAGS=--release` applies the release bars); then `make ir-spread` and `make ir-spread-bad` |
+| `make handoff` | the hand-off views in `build/release/`, of release 1.1 (`HANDOFF_RELEASE=1.0` for 1.0's) |
+| `make signoff` | every level to GDS, the ECO top of release 1.1 included; the partitions' whole sign-off runs and the own scripts on both tops, side by side under `-j`; then the released top's and the ECO top's whole runs (`SIGNOFF_FLAGS=--release` applies the release bars); then the IR with the partitions' current spread on both tops |
+| `make eco-route`, `make eco-repair`, `make eco-gds` | release 1.1's ECO stages on the released top's routed database, in `build/eco/flow/` |
+| `make eco-equiv`, `make eco-scripts`, `make eco-ir-spread` | the ECO netlist against the patched RTL; flat timing, measurements and scan shift of the ECO top; its IR with the partitions' current spread |
 | `make ir-spread`, `make ir-spread-bad` | the top's IR with each partition's current spread over its pin crossings, from the whole runs' power; the bad case must fail |
 | `make equiv-LEVEL` | equivalence of the routed netlist with the RTL |
 | `make sim TEST=NAME` | one testbench run in the simulator |
