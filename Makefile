@@ -227,8 +227,9 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$*.bench
 
 # Release 1.1: the ECO stage through the detailed route, and the ECO top's
-# bench with mutants
-ECO_CI_CHECKS ?= lock,design,bench,mutants
+# bench. Its mutants (about 100 runs of a 98 s bench) are left to the whole
+# run until their score is known (signoff/pending)
+ECO_CI_CHECKS ?= lock,design,bench
 
 .PHONY: ci-eco bench-$(ECO_NAME)
 ci-eco: eco-route bench-$(ECO_NAME)

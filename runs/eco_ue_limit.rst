@@ -128,4 +128,49 @@ although they were given as dont-touch, and the legalizer moved their
 neighbours. The goals were written before the first whole layout run (E1)
 and after the trials T1 to T9; none was widened.
 
-[[RELEASE]]
+5 Release run V2 and whole run S15
+==================================
+
+Release run V2 is ``make -j3 signoff SIGNOFF_FLAGS=--release`` and then
+``make handoff`` on a clean clone of f31b420 in a new build folder, started
+at 20:27. The clone stood apart from the reference lock, so the partitions'
+``lock`` item was not applicable there. It rebuilt the ECO database equal to
+E5 (``final.def`` SHA-256 37d3b74f... in both). S15 is the ECO top's whole
+run with the release bars on E5 in the working build, started at 20:45
+beside V2, so that its verdict came in time; its levels check read the
+partitions' runs of S14.
+
+The own scripts of V2 on the ECO top (``make eco-scripts``, ``make
+eco-equiv``) gave the following figures.
+
+=============================  ====================  ==================  ======
+Figure                         ECO top (V2)          Limit               State
+=============================  ====================  ==================  ======
+flat timing SS func            -284.6 / +22.7 ps     setup, hold >= 0    missed
+flat timing SS shift           +129.5 / +22.7 ps     setup, hold >= 0    met
+flat timing FF func            +127.0 / +4.2 ps      setup, hold >= 0    met
+flat timing FF shift           +461.9 / +4.2 ps      setup, hold >= 0    met
+H-tree tap spread SS, FF       17.85, 17.34 ps       15 ps at most       missed
+insertion SS, FF               499.2, 317.8 ps       650 ps at most      met
+core-domain skew SS, FF        108.4, 70.7 ps        120 ps at most      met
+block hold buffers             2.12%                 under 7%            met
+block SLVT share               8.20%                 32% at most         met
+scan shift, 40 chains          pass                  every chain         met
+ECO netlist against patched    eqcheck exit 0        proof               met
+RTL
+=============================  ====================  ==================  ======
+
+The tap spread grew from 4.95 ps because every signal net was routed again
+beside the kept H-tree, which changed the coupling of its branches; the
+ECO repair has no tap balancing, since the clock tree is frozen.
+
+S15's items, as far as they had run at the time of writing: lock,
+placement, size, structure, grid, equiv, design, crossings (the new
+synchronizer entries among them), rtl, macros, parasitics, corners, routing
+and bench (16 of 16) passed; frozen (placement, 288 changes), electrical
+(two slews 3% over, five APB inputs without a buffer ahead of the new
+decode) and slack (setup -281.6 ps at SS and -17.3 ps at TT on the limit
+unit's paths) failed, each listed in ``signoff/pending``. Power, coverage (3 of 3), gatesim (24 of 24), exceptions, constrained and sdc passed, and ir failed as on the released top (6.12% / 5.54%, the listed 'tool:' row). Mutants, DRC, LVS, clocks, levels, goals and record had not ended at 21:30, when this record was written.
+
+V2's verdicts at the time of writing: ``ras_stack`` SIGNOFF PASS (28 passed,
+lock not applicable). ``ras_channel_group`` and both tops' whole runs were still running at 21:30, and ``make handoff`` had not started; their verdicts are not recorded here.

@@ -25,7 +25,7 @@ drawn as outlines, since the kit has no layout of them.
 | Release | Commit | `ras_channel_group` | `ras_stack` | `ras_top` | Open |
 |---|---|---|---|---|---|
 | 1.0 | 7f33000 (run V1; repeated by S13 on 7a1773e) | SIGNOFF PASS | SIGNOFF PASS | FAIL on `ir` (a `tool:` row) | top IR by the command; memory views typical only |
-| 1.1 | see Release 1.1 (run V2) | SIGNOFF PASS (1.0's partitions) | SIGNOFF PASS (1.0's partitions) | ECO top: see Release 1.1 | see Release 1.1 |
+| 1.1 | f31b420 (ECO layout E5; release run V2 not finished) | 1.0's partition, SIGNOFF PASS in S14 | 1.0's partition, SIGNOFF PASS in V2 | ECO top: setup -284.6 ps at SS and the other items of Release 1.1 open | see Release 1.1 |
 
 Releases are named by commit; the repository holds no tags.
 
@@ -223,7 +223,12 @@ given in the following table (layout E5 of commit f31b420's flow).
 | Cells added | 800 at most | 1,343 | sign-off `frozen`, E5 | **missed** (764 repair buffers) |
 | Released cells moved | 0 | 252 | sign-off `frozen`, E5 | **missed** |
 | Nets routed again | 1,100 at most | 16,530 | sign-off `frozen`, E5 | **missed**: every signal net was routed again |
-| Whole sign-off with the release bars | SIGNOFF PASS | [[V2_ECO]] | run V2, f31b420 | see `runs/eco_ue_limit.rst` |
+| Flat timing across both levels | setup, hold >= 0 | SS func -284.6 / +22.7 ps; SS shift, FF func, FF shift met | `make eco-scripts` in V2, f31b420 | **missed** at SS func |
+| H-tree tap spread | 15 ps at most | 17.85 ps SS, 17.34 ps FF (1.0: 4.95, 4.81) | `make eco-scripts` in V2 | **missed**: the full reroute changed the branches' coupling |
+| Insertion, skew | 650 ps, 120 ps at most | 499.2 / 317.8 ps, 108.4 / 70.7 ps | `make eco-scripts` in V2 | met |
+| Hold buffers, SLVT share (block) | under 7%, 32% at most | 2.12%, 8.20% | `make eco-scripts` in V2 | met |
+| Scan shift, equivalence with the patched RTL | every chain, proof | 40 chains pass; eqcheck exit 0 | `make eco-scripts`, `make eco-equiv` in V2 | met |
+| Whole sign-off with the release bars | SIGNOFF PASS | not finished when this was written: S15 had failed frozen, electrical, slack and ir (all listed) and passed 22 items, bench, equiv, rtl, crossings, gatesim and coverage among them; mutants, DRC, LVS and the rest still running | run S15 on E5 | open |
 
 ## Building and testing
 
@@ -239,7 +244,9 @@ the early sign-off on each placed DEF; proves each routed netlist equal to
 the RTL; shifts every scan chain of the routed netlists; runs the four-state
 reset check; refuses the bad inputs of the project's own checks; and takes
 release 1.1's ECO through the netlist update and the detailed route and runs
-the ECO top's lock, design and bench checks with mutants. Other
+the ECO top's lock, design and bench checks. The ECO bench's mutants are left
+out of CI until their score is known (`signoff/pending`); `make signoff`
+runs them. Other
 targets:
 
 | Target | Result |
