@@ -38,16 +38,21 @@ eco-sources: $(ECO_SRC)/rtl/.applied $(ECO_SRC)/tb/.applied
 # ----------------------------------------------------------------------------
 # Netlist of the patched RTL
 # ----------------------------------------------------------------------------
-# 200 ps more setup aim for the new logic, whose compares span the spine
-ECO_SYNTH_SETTINGS := SYNTH_SETUP_UNCERTAINTY=225
+# 200 ps more setup aim for the new logic, whose compares span the spine,
+# bounds that build the limit compares for speed (eco/synth_paths.sdc), and
+# no clock gate for the limit register, whose gate delayed the compares'
+# start by some 90 ps in layout E5
+ECO_SYNTH_SETTINGS := SYNTH_SETUP_UNCERTAINTY=225 SYNTH_EXTRA_SDC=eco/synth_paths.sdc \
+  SYNTH_CLOCK_GATING_EXCEPT=u_ue_limit.limit
 
-$(ECO_BUILD)/synth/netlist.v: $(ECO_SRC)/rtl/.applied $(SYNTH_SCRIPT) constraints/ras_top.sdc
+$(ECO_BUILD)/synth/netlist.v: $(ECO_SRC)/rtl/.applied $(SYNTH_SCRIPT) constraints/ras_top.sdc eco/synth_paths.sdc
 	$(call synth_run,ras_top,$(@D),$(ECO_SYNTH_FILES),$(BLACKBOXES_ras_top),$(ECO_SYNTH_SETTINGS))
 	@cat $(@D)/summary.txt
 
 # The target of the netlist update keeps the released layout's scan cells,
 # shift enables and scan paths
 ECO_START          := $(FLOW_BUILD)/ras_top/9_eco.odb
+ECO_START_SPEF     := $(FLOW_BUILD)/ras_top/final.spef
 ECO_LAYOUT_NETLIST := $(FLOW_BUILD)/ras_top/final.v
 ECO_PARTITION_LEFS := $(foreach p,$(PARTITIONS),$(VIEW_BUILD)/$(p)/$(p).lef)
 
@@ -73,8 +78,8 @@ eco_run = mkdir -p $(ECO_FLOW)/logs && \
 # every signal net is routed again and the clock tree keeps its wires.
 ECO_REROUTE ?= all
 
-$(ECO_FLOW)/10_eco_route.odb $(ECO_FLOW)/10_eco_route.spef &: $(ECO_BUILD)/target.v $(ECO_START) eco/eco_route.tcl
-	$(call eco_run,eco_route,eco_route,ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_BUILD)/target.v ECO_REROUTE=$(ECO_REROUTE))
+$(ECO_FLOW)/10_eco_route.odb $(ECO_FLOW)/10_eco_route.spef &: $(ECO_BUILD)/target.v $(ECO_START) $(ECO_START_SPEF) eco/eco_route.tcl
+	$(call eco_run,eco_route,eco_route,ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_NETLIST=$(ECO_BUILD)/target.v ECO_REROUTE=$(ECO_REROUTE))
 	@cat $(ECO_FLOW)/eco_route.rpt
 
 .PHONY: eco-route
@@ -83,7 +88,7 @@ eco-route: $(ECO_FLOW)/10_eco_route.odb
 # Setup and hold repair on the extracted wires at every corner that sign-off
 # times, with the released cells untouched, and an incremental reroute
 $(ECO_FLOW)/11_eco_repair.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef &: \
-    $(ECO_FLOW)/10_eco_route.odb $(ECO_FLOW)/10_eco_route.spef eco/eco_repair.tcl
+    $(ECO_FLOW)/10_eco_route.odb $(ECO_FLOW)/10_eco_route.spef eco/eco_repair.tcl tools/hooks/eco_setup_repair.tcl
 	$(call eco_run,eco_repair,eco_repair)
 	@cat $(ECO_FLOW)/eco.rpt
 

@@ -47,11 +47,19 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# They are also LOCKED for the whole repair: in layout E5 the repair's own
+# legalization moved 222 of them by one site beside new buffers although
+# they were dont-touch
 set released {}
+set released_status {}
 foreach inst [$block getInsts] {
   if {![dict exists $added [$inst getName]] && ![is_fill $inst]} {
     lappend released $inst
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend released_status $inst
+    }
   }
 }
 
@@ -67,7 +75,14 @@ set hold_before [sta::worst_slack -min]
 # ----------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
-source_hooks setup_repair
+# Slew and load limits first, with a margin, since the wires are routed
+# again after the repair (layout E5 left two slews 3% over)
+repair_design -slew_margin 10 -cap_margin 10
+source_hooks eco_setup_repair
+# Two calls: the second starts from the first's sizes and buffers, and on
+# layout E6 it closed the limit event's end that the first had left 178 ps
+# short (runs/eco_ue_limit.rst)
+repair_timing -setup -setup_margin $eco_repair_margin -skip_pin_swap
 repair_timing -setup -setup_margin $eco_repair_margin -skip_pin_swap
 unset_dont_use $hold_cells
 set ::hold_repair_options {}
@@ -93,6 +108,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement -verbose
 foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $released_status {
   $inst setPlacementStatus PLACED
 }
 

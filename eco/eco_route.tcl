@@ -41,6 +41,17 @@ proc is_fill {inst} {
   return [expr {[lsearch -exact $::fill_cells [[$inst getMaster] getName]] >= 0}]
 }
 
+# Clock arrival at each leaf buffer's output at SS, from the released
+# parasitics, for the choice of a leaf for each new clock sink
+read_spef -corner SS $::env(ECO_START_SPEF)
+set leaf_arrival {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_\S+$} [$inst getName]]} {
+    set pin [get_pins [$inst getName]/Y]
+    dict set leaf_arrival [[[$inst findITerm Y] getNet] getName] [get_property $pin arrival_max_rise]
+  }
+}
+
 # Released cells, with their places
 set start {}
 foreach inst [$block getInsts] {
@@ -77,13 +88,58 @@ set removed {}
 foreach name $renamed {
   lappend removed [list $name reused]
 }
+# A new gate that took a released name gets a name of its own, so that the
+# released name stands for the removed cell alone and the new gate is
+# counted and repaired as new
+foreach name $renamed {
+  set inst [$block findInst $name]
+  $inst rename "${name}eco"
+}
 dict for {name state} $start {
   if {[$block findInst $name] eq "NULL"} {
     lappend removed [list $name [lindex $state 0]]
   }
 }
 set resized {}
-puts "ECO netlist: [llength $new_insts] cells added, [llength $removed] removed, [llength $renamed] names taken over by new gates"
+puts "ECO netlist: [llength $new_insts] cells added, [llength $removed] removed, [llength $renamed] names taken over by new gates (renamed)"
+
+# The update connects new logic to the net of an input port, ahead of the
+# port's released input buffer. Such loads go behind the buffer, as the
+# released logic is: the same signal, with the port's drive and load limits
+# kept
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set port_loads_moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffers {}
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $new_names [$inst getName]]} {
+      lappend new_loads $iterm
+    } elseif {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] == 1 && [llength $new_loads] > 0} {
+    set buffered [[[lindex $buffers 0] findITerm Y] getNet]
+    foreach iterm $new_loads {
+      $iterm disconnect
+      $iterm connect $buffered
+      incr port_loads_moved
+    }
+    puts "ECO: [llength $new_loads] new loads of port [$bterm getName] moved behind [[lindex $buffers 0] getName]"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Placement beside the error counters
@@ -116,13 +172,16 @@ foreach inst [$block getInsts] {
 set spine_y1 [microns [[$block getCoreArea] yMax]]
 puts [format "ECO region: x %.2f to %.2f, spine y %.2f to %.2f" $region_x0 $region_x1 $spine_y0 $spine_y1]
 
-proc neighbour_mean {inst} {
+# Nets of many loads, such as the limit's bits, which reach every channel,
+# would draw each compare to the middle of the counters; a cell is placed by
+# its small nets, and by the larger ones only where it has no small net
+proc neighbour_mean {inst {fanout_limit 8}} {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > 40} {
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $fanout_limit} {
       continue
     }
     foreach other [$net getITerms] {
@@ -137,6 +196,9 @@ proc neighbour_mean {inst} {
     }
   }
   if {$count == 0} {
+    if {$fanout_limit < 40} {
+      return [neighbour_mean $inst 40]
+    }
     return {}
   }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
@@ -245,8 +307,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each new sink of a clock goes to the nearest leaf buffer of its clock, so
-# that no new clock wire runs far from the tree
+# Each new sink of a clock goes to a leaf buffer of its clock near by, so
+# that no new clock wire runs far from the tree. Among the leaves within
+# leaf_reach_um of the sink, the limit register (the start of the compares,
+# or a clock gate ahead of it) takes the earliest and the registers that the
+# compares end at take the latest; every other new sink takes the nearest.
+# The released leaves' arrivals at SS lie between 368 and 440 ps.
+set leaf_reach_um 30.0
+proc eco_sink_role {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_ue_limit\.(hit_flags|hit_event|at_limit)} $name]} {
+    return late
+  }
+  if {[regexp {^u_ue_limit\.limit\[} $name]} {
+    return early
+  }
+  # A clock gate whose gated clock reaches the limit register
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    foreach iterm [[$gated getNet] getITerms] {
+      if {[regexp {^u_ue_limit\.limit\[} [string map {\\ ""} [[$iterm getInst] getName]]]} {
+        return early
+      }
+    }
+  }
+  return near
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_leaf_\d+_(\S+)$} [$inst getName] -> clock]} {
@@ -273,6 +359,22 @@ foreach inst $new_insts {
       set best $net
       set best_distance $distance
     }
+  }
+  set role [eco_sink_role $inst]
+  if {$role ne "near"} {
+    set best_arrival [dict get $leaf_arrival [$best getName]]
+    foreach leaf [dict get $leaves $clock] {
+      lassign $leaf lx ly net
+      if {(abs($lx - $x) + abs($ly - $y)) / $dbu > $leaf_reach_um} {
+        continue
+      }
+      set arrival [dict get $leaf_arrival [$net getName]]
+      if {($role eq "early" && $arrival < $best_arrival) || ($role eq "late" && $arrival > $best_arrival)} {
+        set best $net
+        set best_arrival $arrival
+      }
+    }
+    puts [format "ECO: %s sink %s on %s (%.1f ps)" $role [$inst getName] [$best getName] $best_arrival]
   }
   if {$best ne [$iterm getNet]} {
     $iterm disconnect
@@ -406,6 +508,7 @@ puts $file [format "%-24s %s" corners [join $corners ,]]
 puts $file [format "%-24s %d" cells_added [llength $new_insts]]
 puts $file [format "%-24s %d" cells_removed [llength $removed]]
 puts $file [format "%-24s %d" names_reused [llength $renamed]]
+puts $file [format "%-24s %d" port_loads_moved $port_loads_moved]
 puts $file [format "%-24s %d" start_cells_moved [llength $moved]]
 puts $file [format "%-24s %.2f" added_area_um2 $new_area]
 puts $file [format "%-24s %.2f %.2f" region_x_um $region_x0 $region_x1]
