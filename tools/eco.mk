@@ -21,5 +21,5 @@ equiv_run = rm -rf $(2) && mkdir -p $(2)/in && \
   cp -r $(5) $(2)/in/hints && \
   $(TCL) tools/eqcheck.tcl -top $(1) -netlist $(3) -dir $(2) -clocks "$(6)" \
     -libs "$(CELL_LIBS) $(call macro_libs,$(1))" -threads $(THREADS) -budget $(EQUIV_BUDGET_S) && \
-  cd $$(realpath $(2)) && /usr/bin/time -f "eqcheck wall %e s" $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
-  status=$$?; tail -n 20 $$(realpath $(2))/eqcheck.log; echo "eqcheck exit $$status"; exit $$status
+  folder=$$(realpath $(2)) && cd $$folder && /usr/bin/time -f "eqcheck wall %e s" $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -n 20 $$folder/eqcheck.log; echo "eqcheck exit $$status"; exit $$status
