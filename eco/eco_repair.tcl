@@ -145,6 +145,8 @@ global_route -allow_congestion -verbose
 
 source_hooks detail_route_setup
 lassign [split $routing_layers -] bottom_layer top_layer
+# As in the route stage: another call with a new seed while markers are
+# left, unless the count rose
 set route_calls 0
 set last_count -1
 while {$route_calls < 4} {
@@ -153,7 +155,7 @@ while {$route_calls < 4} {
   incr route_calls
   set drc_count [drc_markers $out_dir/eco_repair_drc.rpt]
   puts "ECO repair: detailed route call $route_calls left $drc_count violations"
-  if {$drc_count == 0 || ($last_count >= 0 && $drc_count >= $last_count)} {
+  if {$drc_count == 0 || ($last_count >= 0 && $drc_count > $last_count)} {
     break
   }
   set last_count $drc_count

@@ -312,8 +312,13 @@ foreach inst [$block getInsts] {
 # leaf_reach_um of the sink, the limit register (the start of the compares,
 # or a clock gate ahead of it) takes the earliest and the registers that the
 # compares end at take the latest; every other new sink takes the nearest.
-# The released leaves' arrivals at SS lie between 368 and 440 ps.
+# The released leaves' outputs lie between 368 and 440 ps at SS. The two
+# earliest (368 and 372 ps) clock only clock gates, and a register there
+# took the core-domain skew to 122.6 ps at SS (layout E7, limit 120), so an
+# early sink takes no leaf before early_leaf_floor_ps; the clock gates'
+# other leaves, at 402 to 410 ps, keep it near 90 ps.
 set leaf_reach_um 30.0
+set early_leaf_floor_ps 400.0
 proc eco_sink_role {inst} {
   set name [string map {\\ ""} [$inst getName]]
   if {[regexp {^u_ue_limit\.(hit_flags|hit_event|at_limit)} $name]} {
@@ -363,12 +368,18 @@ foreach inst $new_insts {
   set role [eco_sink_role $inst]
   if {$role ne "near"} {
     set best_arrival [dict get $leaf_arrival [$best getName]]
+    if {$role eq "early" && $best_arrival < $early_leaf_floor_ps} {
+      set best_arrival 1e9
+    }
     foreach leaf [dict get $leaves $clock] {
       lassign $leaf lx ly net
       if {(abs($lx - $x) + abs($ly - $y)) / $dbu > $leaf_reach_um} {
         continue
       }
       set arrival [dict get $leaf_arrival [$net getName]]
+      if {$role eq "early" && $arrival < $early_leaf_floor_ps} {
+        continue
+      }
       if {($role eq "early" && $arrival < $best_arrival) || ($role eq "late" && $arrival > $best_arrival)} {
         set best $net
         set best_arrival $arrival
@@ -444,8 +455,9 @@ if {$eco_reroute eq "changed"} {
 
 source_hooks detail_route_setup
 lassign [split $routing_layers -] bottom_layer top_layer
-# A call that stops with violations left is followed by another, which goes
-# on from its wires, while the count falls
+# A call that stops with violations left is followed by another with a new
+# seed, which goes on from its wires, unless the count rose (layout E8 left
+# one marker on a kept clock trunk after two calls, and none after a third)
 set route_calls 0
 set last_count -1
 while {$route_calls < 4} {
@@ -454,7 +466,7 @@ while {$route_calls < 4} {
   incr route_calls
   set drc_count [drc_markers $out_dir/eco_route_drc.rpt]
   puts "ECO: detailed route call $route_calls left $drc_count violations"
-  if {$drc_count == 0 || ($last_count >= 0 && $drc_count >= $last_count)} {
+  if {$drc_count == 0 || ($last_count >= 0 && $drc_count > $last_count)} {
     break
   }
   set last_count $drc_count

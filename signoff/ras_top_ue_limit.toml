@@ -169,10 +169,16 @@ load_ff   = 5.0
 [frozen]
 start  = "build/flow/ras_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["clockgate$_42", "clockgate$_43", "clockgate$_44", "u_ue_limit.*", "u_limit_crossing.*",
-          "u_refusal_crossing.u_reset_state_sync.*", "u_remap_crossing.u_reset_state_sync.*",
-          "u_apb_regs.irq_enable[2]*", "u_apb_regs.irq_status[2]*"]
-reason = "the ECO's new registers and clock gates (the limit unit, the limit event's handshake, the APB reset-state synchronizers of the event handshakes and bit 2 of the APB interrupt registers) are new sinks on the released clock tree's leaves, each on its nearest leaf buffer"
+except = ["u_ue_limit.*", "u_limit_crossing.*", "u_refusal_crossing.u_reset_state_sync.*",
+          "u_remap_crossing.u_reset_state_sync.*", "u_apb_regs.irq_enable[2]*", "u_apb_regs.irq_status[2]*",
+          "_05477_", "_05483_", "_05484_", "_05485_", "_05486_", "_05493_", "_05494_", "_05495_", "_05496_",
+          "_05497_", "_05602_", "_08431_", "_08433_", "_08435_", "_08436_", "_08438_", "_08439_", "_08620_",
+          "_08621_", "_08622_", "_08623_", "_08624_", "_08625_", "_08626_", "_08627_", "_08628_", "_08629_",
+          "_08630_", "_08631_", "_08632_", "_08633_", "_08634_", "_08635_", "_08636_", "_08637_",
+          "rebuffer1310", "load_slew8826", "load_slew11270", "load_slew11387", "load_slew11624",
+          "load_slew11625", "load_slew11723", "load_slew11724", "load_slew11725", "load_slew11726",
+          "load_slew11727", "load_slew11832", "load_slew11833", "load_slew11863", "load_slew12433"]
+reason = "the ECO's new registers (the limit unit, the limit event's handshake, the APB reset-state synchronizers of the event handshakes and bit 2 of the APB interrupt registers) are new sinks on the released clock tree's leaves, each on a leaf near by; the 50 gates and buffers named after them are released cells of the read path and the bridge's decode that the netlist update took out (build/eco/flow/eco_removed.txt), as the new decode and read data replace their logic"
 
 # The ECO's own targets, set before its first whole run
 [[goal]]
