@@ -482,8 +482,8 @@ sections 6.1 and 6.2.
 
 The change was made as a functional ECO on the routed database of release
 1.0's top. The partitions were not touched, and the top's new cells,
-1,343 cells with the repair's buffers and 70 flip-flops (sign-off
-command's frozen check on the ECO database of run E5), are placed in the spine
+972 cells with the repair's buffers and 67 flip-flops (sign-off
+command's frozen check on the ECO database of layout E8), are placed in the spine
 channel beside the error counters. The ECO keeps every scan cell and chain of
 release 1.0, so the chain lengths of section 6 stand, and the flip-flops that
 it adds are not scanned. The views of release 1.1 are given in the following
@@ -502,9 +502,7 @@ partition budgets                   those of release 1.0
 H-tree script                       that of release 1.0, and the ECO keeps the clock tree's wires
 =================================== ==========================================================================
 
-The ECO top misses setup at SS by 284.6 ps on the limit unit's own paths
-and meets hold with 4.2 ps to spare (ECO repair stage of run E5, all three
-corners), so release 1.1's top is not timing-clean. Its sign-off verdicts
-and the tap reports of the H-tree on the ECO database are given in the run
-record of the ECO and the README. The H-tree's wires are those of release
-1.0.
+The ECO top meets setup and hold at SS, TT and FF with 8.9 ps and 7.7 ps to
+spare (sign-off command's slack on layout E8). Its sign-off verdicts and the
+tap reports of the H-tree on the ECO database are given in the run record
+of the ECO and the README. The H-tree's wires are those of release 1.0.

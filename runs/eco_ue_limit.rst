@@ -41,17 +41,25 @@ partitions as black boxes) and writes the target netlist of the update with
 ``eco/eco_netlist.py``: the synthesized netlist with the released layout's
 scan cells, shift enables and scan paths, each taken back through the
 layout's buffers to its driving pin (1,199 scan cells, 41 clock gates on the
-shift enable, 4 scan outputs). The stage then opens the released routed
+shift enable, 4 scan outputs). The synthesis aims 200 ps further than the
+top's constraints, bounds the paths into the limit unit's hit registers to
+about 350 ps from clock to data pin (``eco/synth_paths.sdc``), and gives the
+limit register no clock gate. The stage then opens the released routed
 database, and the router's netlist update brings it to the target: cells and
 wires that still serve stay, and nets that it proves equal are kept (ECO-0020
-to ECO-0023 in ``build/eco/flow/logs/eco_route.log``). Each new cell is moved
-to the mean place of the cells it connects to, a few rounds over, and kept
-to the top's rows; the released cells are LOCKED while the legalizer places
-the new ones; every new clock sink goes to its nearest leaf buffer of the
-released tree; fill is taken out and put back after the route. ``make
-eco-repair`` repairs setup and hold on the extracted wires at SS, TT and FF
-with the released cells given as dont-touch, routes again and extracts.
-``make eco-gds`` merges the GDS with the partitions' GDS of release 1.0.
+to ECO-0023 in ``build/eco/flow/logs/eco_route.log``). New loads that the
+update puts on an input port's net ahead of the port's input buffer are moved
+behind the buffer. Each new cell is moved to the mean place of the cells it
+shares small nets with (eight pins or fewer), a few rounds over, and kept to
+the top's rows; the released cells are LOCKED while the legalizer places
+the new ones. Each new clock sink goes to a leaf buffer of the released tree
+within 30 um: the limit register to the earliest of these that is not before
+400 ps at SS, the hit registers to the latest, the others to the nearest.
+Fill is taken out and put back after the route. ``make eco-repair`` repairs
+slew and load with a 10% margin, then setup (two calls) and hold on the
+extracted wires at SS, TT and FF, with the released cells dont-touch and
+LOCKED throughout, routes again and extracts. ``make eco-gds`` merges the
+GDS with the partitions' GDS of release 1.0.
 
 3 Layouts tried
 ===============
@@ -81,6 +89,13 @@ E2    count = registered limit-1 / limit-2 (review L14)    1,168  25,663  all   
 E3    E2, new cells beside the spine's ends                1,168  --      all     2,289     22,235 markers
 E4    count >= limit, flag, read with the hits             784    24,872  all     --        stopped for time
 E5    count >= limit, flag, synthesis aim 225 ps           608    25,112  all     --        0 markers; repair -284.6 ps
+E6    E5, compares bounded in synthesis, placed by small   688    25,232  all     --        0 markers; repair -168.9 ps
+      nets, hit registers on late leaves, port loads
+      behind the input buffers, released cells LOCKED
+E7    E6, limit register without a clock gate, on the      696    25,220  all     --        0 markers; repair +3.6 ps,
+      earliest leaf near by; two setup repair calls                                         hold +1.3 ps
+E8    E7, limit register on no leaf before 400 ps          696    25,220  all     --        0 markers; repair +7.3 ps,
+                                                                                            hold +7.7 ps
 ====  ===================================================  =====  ======  ======  ========  ============================
 
 A check of the method on the released top alone, with the wires of 1,400
@@ -95,38 +110,63 @@ route in any placement. E5 compares each count as it stands with the limit
 and holds the compare of the cycle before in a flop per channel; it routes,
 with the cost that ``UE_LIMIT_HIT`` is set one core cycle after the count's
 step and that a step at the edge of a ``UE_LIMIT`` write is not reported
-(interface, section 7.1; review, finding L16). E5 is the layout of release
-1.1.
+(interface, section 7.1; review, finding L16).
+
+E5's worst path ran from the limit register through a nine-stage ripple
+compare of 695 ps, which synthesis had chosen since the clock was met
+without the layout's wires; the limit register sat behind a clock gate and
+launched 93 ps after the hit registers' leaf. E6 bounds the compares in
+synthesis (the path to the limit event then takes 362 ps by synthesis'
+estimate against 566 ps, 367 ps in E7 and E8), and places each new cell by its small nets, so
+that the compares sit by their counters rather than by the limit register,
+whose bits reach every channel. The repair then left the limit event's end
+178 ps short, which it had set apart from the other ends; a second call
+closed it on the global routes. E7 also takes the limit register off its
+clock gate and puts it on the earliest leaf near by; it met setup and hold,
+but the leaf (372 ps at SS) clocks only clock gates, and the register there
+took the core-domain skew to 122.6 ps at SS (limit 120). E8 keeps the limit
+register off leaves before 400 ps, and is the layout of release 1.1; its
+router left one marker on a kept clock trunk after two calls and none after
+a third.
 
 4 Result
 ========
 
-The figures of E5 are given in the following table, from
+The figures of E8 are given in the following table, from
 ``build/eco/flow/eco_route.rpt``, ``eco.rpt`` and the sign-off command's
-frozen check (``signoff run signoff/ras_top_ue_limit.toml --only frozen``).
+``--only frozen,goals,slack,electrical,clocks,routing`` on E8 (commit
+f9125a3's flow).
 
 =========================================  ==========================================================
-Figure                                     E5
+Figure                                     E8
 =========================================  ==========================================================
-netlist update                             166 of 12,647 register, block and port inputs changed;
-                                           608 cells come, 66 go (30 names taken over by new gates)
-new cells, area                            608 cells, 76.6 um2 before repair; 74 of them in the
+netlist update                             158 of 12,638 register, block and port inputs changed;
+                                           696 cells come, 50 go; 19 new loads of 9 APB inputs
+                                           moved behind their input buffers
+new cells, area                            696 cells, 89.2 um2 before repair; 155 of them in the
                                            channels between partitions, the rest in the spine over
-                                           x 336.6 to 601.6 um (4.1% of that part of the spine, 1.2% of
+                                           x 336.6 to 601.6 um (4.8% of that part of the spine, 1.4% of
                                            the whole spine channel)
-repair                                     764 buffers and 538 resized new cells; setup -1,198.9 ->
-                                           -284.6 ps, hold -9.3 -> +4.2 ps (SS, TT, FF)
-router markers, unrouted nets              0, 0
-sign-off frozen check                      ports, pins, pin order, outline, clock tree (with the new
-                                           sinks excepted): pass; placement: 288 changes (fail)
-cells added, moved, removed, resized       1,343, 252, 36, 30 (goals: at most 800, 0; see pending)
-nets routed again                          16,530 by the command (goal: at most 1,100)
+new clock sinks                            63 on released leaves: 16 limit bits on leaves of 402 and
+                                           407 ps, 33 hit and flag registers on the latest leaf near by
+repair                                     190 buffers for slew and load, 85 for setup, 1 for hold, 39
+                                           new cells resized; setup -746.3 -> +7.3 ps, hold -11.3 ->
+                                           +7.7 ps (SS, TT, FF)
+router markers, unrouted nets              0, 0 (three detailed-route calls after the repair)
+sign-off slack (command)                   setup +8.9 ps, hold +7.7 ps (FF); pass
+sign-off electrical, clocks, routing       pass (E5: 5 APB inputs without their buffer, 2 slews over)
+sign-off frozen check                      ports, pins, pin order, outline, placement (50 removed
+                                           cells excepted), clock tree (the new sinks excepted): pass
+cells added, moved, removed, resized       972, 0, 50, 0 (goals: at most 800, 0)
+nets routed again                          15,882 by the command (goal: at most 1,100)
 =========================================  ==========================================================
 
-The 252 moved cells moved by one site: the repair resized 30 released cells
-although they were given as dont-touch, and the legalizer moved their
-neighbours. The goals were written before the first whole layout run (E1)
-and after the trials T1 to T9; none was widened.
+Of the ECO's own goals, cells moved is met, and cells added and nets routed
+again are missed (``signoff/pending``). Each of E5, E7 and E8 added over 800
+cells: the change itself is some 700 cells, and its nets that span the spine
+take about 200 buffers for slew. No layout closed with fewer nets routed
+again (section 3). The goals were written before the first whole layout run
+(E1) and after the trials T1 to T9; none was widened.
 
 5 Release run V2 and whole run S15
 ==================================

@@ -50,3 +50,22 @@ ras_top,synth_cells,4907
 ras_top,throughput_excess,104
 ras_top,timed_endpoints,18999
 ras_top,wire_length_um,268556
+ras_top_ue_limit,bench_noc_to_cmd_cycles,4
+ras_top_ue_limit,bench_poison_to_redirect_cycles,10
+ras_top_ue_limit,bench_queue_depth,18
+ras_top_ue_limit,bench_sustained_accepts,1904
+ras_top_ue_limit,cell_area_um2,1934.28
+ras_top_ue_limit,core_area_um2,135439
+ras_top_ue_limit,die_area_um2,136594
+ras_top_ue_limit,die_aspect,6.23942
+ras_top_ue_limit,excepted_endpoints,670
+ras_top_ue_limit,exceptions,12
+ras_top_ue_limit,hold_slack_ns,0.007731
+ras_top_ue_limit,max_delays_ns,0.833
+ras_top_ue_limit,period_ns,0.833
+ras_top_ue_limit,power_mw,692.591
+ras_top_ue_limit,setup_slack_ns,0.008868
+ras_top_ue_limit,synth_cells,5491
+ras_top_ue_limit,throughput_excess,104
+ras_top_ue_limit,timed_endpoints,19134
+ras_top_ue_limit,wire_length_um,287327

@@ -106,6 +106,19 @@ to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
 modes  = ["func"]
 reason = "APB reset, asserted at once and released through the two-flop synchronizer"
 
+# The netlist update gave the new and changed APB-domain registers a copy of
+# the released APB reset gate with a consensus term, apb_rst_n AND the
+# synchronizer's output, which keeps the pin's structural path past the
+# case analysis of test_mode
+[[crossing]]
+scheme = "other"
+from   = ["apb_rst_n"]
+to     = ["u_apb_regs.irq", "u_apb_regs.irq_enable[2]", "u_apb_regs.irq_status[2]", "u_bridge_apb.response_data[2]",
+          "u_limit_crossing.u_reset_state_sync.stage1", "u_refusal_crossing.u_reset_state_sync.stage1",
+          "u_remap_crossing.u_reset_state_sync.stage1"]
+modes  = ["func"]
+reason = "the reset term of these registers is the synchronizer's output in the func mode: the RTL's reset is test_mode ? ~rst_n : ~stage2, and the ECO netlist is proved equal to it (equivalence), so with test_mode at 0 apb_rst_n changes their inputs only through the two-flop reset synchronizer; the gate's term apb_rst_n AND ~stage2 is covered by ~stage2 alone"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge_apb.request_write", "u_bridge_apb.request_wdata", "u_bridge_apb.request_address"]
