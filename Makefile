@@ -227,9 +227,8 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$*.bench
 
 # Release 1.1: the ECO stage through the detailed route, and the ECO top's
-# bench. Its mutants (about 100 runs of a 98 s bench) are left to the whole
-# run until their score is known (signoff/pending)
-ECO_CI_CHECKS ?= lock,design,bench
+# bench with its mutants
+ECO_CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci-eco bench-$(ECO_NAME)
 ci-eco: eco-route bench-$(ECO_NAME)

@@ -168,8 +168,8 @@ take about 200 buffers for slew. No layout closed with fewer nets routed
 again (section 3). The goals were written before the first whole layout run
 (E1) and after the trials T1 to T9; none was widened.
 
-5 Release run V2 and whole run S15
-==================================
+5 Runs on layout E5
+===================
 
 Release run V2 is ``make -j3 signoff SIGNOFF_FLAGS=--release`` and then
 ``make handoff`` on a clean clone of f31b420 in a new build folder, started
@@ -213,4 +213,100 @@ decode) and slack (setup -281.6 ps at SS and -17.3 ps at TT on the limit
 unit's paths) failed, each listed in ``signoff/pending``. Power, coverage (3 of 3), gatesim (24 of 24), exceptions, constrained and sdc passed, and ir failed as on the released top (6.12% / 5.54%, the listed 'tool:' row). Mutants, DRC, LVS, clocks, levels, goals and record had not ended at 21:30, when this record was written.
 
 V2's verdicts at the time of writing: ``ras_stack`` SIGNOFF PASS (28 passed,
-lock not applicable). ``ras_channel_group`` and both tops' whole runs were still running at 21:30, and ``make handoff`` had not started; their verdicts are not recorded here.
+lock not applicable). ``ras_channel_group`` and both tops' whole runs were
+still running at 21:30, and ``make handoff`` had not started. Both runs were
+cut when that work stopped, and their other verdicts were never read.
+
+6 Runs on layout E8
+===================
+
+The runs below were made on E8 in the working build (commits f9125a3 to
+813a526; the ECO stage's scripts and the patched RTL are those of
+f9125a3), with version 1.6d of the sign-off command.
+
+==========  =========================================================  ==================================================
+Run         Command                                                    Result
+==========  =========================================================  ==================================================
+S16-m       ``signoff run ... --only bench,mutants`` on the bench of   bench 16 of 16; mutants over all modules 24 of 30
+            cf14910, RTL of E8                                         (80%, bar 85%), control 16 of 20 (80%, bar 70%)
+S16-ir      ``signoff run signoff/ras_top.toml --only ir``, released   6.12% VDD, 5.54% VSS, as in V1 and S13
+            top
+S16-e8      ``--only frozen,goals,slack,electrical,clocks,routing``    slack, electrical, frozen, clocks, routing pass;
+                                                                       goals: cells added 972, nets routed again 15,882
+S17         whole run of the ECO top with ``--record``                 26 items passed; failed crossings and record,
+                                                                       open mutants, ir and goals (see below)
+S17-x       ``--only crossings`` after the new crossing entry          pass, 11 of 11
+==========  =========================================================  ==================================================
+
+S17 passed lock, placement, size, grid, structure, parasitics, slack
+(setup +8.9 ps, hold +7.7 ps), electrical, equiv, frozen, corners, macros,
+rtl, design, routing, clocks, exceptions, constrained, sdc, bench (16 of
+16), coverage (3 of 3), gatesim (24 of 24), LVS, power, DRC and levels.
+Its crossings item found the APB reset pin reaching seven APB-domain and
+synchronizer registers: the netlist update gave them a copy of the
+released reset gate with the consensus term apb_rst_n AND ~stage2, which
+the case analysis of ``test_mode`` does not block. The RTL's reset is
+``test_mode ? ~rst_n : ~stage2``, and the ECO netlist is proved equal to
+it, so the entry that now lists these registers states that the pin reaches
+them only through the reset synchronizer in the func mode; S17-x passed
+with it. S17 wrote the ECO top's figures into ``runs/signoff.csv``, so its
+``record`` row left ``signoff/pending``.
+
+The mutants of S16-m and S17 drew the same 50. Cases for the survivors were
+then added to the ECO bench (``eco/tb.patch``) from the specification:
+
+========  =====================  ================================================================
+Mutant    Run                    Case
+========  =====================  ================================================================
+15        ``retire_a``           the uplink's turns among hold rows, checked for a round-robin
+                                 order over two sets of bursts in every group
+17        ``registers``          a table read in test mode leaves ``TABLE_RDATA`` as it was
+19        ``ue_limit``           a hit whose event comes in the last APB cycles of an APB reset
+                                 sets no ``IRQ_STATUS`` bit
+22        ``ue_limit``           a limit of 421 in every channel: no hit at 420, all at 421
+29, 97    ``retire_a``           writes beside held rows in every pseudo-channel, as the released
+                                 ``survivors`` run does
+94        ``ue_limit_saturate``  every channel counts to 0xFFFE and all sixteen counts are read
+102       ``random`` seed 1      both counts of every channel are checked
+========  =====================  ================================================================
+
+Each case was run against its mutant's build and ended in BENCH FAIL, and
+every touched run passes without a mutant. Mutant 12 (``psel`` stuck at 1
+in the bridge's local read) is left with an argument: the mutant loads the
+local read data into the response register while the bridge is idle and
+``psel`` is low, and every access's setup edge loads the same register
+again, so ``apb_prdata`` differs only outside an access and in the setup
+cycle, where ``pready`` is low and the interface defines no read data. The
+case for 17 checks a behaviour that the interface does not state (a table
+access in test mode), and the case for 19 takes the count to step three to
+eight core cycles after its status, which the bench's model gives and the
+specification does not. The ECO's run list leaves out the released
+``survivors`` run and random seed 2 (run time); only the writes beside held
+rows were taken into ``retire_a``.
+
+The project's own scripts on E8 (``make eco-scripts``, ``make eco-equiv``)
+gave the following figures.
+
+=============================  ====================  ==================  ======
+Figure                         ECO top (E8)          Limit               State
+=============================  ====================  ==================  ======
+flat timing SS func            +7.3 / +21.8 ps       setup, hold >= 0    met
+flat timing SS shift           +219.7 / +21.8 ps     setup, hold >= 0    met
+flat timing FF func            +194.1 / +7.8 ps      setup, hold >= 0    met
+flat timing FF shift           +469.4 / +7.8 ps      setup, hold >= 0    met
+H-tree tap spread SS, FF       6.83, 4.93 ps         15 ps at most       met
+insertion SS, FF               493.1, 311.3 ps       650 ps at most      met
+core-domain skew SS, FF        112.1, 73.7 ps        120 ps at most      met
+block hold buffers             2.12%                 under 7%            met
+block SLVT share               8.07%                 32% at most         met
+scan shift, 40 chains          pass                  every chain         met
+ECO netlist against patched    eqcheck exit 0        proof               met
+RTL
+=============================  ====================  ==================  ======
+
+Against release 1.0 (section 5 of the release record: tap spread 4.95 /
+4.81 ps, skew 78.3 / 48.9 ps, flat SS func +14.0 / +24.1 ps), the skew grew
+by the new sinks on the clock gates' leaves and the tap spread by the
+reroute beside the kept H-tree; both stay within their limits. The new
+flip-flops are not scanned.
+

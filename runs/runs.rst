@@ -210,6 +210,10 @@ S13  7a1773e  top    R17     ``--release``  FAIL: ir (6.12% / 5.54%), 29 passed 
 S14  d6c4981  group  R12     none           SIGNOFF PASS (29 passed)             ``eco_ue_limit``
 S14  d6c4981  stack  R16     none           SIGNOFF PASS (29 passed)             ``eco_ue_limit``
 S14  d6c4981  top    R17     none           SIGNOFF OPEN: ir listed (29 passed)  ``eco_ue_limit``
+S15  f31b420  ECO    E5      ``--release``  cut before its end: frozen,          ``eco_ue_limit``
+                                            electrical, slack, ir failed
+S17  f9125a3  ECO    E8      ``--record``   FAIL: crossings, record; open:       ``eco_ue_limit``
+                                            mutants, ir, goals (26 passed)
 ===  =======  =====  ======  =============  ===================================  ===========
 
 S13 repeated the release commands on a clean checkout, in a new build folder,
@@ -219,8 +223,9 @@ with the sign-off command's version 1.6d; its hand-off files equal V1's
 S14 is ``make -j3 signoff`` on d6c4981 in a new build folder on this
 machine (16:02 to 17:24), which rebuilt the released layouts as the start of
 release 1.1's ECO; its IR runs read 2.28% / 1.65% by ``make ir-spread`` and
-2.74% by ``make ir-spread-bad``. The ECO's layouts T1 to T9 and E1 to E5 and
-the release run V2 of 1.1 are listed in the run record ``eco_ue_limit``.
+2.74% by ``make ir-spread-bad``. The ECO's layouts T1 to T9 and E1 to E8,
+the runs on them (V2, S15 to S18) and the release run V3 of 1.1 are listed in
+the run record ``eco_ue_limit``.
 
 6 Release run and IR runs
 =========================

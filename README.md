@@ -206,29 +206,34 @@ those of 1.0.
 Against the change's register table, `UE_LIMIT_HIT` is set one core cycle
 after the count's step, and a step at the edge of a `UE_LIMIT` write is not
 reported. These come from the only compare structure of three laid out that
-both routed in the released spine and came near timing (interface, section
-7.1; review, L16).
+routed in the released spine (interface, section 7.1; review, L16).
 
 The ECO top's own targets and the top's targets on the ECO database are
-given in the following table (layout E5 of commit f31b420's flow).
+given in the following table (layout E8, built by the ECO stage of commit
+f9125a3 and unchanged since; whole run S17 and the runs of the ECO record,
+section 6).
 
 | Target | Bar | ECO top | From | Status |
 |---|---|---|---|---|
-| Setup, SS/TT/FF, extracted, 5% OCV | 0 ps | -284.6 ps at SS on `u_ue_limit` paths | ECO repair stage, E5 | **missed** (`signoff/pending`) |
-| Hold | 0 ps | +4.2 ps | ECO repair stage, E5 | met |
-| Router DRC, unrouted nets | 0 | 0, 0 | ECO repair stage, E5 | met |
-| Frozen ports, pins, pin order, outline | no change | no change | sign-off `frozen`, E5 | met |
-| Frozen clock tree | no change but listed | only the listed new sinks | sign-off `frozen`, E5 | met |
-| Frozen placement | no released cell moved or removed | 288 changes (36 removed, 252 moved one site) | sign-off `frozen`, E5 | **missed** |
-| Cells added | 800 at most | 1,343 | sign-off `frozen`, E5 | **missed** (764 repair buffers) |
-| Released cells moved | 0 | 252 | sign-off `frozen`, E5 | **missed** |
-| Nets routed again | 1,100 at most | 16,530 | sign-off `frozen`, E5 | **missed**: every signal net was routed again |
-| Flat timing across both levels | setup, hold >= 0 | SS func -284.6 / +22.7 ps; SS shift, FF func, FF shift met | `make eco-scripts` in V2, f31b420 | **missed** at SS func |
-| H-tree tap spread | 15 ps at most | 17.85 ps SS, 17.34 ps FF (1.0: 4.95, 4.81) | `make eco-scripts` in V2 | **missed**: the full reroute changed the branches' coupling |
-| Insertion, skew | 650 ps, 120 ps at most | 499.2 / 317.8 ps, 108.4 / 70.7 ps | `make eco-scripts` in V2 | met |
-| Hold buffers, SLVT share (block) | under 7%, 32% at most | 2.12%, 8.20% | `make eco-scripts` in V2 | met |
-| Scan shift, equivalence with the patched RTL | every chain, proof | 40 chains pass; eqcheck exit 0 | `make eco-scripts`, `make eco-equiv` in V2 | met |
-| Whole sign-off with the release bars | SIGNOFF PASS | not finished when this was written: S15 had failed frozen, electrical, slack and ir (all listed) and passed 22 items, bench, equiv, rtl, crossings, gatesim and coverage among them; mutants, DRC, LVS and the rest still running | run S15 on E5 | open |
+| Setup, SS/TT/FF, extracted, 5% OCV | 0 ps | +8.9 ps | sign-off `slack`, S17 | met (E5: -284.6 ps) |
+| Hold | 0 ps | +7.7 ps (FF) | sign-off `slack`, S17 | met |
+| Router DRC, sign-off DRC, LVS | clean | 0 markers; DRC and LVS pass | ECO repair stage; S17 | met |
+| Electrical, clocks, crossings | pass | pass | S17, S17-x | met (E5: 5 APB inputs without their buffer, 2 slews) |
+| Frozen ports, pins, pin order, outline | no change | no change | sign-off `frozen`, S17 | met |
+| Frozen clock tree | no change but listed | only the 67 listed new sinks | sign-off `frozen`, S17 | met |
+| Frozen placement | no released cell moved or removed but listed | 50 listed removals, no move | sign-off `frozen`, S17 | met (E5: 252 moved) |
+| Cells added | 800 at most | 972 (696 of the update, 276 repair buffers) | sign-off `goals`, S17 | **missed** (`signoff/pending`) |
+| Released cells moved | 0 | 0 | sign-off `goals`, S17 | met |
+| Nets routed again | 1,100 at most | 15,882 | sign-off `goals`, S17 | **missed**: every signal net is routed again |
+| Flat timing across both levels | setup, hold >= 0 | SS func +7.3 / +21.8 ps; FF func +194.1 / +7.8 ps; shift met | `make eco-scripts`, f9125a3 | met |
+| H-tree tap spread | 15 ps at most | 6.83 ps SS, 4.93 ps FF (1.0: 4.95, 4.81) | `make eco-scripts` | met |
+| Insertion, skew | 650 ps, 120 ps at most | 493.1 / 311.3 ps, 112.1 / 73.7 ps | `make eco-scripts` | met |
+| Hold buffers, SLVT share (block) | under 7%, 32% at most | 2.12%, 8.07% | `make eco-scripts` | met |
+| Scan shift, equivalence with the patched RTL | every chain, proof | 40 chains pass; eqcheck exit 0 | `make eco-scripts`, `make eco-equiv` | met |
+| IR | 2.5% at most | command 6.12% / 5.54% (the `tool:` row of 1.0); `make eco-ir-spread` 2.28% / 1.65% (its bad case 2.74%, refused) | S17; `make eco-ir-spread` on S17's power | command open (`tool:`), own check met |
+| Mutants of the ECO bench | 85% all, 70% control | 29 of 30, 19 of 20 (survivors 12 and 93 argued) | S18 (`--only bench,mutants`) | met |
+
+The verdicts of release 1.1's release run are given in the release table above and in the run record of the ECO, section 7.
 
 ## Building and testing
 
@@ -244,10 +249,7 @@ the early sign-off on each placed DEF; proves each routed netlist equal to
 the RTL; shifts every scan chain of the routed netlists; runs the four-state
 reset check; refuses the bad inputs of the project's own checks; and takes
 release 1.1's ECO through the netlist update and the detailed route and runs
-the ECO top's lock, design and bench checks. The ECO bench's mutants are left
-out of CI until their score is known (`signoff/pending`); `make signoff`
-runs them. Other
-targets:
+the ECO top's lock, design, bench and mutants checks. Other targets:
 
 | Target | Result |
 |---|---|
