@@ -310,3 +310,38 @@ by the new sinks on the clock gates' leaves and the tap spread by the
 reroute beside the kept H-tree; both stay within their limits. The new
 flip-flops are not scanned.
 
+7 Release run V3
+================
+
+Release run V3 is ``make -j3 signoff SIGNOFF_FLAGS=--release`` and then
+``make handoff`` on a clean clone of 45a6457 beside the reference lock, in a
+new build folder, with version 1.6d of the sign-off command (00:31 to
+01:52). A first start of it at 00:05 was stopped, since a CI run beside it
+took the machine's memory and the group's whole run was killed; V3 was then
+started again alone in an emptied build folder. It rebuilt the released top
+and the ECO top equal to the working build (``final.def`` SHA-256
+45846498... and f6ca7a21..., the latter layout E8). The verdicts are given
+in the following table.
+
+====================  ============================================================================
+Configuration         Verdict (V3, ``--release``)
+====================  ============================================================================
+``ras_channel_group`` SIGNOFF PASS, 29 items passed
+``ras_stack``         SIGNOFF PASS, 29 items passed
+``ras_top`` (1.0)     FAIL on ir alone (6.12% VDD, 5.54% VSS, the listed 'tool:' row); 29 passed
+``ras_top_ue_limit``  FAIL on ir (the same figures, its 'tool:' row) and goals (cells added 972,
+                      nets routed again 15,882, both listed); 29 passed, frozen, slack, mutants,
+                      DRC, LVS, crossings, levels and record (21 of 21) among them
+====================  ============================================================================
+
+The project's own scripts in V3 gave 20 of 20 figures met on each top:
+the released top as in release 1.0 (flat SS func +14.0 / +24.1 ps, tap
+spread 4.95 ps, skew 78.28 ps at SS), the ECO top as in section 6 (flat SS
+func +7.3 / +21.8 ps, tap spread 6.83 ps, skew 112.09 ps at SS); scan shift
+passed at every level and on the ECO top (40 chains), the reset check
+passed, and eqcheck proved the ECO netlist equal to the patched RTL (exit
+0). ``make ir-spread`` read 2.28% VDD and 1.65% VSS on both tops, and its
+bad case 2.74% (refused). ``make handoff`` wrote the 1.1 views, 16 files
+listed with their SHA-256 in ``build/release/files.txt`` (GDS
+e17eadfb..., netlist 49269ddb...).
+

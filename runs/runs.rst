@@ -214,6 +214,10 @@ S15  f31b420  ECO    E5      ``--release``  cut before its end: frozen,         
                                             electrical, slack, ir failed
 S17  f9125a3  ECO    E8      ``--record``   FAIL: crossings, record; open:       ``eco_ue_limit``
                                             mutants, ir, goals (26 passed)
+V3   45a6457  group  R12     ``--release``  SIGNOFF PASS (29 passed)             ``eco_ue_limit``
+V3   45a6457  stack  R16     ``--release``  SIGNOFF PASS (29 passed)             ``eco_ue_limit``
+V3   45a6457  top    R17     ``--release``  FAIL: ir (6.12% / 5.54%), 29 passed  ``eco_ue_limit``
+V3   45a6457  ECO    E8      ``--release``  FAIL: ir, goals (listed), 29 passed  ``eco_ue_limit``
 ===  =======  =====  ======  =============  ===================================  ===========
 
 S13 repeated the release commands on a clean checkout, in a new build folder,

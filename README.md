@@ -25,11 +25,18 @@ drawn as outlines, since the kit has no layout of them.
 | Release | Commit | `ras_channel_group` | `ras_stack` | `ras_top` | Open |
 |---|---|---|---|---|---|
 | 1.0 | 7f33000 (run V1; repeated by S13 on 7a1773e) | SIGNOFF PASS | SIGNOFF PASS | FAIL on `ir` (a `tool:` row) | top IR by the command; memory views typical only |
-| 1.1 | f31b420 (ECO layout E5; release run V2 not finished) | 1.0's partition, SIGNOFF PASS in S14 | 1.0's partition, SIGNOFF PASS in V2 | ECO top: setup -284.6 ps at SS and the other items of Release 1.1 open | see Release 1.1 |
+| 1.1 | 45a6457 (ECO layout E8; release run V3) | SIGNOFF PASS in V3 (1.0's partition) | SIGNOFF PASS in V3 (1.0's partition) | ECO top: FAIL on `ir` (the `tool:` row) and the goals cells added (972) and nets routed again (15,882); 29 items passed | top IR by the command; two ECO goals; new flip-flops unscanned |
 
 Releases are named by commit; the repository holds no tags.
 
 ## Status
+
+Release 1.1 (commit 45a6457) adds the uncorrectable-count limit interrupt as
+a functional ECO on release 1.0's routed top. Its release run V3 gave
+SIGNOFF PASS at both partitions; the ECO top meets timing, DRC, LVS, its
+frozen table and its bench's mutants, and fails on the top's IR (the
+`tool:` row of 1.0) and on two of its own goals, so it is not signed off
+(see Release 1.1).
 
 Release 1.0 (commit 7f33000) is made from the best routed
 database and is **not signed off**. Release run V1, made from a clean
@@ -233,7 +240,16 @@ section 6).
 | IR | 2.5% at most | command 6.12% / 5.54% (the `tool:` row of 1.0); `make eco-ir-spread` 2.28% / 1.65% (its bad case 2.74%, refused) | S17; `make eco-ir-spread` on S17's power | command open (`tool:`), own check met |
 | Mutants of the ECO bench | 85% all, 70% control | 29 of 30, 19 of 20 (survivors 12 and 93 argued) | S18 (`--only bench,mutants`) | met |
 
-The verdicts of release 1.1's release run are given in the release table above and in the run record of the ECO, section 7.
+Release run V3 (a clean clone of 45a6457, `make -j3 signoff
+SIGNOFF_FLAGS=--release` and `make handoff`, run record of the ECO, section
+7) gave SIGNOFF PASS at both partitions, FAIL on `ir` alone at the released
+top, and FAIL on `ir` and the two listed goals at the ECO top, whose other
+29 items passed; its own scripts met 20 of 20 figures on each top, and
+`make handoff` wrote the 1.1 views. Release 1.1 is therefore **not signed
+off**: its open items are the command's IR of the top (a `tool:` row, with
+`make eco-ir-spread` at 2.28% standing in), the goals cells added and nets
+routed again, and the deviation of `UE_LIMIT_HIT`'s timing stated above.
+The ECO's 67 new flip-flops are not scanned.
 
 ## Building and testing
 
