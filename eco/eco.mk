@@ -153,3 +153,12 @@ eco-scripts: $(ECO_LEVELS)/.made
 # the power of the ECO top's whole run
 eco-ir-spread: $(ECO_LEVELS)/.made $(ECO_SIGNOFF_VIEW)/.made
 	$(MAKE) --no-print-directory ir-spread ir-spread-bad $(ECO_SCRIPT_VARS) SIGNOFF_OUT=$(ECO_SIGNOFF_VIEW)
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO top, drawn as the levels' pictures are
+# ----------------------------------------------------------------------------
+$(ECO_FLOW)/$(ECO_NAME)_routed.png: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def scripts/picture_gds.py
+	$(GDS_PYTHON) scripts/picture_gds.py --gds $< --def $(ECO_FLOW)/final.def --lyt $(GDS_LYT) --out $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/$(ECO_NAME)_routed.png

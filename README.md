@@ -210,6 +210,13 @@ lives in `eco/` (run record `runs/eco_ue_limit.rst`). `make handoff` writes
 the 1.1 views from the ECO database, `make handoff HANDOFF_RELEASE=1.0`
 those of 1.0.
 
+![ECO top of release 1.1](doc/images/ras_top_ue_limit_routed.png)
+
+The picture shows the ECO top (layout E8), drawn by `make eco-picture` with
+`scripts/picture_gds.py` from its merged GDS and routed DEF, in the colours
+of the top's picture above; the ECO's cells are among the top's own cells
+(amber) in the spine channel and the channels between partitions.
+
 Against the change's register table, `UE_LIMIT_HIT` is set one core cycle
 after the count's step, and a step at the edge of a `UE_LIMIT` write is not
 reported. These come from the only compare structure of three laid out that
@@ -283,6 +290,7 @@ the ECO top's lock, design, bench and mutants checks. Other targets:
 | `make signoff` | every level to GDS, the ECO top of release 1.1 included; the partitions' whole sign-off runs and the own scripts on both tops, side by side under `-j`; then the released top's and the ECO top's whole runs (`SIGNOFF_FLAGS=--release` applies the release bars); then the IR with the partitions' current spread on both tops |
 | `make eco-route`, `make eco-repair`, `make eco-gds` | release 1.1's ECO stages on the released top's routed database, in `build/eco/flow/` |
 | `make eco-equiv`, `make eco-scripts`, `make eco-ir-spread` | the ECO netlist against the patched RTL; flat timing, measurements and scan shift of the ECO top; its IR with the partitions' current spread |
+| `make eco-picture` | the ECO top's picture, `build/eco/flow/ras_top_ue_limit_routed.png` |
 | `make ir-spread`, `make ir-spread-bad` | the top's IR with each partition's current spread over its pin crossings, from the whole runs' power; the bad case must fail |
 | `make equiv-LEVEL` | equivalence of the routed netlist with the RTL |
 | `make sim TEST=NAME` | one testbench run in the simulator |
