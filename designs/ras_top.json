@@ -29,7 +29,8 @@
     "rtl/top/ras_error_counters.sv",
     "rtl/top/ras_event_handshake.sv",
     "rtl/top/ras_saturating_counter.sv",
-    "rtl/top/ras_top.sv"
+    "rtl/top/ras_top.sv",
+    "rtl/top/ras_ue_limit.sv"
   ],
   "inc": [],
   "clocks": [

@@ -554,7 +554,7 @@ performed, or was undone by the reset, and an access that ends without error
 was performed. An access pending when the reset begins completes with PSLVERR
 (case R7). The APB-domain registers and ``ras_irq`` are not affected.
 
-In release 1.1 a core reset also clears ``UE_LIMIT`` and ``UE_LIMIT_HIT``
+A core reset also clears ``UE_LIMIT`` and ``UE_LIMIT_HIT``
 (section 7.1) and leaves ``IRQ_STATUS`` as it is. It clears the core side of
 the three event handshakes of section 9, so an event gathered behind a running
 handshake, or one whose request the APB domain has not yet taken, is lost.
@@ -575,13 +575,13 @@ access after the reset completes normally. It waits, if needed, until the core
 half of the bridge is idle, so a write after an APB reset during
 initialization is performed before it completes (cases R7 and S5).
 
-The rest of this section is the behaviour of release 1.1. An event raised
+The rest of this section holds from release 1.1 on. An event raised
 while the APB domain is in reset (a remap or refusal broadcast, or a limit
 event of section 7.1) sets no ``IRQ_STATUS`` bit, neither during the reset nor
 after it. The time of an event is the ``core_clk`` edge at which the top
-registers it, which for a hit is the second edge after the one at which
-``UE_COUNT`` takes the stepped value (section 7.1). Inside the block the APB domain is in reset from the fall of
-``apb_rst_n`` until the second rising edge of ``apb_clk`` after its rise,
+registers it, which for a hit is the edge at which ``UE_COUNT`` takes the
+stepped value (section 7.1). Inside the block the APB domain is in reset from
+the fall of ``apb_rst_n`` until the second rising edge of ``apb_clk`` after its rise,
 which comes 10 to 20 ns after the rise, or one edge later when the rise meets
 an edge. The core side of each event handshake sees that state through a
 two-flop synchronizer on ``core_clk`` (section 9), about two ``core_clk``
@@ -608,7 +608,7 @@ broadcast raised during an APB reset set its bit just after the reset ended.
 -----------
 
 The effect of each reset alone is summarized in the following table. The
-last two rows are the behaviour of release 1.1.
+last two rows hold from release 1.1 on.
 
 =================================================== ============================================ ==============================================
 Item                                                Core reset alone                             APB reset alone
@@ -629,8 +629,9 @@ events in the crossing handshakes                   lost within about 60 ns befo
 The registers are listed in the following table. Addresses are byte
 addresses. Unused bits read 0 and are ignored on writes. A write to a
 read-only register is ignored and completes without error. ``UE_LIMIT``,
-``UE_LIMIT_HIT`` and bit [2] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are new in
-release 1.1.
+``UE_LIMIT_HIT`` and bit [2] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` came with
+release 1.1, and release 2.0 sets ``UE_LIMIT_HIT`` in the cycle of the step
+(section 7.1).
 
 ========== ============================ ====== ====== ========== ====================================================== =========================================================================================
 Address    Name                         Domain Access Reset      Fields                                                 Side effects
@@ -673,20 +674,20 @@ a ``TABLE_CMD`` write naming table 0 with bit [8] set, outside discard mode sect
 7.1 Uncorrectable-count limit
 -----------------------------
 
-Release 1.1 raises an interrupt when the uncorrectable count of a channel
+The block raises an interrupt when the uncorrectable count of a channel
 reaches a limit set by firmware. ``UE_COUNT[c]`` counts the uncorrectable
 statuses of pseudo-channels 2c and 2c+1 and can step by 0, 1 or 2 in one
 cycle. A hit of channel c is the step by which ``UE_COUNT[c]`` reaches or
 passes a non-zero ``UE_LIMIT``, from below the limit to the limit or above
 it, so a step of two from the limit less one to the limit plus one is a hit.
 With ``UE_LIMIT`` at 0 there is no hit. A hit sets ``UE_LIMIT_HIT[c]`` at the
-``core_clk`` edge after the one at which ``UE_COUNT[c]`` takes the stepped
-value, so for one core cycle the count reads at or above the limit while the
-bit still reads 0. Every cycle with at least one hit makes one limit event,
-registered at the edge after that, which sets ``IRQ_STATUS[2]`` through its
-own handshake (section 9). Hits of several channels in one cycle therefore
-set each channel's bit and ``IRQ_STATUS[2]`` once, and ``ras_irq`` follows
-``IRQ_STATUS[2]`` when ``IRQ_ENABLE[2]`` is set.
+``core_clk`` edge at which ``UE_COUNT[c]`` takes the stepped value, so a read
+never sees the count at or above the limit by a step while the bit reads 0.
+Every cycle with at least one hit makes one limit event, registered at that
+same edge, which sets ``IRQ_STATUS[2]`` through its own handshake (section
+9). Hits of several channels in one cycle therefore set each channel's bit
+and ``IRQ_STATUS[2]`` once, and ``ras_irq`` follows ``IRQ_STATUS[2]`` when
+``IRQ_ENABLE[2]`` is set.
 
 A hit is a step of the count, never a comparison alone. A limit written at
 or below a count sets nothing for that channel until the count is cleared. A
@@ -695,34 +696,27 @@ count cleared by a write to ``UE_COUNT[c]`` hits again when it next reaches
 the limit, whether or not ``UE_LIMIT_HIT[c]`` was cleared.
 
 A write to ``UE_LIMIT`` takes effect at the end of the core cycle in which
-the bridge performs it. A step that takes effect at that same edge, so that
-the count and the limit change together, sets no hit in any channel, whether
-it reaches the old limit or the new one, and a count that so reaches or
-passes the new limit is not reported later either, because it is already at
-or above it. Steps at earlier edges are judged against the old limit and at
-later edges against the new one. This is a limitation of release 1.1.
-Firmware that writes ``UE_LIMIT`` while statuses arrive can compare each
-``UE_COUNT`` with the new limit after the write to find such a channel.
-
-Both the one-cycle delay of the bit and this limitation come from the unit's
-compare, which takes each count as it stands and keeps the result of the
-cycle before in a flop per channel. A compare of the count's next value, or
-two equality compares a channel, gave the bit in the cycle of the step but
-missed setup or did not route in the released top (ECO record of release 1.1).
+the bridge performs it. Every step is judged against the limit in force
+during the cycle that ends at the step's edge. A step that takes effect at
+the edge of a ``UE_LIMIT`` write is therefore judged against the limit
+before the write, and steps at later edges against the new one. A step that
+so reaches the old limit is a hit. A step that reaches only the new limit is
+no hit, and since the count is then at or above the new limit, it makes no
+later hit either until the count is cleared.
 
 The outcomes when a hit meets another change are given in the following
-table. The step takes effect at edge n, and the hit sets the bit at edge
-n+1. The ``IRQ_STATUS`` write falls in the ``apb_clk`` cycle in which the
+table. The step takes effect at edge n, and the hit sets the bit at the same
+edge n. The ``IRQ_STATUS`` write falls in the ``apb_clk`` cycle in which the
 limit event sets the bit.
 
 ================================================================= =====================================================
 Change                                                            Outcome
 ================================================================= =====================================================
-``UE_LIMIT_HIT`` write with bit c set, taking effect at edge n+1  bit c stays set, the set wins
-``UE_LIMIT_HIT`` write with bit c set, taking effect at edge n    bit c is cleared, then set by the hit
+``UE_LIMIT_HIT`` write with bit c set, taking effect at edge n    bit c stays set, the set wins
+``UE_LIMIT_HIT`` write with bit c set, taking effect at edge n+1  bit c is set at edge n, then cleared
 ``IRQ_STATUS`` write with bit [2] set, as the limit event sets it bit [2] stays set, the set wins
-``UE_LIMIT`` write taking effect at edge n                        no hit, the step is not reported (limitation above)
-``UE_LIMIT`` write taking effect at edge n+1 or later             the step is judged against the limit before the write
+``UE_LIMIT`` write taking effect at edge n                        the step is judged against the limit before the write
+``UE_LIMIT`` write taking effect at edge n-1 or earlier           the step is judged against the written limit
 ``UE_COUNT[c]`` write taking effect at edge n                     the count is 0, no hit
 ================================================================= =====================================================
 
@@ -757,6 +751,12 @@ given, marks its spare used in its bank's free mask, marks its slot used, sets
 the error-map bit of its original row and broadcasts a remap, whose old
 physical row is the original row (specification, section 6.6). It writes no
 event-log word. A remap write with the valid bit clear is ignored.
+
+While ``test_mode`` is 1 the stack's macros are disabled (specification,
+section 3), and a ``TABLE_CMD`` write still completes without error. A table
+write then changes no word. A table read reads no word, and
+``TABLE_RDATA_LO`` and ``TABLE_RDATA_HI`` take the word that the table's
+macro gave at its last read, not the word at ``TABLE_INDEX``.
 
 Remap writes are accepted only in discard mode (``STATUS[1]`` = 1). Outside
 it, a ``TABLE_CMD`` write naming the remap table with the write bit completes
@@ -843,7 +843,7 @@ until it has seen it idle, and the APB half sends no request until busy and
 acknowledge are both low. The core domain's reset state is synchronized into
 the APB domain for the PSLVERR rule of section 6.1.
 
-Each remap or refusal broadcast, and in release 1.1 each limit event
+Each remap or refusal broadcast, and each limit event
 (section 7.1), is carried into the APB domain, where it sets its
 ``IRQ_STATUS`` bit, by a four-phase level handshake of its own, not by a
 toggle, so a reset of either domain alone cannot show an event that did not
@@ -854,7 +854,7 @@ and the core side drops the request when it sees the acknowledge through two
 the handshake is idle again. Events of one kind that arrive while its
 handshake is busy are gathered into one more setting of the bit.
 
-In release 1.1 the core side of each of the three handshakes also takes the
+The core side of each of the three handshakes also takes the
 APB domain's reset state through a two-flop synchronizer on ``core_clk``.
 While that copy is high, the core side launches no request and drops its
 events, new and gathered alike. The APB side acknowledges every request that

@@ -167,6 +167,8 @@ package ras_pkg;
   localparam logic [11:0] REG_REMAP_COUNT    = 12'h140;
   localparam logic [11:0] REG_REFUSAL_COUNT  = 12'h144;
   localparam logic [11:0] REG_REPEAT_COUNT   = 12'h148;
+  localparam logic [11:0] REG_UE_LIMIT       = 12'h150;
+  localparam logic [11:0] REG_UE_LIMIT_HIT   = 12'h154;
   localparam logic [11:0] REG_UE_COUNT       = 12'h200;
   localparam logic [11:0] REG_CE_COUNT       = 12'h240;
 

@@ -71,8 +71,16 @@ model = ["rtl/macros/fakeram7_256x34.sv"]
 scheme = "synchroniser"
 from   = ["u_bridge_apb.request", "u_bridge_core.acknowledge", "u_bridge_core.busy", "u_bridge_core.reset_state",
           "u_refusal_crossing.acknowledge", "u_refusal_crossing.request",
-          "u_remap_crossing.acknowledge", "u_remap_crossing.request"]
-reason = "request, acknowledge, busy and reset-state levels of the APB bridge and the two event handshakes, each taken through a two-flop synchronizer (specification, section 12)"
+          "u_remap_crossing.acknowledge", "u_remap_crossing.request",
+          "u_limit_crossing.acknowledge", "u_limit_crossing.request"]
+reason = "request, acknowledge, busy and reset-state levels of the APB bridge and the three event handshakes, each taken through a two-flop synchronizer (specification, section 12)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset_sync.stage2"]
+to     = ["u_refusal_crossing.u_reset_state_sync.stage1", "u_remap_crossing.u_reset_state_sync.stage1",
+          "u_limit_crossing.u_reset_state_sync.stage1"]
+reason = "the APB domain's reset state, taken into the core side of each event handshake through a two-flop synchronizer, so that events raised during an APB reset are dropped (interface, section 6.2)"
 
 [[crossing]]
 scheme = "reset"

@@ -68,7 +68,7 @@ module ras_bridge_apb
                  || paddr == REG_TABLE_WDATA_HI || paddr == REG_TABLE_CMD
                  || paddr == REG_TABLE_RDATA_LO || paddr == REG_TABLE_RDATA_HI
                  || paddr == REG_REMAP_COUNT || paddr == REG_REFUSAL_COUNT
-                 || paddr == REG_REPEAT_COUNT
+                 || paddr == REG_REPEAT_COUNT || paddr == REG_UE_LIMIT || paddr == REG_UE_LIMIT_HIT
                  || (paddr[11:6] == REG_UE_COUNT[11:6] && paddr[1:0] == 2'b00)
                  || (paddr[11:6] == REG_CE_COUNT[11:6] && paddr[1:0] == 2'b00);
   end

@@ -18,6 +18,7 @@ module ras_error_counters
   input  logic [NUM_CHANNELS-1:0] ce_clear,
 
   output logic [15:0]             ue_count [NUM_CHANNELS],
+  output logic [NUM_PC-1:0]       ue_step,
   output logic [15:0]             ce_count [NUM_CHANNELS],
   output logic [15:0]             remap_count,
   output logic [15:0]             refusal_count,
@@ -64,6 +65,9 @@ module ras_error_counters
       .count     (ce_count[c])
     );
   end
+
+  // The limit's compare sees each step in the cycle before it is counted
+  assign ue_step = ue_pulse_q;
 
   // Broadcast counters
   assign remap_event   = bcast_valid_q & (bcast_kind_q == BC_REMAP);

@@ -342,12 +342,17 @@ module ras_top
   logic [15:0]             remap_count;
   logic [15:0]             refusal_count;
   logic [15:0]             repeat_count;
+  logic [NUM_PC-1:0]       ue_step;
   logic [NUM_CHANNELS-1:0] ue_clear;
   logic [NUM_CHANNELS-1:0] ce_clear;
   logic                    remap_event;
   logic                    refusal_event;
   logic                    apb_remap_event;
   logic                    apb_refusal_event;
+  logic [31:0]             regs_rdata;
+  logic [31:0]             limit_rdata;
+  logic                    limit_event;
+  logic                    apb_limit_event;
 
   ras_core_regs u_core_regs (
     .clk             (core_clk),
@@ -357,7 +362,7 @@ module ras_top
     .access_address  (access_address),
     .access_wdata    (access_wdata),
     .access_done     (access_done),
-    .access_rdata    (access_rdata),
+    .access_rdata    (regs_rdata),
     .access_error    (access_error),
     .spine_enable    (spine_enable),
     .spine_discard   (spine_discard),
@@ -390,12 +395,39 @@ module ras_top
     .ue_clear      (ue_clear),
     .ce_clear      (ce_clear),
     .ue_count      (ue_count),
+    .ue_step       (ue_step),
     .ce_count      (ce_count),
     .remap_count   (remap_count),
     .refusal_count (refusal_count),
     .repeat_count  (repeat_count),
     .remap_event   (remap_event),
     .refusal_event (refusal_event)
+  );
+
+  // Uncorrectable-count limit; its registers are read beside the others
+  ras_ue_limit u_ue_limit (
+    .clk            (core_clk),
+    .reset          (core_reset),
+    .access_start   (access_start),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_wdata   (access_wdata),
+    .ue_count       (ue_count),
+    .ue_step        (ue_step),
+    .ue_clear       (ue_clear),
+    .access_rdata   (limit_rdata),
+    .hit_event      (limit_event)
+  );
+
+  assign access_rdata = regs_rdata | limit_rdata;
+
+  ras_event_handshake u_limit_crossing (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .core_event (limit_event),
+    .apb_clk    (apb_clk),
+    .apb_reset  (apb_reset),
+    .apb_event  (apb_limit_event)
   );
 
   ras_event_handshake u_refusal_crossing (
@@ -421,10 +453,11 @@ module ras_top
     .reset         (apb_reset),
     .write         (local_write),
     .address       (apb_paddr),
-    .wdata         (apb_pwdata[1:0]),
+    .wdata         (apb_pwdata[2:0]),
     .rdata         (local_rdata),
     .refusal_event (apb_refusal_event),
     .remap_event   (apb_remap_event),
+    .limit_event   (apb_limit_event),
     .irq           (ras_irq)
   );
 
