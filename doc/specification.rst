@@ -19,12 +19,14 @@ command clock of 9.6 Gb/s HBM3E. It holds about 281,000 cells at synthesis
 and 72 SRAM macros. The ports, field layouts and registers are specified in the
 interface, and the notes for chip integration in the integration notes.
 
-Release 1.1 adds an interrupt on the uncorrectable count of a channel
-(interface, section 7.1). It was made as a functional ECO on the routed
-database of release 1.0's top. The new cells are placed in the spine channel
-beside the error counters with the released cells kept in place, and the
-signal nets are routed again. The partitions are unchanged. The figures of
-this specification are those of release 1.0 unless they name release 1.1.
+Release 1.1 added an interrupt on the uncorrectable count of a channel
+(interface, section 7.1) as a functional ECO on the routed database of release
+1.0's top. Release 2.0 is a respin of the top with that change in its RTL, a
+hit reported in the cycle of the count's step, full scan, spare cells at every
+level for metal-only changes, and a spine channel planned with room for
+change (section 9). The partitions keep the RTL of release 1.0 and are laid
+out again only to take their spare cells. The figures of this specification
+are those of release 2.0 unless they name an earlier release.
 
 2 Levels and units
 ==================
@@ -106,21 +108,28 @@ core reset (256 cycles), and a register port for table access. The top holds
 the APB bridge and registers, the error counters, the reset synchronizers and
 pipeline, and the spine wiring between the partitions.
 
-In release 1.1 the top also holds the limit unit ``ras_ue_limit`` with the
-registers ``UE_LIMIT`` and ``UE_LIMIT_HIT``. The unit compares each channel's
-``UE_COUNT`` as it stands with the limit, one 16-bit compare per channel, and
-a flop per channel holds the compare of the cycle before. A hit is a channel
-at or above a non-zero limit that was below it a cycle earlier, so it is
-known from flops one cycle after the count's step, and ``UE_LIMIT_HIT`` is
-set one edge after the count. The flags are set by a core reset. In the
-cycle after a ``UE_LIMIT`` write the flags still hold the old limit's view,
-so the unit sets no hit in that cycle and loads the flags against the new
-limit, which gives the limitation of the interface, section 7.1. The OR of
-the cycle's hits is registered as the limit event, which drives a
-third event handshake into the APB domain, beside those of
-the remap and refusal broadcasts, which sets ``IRQ_STATUS[2]``. The unit's
-read data is ORed into that of the other core-domain registers, and its
-selects are registered from the held address as theirs are.
+The top also holds the limit unit ``ras_ue_limit`` with the registers
+``UE_LIMIT`` and ``UE_LIMIT_HIT``. A count steps by at most two a cycle, so a
+step reaches the limit only from the limit less one or less two. The unit
+registers both values beside the limit when ``UE_LIMIT`` is written, and a hit
+of channel c is a step of one or two with ``UE_COUNT[c]`` equal to the limit
+less one, or a step of two with it equal to the limit less two (for a limit
+of 2 or more), with a non-zero limit and no clear of the count in that cycle.
+The steps come from the error counters' input registers, so the hit needs two
+16-bit equality compares on flops a channel and is known in the cycle of the
+step. ``UE_LIMIT_HIT[c]`` is therefore set at the edge at which the count
+takes the stepped value, and a step at the edge of a ``UE_LIMIT`` write is
+judged against the limit in force before that edge. The OR of the cycle's hits
+is registered at the same edge as the limit event, which drives a third event
+handshake into the APB domain, beside those of the remap and refusal
+broadcasts, and sets ``IRQ_STATUS[2]``. The unit's read data is ORed into that
+of the other core-domain registers, and its selects are registered from the
+held address as theirs are.
+
+Release 1.1's unit kept the compare of the cycle before in a flop a channel,
+so its bit was set one edge after the count, and a step at the edge of a
+``UE_LIMIT`` write was not reported. The equality compares were tried there
+and missed setup or did not route in the full spine of release 1.0's top.
 
 3 Memories
 ==========
@@ -503,7 +512,7 @@ to a core-domain register that finds the core domain in reset completes with
 PSLVERR, by the rule of the interface, section 6.1, and an access pending when
 the reset begins completes with PSLVERR and is withdrawn through the bridge's
 handshake. The APB domain, its registers and the
-interrupt are not affected. In release 1.1 a core reset also clears
+interrupt are not affected. A core reset also clears
 ``UE_LIMIT``, ``UE_LIMIT_HIT`` and the core side of each event handshake, so
 an event not yet taken by the APB domain is lost (interface, section 6.1).
 
@@ -524,7 +533,7 @@ until both the busy and the acknowledge levels of the core half, synchronized,
 are low, so an access that the core half still holds is finished before the
 next one starts.
 
-In release 1.1 the core side of each event handshake takes the APB domain's
+The core side of each event handshake takes the APB domain's
 reset state through a two-flop synchronizer on ``core_clk`` and drops its
 events, new and gathered, while it sees the state high. The handshake's APB
 side has no reset and acknowledges every request that it sees, also during
@@ -539,7 +548,7 @@ its reset, so such a broadcast set its bit once the reset ended.
 9.1 Outline and order
 ---------------------
 
-The block is a strip of 923.2 x 147.96 um (6.24 to 1) between the HBM3E
+The block is a strip of 938.7 x 151.2 um (6.21 to 1) between the HBM3E
 controller and PHY on its south side and the NoC on its north side. The
 partitions stand in one row, ``u_group0``, ``u_group1``, ``u_stack``,
 ``u_group2``, ``u_group3`` from west to east, all in R0, so that every group
@@ -574,31 +583,40 @@ margins and is rounded up to the 0.432 um x step. A group is then 28,100 um2
 and the stack 9,700 um2, against the specification's 28,400 and 9,800 um2.
 
 The block's length is the five partitions, the four plain channels and the
-two end margins, each 4.32 um: 4 x 206.496 + 71.280 + 6 x 4.32 = 923.184 um.
-For a ratio of 6.2 to 6.8 the height must lie between 135.8 and 148.9 um, so
-the two strips share at most 12.8 um. Their heights follow from what they
-hold, and the south strip keeps the partitions' origins on the 2.16 um y
-step.
+two end margins of 4.32 um. The height is the south strip, the partition
+height and the spine channel. In release 1.0 the channels were 4.32 um and
+the spine 7.56 um, for 923.184 x 147.96 um. Release 2.0 widens both so that
+the spine has room for a change of the top (section 9.6), within the
+specification's 142,000 um2 and a ratio of 6.2 to 6.8. A taller spine needs a
+longer block for the ratio, and the channels take the length.
+
+============= ========== ========== ================== ========= =====
+Release       Spine      Channels   Die                Area      Ratio
+============= ========== ========== ================== ========= =====
+1.0 and 1.1   7.56 um    4.32 um    923.184 x 147.96   136,594   6.24
+2.0           10.80 um   8.208 um   938.736 x 151.20   141,937   6.21
+============= ========== ========== ================== ========= =====
+
+The spine height of 10.80 um is five times the 2.16 um y step. For the ratio
+of 6.2 the block must then be at least 937.44 um long, so each channel is at
+least 7.88 um, which the 0.432 um x step rounds to 8.208 um. A spine of 11.88
+um would need 9.94 um channels and 144,000 um2, over the limit.
 
 - The south strip is 4.32 um. Its rows, 2.70 um once the 0.54 um core margin
   and the partitions' 1.08 um halo are taken off, hold the port buffers of
-  the 3,200 scheduler pins, about 330 um2 in 2,490 um2 of rows. A 2.16 um
+  the 3,200 scheduler pins, about 330 um2 in 2,530 um2 of rows. A 2.16 um
   strip had no rows left after the halo.
-- The spine channel is 7.56 um. Its 22 rows hold the top's own logic, about
-  1,350 um2 in the routed top of run R11 without its hold buffers, the
-  buffers of the 3,712 NoC pins, and the H-tree, in 5,480 um2 of rows. The
-  logic is not spread evenly: in run R11, 787 um2 of it stood within 50 um
-  of the center, where the new spine has 594 um2 of rows, so part of it is
-  placed up to 100 um further out, where the APB and register paths have
-  several nanoseconds to spare. The horizontal wires along the spine
-  (section 9.4), about 180 past an inner group, run on M4, with 157 tracks in
-  7.56 um, and on M6, whose 118 tracks there lose about 21 to the power
-  straps, and on M6 over the partitions.
+- The spine channel is 10.80 um. Its 34 rows hold the top's own logic, the
+  buffers of the 3,712 NoC pins, the H-tree and the top's spare cells, in
+  about 8,600 um2 of rows, against 5,480 um2 in the 7.56 um spine of release
+  1.0. The top's own cells take about 2,030 um2 in all (trial layout T20b).
+- Each channel of 8.208 um holds 6.05 um of rows beside the halos, about
+  820 um2 each, for buffers of the paths that cross it.
 
-The block is then 923.184 x 147.96 um, 136,594 um2 against the
-specification's 142,000 um2, at a ratio of 6.24. The floorplan script
+The block is then 938.736 x 151.20 um, 141,937 um2 against the
+specification's 142,000 um2, at a ratio of 6.21. The floorplan script
 derives the partitions' widths from their netlists and the block's outline
-from the partitions' abstracts.
+from the partitions' abstracts and the strip settings.
 
 9.3 Placement inside the partitions
 -----------------------------------
@@ -650,6 +668,37 @@ routing congestion before the top is placed.
 
 Partitions route signals on M1 to M5, and the top routes on M1 to M7. M6 and
 M7 also carry the H-tree, and M8 and M9 carry power.
+
+9.6 Spine tracks
+----------------
+
+The spine channel carries the wires between the partitions' spine pins at the
+centres of their north edges: each group's event uplink (46 pins) and
+counter increments (16) to the stack and the top, the stack's broadcast (61)
+to every group and the top, the register port between the top and the stack
+(about 150), and the resets, enables and scan. Past the inner groups it also
+carries the outer groups' wires, and across its height the NoC ports' wires
+from the block's north edge to the partitions, with the port buffers in its
+rows. Release 1.1 showed that a change of the top could not be routed with
+only the changed nets in the spine of release 1.0.
+
+The share of a layer's tracks in use in a region is the signal wire on that
+layer inside the region, times the layer's track pitch, over the region's
+area less that of the supply straps on the layer. The spine is the strip from
+the partitions' north edge to the core's north edge over the block's length.
+After detailed routing the share must be 80% at most on each of M3 to M7, so
+that a change of the size of release 1.1 finds a fifth of the tracks free,
+and M2 is reported. ``make measure-summary`` checks it (``spine_tracks``).
+
+The figures of the released top and of the 2.0 outline are given in the
+following table (record of the spine tracks).
+
+SPINE_TABLE
+
+The taller spine gives M4 225 tracks and M6 168, less those under its two
+M6 straps, against 157 and 97 in release 1.0. The long buses can also run on
+M6 over the partitions, between the top's straps, where the partitions route
+no signal.
 
 10 Power
 ========
@@ -752,8 +801,8 @@ Every clock-domain crossing and both asynchronous resets are bounded by
 ``set_max_delay -ignore_clock_latency`` of 0.833 ns with ``set_false_path
 -hold``. The crossings are the bridge's request, acknowledge and busy levels,
 the copied access and its read data, the core reset state, the request and
-acknowledge levels of the event handshakes, the APB reset state that release
-1.1 synchronizes into each of them, and the paths from ``core_rst_n`` and ``apb_rst_n`` into their
+acknowledge levels of the event handshakes, the APB reset state synchronized
+into each of them, and the paths from ``core_rst_n`` and ``apb_rst_n`` into their
 synchronizers. Each is sampled only behind a two-flop synchronizer or while
 held stable by the handshake, so hold does not apply, and the bound keeps the
 skew of a bus within one core cycle.

@@ -16,10 +16,10 @@
 # from their ports.
 set partition_order  {u_group0 u_group1 u_stack u_group2 u_group3}
 set partition_height 136.080
-set channel_width    4.320
+set channel_width    8.208
 set edge_margin      4.320
 set south_margin     4.320
-set spine_height     7.560
+set spine_height     10.800
 set core_margin      0.540
 set routing_layers   M2-M7
 
