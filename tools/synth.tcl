@@ -50,17 +50,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# A functional ECO takes no new clock gates, since the routed clock tree has
-# no branch for their gated clocks, and may aim for more setup margin, since
-# its new cells are placed into a routed spine
-if {[setting SYNTH_CLOCK_GATING 1]} {
-    set gating_options [list -cells $clock_gate]
-    # Registers that keep their enable multiplexer (patterns as u.q)
-    if {[info exists ::env(SYNTH_CLOCK_GATING_EXCEPT)] && $::env(SYNTH_CLOCK_GATING_EXCEPT) ne ""} {
-        lappend gating_options -except $::env(SYNTH_CLOCK_GATING_EXCEPT)
-    }
-    set_clock_gating {*}$gating_options
-}
+set_clock_gating -cells $clock_gate
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -77,13 +67,6 @@ link_design $top
 # ----------------------------------------------------------------------------
 set SIGNOFF_MODE [setting SIGNOFF_MODE func]
 read_sdc -read_dir /opt/signoff $sdc_file
-if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)]} {
-    set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [all_clocks]
-}
-# Path constraints of a functional ECO, read after the level's constraints
-if {[info exists ::env(SYNTH_EXTRA_SDC)] && $::env(SYNTH_EXTRA_SDC) ne ""} {
-    read_sdc -read_dir /opt/signoff $::env(SYNTH_EXTRA_SDC)
-}
 
 # ----------------------------------------------------------------------------
 # Synthesis
