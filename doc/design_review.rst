@@ -687,9 +687,12 @@ the following table. A case marked agrees works as written.
        acknowledges no longer load the APB reset's shift-mode bypass. The
        layout steps of the change's ECO were not read.
      - minor
-     - The layout ECO is to place and stitch the new cells, and the
-       floorplan check and scan simulation are to be run on it.
-     - open, |floorplan| and scan simulation of the ECO
+     - Not done in release 1.1, whose ECO kept the chains of release 1.0
+       and left the new flip-flops unscanned (ECO record). Release 2.0
+       lays the top out afresh from RTL that holds the change, and the
+       flow's scan swap and stitching take every new flip-flop into a
+       chain.
+     - chains and lengths in the 2.0 scan record
    * - L16
      - The final compare of L14, reasoned from the patch. A hit sets
        ``UE_LIMIT_HIT[c]`` one core cycle after the edge at which the count

@@ -11,7 +11,10 @@ change was made as a functional ECO on the routed database of release 1.0's
 top (``build/flow/ras_top/9_eco.odb`` of commit 7f33000's flow, rebuilt
 equal by run S14). The partitions, their GDS, abstracts and timing views
 are those of release 1.0. The released RTL, bench, constraints and flow are
-unchanged; the change is kept in ``eco/``:
+unchanged; the change is kept in ``eco/`` of commit 45a6457, whose tree
+``make release-1.1`` extracts and rebuilds. Release 2.0 holds the change in
+its RTL and carries no ``eco/``. The stage's files are given in the
+following table.
 
 =========================  ====================================================================
 File                       Contents
@@ -196,7 +199,7 @@ core-domain skew SS, FF        108.4, 70.7 ps        120 ps at most      met
 block hold buffers             2.12%                 under 7%            met
 block SLVT share               8.20%                 32% at most         met
 scan shift, 40 chains          pass                  every chain         met
-ECO netlist against patched    eqcheck exit 0        proof               met
+ECO netlist against patched    proved equal          proof               met
 RTL
 =============================  ====================  ==================  ======
 
@@ -300,7 +303,7 @@ core-domain skew SS, FF        112.1, 73.7 ps        120 ps at most      met
 block hold buffers             2.12%                 under 7%            met
 block SLVT share               8.07%                 32% at most         met
 scan shift, 40 chains          pass                  every chain         met
-ECO netlist against patched    eqcheck exit 0        proof               met
+ECO netlist against patched    proved equal          proof               met
 RTL
 =============================  ====================  ==================  ======
 
@@ -339,9 +342,9 @@ the released top as in release 1.0 (flat SS func +14.0 / +24.1 ps, tap
 spread 4.95 ps, skew 78.28 ps at SS), the ECO top as in section 6 (flat SS
 func +7.3 / +21.8 ps, tap spread 6.83 ps, skew 112.09 ps at SS); scan shift
 passed at every level and on the ECO top (40 chains), the reset check
-passed, and eqcheck proved the ECO netlist equal to the patched RTL (exit
-0). ``make ir-spread`` read 2.28% VDD and 1.65% VSS on both tops, and its
-bad case 2.74% (refused). ``make handoff`` wrote the 1.1 views, 16 files
+passed, and the equivalence checker proved the ECO netlist equal to the
+patched RTL. ``make ir-spread`` read 2.28% VDD and 1.65% VSS on both tops,
+and its bad case 2.74% (refused). ``make handoff`` wrote the 1.1 views, 16 files
 listed with their SHA-256 in ``build/release/files.txt`` (GDS
 e17eadfb..., netlist 49269ddb...).
 

@@ -22,12 +22,20 @@ channel that holds the top's own logic and the H-tree, with the 4.32 um
 strip of the scheduler ports' buffers along the south edge. The memories are
 drawn as outlines, since the kit has no layout of them.
 
-| Release | Commit | `ras_channel_group` | `ras_stack` | `ras_top` | Open |
-|---|---|---|---|---|---|
-| 1.0 | 7f33000 (run V1; repeated by S13 on 7a1773e) | SIGNOFF PASS | SIGNOFF PASS | FAIL on `ir` (a `tool:` row) | top IR by the command; memory views typical only |
-| 1.1 | 45a6457 (ECO layout E8; release run V3) | SIGNOFF PASS in V3 (1.0's partition) | SIGNOFF PASS in V3 (1.0's partition) | ECO top: FAIL on `ir` (the `tool:` row) and the goals cells added (972) and nets routed again (15,882); 29 items passed | top IR by the command; two ECO goals; new flip-flops unscanned |
+| Release | Commit | Rebuilt by | `ras_channel_group` | `ras_stack` | `ras_top` | Open |
+|---|---|---|---|---|---|---|
+| 1.0 | 7f33000 (run V1; repeated by S13 on 7a1773e) | `make release-1.0` | SIGNOFF PASS | SIGNOFF PASS | FAIL on `ir` (a `tool:` row) | top IR by the command; memory views typical only |
+| 1.1 | 45a6457 (ECO layout E8; release run V3) | `make release-1.1` | SIGNOFF PASS in V3 (1.0's partition) | SIGNOFF PASS in V3 (1.0's partition) | ECO top: FAIL on `ir` (the `tool:` row) and the goals cells added (972) and nets routed again (15,882); 29 items passed | top IR by the command; two ECO goals; new flip-flops unscanned |
 
 Releases are named by commit; the repository holds no tags.
+`make release-VERSION` extracts the release's commit into
+`build/release/VERSION/tree` and runs that tree's own
+`make -j3 signoff SIGNOFF_FLAGS=--release` and `make handoff` there, as the release runs did,
+with the tree's build folder inside it and the logs beside it. A rebuild
+takes about as long as its release run (V3: 81 minutes) and most of the
+machine's memory, so one release is rebuilt at a time. The extracted tree
+does not stand beside the reference lock, so its `lock` item is not
+applicable, as in run V2.
 
 ## Status
 
@@ -176,9 +184,10 @@ without reset by `make reset-sim-bad`).
 ## Release 1.0
 
 Release 1.0 is commit 7f33000, from which release run V1 was made on a clean checkout: `make -j3 signoff SIGNOFF_FLAGS=--release`, then
-`make handoff` (run record `runs/release.rst`). This README, the release
-record and the stand-in IR check came in later commits, which change no
-input of the layouts.
+`make handoff` (run record `runs/release.rst`). `make release-1.0` runs the
+same commands on a tree of that commit. This README, the release record and
+the stand-in IR check came in later commits, which change no input of the
+layouts.
 
 - Contents: the RTL (frozen at bb8da78), the constraints, the flow from
   synthesis to the merged GDS, the testbench, the protocol models, and the
@@ -206,13 +215,15 @@ after the reset, against the interface's reset section (design review, L4
 and L5). It was made as a functional ECO on the routed database of release
 1.0's top, with the partitions, their GDS and their views unchanged; the
 released RTL, bench, constraints and flow are unchanged, and the change
-lives in `eco/` (run record `runs/eco_ue_limit.rst`). `make handoff` writes
-the 1.1 views from the ECO database, `make handoff HANDOFF_RELEASE=1.0`
-those of 1.0.
+was kept as an ECO stage in `eco/` (run record `runs/eco_ue_limit.rst`).
+That stage lives at commit 45a6457 and is rebuilt by `make release-1.1`,
+whose whole sign-off takes the ECO top through it and whose `make handoff`
+writes the 1.1 views from the ECO database. Release 2.0 holds the change in
+its RTL and has no ECO stage.
 
 ![ECO top of release 1.1](doc/images/ras_top_ue_limit_routed.png)
 
-The picture shows the ECO top (layout E8), drawn by `make eco-picture` with
+The picture shows the ECO top (layout E8), drawn with
 `scripts/picture_gds.py` from its merged GDS and routed DEF, in the colours
 of the top's picture above; the ECO's cells are among the top's own cells
 (amber) in the spine channel and the channels between partitions.
@@ -224,8 +235,9 @@ routed in the released spine (interface, section 7.1; review, L16).
 
 The ECO top's own targets and the top's targets on the ECO database are
 given in the following table (layout E8, built by the ECO stage of commit
-f9125a3 and unchanged since; whole run S17 and the runs of the ECO record,
-section 6).
+f9125a3 and unchanged up to 45a6457; whole run S17 and the runs of the ECO
+record, section 6). The `make eco-*` targets named in it are those of
+45a6457.
 
 | Target | Bar | ECO top | From | Status |
 |---|---|---|---|---|
@@ -236,14 +248,14 @@ section 6).
 | Frozen ports, pins, pin order, outline | no change | no change | sign-off `frozen`, S17 | met |
 | Frozen clock tree | no change but listed | only the 67 listed new sinks | sign-off `frozen`, S17 | met |
 | Frozen placement | no released cell moved or removed but listed | 50 listed removals, no move | sign-off `frozen`, S17 | met (E5: 252 moved) |
-| Cells added | 800 at most | 972 (696 of the update, 276 repair buffers) | sign-off `goals`, S17 | **missed** (`signoff/pending`) |
+| Cells added | 800 at most | 972 (696 of the update, 276 repair buffers) | sign-off `goals`, S17 | **missed** (`signoff/pending` of 45a6457) |
 | Released cells moved | 0 | 0 | sign-off `goals`, S17 | met |
 | Nets routed again | 1,100 at most | 15,882 | sign-off `goals`, S17 | **missed**: every signal net is routed again |
 | Flat timing across both levels | setup, hold >= 0 | SS func +7.3 / +21.8 ps; FF func +194.1 / +7.8 ps; shift met | `make eco-scripts`, f9125a3 | met |
 | H-tree tap spread | 15 ps at most | 6.83 ps SS, 4.93 ps FF (1.0: 4.95, 4.81) | `make eco-scripts` | met |
 | Insertion, skew | 650 ps, 120 ps at most | 493.1 / 311.3 ps, 112.1 / 73.7 ps | `make eco-scripts` | met |
 | Hold buffers, SLVT share (block) | under 7%, 32% at most | 2.12%, 8.07% | `make eco-scripts` | met |
-| Scan shift, equivalence with the patched RTL | every chain, proof | 40 chains pass; eqcheck exit 0 | `make eco-scripts`, `make eco-equiv` | met |
+| Scan shift, equivalence with the patched RTL | every chain, proof | 40 chains pass; proved equal by the equivalence checker | `make eco-scripts`, `make eco-equiv` | met |
 | IR | 2.5% at most | command 6.12% / 5.54% (the `tool:` row of 1.0); `make eco-ir-spread` 2.28% / 1.65% (its bad case 2.74%, refused) | S17; `make eco-ir-spread` on S17's power | command open (`tool:`), own check met |
 | Mutants of the ECO bench | 85% all, 70% control | 29 of 30, 19 of 20 (survivors 12 and 93 argued) | S18 (`--only bench,mutants`) | met |
 
@@ -256,7 +268,8 @@ top, and FAIL on `ir` and the two listed goals at the ECO top, whose other
 off**: its open items are the command's IR of the top (a `tool:` row, with
 `make eco-ir-spread` at 2.28% standing in), the goals cells added and nets
 routed again, and the deviation of `UE_LIMIT_HIT`'s timing stated above.
-The ECO's 67 new flip-flops are not scanned.
+The ECO's 67 new flip-flops are not scanned; release 2.0, laid out afresh
+from RTL that holds the change, takes every flip-flop into its chains.
 
 ## Building and testing
 
@@ -270,9 +283,8 @@ the repair on extracted parasitics; holds each placed level to the floorplan
 and scan targets and each routed level to its slack, DRC and routing; runs
 the early sign-off on each placed DEF; proves each routed netlist equal to
 the RTL; shifts every scan chain of the routed netlists; runs the four-state
-reset check; refuses the bad inputs of the project's own checks; and takes
-release 1.1's ECO through the netlist update and the detailed route and runs
-the ECO top's lock, design, bench and mutants checks. Other targets:
+reset check; and refuses the bad inputs of the project's own checks. Other
+targets:
 
 | Target | Result |
 |---|---|
@@ -286,11 +298,10 @@ the ECO top's lock, design, bench and mutants checks. Other targets:
 | `make model-check`, `make hold-classes` | the partitions' models against flat timing at SS and FF, the top's hold buffers by path |
 | `make bump-sources` | the chip's bump feed points in the top's sign-off configuration, from its routed DEF |
 | `make scan-sim-LEVEL`, `make reset-sim` | scan shift through every chain, four-state reset check |
-| `make handoff` | the hand-off views in `build/release/`, of release 1.1 (`HANDOFF_RELEASE=1.0` for 1.0's) |
-| `make signoff` | every level to GDS, the ECO top of release 1.1 included; the partitions' whole sign-off runs and the own scripts on both tops, side by side under `-j`; then the released top's and the ECO top's whole runs (`SIGNOFF_FLAGS=--release` applies the release bars); then the IR with the partitions' current spread on both tops |
-| `make eco-route`, `make eco-repair`, `make eco-gds` | release 1.1's ECO stages on the released top's routed database, in `build/eco/flow/` |
-| `make eco-equiv`, `make eco-scripts`, `make eco-ir-spread` | the ECO netlist against the patched RTL; flat timing, measurements and scan shift of the ECO top; its IR with the partitions' current spread |
-| `make eco-picture` | the ECO top's picture, `build/eco/flow/ras_top_ue_limit_routed.png` |
+| `make handoff` | the hand-off views in `build/release/` |
+| `make signoff` | every level to GDS; the partitions' whole sign-off runs and the own scripts, side by side under `-j`; then the top's whole run (`SIGNOFF_FLAGS=--release` applies the release bars); then the top's IR with the partitions' current spread |
+| `make release-1.0`, `make release-1.1` | an earlier release rebuilt from its own commit in `build/release/VERSION/tree`, with its whole sign-off under the release bars and its hand-off (logs in `build/release/VERSION/`) |
+| `make release-1.0-tree`, `make release-1.1-tree` | the release's tree alone, extracted once |
 | `make ir-spread`, `make ir-spread-bad` | the top's IR with each partition's current spread over its pin crossings, from the whole runs' power; the bad case must fail |
 | `make equiv-LEVEL` | equivalence of the routed netlist with the RTL |
 | `make sim TEST=NAME` | one testbench run in the simulator |
