@@ -78,6 +78,14 @@ $(eval $(call measure_check,$(FLAT_TOP),channel_width,channels --def $(call meas
 $(eval $(call measure_check,$(FLAT_TOP),block_slvt_share,slvt --def $(call measure_def,$(FLAT_TOP)) \
   $(call check_lefs,$(FLAT_TOP)) $(foreach level,$(PARTITIONS),--partition-def $(level)=$(call measure_def,$(level)))))
 
+# Routing tracks in use in the spine channel after detailed routing, judged
+# on the worst of M3 to M7. The channels' figures and the spine's bus classes
+# go to a report beside the record.
+MEASURE_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(eval $(call measure_check,$(FLAT_TOP),spine_tracks,spine-tracks --def $(FLOW_BUILD)/$(FLAT_TOP)/final.def \
+  --lef $(MEASURE_TECH_LEF) $(call check_lefs,$(FLAT_TOP)) --layers M2-M7 --judged M3-M7 --limit 80 \
+  --report $(MEASURE_BUILD)/$(FLAT_TOP).spine_tracks.rpt))
+
 # Clock figures from the functional sessions, flat timing from every session;
 # all wait for the four sessions, which run one at a time to keep to the
 # thread count
@@ -113,6 +121,8 @@ measure-summary:
 # Bad inputs
 # ----------------------------------------------------------------------------
 # A missed target must exit 1, and an input that cannot be read must exit 2
+spine_case_lefs = --lef $(MEASURE_CASES)/routing.lef --lef $(MEASURE_CASES)/cells.lef
+
 measure-bad:
 	$(MEASURE) utilization --def $(MEASURE_CASES)/partition.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
 	$(MEASURE) slvt --def $(MEASURE_CASES)/partition.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
@@ -127,6 +137,10 @@ measure-bad:
 	  --partition-def ras_channel_group=$(MEASURE_CASES)/partition.def; test $$? -eq 2
 	$(MEASURE) skew --arrivals $(MEASURE_CASES)/garbled_arrival.txt; test $$? -eq 2
 	$(MEASURE) taps --arrivals $(MEASURE_CASES)/missing_arrival.txt; test $$? -eq 2
+	$(MEASURE) spine-tracks --def $(MEASURE_CASES)/spine.def $(spine_case_lefs); test $$? -eq 1
+	$(MEASURE) spine-tracks --def $(MEASURE_CASES)/spine_untracked.def $(spine_case_lefs); test $$? -eq 2
+	$(MEASURE) spine-tracks --def $(MEASURE_CASES)/truncated.def $(spine_case_lefs); test $$? -eq 2
+	$(MEASURE) spine-tracks --def $(MEASURE_CASES)/missing.def $(spine_case_lefs); test $$? -eq 2
 
 .PHONY: measure-bad
 
