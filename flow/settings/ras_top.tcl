@@ -25,6 +25,15 @@ set routing_layers   M2-M7
 
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The top's cells fill about a sixth of its rows. At the common density the
+# placer packed the error counters and core registers above the channel
+# beside the stack, where they took three quarters of the spine's M6 tracks
+# (trial layout T20b); a lower target spreads them along the spine.
+set place_density    0.40
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 set macro_halo_x     1.080
