@@ -8,9 +8,35 @@ source $flow_dir/scan_util.tcl
 # ----------------------------------------------------------------------------
 # Scan cells by clock domain
 # ----------------------------------------------------------------------------
+# A flop without a scan twin shifts through the multiplexer that drives its
+# D, and the input that the swap left open there is its scan input
+proc scan_input {inst} {
+  set iterm [$inst findITerm SI]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set open {}
+  foreach driver [[iterm_net $inst D] getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] eq "NULL"} {
+        lappend open $input
+      }
+    }
+  }
+  if {[llength $open] != 1} {
+    error "flop [$inst getName] has no scan multiplexer in front of D"
+  }
+  return [lindex $open 0]
+}
+
 set domains {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  set master_name [[$inst getMaster] getName]
+  if {![string match SDFH* $master_name]
+      && !([string match DFF* $master_name] && [matches_any [$inst getName] $scan_mux_pattern])} {
     continue
   }
   set source [clock_source [iterm_net $inst CLK]]
@@ -158,7 +184,7 @@ set order [open $out_dir/scan_chains.order w]
 foreach {bit domain chain} $chains {
   set previous [port_net "$scan_in_port\[$bit\]"]
   foreach inst $chain {
-    [$inst findITerm SI] connect $previous
+    [scan_input $inst] connect $previous
     set previous [output_net $inst]
     puts $order "$bit [$inst getName]"
   }

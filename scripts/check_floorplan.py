@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -359,7 +360,7 @@ def check_pins(level, layout, failures):
                            f"pin {name} at x {pin['x']}, not at the centre of the north edge")
 
 
-def check_scan(level, layout, report_path, failures):
+def check_scan(level, layout, settings, report_path, failures):
     if not failures.check(os.path.exists(report_path), f"no stitching report {report_path}"):
         return
     chains = {}
@@ -382,16 +383,30 @@ def check_scan(level, layout, report_path, failures):
     expected = {bit for bits in CHAINS[level].values() for bit in bits}
     failures.check(set(chains) == expected, f"chains {sorted(chains)}, the specification wants {sorted(expected)}")
 
-    # The layout itself: every scan cell's SI on a net, scan_in and scan_out joined
+    # The layout itself: every scan cell's SI on a net, every other flip-flop
+    # behind a scan multiplexer, scan_in and scan_out joined
     scan_cells = {name for name, component in layout["components"].items()
                   if (component.get("master") or "").startswith("SDFH")}
+    flops = {name for name, component in layout["components"].items()
+             if (component.get("master") or "").startswith("DFF")}
+    mux_patterns = settings.get("scan_mux_pattern", "").split()
+    mux_flops = {name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in mux_patterns)}
+    failures.check(flops == mux_flops, f"{len(flops - mux_flops)} plain flip-flops in the layout, "
+                   f"such as {sorted(flops - mux_flops)[:3]}")
+    # The swap names each multiplexer after its flop
     stitched = set()
+    muxes = {}
     for net, terms in layout["nets"].items():
         for inst, pin in terms:
             if pin == "SI":
                 stitched.add(inst)
+            if pin == "D" and inst in mux_flops and (f"{inst}_scan_mux", "Y") in terms:
+                muxes[f"{inst}_scan_mux"] = inst
     failures.check(scan_cells, "no scan cells in the layout")
     failures.check(scan_cells <= stitched, f"{len(scan_cells - stitched)} scan cells have no scan input")
+    failures.check(set(muxes.values()) == mux_flops,
+                   f"{len(mux_flops - set(muxes.values()))} flip-flops without a scan twin have no multiplexer on D")
+    scan_cells |= mux_flops
     failures.check(sum(chain[0] for chain in chains.values()) == len(scan_cells),
                    f"chain lengths add up to {sum(chain[0] for chain in chains.values())}, "
                    f"the layout holds {len(scan_cells)} scan cells")
@@ -415,6 +430,8 @@ def check_scan(level, layout, report_path, failures):
             return False
         for inst, pin in layout["nets"][net]:
             if pin == wanted and inst in scan_cells:
+                return True
+            if wanted == "SI" and inst in muxes and pin != "Y":
                 return True
             master = layout["components"].get(inst, {}).get("master") or ""
             if master.startswith(("BUF", "HB")) and pin in ("A", "Y"):
@@ -461,7 +478,7 @@ def main():
     if args.level == "ras_top":
         check_top_partitions(layout, sizes, failures)
     check_pins(args.level, layout, failures)
-    check_scan(args.level, layout, args.scan_report, failures)
+    check_scan(args.level, layout, settings, args.scan_report, failures)
 
     for item in failures.items[:40]:
         print(f"check_floorplan: {item}")

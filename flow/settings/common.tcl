@@ -103,9 +103,15 @@ set scan_out_buffer     BUFx4_ASAP7_75t_R
 set clock_gate_pattern  ICG*
 set clock_gate_test_pin SE
 
-# Reset synchronizer flops stay out of the chains, and no chain ends on the
-# first stage of a two-flop synchronizer
-set scan_exclude_pattern   {*_reset_sync.*}
+# The reset synchronizers' flops have an asynchronous clear and no scan twin.
+# They keep their cells and shift through a multiplexer in front of D, built
+# in the flop's threshold voltage. Test mode holds their clear inactive.
+set scan_mux_pattern       {*_reset_sync.*}
+set scan_mux_cell          AO22x1
+set scan_mux_tied_cell     OR2x2
+set scan_enable_inverter   INVx1
+
+# No chain ends on the first stage of a two-flop synchronizer
 set sync_first_pattern     {*_sync.stage1*}
 
 # ----------------------------------------------------------------------------
