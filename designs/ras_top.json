@@ -75,10 +75,10 @@
       "+test=retire_b",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=registers",
+      "+test=registers,ue_limit",
       "+test=entries",
       "+test=completion",
-      "+test=survivors"
+      "+test=survivors,ue_limit_saturate"
     ]
   },
   "spec": "doc/specification.rst",
