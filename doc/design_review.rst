@@ -700,8 +700,102 @@ the following table. A case marked agrees works as written.
        effect at the edge at which a ``UE_LIMIT`` write takes effect sets no
        hit, then or later.
      - minor
-     - Accepted and documented in the interface, section 7.1, as a
-       deviation from the change's register table, which asks for the bit
-       in the cycle of the step. Both come from the compare that the ECO
-       layout could route and time.
-     - |ue_limit|
+     - Accepted in release 1.1 as a documented deviation. Release 2.0
+       takes the compare of L14 (the registered limit less one and less
+       two, two equality compares a channel) into the RTL, so the bit is
+       set at the edge of the step and a step at the edge of a
+       ``UE_LIMIT`` write is judged against the limit before it
+       (interface, section 7.1, without a deviation).
+     - |ue_limit|, exact-cycle cases of the 2.0 bench
+
+6 Release 2.0 plan
+==================
+
+The plan of release 2.0 was reviewed before its layout by a reviewer who had
+no part in it: the fold-in of the limit unit and the hit's exact cycle, the
+scan of the new and the synchronizers' flip-flops, the spare-cell scheme and
+the spine's outline and track budget. The requirements, the specification
+(sections 1, 2, 9, 11 and 13), the interface (sections 6, 7 and 9), the top's
+RTL, the floorplan settings and scripts and the locked limits were read. The
+reviewer compared the counters and the limit unit with a reference model in
+Verilator (400,000 random cycles, 2,602 hits, no mismatch), timed the hit
+path flat on the trial layouts, parsed the trial layouts' routing and ran
+the floorplan check and a static check of unclocked registers on a trial
+layout with one spare added. The outline arithmetic, the pin counts, the
+timing budgets, the clock figures, the partitions' utilization with spares
+and the reset and handshake rules were found to hold. The findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Case worked and finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - The spine target judged as the mean over the whole spine passes on
+       release 1.0's spine (layout R17: 48.2% on M6), in which release
+       1.1's change did not route with only its own nets, and even its
+       fullest span reads 79.2% (M6 above the stack). Neither figure
+       rejects the known-bad layout.
+     - major
+     - The check judges every span along the spine as well as the whole
+       channel, at the specification's 80%. Since R17's fullest span still
+       meets 80%, the plan adds a rehearsal on the routed 2.0 top, which
+       routes the nets of the limit unit and its handshake again alone. Not
+       yet run.
+     - ``make measure-summary`` (``spine_tracks``); rehearsal open
+   * - N2
+     - The spare mix cannot meet its own count rule. 164 of release 1.1's
+       696 cells are of 29 kinds outside the mix (AO21 37, AO22 20, AO331
+       19 and more), the 276 repair buffers of that change are not counted,
+       and the 696 cells were of three threshold voltages, which a metal
+       change cannot alter.
+     - minor
+     - Open: each kind outside the mix is to be mapped to one or two mix
+       cells, buffers counted by drive from the repair, and the mix given
+       more than one threshold voltage. The spares are not yet in the
+       layouts.
+     - spare-cell record, open
+   * - N3
+     - The floorplan and scan check counts every SDFH cell as a chain cell,
+       so one spare scan flip-flop makes it fail (1,283 chain cells against
+       1,284), and the four multiplexed synchronizer flip-flops break it the
+       other way.
+     - minor
+     - The check counts multiplexed flip-flops with their multiplexers and
+       fails on a plain flip-flop. Leaving spare flip-flops out goes in
+       with the spares.
+     - ``make check-floorplan-*``, ``tests/cases/floorplan_bad``
+   * - N4
+     - A spare flip-flop with its clock pin tied low is an unclocked
+       register: a static check of a trial layout with one such spare
+       reports one unclocked pin. The sign-off command's constrained check
+       may then fail with about 67 of them at the top.
+     - minor
+     - Open: to be checked with the command's constrained and clocks items
+       on the first layout with spares; if it fails, each spare flip-flop's
+       clock goes to a near leaf of the tree with its inputs tied.
+     - open
+   * - N5
+     - The track figures of the specification, section 9.6, were wrong: the
+       spine has four M6 straps, not two, it is 10.26 um high from the
+       partitions to the core's edge, and the formula differed from the
+       measure script's.
+     - minor
+     - Corrected from the measured counts (M4 214 tracks, M6 160 less 28
+       under the straps), with the script's formula.
+     - specification, section 9.6
+   * - N6
+     - Interface 7.1 said that a read never sees the count at or above the
+       limit by a step while the bit reads 0. A write of 10 at the edge at
+       which a count of 9 steps to 10, with the limit 0 before, leaves the
+       count at the new limit and the bit at 0.
+     - minor
+     - The sentence names the limit in force, and firmware reads the counts
+       after a limit write.
+     - interface, section 7.1
+

@@ -682,7 +682,8 @@ passes a non-zero ``UE_LIMIT``, from below the limit to the limit or above
 it, so a step of two from the limit less one to the limit plus one is a hit.
 With ``UE_LIMIT`` at 0 there is no hit. A hit sets ``UE_LIMIT_HIT[c]`` at the
 ``core_clk`` edge at which ``UE_COUNT[c]`` takes the stepped value, so a read
-never sees the count at or above the limit by a step while the bit reads 0.
+never sees the count brought to or above the limit in force by a step while
+the bit reads 0.
 Every cycle with at least one hit makes one limit event, registered at that
 same edge, which sets ``IRQ_STATUS[2]`` through its own handshake (section
 9). Hits of several channels in one cycle therefore set each channel's bit
@@ -702,7 +703,9 @@ the edge of a ``UE_LIMIT`` write is therefore judged against the limit
 before the write, and steps at later edges against the new one. A step that
 so reaches the old limit is a hit. A step that reaches only the new limit is
 no hit, and since the count is then at or above the new limit, it makes no
-later hit either until the count is cleared.
+later hit either until the count is cleared. Firmware that writes
+``UE_LIMIT`` while statuses arrive reads each ``UE_COUNT`` after the write to
+find such a channel.
 
 The outcomes when a hit meets another change are given in the following
 table. The step takes effect at edge n, and the hit sets the bit at the same

@@ -682,23 +682,34 @@ from the block's north edge to the partitions, with the port buffers in its
 rows. Release 1.1 showed that a change of the top could not be routed with
 only the changed nets in the spine of release 1.0.
 
-The share of a layer's tracks in use in a region is the signal wire on that
-layer inside the region, times the layer's track pitch, over the region's
-area less that of the supply straps on the layer. The spine is the strip from
-the partitions' north edge to the core's north edge over the block's length.
-After detailed routing the share must be 80% at most on each of M3 to M7, so
-that a change of the size of release 1.1 finds a fifth of the tracks free,
-and M2 is reported. ``make measure-summary`` checks it (``spine_tracks``).
+The share of a layer's tracks in use in a region is the length of its signal
+wires on that layer inside the region, each counted with the tracks that its
+rule takes (four for the H-tree's wide wires), over the free length of the
+layer's tracks there, which leaves out every track closer to a supply strap
+than the rule's spacing. Vias are not counted. The spine is the strip from the
+partitions' north edge to the core's north edge over the block's length, cut
+at the partitions' edges into spans. After detailed routing the share must be
+80% at most on each of M3 to M7, over the whole spine and in every span, and
+M2 is reported. ``make measure-summary`` checks it (``spine_tracks``).
 
 The figures of the released top and of the 2.0 outline are given in the
 following table (record of the spine tracks).
 
-SPINE_TABLE
+=========================== ======== ========== ========== ============= ==========================
+Layout                      Spine    M4 tracks  M6 tracks  Whole spine   Fullest span
+=========================== ======== ========== ========== ============= ==========================
+R17 (release 1.0)           7.02 um  146        110 (89)   48.2% (M6)    79.2% (M6, above the stack)
+T20c (2.0 outline, trial)   10.26 um 214        160 (132)  36.1% (M6)    64.7% (M4, above the stack)
+=========================== ======== ========== ========== ============= ==========================
 
-The taller spine gives M4 225 tracks and M6 168, less those under its two
-M6 straps, against 157 and 97 in release 1.0. The long buses can also run on
-M6 over the partitions, between the top's straps, where the partitions route
-no signal.
+The M6 counts in brackets leave out the tracks under the M6 straps. R17's
+fullest span meets the bar just, and it is the spine in which release 1.1's
+change did not route with only its own nets. The bar is therefore backed by a
+rehearsal on the 2.0 top: the nets of the limit unit and its handshake are
+routed again alone on the routed database (record of the spine tracks). The
+long buses can also run on M6 over the partitions, between the top's straps,
+where the partitions route no signal, but the router takes them there only
+where the spine is full.
 
 10 Power
 ========

@@ -1133,11 +1133,13 @@ def measure_spine_tracks(args):
 
     spine = {name: figures["spine", name] for name in names}
     worst = max(judged, key=lambda name: spine[name]["share"])
-    met = spine[worst]["share"] <= args.limit
     listing = ", ".join(f"{name} {spine[name]['share']:.1f}" for name in names)
 
     peak = max(((region_name, name) for region_name, _ in spans for name in judged if (region_name, name) in figures),
                key=lambda item: figures[item]["share"])
+    # Every span along the spine is judged too, since the mean over the whole
+    # channel hides a full centre
+    met = spine[worst]["share"] <= args.limit and figures[peak]["share"] <= args.limit
 
     if args.report:
         box = spine[names[0]]["box"]
@@ -1185,8 +1187,9 @@ def measure_spine_tracks(args):
     extra = [(f"{key}_{name}", f"{spine[name]['share']:.1f}%",
               "judged in the worst" if name in judged else "reported", "reported", path) for name in names]
     extra.append((f"{key}_peak", f"{figures[peak]['share']:.1f}%",
-                  f"reported, {peak[1]} {peak[0].removeprefix('spine ')}", "reported", path))
-    return (f"{spine[worst]['share']:.1f}%", f"{args.limit:g}% at most on {args.judged}", met,
+                  f"{args.limit:g}% at most in every span, {peak[1]} {peak[0].removeprefix('spine ')}",
+                  "met" if figures[peak]["share"] <= args.limit else "missed", path))
+    return (f"{spine[worst]['share']:.1f}%", f"{args.limit:g}% at most on {args.judged}, in every span too", met,
             f"spine tracks {layout['design']} worst {spine[worst]['share']:.1f}% on {worst} ({listing} %; "
             f"{figures[peak]['share']:.1f}% on {peak[1]} {peak[0].removeprefix('spine ')})", extra)
 

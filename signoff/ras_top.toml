@@ -106,6 +106,20 @@ to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
 modes  = ["func"]
 reason = "APB reset, asserted at once and released through the two-flop synchronizer"
 
+# Synthesis builds the APB domain's reset select, test_mode ? ~apb_rst_n :
+# ~stage2, as one OA222 whose consensus term keeps a structural path from the
+# pin past the case analysis of test_mode
+[[crossing]]
+scheme = "other"
+from   = ["apb_rst_n"]
+to     = ["u_apb_regs.irq", "u_apb_regs.irq_enable", "u_apb_regs.irq_status", "u_bridge_apb.local_pending",
+          "u_bridge_apb.request", "u_bridge_apb.request_address", "u_bridge_apb.request_wdata",
+          "u_bridge_apb.request_write", "u_bridge_apb.response_data", "u_bridge_apb.response_error",
+          "u_bridge_apb.state", "u_limit_crossing.u_reset_state_sync.stage1",
+          "u_refusal_crossing.u_reset_state_sync.stage1", "u_remap_crossing.u_reset_state_sync.stage1"]
+modes  = ["func"]
+reason = "the synchronous reset of the APB domain's registers is test_mode ? ~apb_rst_n : ~stage2 in the RTL, and the routed netlist is proved equal to it (equivalence); the gate's third term, apb_rst_n OR the synchronizer's term, is absorbed by the synchronizer's term when test_mode is 0, so in the func mode apb_rst_n reaches these registers only through the two-flop reset synchronizer"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge_apb.request_write", "u_bridge_apb.request_wdata", "u_bridge_apb.request_address"]
