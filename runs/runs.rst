@@ -125,7 +125,17 @@ R15   e211caf                           top    repair        +6.8    0        +8
 R16   ba58a78                           stack  repair        +30.4   0        +9.9     0         0    1,248     partition_ir
 R16   ba58a78                           top    repair        -1.7    -1.7     +8.4     0         1    --        port_window
 R17   47ee3c6                           top    repair        +13.9   0        +8.8     0         0    1,822     port_window
+T20a  fdff3b8                           top    detail route  --      --       --       0         --   --        spine_tracks
+T20b  b8bf722                           top    repair        +3.9    0        +7.9     0         0    2,026     spine_tracks
+T20c  cf3ef73                           top    repair        +11.0   0        +6.4     0         0    --        spine_tracks
+T20d  30c6fb1                           top    repair        +7.1    0        +9.7     0         0    --        scan
 ====  ================================  =====  ============  ======  =======  =======  ========  ===  ========  ================
+
+T20a is the 2.0 RTL on release 1.0's outline: the router left 58,818 markers,
+most on M6 over the north edge of ``u_group1``. T20b to T20d are on the 2.0
+outline (spine 10.80 um, channels 8.208 um), T20c and T20d with the top's
+placement density at 0.40 and T20d with the reset synchronizers on the
+chains.
 
 R9 is the top of e23fc53 on the partitions of R6, with its repair stage run
 once more by hand after the hook of ea7d17c was added; make would have run

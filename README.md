@@ -39,6 +39,21 @@ applicable, as in run V2.
 
 ## Status
 
+Release 2.0 is being built on main and has no release commit yet. Its top
+RTL holds the uncorrectable-count limit of release 1.1, with
+`UE_LIMIT_HIT` set at the edge of the count's step (interface, section 7.1),
+and its bench holds every case of the released and the ECO benches. The top
+is laid out afresh on a new outline, 938.736 x 151.20 um (141,937 um2, ratio
+6.21), with a 10.80 um spine and 8.208 um channels (specification, section
+9). Every flip-flop of every level is on a scan chain, the reset
+synchronizers' ones included. On layout T20d the top routes with 0 markers,
+setup +7.1 ps and hold +9.7 ps in the flow's repair stage, and the spine uses
+at most 36.1% of its tracks on any layer (64.7% in its fullest span) against
+the specification's 80% (`runs/spine_tracks.rst`). Spare cells, the
+rehearsal of a change on the routed top, the 2.0 mutant run and the release
+run are still to come, and the 2.0 figures have not been through a whole
+sign-off run.
+
 Release 1.1 (commit 45a6457) adds the uncorrectable-count limit interrupt as
 a functional ECO on release 1.0's routed top. Its release run V3 gave
 SIGNOFF PASS at both partitions; the ECO top meets timing, DRC, LVS, its
