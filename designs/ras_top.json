@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 110,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -331,3 +331,148 @@ check's count the runs took 56 s together at the top, 52 s at the channel
 group and 60 s at the stack, of which the survivors run took 20 s to 22 s.
 The check notes that runs over 40 s together slow the gate-level and mutant
 checks. The gate-level check was not run with the new bench.
+
+7 Release 2.0 top
+=================
+
+Release 2.0 holds the uncorrectable-count limit in its RTL, and the top's
+testbench holds every case of release 1.1's ECO bench. The cases follow the
+limit of release 2.0 (interface, section 7.1): ``UE_LIMIT_HIT[c]`` is set at
+the edge at which ``UE_COUNT[c]`` takes the stepped value, a set wins over a
+clear at that edge, and a step at the edge of a ``UE_LIMIT`` write is judged
+against the limit before the write. Every expectation of release 1.1's bit
+one edge late, and of the step lost at a ``UE_LIMIT`` write, was changed to
+that outcome. The runs below were made on the RTL of fdff3b8, unchanged
+since, with the bench of this record's commit.
+
+7.1 Run list
+------------
+
+The sign-off command's bench check takes at most twelve runs, and the
+released list and the ECO's two runs make fourteen. A run may therefore name
+several tests, separated by commas, and the bench resets both domains before
+each test after the first, so that each test starts as after start-up. The
+runs are listed in the following table, with their lengths in the bench
+check of ``signoff run signoff/ras_top.toml --only lock,design,bench -j 4
+--out /var/cache/srirangam/tb_bench``.
+
+=====================================  =============  ==========
+Run                                    Core cycles    Verilator
+=====================================  =============  ==========
+``+test=workload``                     4,589          4.2 s
+``+test=latency``                      1,960          1.6 s
+``+test=random +seed=1``               5,252          4.3 s
+``+test=random +seed=2``               5,276          4.9 s
+``+test=retire_a``                     4,037          3.7 s
+``+test=retire_b``                     4,304          3.3 s
+``+test=reset_core``                   5,016          4.3 s
+``+test=reset_apb``                    4,364          3.3 s
+``+test=registers,ue_limit``           54,760         38.2 s
+``+test=entries``                      14,553         10.3 s
+``+test=completion``                   3,881          3.0 s
+``+test=survivors,ue_limit_saturate``  64,352         43.6 s
+=====================================  =============  ==========
+
+The runs took 125 s together in that check, on a machine shared with other
+runs, and 105 s and 108 s in two earlier checks of the same bench. The
+saturation test alone needs about 49,000 cycles, because status ready admits
+four uncorrectable statuses of a channel in three cycles. The stray statuses
+of the survivors run therefore moved into ``ue_limit_saturate``, whose
+statuses now carry both error bits, so that every ``UE_COUNT`` and
+``CE_COUNT`` is read one below saturation and at it. The writes beside held
+rows, which release 1.1 had copied into ``retire_a``, run once, in the
+survivors run. Release 1.0's bench took 68 s in the same check.
+
+7.2 Cases of the limit's edges
+------------------------------
+
+The edges part of ``ue_limit`` places one stray uncorrectable status of
+channel 13 at an offset, in core cycles, from the first core edge after the
+APB edge that samples an access's setup phase. It first finds the offset
+whose step meets a write, as the one at which a clear of ``UE_COUNT`` leaves
+the count at 0 with no hit (interface, section 7.1), while the offsets before
+and after it leave a hit. That offset, 0 in both simulators, places the
+following cases.
+
+* A clear of ``UE_LIMIT_HIT`` one edge after a hit clears the bit, and a clear
+  at the hit's edge leaves it set.
+* ``UE_LIMIT`` lowered from 1 to 0, or raised from 3 to 5, at the edge of a
+  step onto the old limit gives a hit. A step one edge later is judged
+  against the new limit. Raised to 5, the count then hits again when it
+  reaches 5.
+* A step that reaches only the new limit at the write's edge (1 to 3 with
+  the count at 2, and 5 to 1 with the count at 0) is no hit, and the next
+  step is none either.
+* Reads against a step. The status is moved in single core cycles, from one
+  before to one after the meeting offset, under a read of ``UE_COUNT[13]``
+  and, separately, under a read of ``UE_LIMIT_HIT``. The last offset whose
+  step the count read returns must be the last whose hit the bit read
+  returns. Both were 0.
+
+7.3 The cases against mutant copies
+-----------------------------------
+
+Three copies of the RTL were built outside the repository, each with one
+change in ``ras_ue_limit.sv``, and the edges test (``+test=ue_limit_edges``)
+was run on each in Verilator, with the flags of the bench check, and in the
+simulator. Both gave the same failures, listed below. The same test passes
+on the RTL in both.
+
+=======================================  ==============  ===================================================================
+Change                                   Checks failed   Failing case
+=======================================  ==============  ===================================================================
+hit flags and limit event set one edge   3               ``UE_LIMIT_HIT`` clear one edge after the step leaves the bit set;
+later, through one more flop                             reads with the status at offset 0: ``UE_COUNT`` shows the step,
+                                                         ``UE_LIMIT_HIT`` does not
+no hit at the edge of a ``UE_LIMIT``     4               ``UE_LIMIT`` from 1 to 0 and from 3 to 5 at the step's edge:
+write, as in release 1.1                                 hit 0, expected 1
+a clear of ``UE_LIMIT_HIT`` wins over    2               ``UE_LIMIT_HIT`` clear at the hit's edge: bit 0, expected 1
+a set at the same edge
+=======================================  ==============  ===================================================================
+
+Some lines of the reports follow.
+
+::
+
+    ERROR ... UE_LIMIT_HIT clear and a hit -1 cycles from it (status in cycle 1624): bit 1, expected 0
+    ERROR ... reads with the status 0 core cycles from the write's edge: UE_COUNT shows the step, UE_LIMIT_HIT does not show the hit
+    ERROR ... UE_LIMIT written from 3 to 5 and a step to 3 0 cycles from it (status in cycle 11120): hit 0, expected 1
+    ERROR ... UE_LIMIT_HIT clear and a hit 0 cycles from it (status in cycle 2057): bit 0, expected 1
+
+7.4 Mutant check
+----------------
+
+The check was run as ``signoff run signoff/ras_top.toml --only
+lock,design,bench,mutants -j 4 --out /var/cache/srirangam/tb_mutants`` and
+took 1,921 s. Its scores are compared with those of release 1.0's bench on
+the released RTL (section 6) in the following table.
+
+==================================  =====================  =====================
+Bench and RTL                       All modules (bar 85%)  Control (bar 70%)
+==================================  =====================  =====================
+release 1.0                         90%, 27 of 30          95%, 19 of 20
+release 2.0                         96.7%, 29 of 30        95%, 19 of 20
+==================================  =====================  =====================
+
+The draw holds three mutants of the limit's logic, all caught by
+``registers,ue_limit``: 14 (``ras_ue_limit.sv:77``, the compare of a step of
+one stuck at 1), 20 (the first flop of the limit handshake's APB-reset
+synchronizer stuck at 0) and 22 (the handshake's flag of a gathered event
+inverted). The mutations of section 6.2 that the draw holds again (here 29,
+90, 94 and 97) are caught by ``survivors,ue_limit_saturate``. The two survivors are those of section 6.3,
+and neither changes a pin in a way that the interface specifies.
+
+======  ===  =========================================================  ==============================================================================
+Level   No.  Place                                                      Reason
+======  ===  =========================================================  ==============================================================================
+top     12   ``ras_bridge_apb.sv:135``, psel of local_read              Without psel the response register takes the local read data in idle cycles
+                                                                        with a local read address still on the bus, where it would take 0. The setup
+                                                                        edge of every access loads the register as before, so ``apb_prdata`` differs
+                                                                        only while ``apb_psel`` is low, where APB defines no read data.
+top     93   ``ras_core_regs.sv:140``, 'table_busy && table_read'       TABLE_RDATA is also loaded at the done pulse of a table write, with the value
+             stuck at 1 in the load of table_rdata                      it already holds, by the reasoning of section 6.3. The stack still loads
+                                                                        ``spine_reg_rdata`` only at the decision of a table read
+                                                                        (``ras_stack.sv:658``). This is reasoned, not proved.
+======  ===  =========================================================  ==============================================================================
+
+The coverage and gate-level checks were not run with this bench.

@@ -4501,8 +4501,7 @@ module ras_tb;
                        lim_last_sent[pcs[0]], lim_last_sent[pcs[i]]));
   endtask
 
-  // Counts of every channel to one value, both pseudo-channels of a channel sending, each
-  // with a second status queued so that no cycle of status ready goes unused
+  // Counts of every channel to one value, both pseudo-channels of a channel sending
   task automatic lim_send_all(input int value);
     int need [NUM_CHANNELS];
     int left;
@@ -4511,7 +4510,7 @@ module ras_tb;
     do begin
       left = 0;
       for (int p = 0; p < NUM_PC; p++)
-        while (need[p / 2] > 0 && sq[p].size() < 2) begin
+        if (need[p / 2] > 0 && sq[p].size() == 0) begin
           lim_push(p, cyc);
           need[p / 2]--;
         end
@@ -5315,6 +5314,7 @@ module ras_tb;
         fail("model: hit after a limit written at or below the count");
       lim_check_irq(below ? "limit written below the count" : "limit written at the count");
     end
+
     // A step onto the old limit at the write's edge is a hit, also when the limit is lowered
     // to none or raised. Raised from 3 to 5, the count then stands at 3 below the new limit, so
     // two more steps hit again.
@@ -5332,7 +5332,7 @@ module ras_tb;
       if (hit != passed_expect[i])
         fail($sformatf("UE_LIMIT written from 3 to 5 and a step to 3 %0d cycles from it (status in cycle %0d): hit %0d, expected %0d",
                        offsets[i] - meet, lim_trial_taken, hit, passed_expect[i]));
-      if (hit)
+      if (lim_hit[ch])
         lim_wr(REG_LIMIT_HIT, 32'(1 << ch));
       lim_send(ch, 1, 1'b0);
       if (lim_hit[ch])
