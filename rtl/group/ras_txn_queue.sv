@@ -212,6 +212,14 @@ module ras_txn_queue
   logic [D-1:0]           enter_hit;
   logic [D-1:0]           mark;
   logic [HOLD_ROWS-1:0]   new_hits;
+  logic [D-1:0]           waiting;
+  logic [D-1:0]           remark;
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      waiting[i] = |replay_row_q[i];
+    end
+  end
 
   assign enter_serve    = ~bc_redirect & (held_valid_q | enter_valid);
   assign enter_deferred = enter_valid & (bc_redirect | held_valid_q);
@@ -285,6 +293,9 @@ module ras_txn_queue
       // read that still owes a status of an earlier generation is not marked
       // again and completes with its current command, so it owes at most one.
       mark[i]      = bc_hit[i] & issued_q[i] & ~op_q[i] & ~owed_q[i] & ~current[i];
+      // A read still waiting for the reissue of an earlier broadcast of its
+      // row joins the replay of this one with its generation as it is
+      remark[i]    = bc_hit[i] & waiting[i];
     end
     for (int h = 0; h < HOLD_ROWS; h++) begin
       new_hits[h] = hold_active[h] & (hold_bank[h] == new_bank_q) & (hold_row[h] == new_row_q);
@@ -293,7 +304,7 @@ module ras_txn_queue
 
   // Left without the status term for timing: a row whose only replay
   // completes in the match cycle leaves the hold one cycle later
-  assign mark_any = |(bc_hit & issued_q & ~op_q & ~owed_q);
+  assign mark_any = |(bc_hit & ((issued_q & ~op_q & ~owed_q) | waiting));
 
   always_comb begin
     replay_pending = '0;
@@ -475,7 +486,7 @@ module ras_txn_queue
         // Replay marking
         if (allocate[i] || load_entry[i]) begin
           replay_row_q[i] <= '0;
-        end else if (mark[i]) begin
+        end else if (mark[i] || remark[i]) begin
           replay_row_q[i] <= bc_hold_row;
         end
 
@@ -492,7 +503,9 @@ module ras_txn_queue
           mask_next = mask_next | serve_onehot;
         end
         mask_next = mask_next & ~hold_clear;
-        if (mark[i]) begin
+        // Every entry of the row that the broadcast leaves issued or sends to
+        // its replay is no longer held by this row
+        if (bc_hit[i] && (issued_q[i] || waiting[i])) begin
           mask_next = mask_next & ~bc_hold_row;
         end
         if (allocate[i]) begin
