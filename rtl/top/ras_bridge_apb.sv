@@ -157,13 +157,11 @@ module ras_bridge_apb
     end
   end
 
-  // Access copy, held while the request is up
+  // Access copy, held while the request is up. It has no reset and holds
+  // until the next launch: the core half can take a request that it saw
+  // before an APB reset cleared it, and then copies these.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_wdata   <= '0;
-    end else if (launch) begin
+    if (!reset && launch) begin
       request_write   <= pwrite;
       request_address <= paddr;
       request_wdata   <= pwdata;

@@ -66,26 +66,29 @@ module ras_bridge_core (
     end
   end
 
-  // Access copy and read data
+  // Access copy
   always_ff @(posedge clk) begin
     if (reset) begin
-      access_write      <= 1'b0;
-      access_address    <= '0;
-      access_wdata      <= '0;
-      acknowledge_rdata <= '0;
-      acknowledge_error <= 1'b0;
-    end else begin
-      if (copy) begin
-        access_write   <= request_write;
-        access_address <= request_address;
-        access_wdata   <= request_wdata;
-      end
-      // Sampled until acknowledge rises, so the last sample is the one of the done
-      // cycle and the address decode behind done drives no wide enable
-      if (!acknowledge) begin
-        acknowledge_rdata <= access_rdata;
-        acknowledge_error <= access_error;
-      end
+      access_write   <= 1'b0;
+      access_address <= '0;
+      access_wdata   <= '0;
+    end else if (copy) begin
+      access_write   <= request_write;
+      access_address <= request_address;
+      access_wdata   <= request_wdata;
+    end
+  end
+
+  // Read data and error of the acknowledge. Sampled while the access is in
+  // flight until acknowledge rises, so the last sample is the one of the done
+  // cycle and the address decode behind done drives no wide enable. They have
+  // no reset and hold from the acknowledge until the next access: the APB half
+  // can take an acknowledge that it saw before a core reset cleared it, and
+  // then reads them.
+  always_ff @(posedge clk) begin
+    if (!reset && busy && !acknowledge) begin
+      acknowledge_rdata <= access_rdata;
+      acknowledge_error <= access_error;
     end
   end
 
