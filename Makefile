@@ -226,7 +226,8 @@ $(addprefix early-,$(LEVELS)): early-%: $(FLOW_BUILD)/%/5_place.odb
 ci-check: check-floorplan-bad $(addprefix check-floorplan-,$(LEVELS)) \
           check-slack-bad $(addprefix check-slack-,$(LEVELS)) \
           check-route-bad $(addprefix check-route-,$(LEVELS)) \
-          measure-bad gds-bad handoff-bad bump-sources-check bump-sources-bad
+          measure-bad $(addsuffix -hold_buffer_share,$(addprefix measure-,$(LEVELS))) \
+          gds-bad handoff-bad bump-sources-check bump-sources-bad
 
 # Negative slack, router DRC violations and unrouted nets fail unless
 # signoff/pending lists them; unrouted nets fail always

@@ -59,17 +59,11 @@ $(call measure_check,$(1),slvt_share,slvt --def $(call measure_def,$(1)) $(call 
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call measure_level,$(level))))
 
-# Hold buffers count for each partition and for the whole block; the top's
-# own share is printed by make measure-top-hold, since the top's buffers
-# close the spine and port paths of the whole block in a small cell area
-$(foreach level,$(PARTITIONS),$(eval $(call measure_check,$(level),hold_buffer_share,\
-  hold-buffers --def $(call measure_def,$(level)) $(call check_lefs,$(level)))))
+# Hold buffers count for each level's own cells, and for the whole block
+$(foreach level,$(FLOW_LEVELS),$(eval $(call measure_check,$(level),hold_buffer_share,\
+  hold-buffers --def $(call measure_def,$(level)) $(call check_lefs,$(level)),$(call measure_def,$(level)))))
 $(eval $(call measure_check,$(FLAT_TOP),block_hold_buffer_share,hold-buffers --def $(call measure_def,$(FLAT_TOP)) \
   $(call check_lefs,$(FLAT_TOP)) $(foreach level,$(PARTITIONS),--partition-def $(level)=$(call measure_def,$(level)))))
-
-measure-top-hold:
-	-@$(MEASURE) hold-buffers --def $(call measure_def,$(FLAT_TOP)) $(call check_lefs,$(FLAT_TOP))
-.PHONY: measure-top-hold
 
 $(foreach level,$(PARTITIONS),$(eval $(call measure_check,$(level),utilization,\
   utilization --def $(call measure_def,$(level)) $(call check_lefs,$(level)))))
@@ -127,6 +121,7 @@ measure-bad:
 	$(MEASURE) utilization --def $(MEASURE_CASES)/partition.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
 	$(MEASURE) slvt --def $(MEASURE_CASES)/partition.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
 	$(MEASURE) hold-buffers --def $(MEASURE_CASES)/partition.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
+	$(MEASURE) hold-buffers --def $(MEASURE_CASES)/top_hold.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
 	$(MEASURE) channels --def $(MEASURE_CASES)/top.def --lef $(MEASURE_CASES)/cells.lef; test $$? -eq 1
 	$(MEASURE) taps --arrivals $(MEASURE_CASES)/clock_arrival.txt; test $$? -eq 1
 	$(MEASURE) insertion --arrivals $(MEASURE_CASES)/clock_arrival.txt; test $$? -eq 1
