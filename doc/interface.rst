@@ -112,7 +112,7 @@ Bits    Field        Meaning
 [41:30] requester ID from the request
 [57:42] tag          from the request
 [63:58] entry        queue entry, below D
-[65:64] generation   generation of this issue, one more (modulo 4) for each reissue
+[65:64] generation   0 for the first issue, one more (modulo 4) for each reissue
 [71:66]              0
 ======= ============ ==============================================================
 
@@ -244,6 +244,8 @@ any, in discard mode                               discarded (section 6.1)
 Every status taken outside discard mode with bit [8] or bit [9] set adds one
 to ``UE_COUNT`` or ``CE_COUNT`` of its channel, whatever its outcome, stale
 and stray statuses included. Stray statuses are counted nowhere else.
+``UE_COUNT`` and ``CE_COUNT`` take a status at the end of cycle 3 after its
+transfer.
 
 4.4 Completions
 ---------------
@@ -285,13 +287,17 @@ following effects, in this order.
    row (0x7FE0 + spare), from the cycles given in the specification, section
    6.3. Reads of the row that were presented or transferred and owe no status
    are reissued there in acceptance order with the next generation, without
-   waiting for their earlier status. A read that still owes a status of an
-   earlier reissue is not reissued again and completes with the status of its
-   last command. Later requests to the original row go to the new row.
+   waiting for their earlier status. A read whose reissue was already
+   presented and that still owes a status is not reissued again and completes
+   with the status of its last command. A read that still waits for the
+   reissue of an earlier broadcast is reissued there with the generation that
+   it was given. Later requests to the original row go to the new row.
 5. After a refusal, commands keep their physical row.
 6. ``REMAP_COUNT``, ``REPEAT_COUNT`` or ``REFUSAL_COUNT`` counts the
-   broadcast. A remap sets ``IRQ_STATUS[1]`` and a refusal ``IRQ_STATUS[0]``.
-   The error-map bit of the row is set and one event-log word is written.
+   broadcast. The count steps at the end of the match cycle, cycle 7 with the
+   stack otherwise idle. A remap sets ``IRQ_STATUS[1]`` and a refusal
+   ``IRQ_STATUS[0]``. The error-map bit of the row is set and one event-log
+   word is written.
 
 A spare holds no data of its original row until the row is written again.
 Reads from the spare before that return the spare's contents, with the poison
@@ -382,7 +388,7 @@ settles.
      - R3, S1
    * - row
      - An uncorrectable status while the broadcast of its row stands in the
-       group's input register
+       group's input register, or in the next cycle
      - No event is raised, and that broadcast answers it.
      - S1
    * - row
@@ -489,8 +495,8 @@ settles.
      - S3
    * - bridge
      - A core-domain access pending when the core domain enters reset
-     - It completes with PSLVERR and is withdrawn through the handshake, and
-       nothing of it survives the reset.
+     - It completes as section 6.1 gives and is withdrawn through the
+       handshake, and nothing of it survives the reset.
      - R7
    * - bridge
      - An APB reset while a core-domain access is in flight
@@ -507,7 +513,7 @@ settles.
    * - register
      - A write clearing ``UE_COUNT`` or ``CE_COUNT`` and an increment in the
        same cycle
-     - The order is free, so the count is 0 or the increment after the write.
+     - The clear wins, so the count is 0 after the write (section 7.1).
      -
    * - register
      - A write of 1 to an ``IRQ_STATUS`` bit in the cycle that sets it
@@ -547,12 +553,15 @@ first ``core_clk`` edge at which it is out of reset and sees no request from
 the APB half. The APB half samples that state through two ``apb_clk``
 flip-flops. A core-domain access completes with PSLVERR when the APB half
 sees the state high in the access's setup cycle, and then is not sent, or
-while it waits for the acknowledge. An access that starts within about three
-``apb_clk`` cycles after ``core_rst_n`` rises can therefore still complete
-with PSLVERR, and can be repeated. An access that ends with PSLVERR was not
-performed, or was undone by the reset, and an access that ends without error
-was performed. An access pending when the reset begins completes with PSLVERR
-(case R7). The APB-domain registers and ``ras_irq`` are not affected.
+while it waits for the acknowledge. An access is performed when its setup
+phase starts three or more ``apb_clk`` cycles after both the rise of
+``core_rst_n`` and the completion of the previous access. An earlier access
+can still complete with PSLVERR, and can be repeated. An access that ends with
+PSLVERR was not performed, or was undone by the reset, and an access that ends
+without error was performed. An access pending when the reset begins
+completes with PSLVERR, unless its acknowledge has already reached the APB
+half, which then completes it with its own read data and error (case R7). The
+APB-domain registers and ``ras_irq`` are not affected.
 
 A core reset also clears ``UE_LIMIT`` and ``UE_LIMIT_HIT``
 (section 7.1) and leaves ``IRQ_STATUS`` as it is. It clears the core side of
@@ -697,9 +706,9 @@ count cleared by a write to ``UE_COUNT[c]`` hits again when it next reaches
 the limit, whether or not ``UE_LIMIT_HIT[c]`` was cleared.
 
 A write to ``UE_LIMIT`` takes effect at the end of the core cycle in which
-the bridge performs it. Every step is judged against the limit in force
-during the cycle that ends at the step's edge. A step that takes effect at
-the edge of a ``UE_LIMIT`` write is therefore judged against the limit
+the bridge performs it (section 9). Every step is judged against the limit in
+force during the cycle that ends at the step's edge. A step that takes effect
+at the edge of a ``UE_LIMIT`` write is therefore judged against the limit
 before the write, and steps at later edges against the new one. A step that
 so reaches the old limit is a hit. A step that reaches only the new limit is
 no hit, and since the count is then at or above the new limit, it makes no
@@ -757,7 +766,9 @@ event-log word. A remap write with the valid bit clear is ignored.
 
 While ``test_mode`` is 1 the stack's macros are disabled (specification,
 section 3), and a ``TABLE_CMD`` write still completes without error. A table
-write then changes no word. A table read reads no word, and
+write then changes no word. What a remap write with the valid bit set does
+beyond the macro words (its slot, its broadcast and ``REMAP_COUNT``) is free
+in test mode. A table read reads no word, and
 ``TABLE_RDATA_LO`` and ``TABLE_RDATA_HI`` take the word that the table's
 macro gave at its last read, not the word at ``TABLE_INDEX``.
 
@@ -823,14 +834,14 @@ until ``apb_pready`` is high, and ``apb_pslverr`` is valid with
 input to an APB output. The number of access-phase cycles of each kind of
 access is given in the following table.
 
-========================================================= ===================================================
-Access                                                    Access-phase cycles
-========================================================= ===================================================
-APB-domain register                                       1, no wait state
-refused with PSLVERR in its setup cycle (section 7)       1, no wait state
-core-domain register, read or write                       about 4
-``TABLE_CMD`` write                                       about 4, plus the wait for the stack's admission
-========================================================= ===================================================
+===================================================================== ===================================================
+Access                                                                Access-phase cycles
+===================================================================== ===================================================
+APB-domain register                                                   1, no wait state
+refused with PSLVERR in its setup cycle (section 7)                   1, no wait state
+core-domain register, read or write, other than a ``TABLE_CMD`` write 4 or 5
+``TABLE_CMD`` write                                                   at least 4, with the wait for the stack's admission
+===================================================================== ===================================================
 
 A ``TABLE_CMD`` write issued during the stack's initialization waits until the
 initialization is done.
@@ -840,11 +851,24 @@ four-phase handshake, with two-flop synchronizers on the request, acknowledge
 and busy levels. The handshake is idle when request and acknowledge are both
 low. The core half copies address, data and direction when it sees the
 request, raises busy, performs the access, raises acknowledge with the read
-data and error held, and drops both after the request falls. Busy is
-synchronized to the APB half. After its own reset, each half ignores the other
-until it has seen it idle, and the APB half sends no request until busy and
-acknowledge are both low. The core domain's reset state is synchronized into
-the APB domain for the PSLVERR rule of section 6.1.
+data and error held, and drops both after the request falls. The core half
+holds the read data and error of its acknowledge, and the APB half its copy
+of the access, until the next access, also over a reset of its own domain.
+Busy is synchronized to the APB half. After its own reset, each half ignores
+the other until it has seen it idle, and the APB half sends no request until
+busy and acknowledge are both low. The core domain's reset state is
+synchronized into the APB domain for the PSLVERR rule of section 6.1.
+
+The APB half raises the request at the ``apb_clk`` edge that ends the setup
+phase. When the setup phase directly follows the completion of another
+core-domain access, the APB half still sees the busy and acknowledge of that
+access and raises the request one edge later. The core half performs a write
+at the fourth ``core_clk`` edge after the ``apb_clk`` edge that raises the
+request, and a read returns the value held in the cycle before the fifth,
+each one edge later when the first synchronizer stage resolves late. With
+``apb_clk`` at 100 MHz, a core-domain access other than a ``TABLE_CMD`` write
+therefore takes 4 access-phase cycles, or 5 when its request is raised one
+edge late.
 
 Each remap or refusal broadcast, and each limit event
 (section 7.1), is carried into the APB domain, where it sets its

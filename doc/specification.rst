@@ -251,13 +251,15 @@ Events, holds and broadcasts name the physical row, which is the row carried
 in the command. An uncorrectable status of an entry's current generation
 marks the entry poisoned, so its completion carries poison, and in cycle 1 the
 group enters {pseudo-channel, bank, row} into the channel's hold. Entries whose
-row matches a held row are not selected from cycle 2 on. Two kinds of status
-raise no new event.
+row matches a held row are not loaded into the command register from cycle 2
+on, so a command of the row is first presented with that row at the latest in
+cycle 2. Two kinds of status raise no new event.
 
 * A status whose row is held and still waits for its broadcast is merged into
   that hold row.
 * A status whose row is answered by the broadcast in the group's input
-  register is answered by that broadcast.
+  register, or that is decoded in the next cycle, is answered by that
+  broadcast.
 
 Each channel has four hold rows. A status is decoded in the cycle after its
 handshake, so ``sch_sts_ready`` reserves a free hold row for every
@@ -327,17 +329,19 @@ the same cycle. The owning group (``pc[4:3]`` equal to ``spine_group_id``)
 takes it into its input register. For a remap or a repeat it writes the slot
 of its retired-row table in cycle 7, and in the same cycle rewrites the row
 and the slot tag of every entry whose {pseudo-channel, bank, physical row}
-equals the old row. A refusal rewrites nothing and releases its hold row, and
-the row's accesses keep going to the row they used.
+equals the old row. A refusal rewrites nothing and releases its hold row as
+section 6.5 gives, and the row's accesses keep going to the row they used.
 
 In the same match, a read that has been loaded into the command register and
 owes no status is marked for reissue, whether its command is still presented
 at the pin or has been transferred. It takes the next generation and owes the
-status of its earlier command. A read that already owes a status is not
-marked again. It keeps the row of its last command and completes with that
-command's status, because the spare it read holds no data of its row that is
-older than the remap. Its slot tag is still updated, so an event that its
-status raises names the command's row and the new slot. A status decoded in
+status of its earlier command. A read that has been loaded and already owes
+a status is not marked again. It keeps the row of its last command and
+completes with that command's status, because the spare it read holds no data
+of its row that is older than the remap. Its slot tag is still updated, so an
+event that its status raises names the command's row and the new slot. A read
+marked by an earlier broadcast and not yet reissued is rewritten and reissued
+in the new replay with the generation that it was given. A status decoded in
 the cycle of the match wins, so its entry completes and is not marked.
 
 Ingress compares a request in its lookup cycle with the retired-row table and
@@ -386,10 +390,15 @@ Commands to one physical row leave in acceptance order, a reissue taking the
 place of its entry. To keep this order, a hold row whose broadcast marked at
 least one entry stays in the hold after the broadcast, naming the new row,
 until every entry that the broadcast marked has been loaded into the command
-register. Its release is registered and takes effect in the second cycle after
-the last load. While it lasts, the marked entries are reissued oldest first, and unmarked entries of the new row and new
-requests to it are not selected. A hold row whose broadcast marked nothing is
-released after the broadcast.
+register. Its release is registered and takes effect for selection in the
+second cycle after the last load, and the row counts as free in the room of
+``sch_sts_ready`` from the third. While it lasts, the marked entries are
+reissued oldest first, and unmarked entries of the new row and new requests to
+it are not selected. A hold row whose broadcast marked nothing, which
+includes every refusal, is released in the cycle after the match and counts
+as free in the room from the cycle after that. When a status decoded in the
+match cycle completes the only read that a remap or repeat would have marked,
+the release and the row's count as free both come two cycles later.
 
 The phase ends without waiting for any status, so it cannot wait for a status
 that ``sch_sts_ready`` holds back. An uncorrectable status of the new row
@@ -447,12 +456,13 @@ Clock        Port         Functional                          Scan shift
 
 The modes are given in the next table.
 
-===== =========== ============= =====================
-Mode  ``scan_en`` ``test_mode`` Use
-===== =========== ============= =====================
-func  0           0             functional operation
-shift 1           1             scan shift at 100 MHz
-===== =========== ============= =====================
+======= =========== ============= ===========================================
+Mode    ``scan_en`` ``test_mode`` Use
+======= =========== ============= ===========================================
+func    0           0             functional operation
+shift   1           1             scan shift at 100 MHz
+capture 0           1             scan capture, with the macros disabled
+======= =========== ============= ===========================================
 
 Clock gates are ICGs (``ICGx1_ASAP7_75t_R``) behind a wrapper, with their test
 enable on ``scan_en``.
@@ -508,13 +518,13 @@ enable, sets discard mode and clears the core-domain registers and counters.
 Requests in flight get no completion, and commands and completions presented
 at that moment are withdrawn. The schedulers share ``core_rst_n``, so no
 status of a command issued before the reset reaches a new entry. An APB access
-to a core-domain register that finds the core domain in reset completes with
-PSLVERR, by the rule of the interface, section 6.1, and an access pending when
-the reset begins completes with PSLVERR and is withdrawn through the bridge's
-handshake. The APB domain, its registers and the
-interrupt are not affected. A core reset also clears
-``UE_LIMIT``, ``UE_LIMIT_HIT`` and the core side of each event handshake, so
-an event not yet taken by the APB domain is lost (interface, section 6.1).
+to a core-domain register that finds the core domain in reset, or that is
+pending when the reset begins, completes by the rule of the interface, section
+6.1, and a pending access is withdrawn through the bridge's handshake. The
+APB domain, its registers and the interrupt are not affected. A core reset
+also clears ``UE_LIMIT``, ``UE_LIMIT_HIT`` and the core side of each event
+handshake, so an event not yet taken by the APB domain is lost (interface,
+section 6.1).
 
 8.3 Discard mode
 ----------------
