@@ -122,7 +122,9 @@ APB half can change it, so ``apb_clk`` must stay at or below a quarter of
 ----------
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each is
-synchronized inside the block. The block's core-domain ready and valid
+synchronized inside the block. ``core_rst_n`` must stay low for at least
+three ``apb_clk`` cycles (30 ns), so that an access that ends with PSLVERR
+around the reset was not performed (interface, section 6.1). The block's core-domain ready and valid
 outputs are low from the second ``core_clk`` edge after ``core_rst_n`` falls,
 and ``sch_sts_ready`` returns at the sixth edge after it rises (specification,
 section 8.1). The clocks must run while a reset is low, so that the
@@ -151,8 +153,9 @@ restore must be done before step 5.
 
 1. Wait until ``STATUS[0]`` (initialization done) reads 1. Accesses to
    core-domain registers complete with PSLVERR while the APB side sees the
-   core domain in reset, up to about three ``apb_clk`` cycles after the reset
-   ends (interface, section 6.1), and can be repeated.
+   core domain in reset, and an access that starts three or more ``apb_clk``
+   cycles after the reset ends is performed (interface, section 6.1). A
+   refused access can be repeated.
 2. Restore every saved remap entry by a remap write with its valid bit set
    (``TABLE_INDEX`` = {channel, slot}, the entry in ``TABLE_WDATA_LO`` and
    ``TABLE_WDATA_HI``, then ``TABLE_CMD`` = table 0 with the write bit). Each

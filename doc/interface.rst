@@ -556,9 +556,13 @@ sees the state high in the access's setup cycle, and then is not sent, or
 while it waits for the acknowledge. An access is performed when its setup
 phase starts three or more ``apb_clk`` cycles after both the rise of
 ``core_rst_n`` and the completion of the previous access. An earlier access
-can still complete with PSLVERR, and can be repeated. An access that ends with
+can still complete with PSLVERR, and can be repeated. For a ``core_rst_n``
+pulse of at least three ``apb_clk`` cycles (30 ns), an access that ends with
 PSLVERR was not performed, or was undone by the reset, and an access that ends
-without error was performed. An access pending when the reset begins
+without error was performed. After a pulse shorter than two ``apb_clk``
+cycles, an access whose setup phase starts just before or just after the rise
+can be performed and still complete with PSLVERR, because the APB half can
+send it before it has seen the reset state. An access pending when the reset begins
 completes with PSLVERR, unless its acknowledge has already reached the APB
 half, which then completes it with its own read data and error (case R7). The
 APB-domain registers and ``ras_irq`` are not affected.
