@@ -63,46 +63,79 @@ following state.
   command transfer and gives a read the contents of its command's row at the
   transfer.
 
-The model is run in two configurations of one source. ``ras_pipeline`` checks
-every property except the drain at the sizes of section 2. ``make model``
-makes ``ras_pipeline_drain`` from it by setting ``DRAIN_CHECK``, which turns
-the drain property on, the covers off and the run down to two requests, two
-uncorrectable statuses and three owed statuses per pseudo-channel. The
-liveness pass of the checker did not end within five minutes at three
-requests with one, two or three uncorrectable statuses.
+The model is run in three configurations of one source. ``ras_pipeline``
+checks every property except the drain at the sizes of section 2. ``make
+model`` makes the other two from it by setting one constant each.
+
+* ``ras_pipeline_drain`` (``DRAIN_CHECK``) turns the drain property on, the
+  covers off and the run down to two requests, two uncorrectable statuses and
+  three owed statuses per pseudo-channel. The liveness pass of the checker did
+  not end within five minutes at three requests with one, two or three
+  uncorrectable statuses.
+* ``ras_pipeline_replay`` (``REPLAY_CHECK``) checks every property except the
+  drain on one original row, with requests on pseudo-channel 0 only, four
+  requests, four queue entries, two uncorrectable statuses and six owed
+  statuses. Only its own cover is on (section 3).
 
 2 Sizes
 =======
 
-The sizes of the two models are given in the following table, beside the
-block's.
+The sizes of the two models and of the replay configuration of the pipeline
+model are given in the following table, beside the block's.
 
-==================================== ============ ============ ==========
-Parameter                            Block        Messages     Pipeline
-==================================== ============ ============ ==========
-pseudo-channels                      32           2            2
-banks per pseudo-channel             16           2            1
-original rows in the model           32,736       2            2
-spares per bank                      32           2            2
-queue entries per pseudo-channel     18           none         3
-hold rows per channel                4            2            2
-retired-row table slots per channel  16           2            2
-credits (stack FIFO entries)         4            2            2
-statuses owed per pseudo-channel     unbounded    none         4
-requests in a run                    unbounded    none         3
-uncorrectable statuses in a run      unbounded    4            3
-core resets in a run                 unbounded    1            none
-==================================== ============ ============ ==========
+==================================== ============ ============ ========== ==========
+Parameter                            Block        Messages     Pipeline   Replay
+==================================== ============ ============ ========== ==========
+pseudo-channels                      32           2            2          2
+banks per pseudo-channel             16           2            1          1
+original rows in the model           32,736       2            2          1
+spares per bank                      32           2            2          2
+queue entries per pseudo-channel     18           none         3          4
+hold rows per channel                4            2            2          2
+retired-row table slots per channel  16           2            2          2
+credits (stack FIFO entries)         4            2            2          2
+statuses owed per pseudo-channel     unbounded    none         4          6
+requests in a run                    unbounded    none         3          4
+uncorrectable statuses in a run      unbounded    4            3          2
+core resets in a run                 unbounded    1            none       none
+==================================== ============ ============ ========== ==========
 
 One bank suffices in the pipeline model because a bank only widens the row key,
 and the banks' separate free masks are exercised by the message model. Three
 requests of one pseudo-channel owe at most four statuses at once, because the
 read that raised the event has completed. With two hold rows the status ready
 rule gives both readies only while both rows are free and nothing is claimed,
-so the two readies are high in alternate cycles at most. Four requests did not
-finish in five minutes in the earlier form of the model, and the present form
-has more state per cycle, so the model stays at three. The drain configuration
-holds two requests, two uncorrectable statuses and three owed statuses.
+so the two readies are high in alternate cycles at most. With two rows on
+both pseudo-channels, four requests, four queue entries and six owed statuses,
+the pipeline model did not end within 15 minutes, so the pipeline
+configuration stays at three requests. The drain configuration holds two
+requests, two uncorrectable statuses and three owed statuses. The replay
+configuration takes requests on pseudo-channel 0 only, so every request goes
+to the one row of that pseudo-channel, and pseudo-channel 1 stays idle.
+
+Two cases of rules 2 and 4 of section 6 need more requests than the pipeline
+configuration holds. Both are on reads of one row R of one pseudo-channel.
+
+* A read that still waits for its reissue when its row's spare fails (four
+  reads). Reads A, B, C and D of R are transferred, A's status is
+  uncorrectable and R is remapped to spare 0, which marks B, C and D. B's
+  reissue transfers, C's is held at the pin with ``sch_cmd_ready`` low and D
+  waits in the queue. C's first status returns, B's reissue returns an
+  uncorrectable status and spare 0 is remapped to spare 1. C is marked again
+  and D joins the new replay.
+* A read that owed a status at a spare failure and is marked later by a repeat
+  (five reads and three uncorrectable statuses). Reads A, B, C, F and D of R
+  are transferred, D's status is uncorrectable and R is remapped to spare 0,
+  which marks A, B, C and F. Their reissues transfer, and B's and F's first
+  statuses return. F's reissue fails, spare 0 is remapped to spare 1 and B is
+  marked, while A and C owe a status and keep spare 0. A's first status
+  returns, C's reissue fails on spare 0, and the stack answers with a repeat
+  that marks A while B still waits for its reissue. A must be reissued before
+  B.
+
+The replay configuration reaches the first case, and its cover fails the run
+if it does not. The second case needs five reads and three uncorrectable
+statuses, so no configuration that was run reaches it.
 
 3 Checks
 ========
@@ -140,7 +173,7 @@ younger write never overtakes a replay     assertion  no write reaches the row o
 stale status never completes an entry      assertion  the status that completes an entry comes from its latest command
 event names the command's row              assertion  an event carries the row that the failing command carried
 stray status                               assertion  every status finds an entry that is issued with its generation or owes one
-replay not blocked by its own row          invariant  no marked entry is masked by the hold row that waits for it
+replay not blocked by its own row          invariant  no entry that waits for its reissue is masked by the hold row of that replay
 entry released before its replay           assertion  no entry is released while still marked
 single-port macro read and written         assertion  no stack macro is read and written in one cycle
 event answered by one broadcast            assertion  a broadcast matches exactly one hold row, whose event was sent
@@ -174,25 +207,30 @@ stale status, an owing read that keeps its row, a row entered into the hold
 while a broadcast is matched, two statuses in one cycle and an event that
 waits for admission. At two requests the model reaches no repeat, refusal,
 owing read that keeps its row or deferred compare, so the covers are off in
-the drain configuration.
+the drain configuration. The replay configuration has one cover of its own, a
+read that waits for its reissue at the match of a spare failure, and the
+other covers are off.
 
 4 Results
 =========
 
 The results of the run ``make model`` on the project machine (Rumur
-v2025.02.02) on 21 December 2026 are given in the following table.
+v2025.02.02) on 24 December 2026 are given in the following table.
 
-============== ========= ============ ======== ======= ==========
-Model          States    Rules fired  Threads  Time    Result
-============== ========= ============ ======== ======= ==========
-messages       1,266,208 4,164,262    2        36 s    no error
-pipeline       378,780   2,201,640    2        168 s   no error
-pipeline drain 6,648     35,256       1        8 s     no error
-============== ========= ============ ======== ======= ==========
+=============== ========= ============ ======== ======= ==========
+Model           States    Rules fired  Threads  Time    Result
+=============== ========= ============ ======== ======= ==========
+messages        1,266,208 4,164,262    2        29 s    no error
+pipeline        378,780   2,201,640    2        128 s   no error
+pipeline drain  6,648     35,256       1        5 s     no error
+pipeline replay 327,040   2,020,596    2        140 s   no error
+=============== ========= ============ ======== ======= ==========
 
-Every property of section 3 passed and every cover was reached. The message
-model time includes its liveness pass, and the drain time includes the
-liveness pass of "everything drains". ``make model`` took 4 min 19 s in all.
+Every property of section 3 passed and every cover was reached. The cover of
+the replay configuration was hit in 78 states. The message model time
+includes its liveness pass, and the drain time includes the liveness pass of
+"everything drains". ``make model`` took 6 min 0 s in all, with the models
+compiled from a clean build folder.
 It fails when a model reports an error, when a run does not end with "No
 error found", and when a run takes more than five minutes.
 
@@ -268,16 +306,22 @@ The models had to settle the following points, each stated as a rule.
 2. A broadcast marks an issued read, its command loaded into the command
    register whether transferred or not, only if it owes no status at the start
    of the match cycle. The marked read takes the next generation, owes one
-   status and is reissued at once. Any other read keeps its command's row if it
-   is issued, takes the new row if it is not, and takes the new slot tag in
-   either case. The owed count is at most 1.
+   status and is reissued at once. A read that still waits for the reissue of
+   an earlier broadcast of its row is not marked again. It joins the new
+   replay with its generation unchanged. An issued read that owes a status
+   keeps its command's row. Every other entry of the row takes the new row,
+   and every entry of the row takes the new slot tag. The owed count is at
+   most 1.
 3. A status decoded in the match cycle completes its entry, which is then not
    marked.
-4. A hold row whose broadcast marked a read stays, naming the new row, until
-   every read that it marked is loaded into the command register. Its release
-   takes effect in the second cycle after the last load. Unmarked entries and
-   new requests of the new row are masked meanwhile. The marked reads are
-   selected oldest first with every other selectable entry.
+4. At the match, every entry of the row that is issued or waits for a reissue
+   drops the broadcast's hold row from its hold mask. A hold row whose
+   broadcast marked a read or found one waiting for a reissue stays, naming
+   the new row, until every read of its replay is loaded into the command
+   register. Its release takes effect in the second cycle after the last load.
+   The other entries of the row and new requests of the new row are masked
+   meanwhile. The reads of the replay are selected oldest first with every
+   other selectable entry.
 5. An uncorrectable status of the new row during the replay phase enters the
    same hold row again with an event of its own.
 6. A valid select register is cancelled, and no entry is selected in that
@@ -407,10 +451,14 @@ The pipeline model leaves out the following.
 
 * More than three requests and three uncorrectable statuses in a run, a second
   bank, and the hold rows and uplink entries of the group's other channels.
-* The drain property at three requests. It is checked at two, where no spare
-  fails twice and no owing read keeps its row. At three requests the invariant
-  "replay not blocked by its own row" checks the one way found by reading the
-  RTL in which a replay phase could wait forever.
+  The replay configuration goes to four requests on one row with two
+  uncorrectable statuses. The second case of section 2 is therefore not
+  reached.
+* The drain property at three requests and in the replay configuration. It is
+  checked at two requests, where no spare fails twice and no owing read keeps
+  its row. In the other configurations the invariant "replay not blocked by
+  its own row" checks the one way found by reading the RTL in which a replay
+  phase could wait forever.
 * APB pseudo-events, core reset and discard mode, traffic enable, format errors
   and correctable statuses.
 * The completion-order ring and the NoC completion handshake. A completion is
@@ -427,16 +475,29 @@ The pipeline model leaves out the following.
 Broken copies of the models, made in the build folder and not part of the
 repository, fail as shown in the following table. The message model rows come
 from the runs of the model in its present form with the named constant
-changed. The pipeline rows are runs with 1 thread of the present model.
+changed. The pipeline and drain rows are runs with 1 thread of the present
+model, and the replay rows runs with 2 threads.
 
-================================================ ========= ========================================== =======
-Change                                           Model     Failed property                            States
-================================================ ========= ========================================== =======
-free masks not restored after a core reset       messages  given spares marked used in traffic        371,397
-remap written over APB during traffic            messages  event answered by one broadcast            13,752
-a read that owes a status is marked again        pipeline  entries follow the retired-row table       317,854
-replay rows never released                       drain     everything drains (liveness)               6,298
-================================================ ========= ========================================== =======
+================================================ ========= ============================================ =======
+Change                                           Model     Failed property                              States
+================================================ ========= ============================================ =======
+free masks not restored after a core reset       messages  given spares marked used in traffic          371,397
+remap written over APB during traffic            messages  event answered by one broadcast              13,752
+a read that owes a status is marked again        pipeline  entries follow the retired-row table         317,854
+replay rows never released                       drain     everything drains (liveness)                 6,298
+hold-row bit dropped by marked reads only        replay    replay not blocked by its own row            171,450
+one uncorrectable status in a run                replay    cover "waiting read at a spare failure"      85,198
+================================================ ========= ============================================ =======
+
+The first replay row is the queue's mask rule with three changes: the hold-row
+bit is dropped only by reads that the broadcast marks, a read that waits for
+its reissue does not join the new replay, and it does not count in the mark.
+Its 30-cycle trace is the first case of section 2. Reads A, B and C of R are
+transferred and D is presented, C's status is uncorrectable, and the remap to
+spare 0 marks A, B and D. A's reissue transfers and fails, B's is held at the
+pin and D waits in the queue. B's first status returns before the remap to
+spare 1, which marks B again. D keeps the bit of the hold row, which enters
+the replay phase again, so D is never selected.
 
 A copy of the make include with the pipeline model at a two-cycle admission was
 run with the earlier form of the model, and ``make model`` stopped with an

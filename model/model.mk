@@ -4,7 +4,7 @@
 # ============================================================================
 
 MODEL_DIR     := build/model
-MODEL_NAMES   := ras_messages ras_pipeline ras_pipeline_drain
+MODEL_NAMES   := ras_messages ras_pipeline ras_pipeline_drain ras_pipeline_replay
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS  := -O2 -mcx16
@@ -16,6 +16,7 @@ MODEL_CC      ?= gcc
 $(MODEL_DIR)/ras_messages.c: MODEL_DEADLOCK := stuck
 $(MODEL_DIR)/ras_pipeline.c: MODEL_DEADLOCK := off
 $(MODEL_DIR)/ras_pipeline_drain.c: MODEL_DEADLOCK := off
+$(MODEL_DIR)/ras_pipeline_replay.c: MODEL_DEADLOCK := off
 
 # The liveness pass is run with one thread, which proved the drain
 # configuration in seconds.
@@ -44,6 +45,15 @@ $(MODEL_DIR)/ras_pipeline_drain.m: model/ras_pipeline.m
 	grep -q '^  DRAIN_CHECK   : true;' $@
 
 $(MODEL_DIR)/ras_pipeline_drain.c: $(MODEL_DIR)/ras_pipeline_drain.m
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK) --output $@ $<
+
+# Replay configuration of the pipeline model, four reads of one row
+$(MODEL_DIR)/ras_pipeline_replay.m: model/ras_pipeline.m
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^  REPLAY_CHECK  : false;/  REPLAY_CHECK  : true;/' $< > $@
+	grep -q '^  REPLAY_CHECK  : true;' $@
+
+$(MODEL_DIR)/ras_pipeline_replay.c: $(MODEL_DIR)/ras_pipeline_replay.m
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK) --output $@ $<
 
 $(MODEL_DIR)/%.c: model/%.m

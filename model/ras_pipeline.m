@@ -8,21 +8,26 @@
 -- ----------------------------------------------------------------------------
 
 const
-  PCS           : 2;
-  ROWS          : 2;
-  SPARES        : 2;
-  DEPTH         : 3;
-  HOLD_ROWS     : 2;
-  TABLE_SLOTS   : 2;
-  CREDITS       : 2;
-
   -- Drain configuration: the liveness pass ends in the time limit only at
   -- two requests, and the covers are off
   DRAIN_CHECK   : false;
 
-  OUTSTANDING   : (DRAIN_CHECK ? 3 : 4);
-  REQUEST_LIMIT : (DRAIN_CHECK ? 2 : 3);
-  POISON_LIMIT  : (DRAIN_CHECK ? 2 : 3);
+  -- Replay configuration: four reads of one row on pseudo-channel 0, so that
+  -- a spare can fail while a read still waits for its reissue. Only the cover
+  -- of that case is on.
+  REPLAY_CHECK  : false;
+
+  PCS           : 2;
+  ROWS          : (REPLAY_CHECK ? 1 : 2);
+  SPARES        : 2;
+  DEPTH         : (REPLAY_CHECK ? 4 : 3);
+  HOLD_ROWS     : 2;
+  TABLE_SLOTS   : 2;
+  CREDITS       : 2;
+
+  OUTSTANDING   : (DRAIN_CHECK ? 3 : (REPLAY_CHECK ? 6 : 4));
+  REQUEST_LIMIT : (DRAIN_CHECK ? 2 : (REPLAY_CHECK ? 4 : 3));
+  POISON_LIMIT  : (DRAIN_CHECK ? 2 : (REPLAY_CHECK ? 2 : 3));
 
   -- Cycles between two stack admissions
   ADMIT_GAP : 3;
@@ -465,6 +470,7 @@ end;
 ruleset request : 0..PCS*2*ROWS; ready : 0..3; answer0 : 0..OUTSTANDING*2; answer1 : 0..OUTSTANDING*2 do
   rule "cycle"
     (request = 0 | next_seq <= REQUEST_LIMIT) &
+    (!REPLAY_CHECK | request <= 2 * ROWS) &
     answer_ok(0, answer0) & answer_ok(1, answer1) &
     poisons(answer0) + poisons(answer1) <= poison_left
   ==>
@@ -529,6 +535,8 @@ ruleset request : 0..PCS*2*ROWS; ready : 0..3; answer0 : 0..OUTSTANDING*2; answe
       bc_hit        : array [entry_t] of boolean;
       enter_hit     : array [entry_t] of boolean;
       mark          : array [entry_t] of boolean;
+      waiting       : array [entry_t] of boolean;
+      remark        : array [entry_t] of boolean;
       new_hits      : hold_set;
       mask_next     : hold_set;
       selectable    : array [entry_t] of boolean;
@@ -856,8 +864,8 @@ ruleset request : 0..PCS*2*ROWS; ready : 0..3; answer0 : 0..OUTSTANDING*2; answe
       end;
       if bc_valid & cur_bcast.kind != REFUSAL & cur_bcast.pc = p then
         mark_any[p] := exists i : entry_t do
-          old[p][i].valid & old[p][i].row = cur_bcast.old_row & old[p][i].issued & !old[p][i].write &
-          !old[p][i].owed
+          old[p][i].valid & old[p][i].row = cur_bcast.old_row &
+          ((old[p][i].issued & !old[p][i].write & !old[p][i].owed) | any_of(old[p][i].replay))
         end;
       end;
     end;
@@ -1026,6 +1034,8 @@ ruleset request : 0..PCS*2*ROWS; ready : 0..3; answer0 : 0..OUTSTANDING*2; answe
         bc_hit[i] := false;
         enter_hit[i] := false;
         mark[i] := false;
+        waiting[i] := false;
+        remark[i] := false;
         selectable[i] := false;
         if old[p][i].valid then
           row_match := (bc_redirect | enter_serve) & old[p][i].row = key_row;
@@ -1033,6 +1043,10 @@ ruleset request : 0..PCS*2*ROWS; ready : 0..3; answer0 : 0..OUTSTANDING*2; answe
           enter_hit[i] := enter_serve & row_match;
           mark[i] := bc_hit[i] & old[p][i].issued & !old[p][i].write & !old[p][i].owed &
                      !(current[p] & status_reg[p].entry = i);
+          -- a read still waiting for an earlier reissue joins this replay
+          -- with its generation as it is
+          waiting[i] := any_of(old[p][i].replay);
+          remark[i] := bc_hit[i] & waiting[i];
           selectable[i] := !old[p][i].issued & !old[p][i].done &
                            !(exists h : hold_t do old[p][i].mask[h] & !row_clear[h] end) &
                            !(select_reg[p].valid & select_reg[p].entry = i);
@@ -1207,7 +1221,7 @@ ruleset request : 0..PCS*2*ROWS; ready : 0..3; answer0 : 0..OUTSTANDING*2; answe
               for h : hold_t do
                 e.replay[h] := false;
               end;
-            elsif mark[i] then
+            elsif mark[i] | remark[i] then
               e.replay := bc_row;
             end;
 
@@ -1216,6 +1230,8 @@ ruleset request : 0..PCS*2*ROWS; ready : 0..3; answer0 : 0..OUTSTANDING*2; answe
               new_hits[h] := old_hold[h].state != ROW_FREE & old_hold[h].event.pc = p &
                              old_hold[h].event.row = old[p][i].row;
             end;
+            -- an entry that the broadcast leaves issued or sends to a replay
+            -- is no longer held by the broadcast's row
             mask_next := old[p][i].mask;
             for h : hold_t do
               if old[p][i].fresh & (new_hits[h] | (old[p][i].by_bcast & old_applied[h] & old_hold[h].state != ROW_FREE & old_hold[h].event.pc = p)) then
@@ -1224,7 +1240,7 @@ ruleset request : 0..PCS*2*ROWS; ready : 0..3; answer0 : 0..OUTSTANDING*2; answe
               if enter_hit[i] & serve_onehot[h] then
                 mask_next[h] := true;
               end;
-              if row_clear[h] | (mark[i] & bc_row[h]) then
+              if row_clear[h] | (bc_hit[i] & (old[p][i].issued | waiting[i]) & bc_row[h]) then
                 mask_next[h] := false;
               end;
             end;
@@ -1360,33 +1376,38 @@ invariant "table slots distinct"
 invariant "credits conserved"
   credits + fifo_count + (credit_reg ? 1 : 0) + (credit_in ? 1 : 0) = CREDITS;
 
-cover "remap applied" DRAIN_CHECK | bcast_in.valid & bcast_in.kind = REMAP;
-cover "spare failure remap" DRAIN_CHECK | bcast_in.valid & bcast_in.kind = REMAP & bcast_in.old_row >= ROWS;
-cover "repeat applied" DRAIN_CHECK | bcast_in.valid & bcast_in.kind = REPEAT;
-cover "refusal applied" DRAIN_CHECK | bcast_in.valid & bcast_in.kind = REFUSAL;
-cover "status in the match cycle" DRAIN_CHECK |
+cover "remap applied" DRAIN_CHECK | REPLAY_CHECK | bcast_in.valid & bcast_in.kind = REMAP;
+cover "spare failure remap" DRAIN_CHECK | REPLAY_CHECK | bcast_in.valid & bcast_in.kind = REMAP & bcast_in.old_row >= ROWS;
+cover "repeat applied" DRAIN_CHECK | REPLAY_CHECK | bcast_in.valid & bcast_in.kind = REPEAT;
+cover "refusal applied" DRAIN_CHECK | REPLAY_CHECK | bcast_in.valid & bcast_in.kind = REFUSAL;
+cover "status in the match cycle" DRAIN_CHECK | REPLAY_CHECK |
   bcast_in.valid & exists p : pc_t do status_reg[p].valid &
     entries[p][status_reg[p].entry].valid & entries[p][status_reg[p].entry].issued &
     entries[p][status_reg[p].entry].gen = status_reg[p].gen &
     entries[p][status_reg[p].entry].row = bcast_in.old_row end;
-cover "request meets the broadcast" DRAIN_CHECK |
+cover "request meets the broadcast" DRAIN_CHECK | REPLAY_CHECK |
   bcast_in.valid & bcast_in.kind != REFUSAL & exists p : pc_t do request_reg[p].valid &
     request_reg[p].original = bcast_in.original end;
-cover "presented read at the match" DRAIN_CHECK |
+cover "presented read at the match" DRAIN_CHECK | REPLAY_CHECK |
   bcast_in.valid & exists p : pc_t do command_reg[p].valid & !command_reg[p].write &
     command_reg[p].row = bcast_in.old_row end;
-cover "selected entry at the match" DRAIN_CHECK |
+cover "selected entry at the match" DRAIN_CHECK | REPLAY_CHECK |
   bcast_in.valid & exists p : pc_t do select_reg[p].valid &
     entries[p][select_reg[p].entry].row = bcast_in.old_row end;
-cover "stale status" DRAIN_CHECK |
+cover "stale status" DRAIN_CHECK | REPLAY_CHECK |
   exists p : pc_t do status_reg[p].valid & entries[p][status_reg[p].entry].valid &
     entries[p][status_reg[p].entry].gen != status_reg[p].gen end;
-cover "owing read keeps its row" DRAIN_CHECK | kept_row;
-cover "replay phase" DRAIN_CHECK | exists h : hold_t do hold[h].state = ROW_REPLAY end;
-cover "row entered during a broadcast" DRAIN_CHECK | exists p : pc_t do deferred_reg[p].valid end;
-cover "two statuses in one cycle" DRAIN_CHECK | status_reg[0].valid & status_reg[1].valid;
-cover "event waits for admission" DRAIN_CHECK | fifo_count > 0 & admit_timer > 0;
-cover "hold full" DRAIN_CHECK | forall h : hold_t do hold[h].state != ROW_FREE end;
+cover "owing read keeps its row" DRAIN_CHECK | REPLAY_CHECK | kept_row;
+cover "replay phase" DRAIN_CHECK | REPLAY_CHECK | exists h : hold_t do hold[h].state = ROW_REPLAY end;
+cover "row entered during a broadcast" DRAIN_CHECK | REPLAY_CHECK | exists p : pc_t do deferred_reg[p].valid end;
+cover "two statuses in one cycle" DRAIN_CHECK | REPLAY_CHECK | status_reg[0].valid & status_reg[1].valid;
+cover "event waits for admission" DRAIN_CHECK | REPLAY_CHECK | fifo_count > 0 & admit_timer > 0;
+cover "hold full" DRAIN_CHECK | REPLAY_CHECK | forall h : hold_t do hold[h].state != ROW_FREE end;
+cover "waiting read at a spare failure" !REPLAY_CHECK |
+  bcast_in.valid & bcast_in.kind = REMAP & bcast_in.old_row >= ROWS &
+    exists p : pc_t do bcast_in.pc = p & exists i : entry_t do
+      entries[p][i].valid & any_of(entries[p][i].replay) & entries[p][i].row = bcast_in.old_row
+    end end;
 
 invariant "replay not blocked by its own row"
   forall p : pc_t do forall i : entry_t do forall h : hold_t do
