@@ -60,8 +60,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=retire_a",
-      "+test=retire_b",
-      "+test=reset_core",
+      "+test=retire_b,replay_spare",
+      "+test=reset_core,bridge_reset",
       "+test=reset_apb",
       "+test=registers",
       "+test=entries",

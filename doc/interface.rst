@@ -563,8 +563,9 @@ without error was performed. After a pulse shorter than two ``apb_clk``
 cycles, an access whose setup phase starts just before or just after the rise
 can be performed and still complete with PSLVERR, because the APB half can
 send it before it has seen the reset state. An access pending when the reset begins
-completes with PSLVERR, unless its acknowledge has already reached the APB
-half, which then completes it with its own read data and error (case R7). The
+completes with PSLVERR, unless the core half acknowledged it before the reset
+took effect there. The APB half then completes it with its own read data and
+error (case R7). The
 APB-domain registers and ``ras_irq`` are not affected.
 
 A core reset also clears ``UE_LIMIT`` and ``UE_LIMIT_HIT``

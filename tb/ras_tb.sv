@@ -127,6 +127,7 @@ module ras_tb;
   int     seed         = 1;
   rng_t   rng;
   int     errors       = 0;
+  int     errors_shown = 40;
   int     forks_active = 0;
   bit     finished     = 1'b0;
   longint cyc          = 0;
@@ -235,6 +236,10 @@ module ras_tb;
   bit          ready_log   [NUM_PC][longint];
   longint      last_ue_cyc [NUM_CHANNELS];
 
+  // Command port forced low from the cycle after command stall_cmds of transaction stall_seq is taken
+  int          stall_seq   [NUM_PC] = '{default: -1};
+  int          stall_cmds  [NUM_PC];
+
   // Request ready as the pins give it (interface, section 4.1): transfers
   // since the core reset, and their running totals at the end of each of the
   // last four cycles
@@ -290,7 +295,7 @@ module ras_tb;
   // ==========================================================================
   function automatic void fail(string msg);
     errors++;
-    if (errors <= 40)
+    if (errors <= errors_shown)
       $display("ERROR %0t ps cycle %0d: %s", $time, cyc, msg);
   endfunction
 
@@ -895,7 +900,7 @@ module ras_tb;
     key = row_key(pc, txn[pc][i].bank, txn[pc][i].row);
     r   = get_row(pc, txn[pc][i].bank, txn[pc][i].row);
     if (row == r.cur) begin
-      if (r.pend && r.pred_kind != KIND_REFUSAL) begin
+      if (r.pend && r.pred_kind != KIND_REFUSAL && r.pend_row == row) begin
         allowed = (cyc <= r.raise_cyc + HOLD_SLACK)
                || (last_stall[pc] >= r.raise_cyc - 4 && cyc <= last_stall[pc] + HOLD_SLACK + 3);
         if (!allowed)
@@ -1019,6 +1024,11 @@ module ras_tb;
         // match the model cannot tell, so a status that cleared the flag then leaves either outcome.
         if (!owed && (txn[pc][i].ncmd == 1 || txn[pc][i].owed_clear_cyc < moved_raise[row_key(pc, txn[pc][i].bank, s.row)]))
           txn[pc][i].must_reissue = 1'b1;
+
+        // A read that owed a status at the match kept the row of its last command. Its poison
+        // there raises an event, which the stack answers with a repeat of the current spare.
+        if (owed && s.ue && !r.pend && r.slotted)
+          raise_event(pc, txn[pc][i].bank, txn[pc][i].row, s.row);
       end
     end else begin
       txn[pc][i].owed_clear_cyc = cyc;
@@ -1273,6 +1283,10 @@ module ras_tb;
         end
         cmd_wait[p] = sch_cmd_valid[p] && !sch_cmd_ready[p];
         cmd_prev[p] = sch_cmd_data[p*CMD_W +: CMD_W];
+        if (stall_seq[p] >= 0 && tx_nhs(p, stall_seq[p]) >= stall_cmds[p]) begin
+          cmd_ready_force_low[p] = 1'b1;
+          stall_seq[p] = -1;
+        end
       end
       if (!sch_cmd_ready[p])
         last_stall[p] = cyc;
@@ -4200,6 +4214,483 @@ module ras_tb;
   endtask
 
   // ==========================================================================
+  // Test: replay across a spare failure
+  // ==========================================================================
+  // Spares of a bank that no earlier retirement has used
+  localparam bit [14:0] SPARE_FIRST  = SPARE_BASE;
+  localparam bit [14:0] SPARE_SECOND = SPARE_BASE + 15'd1;
+
+  task automatic wait_presented(input int pc, input int seq, input int count, input int limit, input string what);
+    int n;
+    n = 0;
+    while (tx_ncmd(pc, seq) < count) begin
+      tick(1);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("%s: pc %0d seq %0d has %0d commands presented after %0d cycles, expected %0d", what, pc, seq,
+                       tx_ncmd(pc, seq), limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status(input int pc, input int seq, input bit [1:0] gen, input int limit, input string what);
+    int n;
+    n = 0;
+    while (sts_taken_at(pc, seq, gen) < 0) begin
+      tick(1);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("%s: pc %0d seq %0d status of generation %0d not taken in %0d cycles", what, pc, seq, gen, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Every status owed to the pseudo-channel handed over and taken
+  task automatic settle_statuses(input int pc, input string what);
+    int n;
+    n = 0;
+    while (sq[pc].size() != 0 || sts_valid[pc]) begin
+      release_all(pc);
+      tick(1);
+      n++;
+      if (n > 300) begin
+        fail($sformatf("%s: pc %0d statuses not taken: %0d owed, status ready %b", what, pc, sq[pc].size(),
+                       sch_sts_ready[pc]));
+        return;
+      end
+    end
+  endtask
+
+  // With the channel quiet, a hold row left in use would throttle the status readies
+  task automatic expect_status_ready(input int pc, input string what);
+    int ch;
+    ch = pc / 2;
+    tick(12);
+    for (int n = 0; n < 16; n++) begin
+      @(negedge core_clk);
+      if (sch_sts_ready[2 * ch] !== 1'b1 || sch_sts_ready[2 * ch + 1] !== 1'b1) begin
+        fail($sformatf("%s: sch_sts_ready of pcs %0d and %0d %b%b with the channel quiet, a hold row is still in use",
+                       what, 2 * ch, 2 * ch + 1, sch_sts_ready[2 * ch], sch_sts_ready[2 * ch + 1]));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void expect_commands(string what, int pc, int seq, int count);
+    if (find_cmd(pc, seq, count - 1) < 0 || find_cmd(pc, seq, count) >= 0)
+      fail($sformatf("%s: pc %0d seq %0d presented %0s than %0d commands", what, pc, seq,
+                     (find_cmd(pc, seq, count - 1) < 0) ? "fewer" : "more", count));
+  endfunction
+
+  // The nth command of first leaves before the mth command of second
+  function automatic void expect_before(string what, int pc, int first, int nth, int second, int mth);
+    int k1;
+    int k2;
+    k1 = find_cmd(pc, first, nth);
+    k2 = find_cmd(pc, second, mth);
+    if (k1 >= 0 && k2 >= 0 && k2 < k1)
+      fail($sformatf("%s: pc %0d seq %0d command %0d presented in cycle %0d, before seq %0d command %0d (cycle %0d)", what,
+                     pc, second, mth + 1, cmd_log[pc][k2].presented, first, nth + 1, cmd_log[pc][k1].presented));
+  endfunction
+
+  // Reads a and b0 to b2 of one row. The poison of a moves the row to the first spare. The
+  // reissue of b0 is taken and the command port is then held, so the reissue of b1 waits at
+  // the pin and b2 in the queue. Once the first status of b1 is in, the reissue of b0 fails
+  // the first spare. b1 owes nothing and is marked again, and b2, still waiting for its first
+  // reissue, must be reissued once, to the second spare, ahead of a write accepted behind
+  // it. With early set, the first status of b2 is in before the failure.
+  task automatic lost_read_case(input int pc, input int bank, input bit [14:0] row, input bit early);
+    string what;
+    int    a;
+    int    b [3];
+    int    w;
+    what = early ? "spare failure, waiting read answered" : "spare failure, waiting read";
+    start_record(pc);
+    a = dpush(pc, 1'b0, bank, row, 1, cyc + 1);
+    for (int k = 0; k < 3; k++)
+      b[k] = dpush(pc, 1'b0, bank, row, 2 + k, cyc + 1);
+    wait_cmds(pc, a, 1, 300, what);
+    foreach (b[k])
+      wait_cmds(pc, b[k], 1, 300, what);
+
+    // First spare, and the port held from the cycle after the reissue of b0
+    stall_seq[pc]  = b[0];
+    stall_cmds[pc] = 2;
+    void'(release_status(pc, a, 1'b1, 1'b0, cyc + 3));
+    w = dpush(pc, 1'b1, bank, row, 5, cyc + 6);
+    wait_presented(pc, b[1], 2, 300, what);
+    tick(4);
+    if (tx_nhs(pc, b[1]) != 1 || tx_ncmd(pc, b[2]) != 1 || next_acc[pc] <= w)
+      fail($sformatf("%s: pc %0d setup missed: b1 %0d of %0d commands taken, b2 %0d presented, write accepted %0d", what,
+                     pc, tx_nhs(pc, b[1]), tx_ncmd(pc, b[1]), tx_ncmd(pc, b[2]), next_acc[pc] > w));
+
+    // Second spare
+    void'(release_gen(pc, b[1], 2'd0, 1'b0, cyc + 2));
+    if (early)
+      void'(release_gen(pc, b[2], 2'd0, 1'b0, cyc + 4));
+    wait_status(pc, b[1], 2'd0, 100, what);
+    if (early)
+      wait_status(pc, b[2], 2'd0, 100, what);
+    void'(release_gen(pc, b[0], 2'd1, 1'b1, cyc + 2));
+    wait_status(pc, b[0], 2'd1, 100, what);
+    tick(30);
+    cmd_ready_force_low[pc] = 1'b0;
+
+    wait_cmds(pc, w, 1, 300, what);
+    foreach (b[k])
+      wait_until_done_releasing(pc, b[k], 300, what);
+    wait_done(pc, w, 300, what);
+    settle_statuses(pc, what);
+    show_record(what, pc);
+    expect_commands(what, pc, a, 1);
+    expect_cmd(what, pc, b[0], 1, SPARE_FIRST, 2'd1, -1, -1);
+    expect_commands(what, pc, b[0], 2);
+    expect_cmd(what, pc, b[1], 1, SPARE_FIRST, 2'd1, -1, -1);
+    expect_cmd(what, pc, b[1], 2, SPARE_SECOND, 2'd2, -1, -1);
+    expect_commands(what, pc, b[1], 3);
+    expect_cmd(what, pc, b[2], 1, SPARE_SECOND, 2'd1, -1, -1);
+    expect_commands(what, pc, b[2], 2);
+    expect_cmd(what, pc, w, 0, SPARE_SECOND, 2'd0, -1, -1);
+    expect_before(what, pc, b[1], 2, b[2], 1);
+    expect_before(what, pc, b[2], 1, w, 0);
+    expect_status_ready(pc, what);
+  endtask
+
+  // Reads a and b0 to b3 of one row. The poison of a moves the row to the first spare, the
+  // reissues of b0 and b1 are taken, that of b2 waits at the pin and b3 in the queue. Once
+  // the first status of b1 is in, the reissue of b0 fails the first spare. b1 is marked
+  // again, b2 still owes its first status and keeps the first spare, and b3 must be
+  // reissued once, to the second spare.
+  task automatic lost_owed_case(input int pc, input int bank, input bit [14:0] row);
+    string what;
+    int    a;
+    int    b [4];
+    int    w;
+    what = "spare failure, owing and waiting reads";
+    start_record(pc);
+    a = dpush(pc, 1'b0, bank, row, 1, cyc + 1);
+    for (int k = 0; k < 4; k++)
+      b[k] = dpush(pc, 1'b0, bank, row, 2 + k, cyc + 1);
+    wait_cmds(pc, a, 1, 300, what);
+    foreach (b[k])
+      wait_cmds(pc, b[k], 1, 300, what);
+
+    // First spare, and the port held from the cycle after the reissue of b1
+    stall_seq[pc]  = b[1];
+    stall_cmds[pc] = 2;
+    void'(release_status(pc, a, 1'b1, 1'b0, cyc + 3));
+    w = dpush(pc, 1'b1, bank, row, 6, cyc + 6);
+    wait_presented(pc, b[2], 2, 300, what);
+    tick(4);
+    if (tx_nhs(pc, b[0]) != 2 || tx_nhs(pc, b[2]) != 1 || tx_ncmd(pc, b[3]) != 1 || next_acc[pc] <= w)
+      fail($sformatf("%s: pc %0d setup missed: b0 %0d and b2 %0d commands taken, b3 %0d presented, write accepted %0d",
+                     what, pc, tx_nhs(pc, b[0]), tx_nhs(pc, b[2]), tx_ncmd(pc, b[3]), next_acc[pc] > w));
+
+    // Second spare
+    void'(release_gen(pc, b[1], 2'd0, 1'b0, cyc + 2));
+    wait_status(pc, b[1], 2'd0, 100, what);
+    void'(release_gen(pc, b[0], 2'd1, 1'b1, cyc + 2));
+    wait_status(pc, b[0], 2'd1, 100, what);
+    tick(30);
+    cmd_ready_force_low[pc] = 1'b0;
+
+    wait_cmds(pc, w, 1, 300, what);
+    foreach (b[k])
+      wait_until_done_releasing(pc, b[k], 300, what);
+    wait_done(pc, w, 300, what);
+    settle_statuses(pc, what);
+    show_record(what, pc);
+    expect_commands(what, pc, b[0], 2);
+    expect_cmd(what, pc, b[1], 2, SPARE_SECOND, 2'd2, -1, -1);
+    expect_commands(what, pc, b[1], 3);
+    expect_cmd(what, pc, b[2], 1, SPARE_FIRST, 2'd1, -1, -1);
+    expect_commands(what, pc, b[2], 2);
+    expect_cmd(what, pc, b[3], 1, SPARE_SECOND, 2'd1, -1, -1);
+    expect_commands(what, pc, b[3], 2);
+    expect_cmd(what, pc, w, 0, SPARE_SECOND, 2'd0, -1, -1);
+    expect_before(what, pc, b[1], 2, b[3], 1);
+    expect_before(what, pc, b[3], 1, w, 0);
+    expect_status_ready(pc, what);
+  endtask
+
+  // Reads a, b, c, f and d of one row. The poison of d moves the row to the first spare,
+  // where the other four are reissued. The first statuses of b and f come back, those of a
+  // and c do not. With a read of another row held at the pin, the reissue of f fails the
+  // first spare, so b is marked for the second spare, while a and c owe a status and keep
+  // the first. Once the first status of a is in, the reissue of c returns poison from the
+  // first spare, and the repeat that answers it marks a. a was accepted before b, so its
+  // reissue must leave first when the port opens.
+  task automatic replay_order_case(input int pc, input int bank, input bit [14:0] row);
+    string what;
+    int    rd [5];
+    int    a;
+    int    b;
+    int    c;
+    int    f;
+    int    d;
+    int    y;
+    what = "reissue order after a repeat";
+    start_record(pc);
+    foreach (rd[k])
+      rd[k] = dpush(pc, 1'b0, bank, row, 1 + k, cyc + 1);
+    a = rd[0];
+    b = rd[1];
+    c = rd[2];
+    f = rd[3];
+    d = rd[4];
+    foreach (rd[k])
+      wait_cmds(pc, rd[k], 1, 300, what);
+
+    // First spare
+    void'(release_status(pc, d, 1'b1, 1'b0, cyc + 3));
+    for (int k = 0; k < 4; k++)
+      wait_cmds(pc, rd[k], 2, 300, what);
+    void'(release_gen(pc, b, 2'd0, 1'b0, cyc + 2));
+    void'(release_gen(pc, f, 2'd0, 1'b0, cyc + 4));
+    wait_status(pc, b, 2'd0, 100, what);
+    wait_status(pc, f, 2'd0, 100, what);
+
+    // Another row at the pin
+    cmd_ready_force_low[pc] = 1'b1;
+    y = dpush(pc, 1'b0, (bank + 1) % 16, row ^ 15'h0100, 7, cyc + 1);
+    wait_presented(pc, y, 1, 100, what);
+
+    // Second spare, then the repeat of the first
+    void'(release_gen(pc, f, 2'd1, 1'b1, cyc + 2));
+    wait_status(pc, f, 2'd1, 100, what);
+    tick(40);
+    void'(release_gen(pc, a, 2'd0, 1'b0, cyc + 2));
+    wait_status(pc, a, 2'd0, 100, what);
+    void'(release_gen(pc, c, 2'd1, 1'b1, cyc + 2));
+    wait_status(pc, c, 2'd1, 100, what);
+    tick(45);
+    cmd_ready_force_low[pc] = 1'b0;
+
+    foreach (rd[k])
+      wait_until_done_releasing(pc, rd[k], 300, what);
+    wait_until_done_releasing(pc, y, 300, what);
+    settle_statuses(pc, what);
+    show_record(what, pc);
+    expect_cmd(what, pc, a, 2, SPARE_SECOND, 2'd2, -1, -1);
+    expect_commands(what, pc, a, 3);
+    expect_cmd(what, pc, b, 2, SPARE_SECOND, 2'd2, -1, -1);
+    expect_commands(what, pc, b, 3);
+    expect_cmd(what, pc, c, 1, SPARE_FIRST, 2'd1, -1, -1);
+    expect_commands(what, pc, c, 2);
+    expect_commands(what, pc, f, 2);
+    expect_commands(what, pc, d, 1);
+    expect_before(what, pc, a, 2, b, 2);
+    expect_status_ready(pc, what);
+  endtask
+
+  task automatic test_replay_spare();
+    int pcs [4];
+    int banks [4];
+    pcs   = '{5, 12, 19, 26};
+    banks = '{2, 4, 6, 9};
+    set_mode_all(MODE_DIRECTED);
+    sts_hold_all = 1'b1;
+    $display("replay_spare: waiting reads from cycle %0d", cyc);
+    lost_read_case(pcs[0], banks[0], 15'h1234, 1'b0);
+    lost_read_case(pcs[1], banks[1], 15'h1357, 1'b1);
+    $display("replay_spare: owing and waiting reads from cycle %0d", cyc);
+    lost_owed_case(pcs[2], banks[2], 15'h2468);
+    $display("replay_spare: reissue order from cycle %0d", cyc);
+    replay_order_case(pcs[3], banks[3], 15'h3579);
+    sts_hold_all = 1'b0;
+    drain(3000, "replay_spare");
+    check_events("replay_spare", 16);
+    foreach (pcs[i]) begin
+      check_remap_channel(pcs[i] / 2, "replay_spare", 1);
+      check_free_mask(pcs[i] * 16 + banks[i], "replay_spare");
+    end
+    $display("replay_spare: done at cycle %0d", cyc);
+  endtask
+
+  // ==========================================================================
+  // Test: register bridge across a reset of either domain
+  // ==========================================================================
+  // Reset offsets in core cycles, counted for a core reset from the APB edge that takes the
+  // access's setup phase, and for an APB reset from the start of that phase
+  localparam int BRIDGE_CORE_OFFSETS = 48;
+  localparam int BRIDGE_CORE_STEP    = 3;
+  localparam int BRIDGE_APB_OFFSETS  = 24;
+
+  // A core-domain write in the first APB cycles after a core reset can meet the reset
+  // state and complete with PSLVERR, so it is repeated
+  task automatic bridge_write(input bit [11:0] addr, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    bit        err;
+    bit        aborted;
+    for (int n = 0; n < 8; n++) begin
+      if (addr == REG_CTRL)
+        en_state = 1;
+      apb_xfer(1'b1, addr, value, 4'hF, data, err, aborted);
+      if (addr == REG_CTRL)
+        en_state = (!err && !aborted && value[0]) ? 2 : 0;
+      if (!err && !aborted) begin
+        if (addr == REG_CTRL && value[0])
+          discard_mode = 1'b0;
+        return;
+      end
+    end
+    fail($sformatf("%s: write %03h = %08h refused 8 times after a core reset", what, addr, value));
+  endtask
+
+  // One access with core_rst_n falling offset core cycles after the edge that takes its
+  // setup phase. A few idle APB cycles before it let the bridge see the core half idle, so
+  // that this edge launches the request. The registers behind the top's core reset
+  // register take their reset values at the third core edge after the fall. The trial is
+  // in the window when that edge comes after the APB half's first synchronizer flop has
+  // taken the acknowledge and before the APB half registers the response, which is 3 to 1
+  // APB cycles before the completion.
+  task automatic bridge_core_trial(input bit write, input int offset, output bit [31:0] data, output bit err,
+                                   output bit in_window);
+    bit      aborted;
+    realtime cleared;
+    realtime done_edge;
+    cleared   = 0;
+    done_edge = 0;
+    repeat (4) @(posedge apb_clk);
+    fork
+      begin
+        if (write)
+          apb_xfer(1'b1, REG_TABLE_CMD, 32'(TABLE_REMAP) | 32'h100, 4'hF, data, err, aborted);
+        else
+          apb_xfer(1'b0, REG_TABLE_INDEX, 32'h0, 4'h0, data, err, aborted);
+        done_edge = apb_edge_time;
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge apb_clk);
+        repeat (offset) @(posedge core_clk);
+        #(core_period_ps / 3);
+        core_rst_n = 1'b0;
+        repeat (3) @(posedge core_clk);
+        cleared = $realtime;
+      end
+    join
+    if (aborted)
+      fail($sformatf("core reset %0d cycles into a %s: access not answered", offset, write ? "write" : "read"));
+    in_window = cleared > done_edge - 3 * APB_PERIOD_PS && cleared < done_edge - APB_PERIOD_PS;
+    tick(12);
+    #(377.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // A read of TABLE_INDEX, or a TABLE_CMD remap write outside discard mode, with the core
+  // reset swept across its acknowledge. A read without PSLVERR must return the index
+  // written before it, and the refused write always completes with PSLVERR.
+  task automatic bridge_core_sweep(input bit write);
+    string     what;
+    int        hits;
+    int        trials;
+    bit [31:0] data;
+    bit        err;
+    bit        in_window;
+    what   = write ? "bridge_reset: refused remap write" : "bridge_reset: TABLE_INDEX read";
+    hits   = 0;
+    trials = 0;
+    for (int k = 0; k < BRIDGE_CORE_OFFSETS; k += BRIDGE_CORE_STEP) begin
+      trials++;
+      if (write)
+        bridge_write(REG_CTRL, 32'h1, what);
+      else
+        bridge_write(REG_TABLE_INDEX, 32'h226, what);
+      bridge_core_trial(write, k, data, err, in_window);
+      $display("%s, core reset at offset %0d: pslverr %0d data %08h%s", what, k, err, data, in_window ? ", in the window" : "");
+      if (in_window)
+        hits++;
+      if (write && !err)
+        fail($sformatf("%s at core reset offset %0d completed without PSLVERR", what, k));
+      if (!write && !err && data != 32'h226)
+        fail($sformatf("%s at core reset offset %0d completed without PSLVERR and returned %08h, written 00000226", what,
+                       k, data));
+    end
+    $display("%s: %0d of %0d trials in the window", what, hits, trials);
+    if (hits == 0)
+      fail($sformatf("%s: no trial of the sweep reset the core between the acknowledge and the response", what));
+  endtask
+
+  // A TABLE_INDEX write with apb_rst_n falling offset core cycles after its setup phase
+  // begins. The write is performed whole or not at all, and no other register changes.
+  task automatic bridge_apb_sweep();
+    string     what;
+    bit [31:0] data;
+    bit        err;
+    bit        aborted;
+    bit [9:0]  previous;
+    bit [9:0]  value;
+    int        kept;
+    int        performed;
+    what = "bridge_reset: TABLE_INDEX write";
+    apb_wr(REG_TABLE_WDATA_LO, 32'h5EED_0A11);
+    apb_wr(REG_TABLE_WDATA_HI, 32'h5EED_0B22);
+    lim_wr(REG_LIMIT, 32'h0123);
+    lim_send(3, 3, 1'b0);
+    apb_wr(REG_TABLE_INDEX, 32'h155);
+    previous  = 10'h155;
+    kept      = 0;
+    performed = 0;
+    for (int j = 0; j < BRIDGE_APB_OFFSETS; j++) begin
+      value = 10'h2A0 + 10'(j);
+      repeat (4) @(posedge apb_clk);
+      fork
+        apb_xfer(1'b1, REG_TABLE_INDEX, 32'(value), 4'hF, data, err, aborted);
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (j) @(posedge core_clk);
+          #(core_period_ps / 3);
+          apb_rst_n = 1'b0;
+        end
+      join
+      repeat (3) @(posedge apb_clk);
+      #(2222.0);
+      apb_rst_n        = 1'b1;
+      irq_remap_seen   = 1'b0;
+      irq_refusal_seen = 1'b0;
+      apb_rd(REG_TABLE_INDEX, data);
+      $display("%s, APB reset at offset %0d: %s", what, j, (data[9:0] == value) ? "performed"
+               : (data[9:0] == previous) ? "not performed" : $sformatf("index %03h", data[9:0]));
+      if (data[9:0] == value)
+        performed++;
+      else if (data[9:0] == previous)
+        kept++;
+      else
+        fail($sformatf("%s at APB reset offset %0d: TABLE_INDEX reads %03h, neither %03h before nor %03h written", what,
+                       j, data[9:0], previous, value));
+      previous = data[9:0];
+    end
+    $display("%s: %0d of %0d writes performed", what, performed, BRIDGE_APB_OFFSETS);
+    if (kept == 0 || performed == 0)
+      fail($sformatf("%s: the sweep did not cross the request, %0d writes performed and %0d not", what, performed, kept));
+    apb_expect(REG_TABLE_WDATA_LO, 32'h5EED_0A11, 32'hFFFF_FFFF, {what, ", TABLE_WDATA_LO"});
+    apb_expect(REG_TABLE_WDATA_HI, 32'h5EED_0B22, 32'hFFFF_FFFF, {what, ", TABLE_WDATA_HI"});
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, {what, ", CTRL"});
+    apb_expect(REG_STATUS, 32'h1, 32'hFFFF_FFFF, {what, ", STATUS"});
+    lim_check(what, 3);
+    check_counters(what);
+  endtask
+
+  task automatic test_bridge_reset();
+    int q;
+    $display("bridge_reset: APB resets from cycle %0d", cyc);
+    bridge_apb_sweep();
+    $display("bridge_reset: core resets at a read from cycle %0d", cyc);
+    bridge_core_sweep(1'b0);
+    $display("bridge_reset: core resets at a refused write from cycle %0d", cyc);
+    bridge_core_sweep(1'b1);
+    wait_init("bridge_reset");
+    bridge_write(REG_CTRL, 32'h1, "bridge_reset");
+    set_mode_all(MODE_DIRECTED);
+    q = dpush(9, 1'b0, 3, 15'h0321, 1, cyc + 1);
+    wait_done(9, q, 300, "bridge_reset");
+    drain(1000, "bridge_reset");
+  endtask
+
+  // ==========================================================================
   // Uncorrectable-count limit: model
   // ==========================================================================
   localparam logic [11:0] REG_LIMIT     = 12'h150;
@@ -5401,7 +5892,7 @@ module ras_tb;
   function automatic bit known_test(string name);
     return name inside {"workload", "latency", "random", "retire_a", "retire_b", "reset_core", "reset_apb", "registers",
                         "entries", "completion", "survivors", "ue_limit", "ue_limit_edges", "ue_limit_reset",
-                        "ue_limit_saturate"};
+                        "ue_limit_saturate", "replay_spare", "bridge_reset"};
   endfunction
 
   // The saturation run counts to 0xFFFF and the limit run has three parts, so they have longer
@@ -5474,6 +5965,7 @@ module ras_tb;
       req_pct[p]             = 500;
       cmd_ready_force_low[p] = 1'b0;
       cpl_ready_force_low[p] = 1'b0;
+      stall_seq[p]           = -1;
     end
   endfunction
 
@@ -5638,6 +6130,32 @@ module ras_tb;
     end
   end
 
+  initial begin : run_replay_spare
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      if (current_test == "replay_spare") begin
+        test_replay_spare();
+        tests_ended++;
+      end
+    end
+  end
+
+  initial begin : run_bridge_reset
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      if (current_test == "bridge_reset") begin
+        test_bridge_reset();
+        tests_ended++;
+      end
+    end
+  end
+
   initial begin : run_ue_limit_edges
     int seen;
     seen = 0;
@@ -5712,6 +6230,8 @@ module ras_tb;
       ;
     if ($value$plusargs("trace_pc=%d", trace_pc))
       ;
+    if ($value$plusargs("errors_shown=%d", errors_shown))
+      ;
     rng = new(64'(seed) * 64'd7919 + 64'd17);
     for (int p = 0; p < NUM_PC; p++) begin
       mode[p] = MODE_IDLE;
@@ -5719,6 +6239,7 @@ module ras_tb;
       last_stall[p] = -100;
       cmd_ready_force_low[p] = 1'b0;
       cpl_ready_force_low[p] = 1'b0;
+      stall_seq[p] = -1;
     end
     model_init();
     $display("test %s seed %0d core period %0d ps queue depth %0d", test_name, seed, core_period_ps, QUEUE_DEPTH);
