@@ -35,7 +35,7 @@ every level's run list, so every level keeps twelve runs.
 Test                Run                                  Cases
 ==================  ===================================  ====================================================================
 ``replay_spare``    ``+test=retire_b,replay_spare``      A1, A2 and A3 on pseudo-channels 5, 12 and 19, B on 26
-``bridge_reset``    ``+test=reset_core,bridge_reset``    C1, C2 and C3
+``bridge_reset``    ``+test=reset_core,bridge_reset``    C1 to C4
 ==================  ===================================  ====================================================================
 
 The cases are listed in the following table. Each case of ``replay_spare``
@@ -66,6 +66,12 @@ C2      A ``TABLE_CMD`` remap write (0x100) with traffic enabled, under the same
 C3      A ``TABLE_INDEX`` write with ``apb_rst_n`` falling 0 to 23 core cycles after its setup phase begins.
         The index must read the old or the written value, and ``TABLE_WDATA_LO``, ``TABLE_WDATA_HI``, ``CTRL``,
         ``STATUS``, ``UE_LIMIT``, ``UE_LIMIT_HIT``, ``UE_COUNT[3]`` and the broadcast counters must keep their values.
+C4      ``core_rst_n`` pulses of 30 ns rising at 12 phases of ``apb_clk`` (steps of 833 ps), each across a
+        ``UE_LIMIT`` write of its own value whose setup phase starts at every third APB edge from the fifth before
+        the rise (one ahead of the last before the fall) to the fourth after it (36 writes). ``UE_LIMIT`` is read three APB cycles after the rise and the
+        write's completion. After PSLVERR it must read 0. Without PSLVERR it must read the written value, or 0
+        when the setup phase began before the fall. A write that starts three APB cycles after the rise must
+        complete without PSLVERR. The sweep fails unless some writes are refused and some performed.
 ======  ===========================================================================================================
 
 A trial of C1 or C2 is in the window when the registers behind the top's
@@ -100,6 +106,7 @@ B       reissue of b to the second spare presented 3 cycles before a's   pass
 C1      8 of 16 trials in the window, each 00000000 without PSLVERR      pass, 8 in the window
 C2      8 of 16 trials in the window, each without PSLVERR               pass, 8 in the window
 C3      pass, 13 of 24 writes performed                                  pass, 13 of 24
+C4      not run                                                          pass
 ======  ===============================================================  ===========
 
 Some lines of the old RTL's Verilator reports follow (``+errors_shown``
@@ -140,6 +147,23 @@ simulator, with the three sweep checks below.
     bridge_reset: TABLE_INDEX read: no trial of the sweep reset the core between the acknowledge and the response
     bridge_reset: refused remap write: no trial of the sweep reset the core between the acknowledge and the response
 
+C4 follows interface section 6.1 for a pulse of at least three ``apb_clk``
+cycles. A write whose setup phase began before the fall was pending when the
+reset began, so it completes without PSLVERR only when the core half
+acknowledged it before the reset took effect, and the reset then clears it. A
+later write cannot reach the core half before its reset is in effect. Run
+alone in the simulator, C4 refused 26 writes and performed 10, and no write
+began before the fall and completed without error. It ran in Verilator only
+within the bench check below, with the same outcomes. A copy of the bench
+outside the repository with the pulse cut to one ``apb_clk`` cycle (setup
+edges from the third before the rise) failed C4 in the simulator at three
+trials, at the last edge before the rise and the first after it. The first
+of them follows.
+
+::
+
+    bridge_reset: UE_LIMIT write at setup edge 0, rise at 2083 ps: completed with PSLVERR and UE_LIMIT reads a506, written a506
+
 The sign-off command's bench check (``signoff run signoff/LEVEL.toml --only
 lock,design,bench -j 4``) then ran at each level on the working tree, one
 level at a time, on a machine shared with other runs. Its verdicts and the
@@ -152,6 +176,10 @@ ras_channel_group   PASS     80 s      10,798 cycles, 10.3 s            19,259 c
 ras_stack           PASS     75 s      10,798 cycles, 9.0 s             19,259 cycles, 13.8 s
 ras_top             PASS     171 s     10,798 cycles, 10.0 s            19,259 cycles, 17.5 s
 ==================  =======  ========  ===============================  ================================
+
+With C4 the top's bench check (``--out build/bench_top_pulse``) passed again,
+with all runs in 153 s and ``+test=reset_core,bridge_reset`` at 27,062 cycles
+and 21.5 s. The partitions were not run again with C4.
 
 Before the change the top's runs took 141 s in the same check, with
 ``+test=retire_b`` at 3.9 s and ``+test=reset_core`` at 3.6 s. Every level

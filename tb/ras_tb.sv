@@ -4674,6 +4674,127 @@ module ras_tb;
     check_counters(what);
   endtask
 
+  // Core reset pulses of the integration minimum, with the rise moved across the APB cycle
+  // in steps of about a core cycle. Setup edges are counted from the last APB edge before
+  // the rise, from the edge ahead of the last one before the fall to the fourth after the
+  // rise. Each phase takes every third edge, so every edge meets four phases.
+  localparam int BRIDGE_PULSE_PS     = 3 * APB_PERIOD_PS;
+  localparam int BRIDGE_PULSE_PHASES = 12;
+  localparam int BRIDGE_PULSE_FIRST  = -(BRIDGE_PULSE_PS / APB_PERIOD_PS) - 1;
+  localparam int BRIDGE_PULSE_LAST   = 4;
+  localparam int BRIDGE_PULSE_STRIDE = 3;
+
+  // One UE_LIMIT write whose setup phase starts at APB edge setup_edge, with core_rst_n
+  // rising rise_ps after edge 0. UE_LIMIT is read back once the interface promises the
+  // access is performed, three APB cycles after both the rise and the write's completion.
+  task automatic bridge_pulse_trial(input int rise_ps, input int setup_edge, input bit [15:0] value,
+                                    output bit err, output bit [31:0] data, output bit before_fall,
+                                    output bit settled);
+    bit      aborted;
+    bit      read_err;
+    realtime edge_zero;
+    realtime setup_time;
+    realtime fall_time;
+    realtime rise_time;
+    repeat (2) @(posedge apb_clk);
+    @(negedge apb_clk);
+    #(1000.0);
+    edge_zero  = apb_edge_time + (1 - BRIDGE_PULSE_FIRST) * APB_PERIOD_PS;
+    setup_time = edge_zero + setup_edge * APB_PERIOD_PS;
+    rise_time  = edge_zero + rise_ps;
+    fall_time  = rise_time - BRIDGE_PULSE_PS;
+
+    // Called 6 ns after an edge, the bus master drives the setup phase 2 ns after the next one
+    fork
+      begin
+        #(fall_time - $realtime);
+        core_rst_n = 1'b0;
+        #(BRIDGE_PULSE_PS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #((setup_edge - BRIDGE_PULSE_FIRST) * APB_PERIOD_PS);
+        apb_xfer(1'b1, REG_LIMIT, 32'(value), 4'hF, data, err, aborted);
+      end
+    join
+    if (aborted)
+      fail($sformatf("bridge_reset: UE_LIMIT write at setup edge %0d, rise at %0d ps: not answered", setup_edge,
+                     rise_ps));
+    before_fall = setup_time < fall_time;
+    settled     = setup_time >= rise_time + 3 * APB_PERIOD_PS;
+
+    // Called at an edge, the read's setup phase starts at the next one
+    repeat (2) @(posedge apb_clk);
+    while ($realtime + APB_PERIOD_PS < rise_time + 3 * APB_PERIOD_PS)
+      @(posedge apb_clk);
+    apb_xfer(1'b0, REG_LIMIT, 32'h0, 4'h0, data, read_err, aborted);
+    if (read_err || aborted)
+      fail($sformatf("bridge_reset: UE_LIMIT read after the write at setup edge %0d, rise at %0d ps, refused",
+                     setup_edge, rise_ps));
+  endtask
+
+  // For a pulse of three APB cycles a write that ends with PSLVERR was not performed or was
+  // undone, so UE_LIMIT holds its reset value. A write that ends without error was performed.
+  // When its setup phase started before the fall it was pending when the reset began, and
+  // it could only complete without error if the core half acknowledged it before the reset
+  // took effect, which then cleared it. A later one was performed after the reset.
+  task automatic bridge_pulse_sweep();
+    string     what;
+    string     outcome;
+    bit [15:0] value;
+    bit [31:0] data;
+    bit        err;
+    bit        before_fall;
+    bit        settled;
+    int        rise_ps;
+    int        refused;
+    int        performed;
+    int        cleared;
+    what      = "bridge_reset: UE_LIMIT write";
+    value     = 16'hA500;
+    refused   = 0;
+    performed = 0;
+    cleared   = 0;
+    for (int phase = 0; phase < BRIDGE_PULSE_PHASES; phase++) begin
+      rise_ps = (2 * phase + 1) * APB_PERIOD_PS / (2 * BRIDGE_PULSE_PHASES);
+      outcome = "";
+      for (int setup_edge = BRIDGE_PULSE_FIRST + phase % BRIDGE_PULSE_STRIDE; setup_edge <= BRIDGE_PULSE_LAST;
+           setup_edge += BRIDGE_PULSE_STRIDE) begin
+        value++;
+        bridge_pulse_trial(rise_ps, setup_edge, value, err, data, before_fall, settled);
+        if (err) begin
+          refused++;
+          outcome = {outcome, " E"};
+          if (data[15:0] != 16'h0)
+            fail($sformatf("%s at setup edge %0d, rise at %0d ps: completed with PSLVERR and UE_LIMIT reads %04h, written %04h",
+                           what, setup_edge, rise_ps, data[15:0], value));
+          if (settled)
+            fail($sformatf("%s at setup edge %0d, rise at %0d ps: completed with PSLVERR 3 APB cycles after the rise",
+                           what, setup_edge, rise_ps));
+        end else if (before_fall) begin
+          cleared++;
+          outcome = {outcome, " C"};
+          if (data[15:0] != 16'h0)
+            fail($sformatf("%s at setup edge %0d, rise at %0d ps: began before the fall, completed without PSLVERR and UE_LIMIT reads %04h, expected 0000",
+                           what, setup_edge, rise_ps, data[15:0]));
+        end else begin
+          performed++;
+          outcome = {outcome, " P"};
+          if (data[15:0] != value)
+            fail($sformatf("%s at setup edge %0d, rise at %0d ps: completed without PSLVERR and UE_LIMIT reads %04h, written %04h",
+                           what, setup_edge, rise_ps, data[15:0], value));
+        end
+      end
+      $display("%s, core_rst_n rising %0d ps after an APB edge, setup edges %0d to %0d by %0d:%s", what, rise_ps,
+               BRIDGE_PULSE_FIRST + phase % BRIDGE_PULSE_STRIDE, BRIDGE_PULSE_LAST, BRIDGE_PULSE_STRIDE, outcome);
+    end
+    $display("%s: %0d refused, %0d performed, %0d performed and cleared by the reset", what, refused, performed, cleared);
+    if (refused == 0 || performed == 0)
+      fail($sformatf("%s: the pulse sweep did not cross the reset, %0d writes refused and %0d performed", what, refused,
+                     performed));
+    lim_wr(REG_LIMIT, 32'h0);
+  endtask
+
   task automatic test_bridge_reset();
     int q;
     $display("bridge_reset: APB resets from cycle %0d", cyc);
@@ -4682,6 +4803,8 @@ module ras_tb;
     bridge_core_sweep(1'b0);
     $display("bridge_reset: core resets at a refused write from cycle %0d", cyc);
     bridge_core_sweep(1'b1);
+    $display("bridge_reset: core reset pulses across a UE_LIMIT write from cycle %0d", cyc);
+    bridge_pulse_sweep();
     wait_init("bridge_reset");
     bridge_write(REG_CTRL, 32'h1, "bridge_reset");
     set_mode_all(MODE_DIRECTED);
