@@ -11,3 +11,4 @@ PYTHON      ?= python3
 
 # Stage scripts source these hooks for the tool's own commands
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
+FLOW_HOOK_FILES   := $(wildcard tools/hooks/*.tcl)
