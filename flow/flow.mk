@@ -113,7 +113,7 @@ $(FLOW_BUILD)/ras_stack/6_cts.odb: $(FLOW_BUILD)/ras_channel_group/6_cts.odb
 
 # The top's tree is the H-tree to the partitions' clock pins, with the top's
 # registers on a branch built to the partitions' insertion
-$(FLOW_BUILD)/ras_top/6_cts.odb: $(FLOW_BUILD)/ras_top/5_place.odb flow/htree.tcl $(FLOW_BUILD)/ras_channel_group/6_cts.odb
+$(FLOW_BUILD)/ras_top/6_cts.odb: $(FLOW_BUILD)/ras_top/5_place.odb flow/htree.tcl $(FLOW_BUILD)/ras_channel_group/6_cts.odb $(FLOW_HOOK_FILES)
 	$(call flow_run,ras_top,htree,FLOW_CORNERS="$(REPAIR_CORNERS)")
 	@cat $(FLOW_BUILD)/ras_top/cts.rpt
 
@@ -124,21 +124,22 @@ $(FLOW_BUILD)/%/6_cts.odb: $(FLOW_BUILD)/%/5_place.odb flow/cts.tcl
 # The top's register branch is set again to the group's insertion on routed wires
 $(FLOW_BUILD)/ras_top/7_groute.odb $(FLOW_BUILD)/ras_top/9_eco.odb: $(FLOW_BUILD)/ras_channel_group/9_eco.odb
 
-$(FLOW_BUILD)/%/7_groute.odb: $(FLOW_BUILD)/%/6_cts.odb flow/global_route.tcl flow/register_branch.tcl
+$(FLOW_BUILD)/%/7_groute.odb: $(FLOW_BUILD)/%/6_cts.odb flow/global_route.tcl flow/register_branch.tcl $(FLOW_HOOK_FILES)
 	$(call flow_run,$*,global_route,FLOW_CORNERS="$(REPAIR_CORNERS)")
 	@cat $(FLOW_BUILD)/$*/groute.rpt
 	@sed -n '/Final congestion report/,/^Total/p' $(call flow_log,$*,global_route) | tail -n 12
 
-$(FLOW_BUILD)/%/8_route.odb $(FLOW_BUILD)/%/8_route.spef &: $(FLOW_BUILD)/%/7_groute.odb flow/detail_route.tcl
+$(FLOW_BUILD)/%/8_route.odb $(FLOW_BUILD)/%/8_route.spef &: $(FLOW_BUILD)/%/7_groute.odb flow/detail_route.tcl $(FLOW_HOOK_FILES)
 	$(call flow_run,$*,detail_route)
 	@cat $(FLOW_BUILD)/$*/route.rpt
 
 # Hold and setup repair on the extracted wires of the routed level, at every
-# corner that sign-off times, and an incremental reroute
+# corner that sign-off times, and an incremental reroute. The routing stages
+# and the top's tree follow the tool hooks too.
 ECO_CORNERS := SS TT FF
 
 $(FLOW_BUILD)/%/9_eco.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef &: \
-    $(FLOW_BUILD)/%/8_route.odb $(FLOW_BUILD)/%/8_route.spef flow/eco.tcl flow/register_branch.tcl
+    $(FLOW_BUILD)/%/8_route.odb $(FLOW_BUILD)/%/8_route.spef flow/eco.tcl flow/register_branch.tcl $(FLOW_HOOK_FILES)
 	$(call flow_run,$*,eco,FLOW_CORNERS="$(ECO_CORNERS)")
 	@cat $(FLOW_BUILD)/$*/eco.rpt
 
