@@ -22,10 +22,12 @@ interface, and the notes for chip integration in the integration notes.
 Release 1.1 added an interrupt on the uncorrectable count of a channel
 (interface, section 7.1) as a functional ECO on the routed database of release
 1.0's top. Release 2.0 is a respin of the top with that change in its RTL, a
-hit reported in the cycle of the count's step, full scan, spare cells at every
-level for metal-only changes, and a spine channel planned with room for
-change (section 9). The partitions keep the RTL of release 1.0 and are laid
-out again only to take their spare cells. The figures of this specification
+hit reported in the cycle of the count's step, full scan and a spine channel
+planned with room for change (section 9). No spare cells are placed. The
+channel group's queue takes a read that still waits for its reissue into the
+replay of a later spare failure (section 6.3), and the register bridge holds
+its access and response data over a reset of either domain (interface,
+section 9), so every level is laid out again. The figures of this specification
 are those of release 2.0 unless they name an earlier release.
 
 2 Levels and units
@@ -581,7 +583,7 @@ RTL.
 ============= ============================================ ========= =========== ==========
 Partition     Cells and scan x growth                      Macros    Core at 62% Die
 ============= ============================================ ========= =========== ==========
-channel group (10,557 + 1,205) x 1.11 = 13,056 um2         4,120 um2 27,703 um2  206.496 um
+channel group (10,606 + 1,205) x 1.11 = 13,110 um2         4,120 um2 27,790 um2  207.360 um
 stack         (936 + 124) x 1.20 = 1,272 um2               4,588 um2 9,453 um2   71.280 um
 ============= ============================================ ========= =========== ==========
 
@@ -589,7 +591,7 @@ Every partition has the common height of 136.08 um, whose core of 135.0 um
 holds three tiers of the stack's 42 um macros at a pitch of 45.36 um (the
 macro height with both 1.08 um halos, rounded up to the 2.16 um y step). The
 core width is the core area over 135.0 um, and the die adds the 0.54 um core
-margins and is rounded up to the 0.432 um x step. A group is then 28,100 um2
+margins and is rounded up to the 0.432 um x step. A group is then 28,217 um2
 and the stack 9,700 um2, against the specification's 28,400 and 9,800 um2.
 
 The block's length is the five partitions, the four plain channels and the
@@ -604,27 +606,33 @@ longer block for the ratio, and the channels take the length.
 Release       Spine      Channels   Die                Area      Ratio
 ============= ========== ========== ================== ========= =====
 1.0 and 1.1   7.56 um    4.32 um    923.184 x 147.96   136,594   6.24
-2.0           10.80 um   8.208 um   938.736 x 151.20   141,937   6.21
+2.0           10.80 um   8.208 um   942.192 x 151.20   142,459   6.23
 ============= ========== ========== ================== ========= =====
 
 The spine height of 10.80 um is five times the 2.16 um y step. For the ratio
-of 6.2 the block must then be at least 937.44 um long, so each channel is at
-least 7.88 um, which the 0.432 um x step rounds to 8.208 um. A spine of 11.88
-um would need 9.94 um channels and 144,000 um2, over the limit.
+of 6.2 the block must be at least 937.44 um long. The channels were planned
+at 8.208 um, which made that length with groups of 206.496 um. A spine of
+11.88 um would need 144,000 um2, over the limit.
 
 - The south strip is 4.32 um. Its rows, 2.70 um once the 0.54 um core margin
   and the partitions' 1.08 um halo are taken off, hold the port buffers of
   the 3,200 scheduler pins, about 330 um2 in 2,530 um2 of rows. A 2.16 um
   strip had no rows left after the halo.
 - The spine channel is 10.80 um. Its 34 rows hold the top's own logic, the
-  buffers of the 3,712 NoC pins, the H-tree and the top's spare cells, in
-  about 8,600 um2 of rows, against 5,480 um2 in the 7.56 um spine of release
-  1.0. The top's own cells take about 2,030 um2 in all (trial layout T20b).
+  buffers of the 3,712 NoC pins and the H-tree, in about 8,600 um2 of rows,
+  against 5,480 um2 in the 7.56 um spine of release 1.0. The top's own cells
+  take about 2,080 um2 in all (layout R20).
 - Each channel of 8.208 um holds 6.05 um of rows beside the halos, about
   820 um2 each, for buffers of the paths that cross it.
 
-The block is then 938.736 x 151.20 um, 141,937 um2 against the
-specification's 142,000 um2, at a ratio of 6.21. The floorplan script
+The block is then 942.192 x 151.20 um, 142,459 um2 against the
+specification's 142,000 um2, at a ratio of 6.23. It is 459 um2 too large
+because each group is 207.360 um wide, 0.864 um more than the 206.496 um that
+the channels were planned for: the queue's replay logic adds about 50 um2 of
+cells, which takes the core past a 0.432 um step. Narrower channels (7.344 um), narrower end margins
+(2.592 um) and a lower spine (10.26 um) each met the area on layouts R20b to
+R20f, and each missed setup on the NoC and scheduler port paths into the
+groups, so the area stands open (layout R20). The floorplan script
 derives the partitions' widths from their netlists and the block's outline
 from the partitions' abstracts and the strip settings.
 
