@@ -129,6 +129,15 @@ T20a  fdff3b8                           top    detail route  --      --       --
 T20b  b8bf722                           top    repair        +3.9    0        +7.9     0         0    2,026     spine_tracks
 T20c  cf3ef73                           top    repair        +11.0   0        +6.4     0         0    --        spine_tracks
 T20d  30c6fb1                           top    repair        +7.1    0        +9.7     0         0    --        scan
+R20   58b072e                           group  repair        +8.3    0        +7.1     0         0    12,860    replay_bridge_layout
+R20   58b072e                           stack  repair        +30.4   0        +9.9     0         0    1,184     replay_bridge_layout
+R20   58b072e                           top    repair        +19.5   0        +6.7     0         0    2,082     replay_bridge_layout
+R20b  58b072e, channels 7.344 um        top    repair        +2.0    0        +9.4     0         0    --        replay_bridge_layout
+R20c  R20b, repair aim 15 ps            top    repair        +2.6    0        +9.4     0         0    --        replay_bridge_layout
+R20d  R20c, more repair effort          top    repair        +0.5    0        +7.9     0         0    --        replay_bridge_layout
+R20e  58b072e, end margins 2.592        top    repair        -31.1   -2,844   -17.7    0         0    --        replay_bridge_layout
+R20f  58b072e, spine 10.26 um           top    repair        +1.3    0        +9.3     0         1    --        replay_bridge_layout
+R20g  R20b, finer tap trim              top    repair        +3.7    0        +7.1     0         0    --        replay_bridge_layout
 ====  ================================  =====  ============  ======  =======  =======  ========  ===  ========  ================
 
 T20a is the 2.0 RTL on release 1.0's outline: the router left 58,818 markers,
