@@ -476,3 +476,58 @@ top     93   ``ras_core_regs.sv:140``, 'table_busy && table_read'       TABLE_RD
 ======  ===  =========================================================  ==============================================================================
 
 The coverage and gate-level checks were not run with this bench.
+
+8 Channel group after the replay repair
+=======================================
+
+The channel group's draw on the repaired RTL gave 90% of all modules (27 of
+30) and 100% of control (20 of 20) in the whole sign-off run S20. Survivors 4
+and 6 are those argued in section 4. Survivor 15 is new.
+
+::
+
+    15,all,survived,,"rtl/group/ras_txn_queue.sv:307: bit 3 of 'issued_q & ~op_q' stuck at 0 in 'issued_q & ~op_q & ~owed_q', in the logic of g_channel[3].u_hold.marked_q"
+
+The mutated netlist places it in the queue behind ``sch_cmd_ready[6]``, which
+is pseudo-channel 0 of channel 3. A broadcast whose only marked read sits in
+entry 3 then counts as having marked nothing, and its hold row is released in
+the cycle after the match instead of after the reissue is loaded
+(specification, section 6.5). Oldest-first selection still reissues the read
+ahead of younger requests to its row, so the order at the command pins should
+not change. This is reasoned from the RTL, not proved. The early release shows
+in the room of ``sch_sts_ready``.
+
+The four-row replay case of ``+test=entries`` now takes the entry of the
+fourth row's only marked read as a parameter. A second round in
+pseudo-channel 0 of every channel puts that read in entry 3, behind the first
+row's poisoned read and its two marked reads, while the command port is
+stalled and both status readies of the channel must stay low. A write to the
+fourth row, accepted after its poisoned status, must leave after the read's
+reissue. The retired-row tables are full by then, so this round fails the
+spares that the first round's rows took. Pseudo-channel 1 of each channel is
+not run with entry 3. A trial round there was refused its new rows and raised
+the readies on the repaired RTL.
+
+A copy of the RTL outside the repository, with the bit forced to 0 in that one
+queue only, was run with ``+test=entries`` in Verilator, with the bench
+check's flags, and in the simulator. The results are listed in the following
+table.
+
+===========  ==================  ==================
+RTL          Verilator           Simulator
+===========  ==================  ==================
+repaired     pass                pass
+mutant 15    fail, 20 checks     fail, 20 checks
+===========  ==================  ==================
+
+Every failure on the copy is the same check, in pseudo-channel 6, from cycle
+4281 on. The order check of the write did not fail.
+
+::
+
+    ERROR 35664890 ps cycle 4281: four rows in replay, lone read in entry 3: sch_sts_ready of pc 6 or 7 high with every hold row of the channel in a replay phase
+
+The bench check passed with ``signoff run signoff/ras_channel_group.toml
+--only lock,design,bench -j 4 --out build/bench_group_m15``, in 373 s, with
+the runs taking 61 s together, of which ``+test=entries`` took 9.4 s. The
+mutant check was not run with this bench, nor were the stack and top levels.

@@ -3614,41 +3614,74 @@ module ras_tb;
   // Four rows of one channel in their replay phases while the command port is
   // stalled. No marked read can be loaded, so the four hold rows stay in use
   // and both status readies of the channel stay low. The only marked read of
-  // the fourth row waits in entry 16.
-  task automatic replay_hold(input int pc);
-    string  what;
-    int     first [4];
-    int     marked [$];
-    int     filler [$];
-    longint x;
+  // the fourth row waits in entry lone, behind as many older requests, and a
+  // write to that row accepted last must leave after its reissue.
+  task automatic replay_hold(input int pc, input int lone);
+    string     what;
+    int        first [4];
+    int        marked [$];
+    int        filler [$];
+    int        other_bank [$];
+    bit [14:0] other_row [$];
+    int        other_kind [$];
+    int        single;
+    int        w;
+    longint    x;
     bit [14:0] row [4];
-    what = "four rows in replay";
+    what = $sformatf("four rows in replay, lone read in entry %0d", lone);
     for (int k = 0; k < 4; k++)
       row[k] = 15'h6000 + 15'(pc * 8 + k);
-    first[0] = dpush(pc, 1'b0, 3, row[0], 0, cyc + 1);
-    marked.push_back(dpush(pc, 1'b0, 3, row[0], 1, cyc + 1));
-    marked.push_back(dpush(pc, 1'b0, 3, row[0], 2, cyc + 1));
-    for (int k = 1; k < 4; k++) begin
-      first[k] = dpush(pc, 1'b0, 3 + k, row[k], 0, cyc + 1);
-      if (k < 3)
-        marked.push_back(dpush(pc, 1'b0, 3 + k, row[k], 1, cyc + 1));
+    start_record(pc);
+
+    // Poisoned and marked reads of rows 0 to 3, then fillers
+    for (int k = 0; k < 4; k++) begin
+      other_bank.push_back(3 + k);
+      other_row.push_back(row[k]);
+      other_kind.push_back(k);
+      for (int m = 0; m < ((k == 0) ? 2 : (k < 3) ? 1 : 0); m++) begin
+        other_bank.push_back(3 + k);
+        other_row.push_back(row[k]);
+        other_kind.push_back(4 + m);
+      end
     end
-    for (int i = 0; i < 8; i++)
-      filler.push_back(dpush(pc, 1'b0, 12, 15'h0680 + 15'(i), i, cyc + 1));
-    marked.push_back(dpush(pc, 1'b0, 6, row[3], 1, cyc + 1));
+    while (other_bank.size() < lone) begin
+      other_bank.push_back(12);
+      other_row.push_back(15'h0680 + 15'(other_row.size() - 8));
+      other_kind.push_back(8);
+    end
+
+    // Entries are taken lowest first, so the lone read follows lone others
+    for (int n = 0; n <= other_bank.size(); n++) begin
+      if (n == lone)
+        single = dpush(pc, 1'b0, 6, row[3], 1, cyc + 1);
+      if (n == other_bank.size())
+        break;
+      case (other_kind[n])
+        0, 1, 2, 3: first[other_kind[n]] = dpush(pc, 1'b0, other_bank[n], other_row[n], 0, cyc + 1);
+        4, 5:       marked.push_back(dpush(pc, 1'b0, other_bank[n], other_row[n], other_kind[n] - 3, cyc + 1));
+        default:    filler.push_back(dpush(pc, 1'b0, other_bank[n], other_row[n], n, cyc + 1));
+      endcase
+    end
+    marked.push_back(single);
+    foreach (first[k])
+      wait_cmds(pc, first[k], 1, 300, what);
     foreach (marked[i])
       wait_cmds(pc, marked[i], 1, 300, what);
     foreach (filler[i])
       wait_cmds(pc, filler[i], 1, 300, what);
+    if (txn[pc][single % RING].entry != lone)
+      fail($sformatf("%s: pc %0d setup missed: the lone read took entry %0d", what, pc, txn[pc][single % RING].entry));
+
     cmd_ready_force_low[pc] = 1'b1;
     x = cyc + 3;
     for (int k = 0; k < 4; k++)
       void'(release_status(pc, first[k], 1'b1, 1'b0, x + 3 * k));
+    w = dpush(pc, 1'b1, 6, row[3], 5, x + 11);
     tick(80);
     for (int n = 0; n < 40; n++) begin
-      if (sch_sts_ready[pc] !== 1'b0 || sch_sts_ready[pc + 1] !== 1'b0)
+      if (sch_sts_ready[pc] !== 1'b0 || sch_sts_ready[pc ^ 1] !== 1'b0)
         fail($sformatf("%s: sch_sts_ready of pc %0d or %0d high with every hold row of the channel in a replay phase",
-                       what, pc, pc + 1));
+                       what, pc, pc ^ 1));
       tick(1);
     end
     cmd_ready_force_low[pc] = 1'b0;
@@ -3658,6 +3691,11 @@ module ras_tb;
       wait_until_done_releasing(pc, filler[i], 600, what);
     for (int k = 0; k < 4; k++)
       wait_done(pc, first[k], 600, what);
+    wait_done(pc, w, 600, what);
+    show_record(what, pc);
+    expect_cmd(what, pc, single, 1, 0, 2'd1, -1, -1);
+    expect_commands(what, pc, single, 2);
+    expect_before(what, pc, single, 1, w, 0);
   endtask
 
   // Task per pseudo-channel, started a few cycles apart
@@ -3672,7 +3710,9 @@ module ras_tb;
             0: refusal_case(pp);
             1: long_phase(pp);
             2: if (pp % 2 == 0)
-                 replay_hold(pp);
+                 replay_hold(pp, 16);
+            3: if (pp % 2 == 0)
+                 replay_hold(pp, 3);
             default: hold_reuse(pp, kind - 10, 15'h4400 + 15'(pp * 2));
           endcase
           forks_active--;
@@ -3808,6 +3848,9 @@ module ras_tb;
     every_pc(10 + REUSE_OFFSET, 20);
     $display("entries: replay phases from cycle %0d", cyc);
     every_pc(2, 6);
+    // The retired-row tables are full by now, so the second round fails the
+    // spares that the first round's rows took
+    every_pc(3, 6);
     sts_hold_all = 1'b0;
     drain(3000, "entries sweep");
     $display("entries: test mode from cycle %0d", cyc);
