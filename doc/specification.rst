@@ -15,7 +15,7 @@ then replayed to the spare in order, and its queued and later accesses are
 redirected there.
 
 The block is built in ASAP7 for a core clock of 1.2 GHz, half the 2.4 GHz
-command clock of 9.6 Gb/s HBM3E. It holds about 281,000 cells at synthesis
+command clock of 9.6 Gb/s HBM3E. It holds about 296,000 cells at synthesis
 and 72 SRAM macros. The ports, field layouts and registers are specified in the
 interface, and the notes for chip integration in the integration notes.
 
@@ -40,16 +40,17 @@ scripts.
 ============= =================================================== ============== ============================================================================
 Level         Module and instances                                Cells, routed  Contents
 ============= =================================================== ============== ============================================================================
-top           ``ras_top``                                         about 17,200   APB bridge and registers, error counters, spine, reset synchronizers, H-tree
-channel group ``ras_channel_group``, ``u_group0`` to ``u_group3`` about 82,400   8 pseudo-channels (4 channels), 16 macros
+top           ``ras_top``                                         about 19,500   APB bridge and registers, error counters, spine, reset synchronizers, H-tree
+channel group ``ras_channel_group``, ``u_group0`` to ``u_group3`` about 83,300   8 pseudo-channels (4 channels), 16 macros
 stack         ``ras_stack``, ``u_stack``                          about 7,500    retirement pipeline, 8 macros
 ============= =================================================== ============== ============================================================================
 
-The cells are those placed in the routed layouts (runs R12, R16 and R17), without
-fillers, decap cells and taps. Synthesis of the frozen RTL at D = 18 gives
-70,408 cells for a group, 6,107 for the stack and 4,912 for the top's own
-logic; the clock trees, the repair and, at the top, about 6,900 port buffers
-make up the rest. The block holds about 354,500 placed cells and 72 macros, about 10% more than the first estimate of 322,000, with nothing padded or
+The cells are those placed in the routed layouts (runs R20), without
+fillers, decap cells and taps. Synthesis of the RTL at D = 18 gives
+70,974 cells for a group, 6,107 for the stack and 6,008 for the top's own
+logic; the clock trees, the repair and, at the top, the port buffers
+make up the rest. The block holds about 360,000 placed cells and 72 macros,
+about 12% more than the first estimate of 322,000, with nothing padded or
 cut. The stack and the top were first planned at 32,000 and 18,000 cells,
 several times what they hold. These are sizes for the floorplan, not limits,
 and the specification's cell limit of each level is a maximum that these

@@ -78,21 +78,21 @@ and the worst path moved to the scheduler inputs of ``u_group1`` at +3.7 ps.
 
 R20 was built from the RTL of 58b072e and rebuilt bit for bit equal, every
 level at eight threads, from the flow of 3d0df5e. The stack's inputs are
-those of release 1.0's layout R16. The figures of each level's repair stage are
-listed in the following table.
+those of release 1.0's layout R16. The figures of each level's repair stage
+are listed in the following table, with the cell area that sign-off counts.
 
 ==================  ========  =======  =====  =============  =========
 Level               Setup ps  Hold ps  DRC    Changed cells  Cells um2
 ==================  ========  =======  =====  =============  =========
 ras_channel_group   +8.3      +7.1     0      367            12,860
-ras_stack           +30.4     +9.9     0      30             1,184
+ras_stack           +30.4     +9.9     0      30             1,197
 ras_top             +19.5     +6.7     0      341            2,082
 ==================  ========  =======  =====  =============  =========
 
 4 Own figures
 =============
 
-``make measure-summary`` on R20 met all 29 figures. The top's own hold
+``make measure-summary`` on R20, in S20, met all 29 figures. The top's own hold
 buffers are now a figure of their own, judged like the partitions' (under 7%
 of the level's own cell area), and CI judges every level's share on its
 routed layout. The figures of the hold buffers are listed in the following
@@ -110,7 +110,55 @@ whole block         2.19%          7%
 5 Sign-off
 ==========
 
-SIGNOFF_RUNS
+``make -j3 signoff SIGNOFF_FLAGS=--record`` ran on 45b7d68 (run S20): the
+partitions' whole runs and the project's scripts side by side, then the
+top's whole run, then ``make ir-spread``. The top's sign-off configuration
+still held the chip's bump points of an earlier outline, so ``make
+ir-spread`` read 3.673% on VDD and ``make bump-sources-check`` failed. The
+points were written again by ``make bump-sources`` (18d02fc), and the top's
+whole run was repeated as S21 with ``make signoff-ras_top
+SIGNOFF_FLAGS=--record``. The verdicts are listed in the following table.
+
+==================  ====  ========  =========================================================
+Level               Run   Commit    Verdict
+==================  ====  ========  =========================================================
+ras_channel_group   S20   45b7d68   SIGNOFF PASS, 28 passed
+ras_stack           S20   45b7d68   SIGNOFF PASS, 28 passed
+ras_top             S20   45b7d68   SIGNOFF OPEN, 27 passed, ir and goals open (listed)
+ras_top             S21   18d02fc   SIGNOFF OPEN, 27 passed, ir and goals open (listed)
+==================  ====  ========  =========================================================
+
+Some lines of the reports follow.
+
+::
+
+    SIGNOFF PASS ras_channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ras_stack: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS  0.004847 ns (at least 0), u_stack/spine_bcast_data[23] to u_group0/spine_bcast_data[23]
+    drop/VDD       6.1226 % (at most 2.5), 42.9 mV at u_group0 (108.06, 72.36)
+    drop/VSS       5.5097 % (at most 2.5), 38.6 mV at u_group3 (834.252, 72.36)
+    die_area_um2   1.4246e+05 (at most 1.42e+05)
+    SIGNOFF OPEN ras_top (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    ir_spread: VDD 2.285% (16.00 mV) at ir_spread_u_group0_2667 (6.3000, 49.1400), limit 2.5%, met
+    ir_spread: VSS 1.637% (11.46 mV) at ir_spread_u_group3_1259 (840.9720, 95.0400), limit 2.5%, met
+    ir_spread: VDD 2.742% (19.20 mV) ... scale 1.2 (make ir-spread-bad, refused as it must be)
+
+The sign-off figures of each level are listed in the following table.
+
+==================  ========  =======  ======================  ==========  ===================
+Level               Setup ps  Hold ps  IR VDD / VSS            Power mW    Mutants all / ctrl
+==================  ========  =======  ======================  ==========  ===================
+ras_channel_group   +9.1      +6.9     0.44% / 0.41%           160.3       90% / 100%
+ras_stack           +29.6     +9.3     0.17% / 0.28%           49.8        96.7% / 95%
+ras_top             +4.8      +10.8    6.12% / 5.51% (tool)    694.4       96.7% / 95%
+==================  ========  =======  ======================  ==========  ===================
+
+The group's survivors are 4, 6 and 15. 4 and 6 are argued in the mutant
+record. 15 is new, in the repaired mark, and the bench now catches it (mutant
+record, section 8), after S20. The top's survivors are 12 and 93, argued in
+the mutant record, section 7. The bench and coverage passed at every level,
+and gate-level simulation passed at every level. The runs wrote their figures
+to ``runs/signoff.csv``.
 
 6 Not run
 =========

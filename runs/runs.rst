@@ -130,7 +130,7 @@ T20b  b8bf722                           top    repair        +3.9    0        +7
 T20c  cf3ef73                           top    repair        +11.0   0        +6.4     0         0    --        spine_tracks
 T20d  30c6fb1                           top    repair        +7.1    0        +9.7     0         0    --        scan
 R20   58b072e                           group  repair        +8.3    0        +7.1     0         0    12,860    replay_bridge_layout
-R20   58b072e                           stack  repair        +30.4   0        +9.9     0         0    1,184     replay_bridge_layout
+R20   58b072e                           stack  repair        +30.4   0        +9.9     0         0    1,197     replay_bridge_layout
 R20   58b072e                           top    repair        +19.5   0        +6.7     0         0    2,082     replay_bridge_layout
 R20b  58b072e, channels 7.344 um        top    repair        +2.0    0        +9.4     0         0    --        replay_bridge_layout
 R20c  R20b, repair aim 15 ps            top    repair        +2.6    0        +9.4     0         0    --        replay_bridge_layout
@@ -237,6 +237,10 @@ V3   45a6457  group  R12     ``--release``  SIGNOFF PASS (29 passed)            
 V3   45a6457  stack  R16     ``--release``  SIGNOFF PASS (29 passed)             ``eco_ue_limit``
 V3   45a6457  top    R17     ``--release``  FAIL: ir (6.12% / 5.54%), 29 passed  ``eco_ue_limit``
 V3   45a6457  ECO    E8      ``--release``  FAIL: ir, goals (listed), 29 passed  ``eco_ue_limit``
+S20  45b7d68  group  R20     ``--record``   SIGNOFF PASS (28 passed)             ``replay_bridge_layout``
+S20  45b7d68  stack  R20     ``--record``   SIGNOFF PASS (28 passed)             ``replay_bridge_layout``
+S20  45b7d68  top    R20     ``--record``   OPEN: ir, goals listed (27 passed)   ``replay_bridge_layout``
+S21  18d02fc  top    R20     ``--record``   OPEN: ir, goals listed (27 passed)   ``replay_bridge_layout``
 ===  =======  =====  ======  =============  ===================================  ===========
 
 S13 repeated the release commands on a clean checkout, in a new build folder,

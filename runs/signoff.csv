@@ -3,18 +3,18 @@ ras_channel_group,bench_noc_to_cmd_cycles,4
 ras_channel_group,bench_poison_to_redirect_cycles,10
 ras_channel_group,bench_queue_depth,18
 ras_channel_group,bench_sustained_accepts,1904
-ras_channel_group,cell_area_um2,12767
-ras_channel_group,core_area_um2,27731.2
-ras_channel_group,die_area_um2,28100
+ras_channel_group,cell_area_um2,12860.3
+ras_channel_group,core_area_um2,27847.8
+ras_channel_group,die_area_um2,28217.5
 ras_channel_group,excepted_endpoints,0
 ras_channel_group,exceptions,2
-ras_channel_group,hold_slack_ns,0.009136
+ras_channel_group,hold_slack_ns,0.006931
 ras_channel_group,period_ns,0.833
-ras_channel_group,power_mw,159.796
-ras_channel_group,setup_slack_ns,0.017579
-ras_channel_group,synth_cells,70392
+ras_channel_group,power_mw,160.304
+ras_channel_group,setup_slack_ns,0.009061
+ras_channel_group,synth_cells,70958
 ras_channel_group,timed_endpoints,71640
-ras_channel_group,wire_length_um,644801
+ras_channel_group,wire_length_um,643179
 ras_stack,bench_noc_to_cmd_cycles,4
 ras_stack,bench_poison_to_redirect_cycles,10
 ras_stack,bench_queue_depth,18
@@ -35,21 +35,21 @@ ras_top,bench_noc_to_cmd_cycles,4
 ras_top,bench_poison_to_redirect_cycles,10
 ras_top,bench_queue_depth,18
 ras_top,bench_sustained_accepts,1904
-ras_top,cell_area_um2,1822.38
-ras_top,core_area_um2,135439
-ras_top,die_area_um2,136594
-ras_top,die_aspect,6.23942
-ras_top,excepted_endpoints,628
+ras_top,cell_area_um2,2082.26
+ras_top,core_area_um2,141280
+ras_top,die_area_um2,142459
+ras_top,die_aspect,6.23143
+ras_top,excepted_endpoints,836
 ras_top,exceptions,12
-ras_top,hold_slack_ns,0.007266
+ras_top,hold_slack_ns,0.010792
 ras_top,max_delays_ns,0.833
 ras_top,period_ns,0.833
-ras_top,power_mw,692.432
-ras_top,setup_slack_ns,0.005805
-ras_top,synth_cells,4907
+ras_top,power_mw,694.424
+ras_top,setup_slack_ns,0.004847
+ras_top,synth_cells,6003
 ras_top,throughput_excess,104
-ras_top,timed_endpoints,18999
-ras_top,wire_length_um,268556
+ras_top,timed_endpoints,19370
+ras_top,wire_length_um,292492
 ras_top_ue_limit,bench_noc_to_cmd_cycles,4
 ras_top_ue_limit,bench_poison_to_redirect_cycles,10
 ras_top_ue_limit,bench_queue_depth,18

@@ -10,14 +10,14 @@ SRAM macros.
 
 ![Routed top level](doc/images/ras_top_routed.png)
 
-The picture shows the routed top level of release 1.0 (run R17's layout,
-rebuilt unchanged by run S14 from d6c4981), drawn from its merged GDS and
-routed DEF by `scripts/picture_gds.py` without fill: partitions as white
-outlines, their cells in blue, the memories in teal, the top's own cells in
-amber and the `core_clk` H-tree's M6/M7 wires in red. The partitions'
-pictures are `doc/images/ras_channel_group_routed.png` and
-`doc/images/ras_stack_routed.png`. From west to east it shows `u_group0`,
-`u_group1`, `u_stack`, `u_group2` and `u_group3`, under the 7.56 um spine
+The picture shows the routed top level of main (layout R20), drawn from its
+merged GDS and routed DEF by `scripts/picture_gds.py` without fill:
+partitions as white outlines, their cells in blue, the memories in teal, the
+top's own cells in amber and the `core_clk` H-tree's M6/M7 wires in red. The
+partitions' pictures are `doc/images/ras_channel_group_routed.png` and
+`doc/images/ras_stack_routed.png`, and release 1.0's top is
+`doc/images/ras_top_1_0_routed.png`. From west to east it shows `u_group0`,
+`u_group1`, `u_stack`, `u_group2` and `u_group3`, under the 10.80 um spine
 channel that holds the top's own logic and the H-tree, with the 4.32 um
 strip of the scheduler ports' buffers along the south edge. The memories are
 drawn as outlines, since the kit has no layout of them.
@@ -42,17 +42,26 @@ applicable, as in run V2.
 Release 2.0 is being built on main and has no release commit yet. Its top
 RTL holds the uncorrectable-count limit of release 1.1, with
 `UE_LIMIT_HIT` set at the edge of the count's step (interface, section 7.1),
-and its bench holds every case of the released and the ECO benches. The top
-is laid out afresh on a new outline, 938.736 x 151.20 um (141,937 um2, ratio
-6.21), with a 10.80 um spine and 8.208 um channels (specification, section
-9). Every flip-flop of every level is on a scan chain, the reset
-synchronizers' ones included. On layout T20d the top routes with 0 markers,
-setup +7.1 ps and hold +9.7 ps in the flow's repair stage, and the spine uses
-at most 36.1% of its tracks on any layer (64.7% in its fullest span) against
-the specification's 80% (`runs/spine_tracks.rst`). Spare cells, the
-rehearsal of a change on the routed top, the 2.0 mutant run and the release
-run are still to come, and the 2.0 figures have not been through a whole
-sign-off run.
+and its bench holds every case of the released and the ECO benches. The
+channel group's queue takes a read that still waits for its reissue into the
+replay of a later spare failure, and the register bridge holds the data of
+an access and of its answer over a reset of either domain
+(`runs/replay_bridge_cases.rst`). Every flip-flop of every level is on a scan
+chain, the reset synchronizers' ones included.
+
+Every level is laid out afresh (layouts R20, `runs/replay_bridge_layout.rst`)
+and signed off by the whole runs S20 on 45b7d68 (the top again as S21 on
+18d02fc, with the chip's bump points of the new outline): both partitions
+give SIGNOFF PASS, and the top SIGNOFF OPEN with `ir` (the `tool:` row) and
+the die-area goal as its only open items, both listed. The top is
+942.192 x 151.20 um with a 10.80 um spine and 8.208 um channels
+(specification, section 9), 142,459 um2 against the specification's 142,000
+um2; that goal stands in `signoff/pending` after four layouts within the
+area missed setup on the groups' port paths. The spine uses at most 37.2% of
+its tracks on any layer (71.9% in its fullest span) against 80%. Spare
+cells, the rehearsal of a change on the routed top and the release run are
+still to come. `core_rst_n` must stay low for at least three `apb_clk`
+cycles (integration notes, section 4.1).
 
 Release 1.1 (commit 45a6457) adds the uncorrectable-count limit interrupt as
 a functional ECO on release 1.0's routed top. Its release run V3 gave
@@ -85,39 +94,39 @@ a failing test, named in its commit, and coverage runs in CI.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Release run V1 (commit
-7f33000, run record `runs/release.rst`) rebuilt every level from its RTL on
-a clean checkout; its routed layouts equal those of runs R12 (channel group,
-d4901a6), R16 (stack, ba58a78) and R17 (top, 47ee3c6), and its flat timing
-equals flat run F6 on them. Timing is with extracted parasitics, 5% OCV on
-cells and nets, 25 ps setup and 8 ps hold uncertainty.
+Each figure names the run and commit that gave it. The figures are those of
+main: layouts R20 (`runs/replay_bridge_layout.rst`), their whole sign-off
+runs S20 on 45b7d68 and the project's own scripts in the same `make signoff`.
+Release 1.0's figures are in `runs/release.rst`. Timing is with extracted
+parasitics, 5% OCV on cells and nets, 25 ps setup and 8 ps hold uncertainty.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS, 0.833 ns | WNS >= 0 | flow: group +4.6 ps, stack +30.4 ps, top +13.9 ps; sign-off: group +17.6 ps, stack +29.6 ps, top +5.8 ps | V1, 7f33000 (layouts R12, R16, R17) | met |
-| Hold at SS, TT and FF | slack >= 0 | flow: group +9.7 ps, stack +9.9 ps, top +8.8 ps; sign-off: group +9.1 ps, stack +9.3 ps, top +7.3 ps | V1, 7f33000 | met |
-| Flat timing, both levels | setup and hold >= 0 | SS func +14.0 / +24.1 ps, SS shift +205.3 / +24.1 ps, FF func +195.4 / +7.6 ps, FF shift +470.8 / +7.6 ps (setup / hold) | V1, 7f33000 (equal to F6) | met |
-| Router DRC | 0 markers | 0 at every level | V1, 7f33000 | met |
-| Sign-off DRC | judged rules pass | pass at every level | V1, 7f33000 | met |
-| Die area, channel group | 28,400 um2 at most | 206.496 x 136.08 um, 28,100 um2 | V1, 7f33000 | met |
-| Die area, stack | 9,800 um2 at most | 71.280 x 136.08 um, 9,700 um2 | V1, 7f33000 | met |
-| Die area, top | 142,000 um2 at most | 923.184 x 147.96 um, 136,594 um2 | V1, 7f33000 | met |
-| Top aspect ratio | 6.2 to 6.8 | 6.24 | V1, 7f33000 | met |
-| Partition utilization | 62% (+-1 in the project's check) | group 61.35%, stack 61.59% | `make measure-summary` in V1, 7f33000 | met |
-| Plain channels | 12 um at most | 4.32 um between partitions | `make measure-summary` in V1, 7f33000 | met |
-| SLVT share | 32% of cells at most | group 8.06%, stack 1.05%, top 9.67%, whole block 7.99% | `make measure-summary` in V1, 7f33000 | met |
-| Hold buffers | under 7% of cell area | group 1.93%, stack 4.14%, top's own cells 6.31%, whole block 2.13% | `make measure-summary` and `make measure-top-hold` in V1, 7f33000 | met |
-| H-tree tap spread | 15 ps at most | 4.95 ps at SS, 4.81 ps at FF | `make measure-summary` in V1, 7f33000 | met |
-| Insertion from the clock pin | 650 ps at most | 492.7 ps at SS, 308.7 ps at FF | `make measure-summary` in V1, 7f33000 | met |
-| Core-domain skew | 120 ps at most | 78.3 ps at SS, 48.9 ps at FF | `make measure-summary` in V1, 7f33000 | met |
-| Static IR drop, partitions | 0.5% per rail | group 0.44% VDD, 0.41% VSS; stack 0.17% VDD, 0.28% VSS | V1, 7f33000 | met |
-| Static IR drop, top | 2.5% per rail, fed at the chip's bumps | sign-off command: 6.12% VDD, 5.54% VSS, with each partition's current on the centre line of its pins; own check with that current spread over the pin crossings: 2.28% VDD, 1.65% VSS | V1, 7f33000, repeated by S13, 7a1773e (command 1.6d); `make ir-spread` on V1's database, 1db373a, and in S13 | open: `tool:` row, own check met |
-| NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency` in V1, 7f33000 | met |
-| Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency` in V1, 7f33000 | met |
-| Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload` in V1, 7f33000 | met |
-| Mutants | 85% (all), 70% (control) | group 90% / 85%, stack 96.7% / 95%, top 86.7% / 80% | V1, 7f33000 | met |
-| Equivalence of the routed netlists | proved | passed at every level | V1, 7f33000 | met |
-| Scan shift and reset | every chain shifts, reset clean | 8 + 4 + 40 chains pass; 650 samples of 7 outputs | `make scan-sim`, `make reset-sim` in V1, 7f33000 | met |
+| Setup at SS, 0.833 ns | WNS >= 0 | flow: group +8.3 ps, stack +30.4 ps, top +19.5 ps; sign-off: group +9.1 ps, stack +29.6 ps, top +4.8 ps | R20; S20, 45b7d68 | met |
+| Hold at SS, TT and FF | slack >= 0 | flow: group +7.1 ps, stack +9.9 ps, top +6.7 ps; sign-off: group +6.9 ps, stack +9.3 ps, top +10.8 ps | R20; S20, 45b7d68 | met |
+| Flat timing, both levels | setup and hold >= 0 | SS func +15.5 / +23.2 ps, SS shift +191.4 / +23.2 ps, FF func +193.6 / +6.9 ps, FF shift +455.5 / +8.0 ps (setup / hold) | `make signoff` scripts, 45b7d68 | met |
+| Router DRC | 0 markers | 0 at every level | R20 | met |
+| Sign-off DRC | judged rules pass | pass at every level (the top: 258 rules) | S20, 45b7d68 | met |
+| Die area, channel group | 28,400 um2 at most | 207.360 x 136.08 um, 28,218 um2 | S20, 45b7d68 | met |
+| Die area, stack | 9,800 um2 at most | 71.280 x 136.08 um, 9,700 um2 | S20, 45b7d68 | met |
+| Die area, top | 142,000 um2 at most | 942.192 x 151.20 um, 142,459 um2 | S20, 45b7d68 | **missed** by 459 um2, listed in `signoff/pending` |
+| Top aspect ratio | 6.2 to 6.8 | 6.23 | S20, 45b7d68 | met |
+| Partition utilization | 62% (+-1 in the project's check) | group 61.43%, stack 61.59% | `make measure-summary`, 45b7d68 | met |
+| Plain channels | 12 um at most | 8.21 um between partitions | `make measure-summary`, 45b7d68 | met |
+| Spine tracks | 80% at most on M3 to M7, in every span | 37.2% (M6), 71.9% in the fullest span | `make measure-summary`, 45b7d68 | met |
+| SLVT share | 32% of cells at most | group 7.00%, stack 1.05%, top 14.24%, whole block 7.27% | `make measure-summary`, 45b7d68 | met |
+| Hold buffers | under 7% of cell area | group 2.02%, stack 4.14%, top's own cells 5.10%, whole block 2.19% | `make measure-summary`, 45b7d68 | met |
+| H-tree tap spread | 15 ps at most | 7.69 ps at SS, 8.05 ps at FF | `make measure-summary`, 45b7d68 | met |
+| Insertion from the clock pin | 650 ps at most | 473.6 ps at SS, 293.9 ps at FF | `make measure-summary`, 45b7d68 | met |
+| Core-domain skew | 120 ps at most | 44.7 ps at SS, 30.0 ps at FF | `make measure-summary`, 45b7d68 | met |
+| Static IR drop, partitions | 0.5% per rail | group 0.44% VDD, 0.41% VSS; stack 0.17% VDD, 0.28% VSS | S20, 45b7d68 | met |
+| Static IR drop, top | 2.5% per rail, fed at the chip's bumps | sign-off command: 6.12% VDD, 5.51% VSS, with each partition's current on the centre line of its pins; own check with that current spread over the pin crossings: 2.29% VDD, 1.64% VSS | S21, 18d02fc; `make ir-spread` on S21's power | open: `tool:` row, own check met |
+| NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency` in S20 | met |
+| Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency` in S20 | met |
+| Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload` in S20 | met |
+| Mutants | 85% (all), 70% (control) | group 90% / 100%, stack 96.7% / 95%, top 96.7% / 95% | S20, 45b7d68 | met |
+| Equivalence of the routed netlists | proved | passed at every level | S20, 45b7d68 | met |
+| Scan shift and reset | every chain shifts, reset clean | 8 + 4 + 40 chains pass; 650 samples of 7 outputs | `make scan-sim`, `make reset-sim`, 45b7d68 | met |
 
 Skew is the spread of the late clock arrivals over every core-domain
 register and macro clock pin of the block at one corner. Hold buffers are the
@@ -127,35 +136,35 @@ IR figures rest on the kit's typical-only memory views and the
 specification's per-macro power, and are estimates.
 
 The mission counts about 322,000 cells and 72 macros. The routed databases
-(runs R12, R16 and R17, rebuilt unchanged by V1) hold the following placed
-cells, without fillers, decap cells and taps.
+of layouts R20 hold the following placed cells, without fillers, decap cells
+and taps.
 
 The synthesized column is the `cells` line of the synthesis report
 (`build/synth/LEVEL/cells.rpt`), which counts every instance of the netlist,
 the memory macros and, at the top, the five partition instances among them.
 The sign-off command's `synth_cells` counts only the kit's standard cells of
-the same netlist: 70,392, 6,099 and 4,907, less by the 16 register files,
-8 SRAMs and 5 partitions (run S14 on d6c4981, and V1). The placed column
-leaves macros out and equals the command's `placed_cells`.
+the same netlist: 70,958, 6,099 and 6,003, less by the 16 register files,
+8 SRAMs and 5 partitions (run S20). The placed column leaves macros out and
+equals the command's `placed_cells`. No spare cells are placed.
 
 | Level | Synthesized | Placed, routed | Copies | Block total |
 |---|---|---|---|---|
-| `ras_channel_group` | 70,408 | 82,437 | 4 | 329,748 |
+| `ras_channel_group` | 70,974 | 83,258 | 4 | 333,032 |
 | `ras_stack` | 6,107 | 7,521 | 1 | 7,521 |
-| `ras_top` (own cells) | 4,912 | 17,204 | 1 | 17,204 |
-| Block | 292,651 | | | 354,473 |
+| `ras_top` (own cells) | 6,008 | 19,461 | 1 | 19,461 |
+| Block | 296,011 | | | 360,014 |
 
-The block holds 354,473 placed cells and 72 macros (16 in each group, 8 in
-the stack), about 10% above the mission's estimate. The top's own cells
-include about 6,900 port buffers, the H-tree and 1,345 hold buffers.
-Nothing was padded or cut to meet the estimate, and the specification's
-level table gives these sizes.
+The block holds 360,014 placed cells and 72 macros (16 in each group, 8 in
+the stack), about 12% above the mission's estimate. The top's own cells
+include the port buffers, the H-tree and 1,203 hold buffers. Nothing was
+padded or cut to meet the estimate.
 
 ## Sign-off
 
 Every level has had whole `signoff run`s in both modes at SS, TT and FF with
 extracted parasitics; the runs are listed below, with their records
-(`runs/signoff_second.rst`, `runs/release.rst`, `runs/top_ir.rst`). In V1
+(`runs/signoff_second.rst`, `runs/release.rst`, `runs/top_ir.rst`,
+`runs/replay_bridge_layout.rst`). S20 and S21 are main's layouts R20. In V1
 the top's run began after both partitions' runs had ended, so for the first
 time it found them (`levels` passed 2 of 2) and counted their power at the
 top: 692.4 mW where S10 had counted the top's own 3.5 mW. That made the two
@@ -174,18 +183,24 @@ the partitions' current.
 | `ras_channel_group` | S13, 7a1773e, `--release`, command 1.6d | R12 | **SIGNOFF PASS** | none; 29 items passed |
 | `ras_stack` | S13, 7a1773e, `--release`, command 1.6d | R16 | **SIGNOFF PASS** | none; 29 items passed |
 | `ras_top` | S13, 7a1773e, `--release`, command 1.6d | R17 | FAIL | ir (6.12% VDD, 5.54% VSS, listed in `signoff/pending`, which the release bars fail); 29 items passed, record (21 of 21) and levels among them |
+| `ras_channel_group` | S20, 45b7d68, `--record` | R20 | **SIGNOFF PASS** | none; 28 items passed, record N/A as it wrote the figures |
+| `ras_stack` | S20, 45b7d68, `--record` | R20 | **SIGNOFF PASS** | none; 28 items passed |
+| `ras_top` | S20, 45b7d68, `--record` | R20 | SIGNOFF OPEN | ir and goals (die area 142,459 um2), both listed in `signoff/pending`; 27 items passed, levels (2 of 2), slack, DRC, LVS, crossings and mutants among them; its bump feed points were those of an earlier outline |
+| `ras_top` | S21, 18d02fc, `--record` | R20 | SIGNOFF OPEN | ir (6.12% VDD, 5.51% VSS) and goals (die area), both listed in `signoff/pending`; 27 items passed, slack (+4.8 ps setup, +10.8 ps hold), DRC, LVS, crossings, levels and mutants (96.7% / 95%, survivors 12 and 93 as argued in `runs/mutants.rst`) among them |
 
 The command gives each hardened partition's whole current to one node on
-the centre line of its supply pins, so its top-level figure carries 689 mW
-along the partitions' own 0.12 um M5 pins to that line. `make ir-spread`
-(`flow/ir_spread.tcl`) gives each partition's power in equal shares to the
-11,600 crossings of the top's M6 straps with its pins instead, and reads
-2.28% on VDD and 1.65% on VSS; the same script reads above the command on
-the same loads (7.11% against 6.12% with the loads on the centre line). The
-item stands in `signoff/pending` with a reason that begins with 'tool:', and
-`make ir-spread-bad` shows the check failing at 20% more power. One stronger
-top grid (M8 and M9 at 2.0 um, the widest allowed) was tried and not taken:
-the command still read 4.23%, and the router left 53 markers.
+the centre line of its supply pins, so its top-level figure carries about
+690 mW along the partitions' own 0.12 um M5 pins to that line. `make
+ir-spread` (`flow/ir_spread.tcl`) gives each partition's power in equal
+shares to the crossings of the top's M6 straps with its pins instead, and
+reads 2.285% on VDD and 1.637% on VSS on layout R20 with S21's power (2.28%
+and 1.65% on release 1.0's R17); the same script read above the command on
+the same loads on R17 (7.11% against 6.12% with the loads on the centre
+line). The item stands in `signoff/pending` with a reason that begins with
+'tool:', and `make ir-spread-bad` shows the check failing at 20% more power
+(2.742% on R20). One stronger top grid (M8 and M9 at 2.0 um, the widest
+allowed) was tried on R17 and not taken: the command still read 4.23%, and
+the router left 53 markers.
 
 The project's own checks stand in for what the command does not measure:
 `make measure-summary` (utilization, channels, SLVT, hold buffers, tap
@@ -320,7 +335,7 @@ targets:
 | `make ir-spread`, `make ir-spread-bad` | the top's IR with each partition's current spread over its pin crossings, from the whole runs' power; the bad case must fail |
 | `make equiv-LEVEL` | equivalence of the routed netlist with the RTL |
 | `make sim TEST=NAME` | one testbench run in the simulator |
-| `make model` | both protocol models (outside CI) |
+| `make model` | the protocol models, the pipeline model in three configurations (outside CI; needs the Rumur model checker, Debian package `rumur`) |
 
 `LEVEL` is `ras_channel_group`, `ras_stack` or `ras_top`. The project needs
 the installed `signoff` command (version 1.6d in run S13), which is its sign-off: only SIGNOFF PASS is
