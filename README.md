@@ -53,7 +53,9 @@ Every level is laid out afresh (layouts R20, `runs/replay_bridge_layout.rst`)
 and signed off by the whole runs S20 on 45b7d68 (the top again as S21 on
 18d02fc, with the chip's bump points of the new outline): both partitions
 give SIGNOFF PASS, and the top SIGNOFF OPEN with `ir` (the `tool:` row) and
-the die-area goal as its only open items, both listed. The top is
+the die-area goal as its only open items, both listed. The bench gained one
+case after S20 (`runs/mutants.rst`, section 8), which CI runs with the
+mutant check. The top is
 942.192 x 151.20 um with a 10.80 um spine and 8.208 um channels
 (specification, section 9), 142,459 um2 against the specification's 142,000
 um2; that goal stands in `signoff/pending` after four layouts within the
