@@ -31,6 +31,8 @@ following table, and the review table refers to them.
 .. |reset_core| replace:: ``+test=reset_core``
 .. |reset_apb| replace:: ``+test=reset_apb``
 .. |registers| replace:: ``+test=registers``
+.. |replay_spare| replace:: ``+test=replay_spare``
+.. |bridge_reset| replace:: ``+test=bridge_reset``
 .. |model| replace:: ``make model``
 .. |power| replace:: ``signoff`` power and ir
 .. |floorplan| replace:: placed runs and floorplan check
@@ -142,7 +144,9 @@ following table.
        until it has seen it idle. The interrupt events cross by four-phase
        level handshakes as well.
      - |reset_core| and |reset_apb|, with a reset at every phase of an APB
-       access and an access right after it
+       access and an access right after it, and |bridge_reset|, with a core
+       reset swept across a read and a refused write, an APB reset across a
+       write, and the minimum pulse of ``core_rst_n``
    * - R8
      - After a core reset alone in mid-traffic, statuses of earlier commands
        reached new entries with reused tags, and the first requests went to
@@ -160,9 +164,11 @@ following table.
      - serious
      - A 2-bit generation and a 1-bit owed flag. An entry is not released
        while it owes a status, and a read that owes one is not marked again,
-       so it never owes two.
+       so it never owes two. A read that still waits for its reissue joins the
+       replay of a later spare failure with its generation.
      - |retire_a|, with a reissue answered first and spares failing while
-       reads owe statuses, and |random|
+       reads owe statuses, |replay_spare|, with a spare failing while reads
+       wait for their reissue, |random| and |model|
    * - R10
      - With single-point feeds at a 50 um pitch, a group at about 2 W/mm2
        (16 macros at 1.8 mW and 12,000 flip-flops) would exceed the 3% drop
@@ -231,7 +237,8 @@ following table.
        marked reads are reissued, and only they are selectable on the row. A
        reissue never waits for a status.
      - |retire_a|, with a spare failing while reads owe statuses and a
-       younger write waits, and |random|
+       younger write waits, |replay_spare|, with a repeat marking an older
+       read after a younger one, and |random|
    * - S5
      - An APB reset during initialization could make the next write complete
        without being performed, because the APB half took a low acknowledge
