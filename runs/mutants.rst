@@ -531,3 +531,8 @@ The bench check passed with ``signoff run signoff/ras_channel_group.toml
 --only lock,design,bench -j 4 --out build/bench_group_m15``, in 373 s, with
 the runs taking 61 s together, of which ``+test=entries`` took 9.4 s. The
 mutant check was not run with this bench, nor were the stack and top levels.
+
+The continuous-integration run of 4c6baa7 on a clean clone (``.ci/run``,
+25 min 13 s, exit 0) then gave the group 93.3% of all (28 of 30, survivors 4
+and 6) and 100% of control, the stack 96.7% and 95%, and the top 96.7% and
+95% (survivors 12 and 93).

@@ -126,7 +126,7 @@ parasitics, 5% OCV on cells and nets, 25 ps setup and 8 ps hold uncertainty.
 | NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency` in S20 | met |
 | Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency` in S20 | met |
 | Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload` in S20 | met |
-| Mutants | 85% (all), 70% (control) | group 90% / 100%, stack 96.7% / 95%, top 96.7% / 95% | S20, 45b7d68 | met |
+| Mutants | 85% (all), 70% (control) | group 90% / 100% (S20) and 93.3% / 100% with the case for survivor 15 (CI run of 4c6baa7), stack 96.7% / 95%, top 96.7% / 95% | S20, 45b7d68; S21; CI run of 4c6baa7 | met |
 | Equivalence of the routed netlists | proved | passed at every level | S20, 45b7d68 | met |
 | Scan shift and reset | every chain shifts, reset clean | 8 + 4 + 40 chains pass; 650 samples of 7 outputs | `make scan-sim`, `make reset-sim`, 45b7d68 | met |
 
