@@ -839,14 +839,15 @@ until ``apb_pready`` is high, and ``apb_pslverr`` is valid with
 input to an APB output. The number of access-phase cycles of each kind of
 access is given in the following table.
 
-===================================================================== ===================================================
+===================================================================== ===========================================================
 Access                                                                Access-phase cycles
-===================================================================== ===================================================
+===================================================================== ===========================================================
 APB-domain register                                                   1, no wait state
 refused with PSLVERR in its setup cycle (section 7)                   1, no wait state
-core-domain register, read or write, other than a ``TABLE_CMD`` write 4 or 5
+core-domain register, read or write, other than a ``TABLE_CMD`` write 4 or 5, and 6 with ``apb_clk`` faster than 100 MHz when the
+                                                                      setup phase directly follows another core-domain access
 ``TABLE_CMD`` write                                                   at least 4, with the wait for the stack's admission
-===================================================================== ===================================================
+===================================================================== ===========================================================
 
 A ``TABLE_CMD`` write issued during the stack's initialization waits until the
 initialization is done.
@@ -871,9 +872,14 @@ access and raises the request one edge later. The core half performs a write
 at the fourth ``core_clk`` edge after the ``apb_clk`` edge that raises the
 request, and a read returns the value held in the cycle before the fifth,
 each one edge later when the first synchronizer stage resolves late. With
-``apb_clk`` at 100 MHz, a core-domain access other than a ``TABLE_CMD`` write
-therefore takes 4 access-phase cycles, or 5 when its request is raised one
-edge late.
+``apb_clk`` at 100 MHz or slower, a core-domain access other than a
+``TABLE_CMD`` write therefore takes 4 access-phase cycles, or 5 when its
+request is raised one edge late. With ``apb_clk`` faster than 100 MHz, up to
+a quarter of ``core_clk`` (integration notes, section 3.2), the core half's
+part of the handshake spans more ``apb_clk`` edges, and its acknowledge can
+reach the APB half one edge later, so such an access takes 4 or 5 cycles,
+and 5 or 6 when its setup phase directly follows the completion of another
+core-domain access.
 
 Each remap or refusal broadcast, and each limit event
 (section 7.1), is carried into the APB domain, where it sets its

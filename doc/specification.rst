@@ -627,15 +627,13 @@ at 8.208 um, which made that length with groups of 206.496 um. A spine of
   820 um2 each, for buffers of the paths that cross it.
 
 The block is then 942.192 x 151.20 um, 142,459 um2 against the
-specification's 142,000 um2, at a ratio of 6.23. It is 459 um2 too large
-because each group is 207.360 um wide, 0.864 um more than the 206.496 um that
-the channels were planned for: the queue's replay logic adds about 50 um2 of
-cells, which takes the core past a 0.432 um step. Narrower channels (7.344 um, also with finer H-tree trimming),
-narrower end margins (2.592 um) and a lower spine (10.26 um) each met the
-area on layouts R20b to R20g, and each missed setup on the NoC and scheduler
-port paths into the groups, so the area stands open (layout R20). The floorplan script
-derives the partitions' widths from their netlists and the block's outline
-from the partitions' abstracts and the strip settings.
+specification's 142,000 um2, at a ratio of 6.23, and misses the area goal,
+which stands open, by 459 um2. The cause is the group's width: the queue's
+replay logic adds about 50 um2 of cells, which widens the group's core by
+about 0.6 um, so each group is 207.360 um wide after the 0.432 um rounding,
+0.864 um more than the 206.496 um that the channels were planned for. The
+floorplan script derives the partitions' widths from their netlists and the
+block's outline from the partitions' abstracts and the strip settings.
 
 9.3 Placement inside the partitions
 -----------------------------------
