@@ -241,6 +241,7 @@ S20  45b7d68  group  R20     ``--record``   SIGNOFF PASS (28 passed)            
 S20  45b7d68  stack  R20     ``--record``   SIGNOFF PASS (28 passed)             ``replay_bridge_layout``
 S20  45b7d68  top    R20     ``--record``   OPEN: ir, goals listed (27 passed)   ``replay_bridge_layout``
 S21  18d02fc  top    R20     ``--record``   OPEN: ir, goals listed (27 passed)   ``replay_bridge_layout``
+S22  0260e57  top    R20     ``--only ir``  OPEN: ir listed (6.12% / 5.51%)      ``top_ir``
 ===  =======  =====  ======  =============  ===================================  ===========
 
 S13 repeated the release commands on a clean checkout, in a new build folder,

@@ -142,6 +142,22 @@ setting that spreads a block's current: ``power.macro_mw`` sets how much, not
 where. ``make ir-spread`` read 2.279% and 1.650% in the same run, and
 ``make ir-spread-bad`` 2.735%. The 'tool:' row stands.
 
+Run S22 ran the ``ir`` item alone (``signoff run signoff/ras_top.toml --only
+ir``, its own output folder) on layout R20 of release 2.0, rebuilt at 0260e57
+to the flow figures of R20 (setup +19.5 ps, hold +6.7 ps, no router marker),
+with version 1.6d of the command:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 530 s
+          fail drop/VDD: 6.1226 % (at most 2.5), 42.9 mV at u_group0 (108.06, 72.36) [open: tool: ...]
+          fail drop/VSS: 5.5097 % (at most 2.5), 38.6 mV at u_group3 (834.252, 72.36) [open: tool: ...]
+          note: static, with ideal supplies: VDD at the 513 points of power.sources; VSS at the 513 points of power.sources
+
+The worst node is still a partition's centre, so the command still gives a
+partition's whole current to the centre line of its pins, and the 'tool:'
+row stands.
+
 7 Drop along the partitions' M5 straps
 ======================================
 

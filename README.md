@@ -122,7 +122,7 @@ parasitics, 5% OCV on cells and nets, 25 ps setup and 8 ps hold uncertainty.
 | Insertion from the clock pin | 650 ps at most | 473.6 ps at SS, 293.9 ps at FF | `make measure-summary`, 45b7d68 | met |
 | Core-domain skew | 120 ps at most | 44.7 ps at SS, 30.0 ps at FF | `make measure-summary`, 45b7d68 | met |
 | Static IR drop, partitions | 0.5% per rail | group 0.44% VDD, 0.41% VSS; stack 0.17% VDD, 0.28% VSS | S20, 45b7d68 | met |
-| Static IR drop, top | 2.5% per rail, fed at the chip's bumps | sign-off command: 6.12% VDD, 5.51% VSS, with each partition's current on the centre line of its pins; own check with that current spread over the pin crossings: 2.29% VDD, 1.64% VSS | S21, 18d02fc; `make ir-spread` on S21's power | open: `tool:` row, own check met |
+| Static IR drop, top | 2.5% per rail, fed at the chip's bumps | sign-off command: 6.12% VDD, 5.51% VSS, with each partition's current on the centre line of its pins; own check with that current spread over the pin crossings: 2.29% VDD, 1.64% VSS | S21, 18d02fc; S22 (the `ir` item alone, the same figures), 0260e57; `make ir-spread` on S21's power | open: `tool:` row, own check met |
 | NoC to scheduler latency | 7 cycles at most | 4 cycles | bench `+test=latency` in S20 | met |
 | Poison to redirect latency | 12 cycles at most | 10 cycles in each group | bench `+test=latency` in S20 | met |
 | Sustained accepts | 100 D = 1,800 in 3,600 cycles | 1,904 (D = 18) | bench `+test=workload` in S20 | met |
