@@ -875,11 +875,12 @@ each one edge later when the first synchronizer stage resolves late. With
 ``apb_clk`` at 100 MHz or slower, a core-domain access other than a
 ``TABLE_CMD`` write therefore takes 4 access-phase cycles, or 5 when its
 request is raised one edge late. With ``apb_clk`` faster than 100 MHz, up to
-a quarter of ``core_clk`` (integration notes, section 3.2), the core half's
-part of the handshake spans more ``apb_clk`` edges, and its acknowledge can
-reach the APB half one edge later, so such an access takes 4 or 5 cycles,
-and 5 or 6 when its setup phase directly follows the completion of another
-core-domain access.
+a quarter of ``core_clk`` (integration notes, section 3.2), the acknowledge,
+which rises at most six ``core_clk`` cycles after the request, can rise after
+the next ``apb_clk`` edge once the ``apb_clk`` period is shorter than six
+``core_clk`` periods (5 ns at 1.2 GHz), and then reaches the APB half one edge
+later. Such an access then takes 4 or 5 cycles, and 5 or 6 when its setup
+phase directly follows the completion of another core-domain access.
 
 Each remap or refusal broadcast, and each limit event
 (section 7.1), is carried into the APB domain, where it sets its
